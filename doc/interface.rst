@@ -1,0 +1,248 @@
+Melilot-NSE interface
+=====================
+
+This document gives what is seen at the ports and registers of ``nse_top``
+and ``nse_tile``, fully enough to verify the design from it. Formats and the
+algorithm are in ``specification.rst``.
+
+Top ports
+---------
+
+======================== ===== ===== ========= ===================================
+Port                     Dir   Width Clock     Edge and use
+======================== ===== ===== ========= ===================================
+core_clk                 in    1               north; engine clock, 7.5 ns
+core_rst_n               in    1               north; engine reset, active low
+apb_clk                  in    1               north; register clock, 20 ns
+apb_rst_n                in    1               north; register reset, active low
+apb_psel                 in    1     apb_clk   north
+apb_penable              in    1     apb_clk   north
+apb_pwrite               in    1     apb_clk   north
+apb_paddr                in    16    apb_clk   north; byte address, bits 1:0 ignored
+apb_pwdata               in    32    apb_clk   north
+apb_prdata               out   32    apb_clk   north
+apb_pready               out   1     apb_clk   north
+apb_pslverr              out   1     apb_clk   north
+irq                      out   1     apb_clk   north; level, active high
+up_valid                 in    1     core_clk  west; upload word valid
+up_data                  in    64    core_clk  west; upload word
+up_ready                 out   1     core_clk  west; upload ready
+bf_req_valid             in    1     core_clk  east; beam request
+bf_req_beam              in    7     core_clk  east; beam number
+bf_wt_valid              out   1     core_clk  east; weight word valid
+bf_wt_data               out   64    core_clk  east; two complex weights
+bist_start               in    1     core_clk  south; start BIST, a pulse or level
+bist_done                out   1     core_clk  south; BIST has finished
+bist_fail                out   1     core_clk  south; a bank failed
+scan_en                  in    1               south; shift enable
+test_mode                in    1               south; test mode
+scan_in                  in    20              south; chains 15:0 in the tiles
+scan_out                 out   20              south
+======================== ===== ===== ========= ===================================
+
+In functional mode ``scan_en`` and ``test_mode`` are 0.
+
+Port timing
+~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers.
+
+========================= ================ ======================================
+Ports                     Outside delay    Note
+========================= ================ ======================================
+bf_*                      4.875 ns in/out  registered at the east edge
+up_*                      3.0 ns in/out    registered at the west edge
+apb_p*, irq               9.0 ns in/out    registered at the north edge
+bist_*                    3.0 ns in/out    registered
+scan_* (shift mode)       16 ns in/out     40 ns period
+========================= ================ ======================================
+
+East port
+~~~~~~~~~
+
+A request is taken when ``bf_req_valid`` is high at a rising edge of
+``core_clk``. Call the cycle after that edge cycle 0. The request reads the
+set that is active in cycle 0. If that set is valid, ``bf_wt_valid`` is high
+in cycles 4 to 11 and ``bf_wt_data`` carries words 0 to 7 of the beam, one a
+cycle. If it is not valid, ``bf_wt_valid`` stays low for that request.
+
+A new request ends the running burst. The old burst's words stop in the cycle
+where the new burst's word 0 appears (the new request's cycle 4), so requests
+every eight cycles give a gapless stream. Requests in consecutive cycles are
+allowed; each then shows only its first word, except the last. ``bf_wt_data`` is 0 whenever ``bf_wt_valid`` is
+low.
+
+A request taken in the cycle of a swap, or earlier, reads the old active set
+to its end. A request taken after it reads the new one.
+
+West port
+~~~~~~~~~
+
+A word is taken at a rising edge where ``up_valid`` and ``up_ready`` are both
+high. ``up_ready`` is high only while an upload is armed and has taken fewer
+than 1,024 words, no update or BIST is running, the core is out of reset, and
+no burst from the staging set is still being read. Up to two words can be
+taken after the edge at which ``up_ready`` falls is decided, because the port
+is registered, so the sender must stop at the first edge where ``up_ready`` is
+low. Words offered while ``up_ready`` is low are not taken.
+
+Word n of an upload (n = 0 to 1,023) is written to beam n/8, word n mod 8 of
+the target set. After the 1,024th word ``up_ready`` falls, the upload is no
+longer armed and the upload-complete flag is set.
+
+Registers
+---------
+
+All registers are 32 bits. Reserved bits read 0 and ignore writes. Registers
+marked core live in the core domain: an access to them, and to every window,
+waits for a request and acknowledge handshake with ``apb_pready`` held low,
+and returns ``apb_pslverr`` while the core is in reset.
+
+======= ===================== ====== ======= ==========================================
+Offset  Name                  Access Domain  Contents
+======= ===================== ====== ======= ==========================================
+0x000   ID                    RO     apb     0x4E534501
+0x004   CONTROL               WO     core    bit 0 START, bit 1 ARM_UPLOAD, bit 2 BIST
+0x008   STATUS                RO     core    see below
+0x00C   IRQ_STATUS            RW1C   apb     bit 0 UPDATE_DONE, bit 1 UPLOAD_DONE, bit 2 BIST_DONE
+0x010   IRQ_ENABLE            RW     apb     same bits, reset 0
+0x014   SHIFT                 RW     apb     bits 2:0, 0 to 5, reset 5
+0x018   ENERGY_THRESHOLD      RW     apb     bits 31:0, units 2^-24, reset 0
+0x01C   EIGEN_THRESHOLD       RW     apb     bits 15:0 signed Q1.15, reset 0
+0x020   MAX_RANK              RW     apb     bits 2:0, 0 to 4, reset 4
+0x024   RESULT                RO     core    bits 2:0 rank, bits 7:4 sweeps, bits 31:16 steps
+0x028   BIST_RESULT           RO     core    bits 4:0 first failing bank, bit 8 fail
+0x040   EIGENVALUE0..15       RO     core    sorted entry j at 0x040 + 4j: bits 15:0 value,
+                                             bits 19:16 slot
+0x1000  MATRIX window         RW     core    loaded matrix element (i, j) at 0x1000 + 64i + 4j
+0x2000  EIGENVECTOR window    RO     core    V element (row k, slot s) at 0x2000 + 64k + 4s
+0x4000  WEIGHT window         RO     core    set w, beam b, element k at
+                                             0x4000 + 0x2000w + 64b + 4k
+======= ===================== ====== ======= ==========================================
+
+STATUS bits: 0 BUSY (update running), 1 UPLOAD_ARMED, 2 UPLOAD_COMPLETE, 3
+ACTIVE_SET, 4 SET0_VALID, 5 SET1_VALID, 6 BIST_BUSY, 7 BIST_DONE, 8 BIST_FAIL,
+9 START_REFUSED (the last start was refused), 10 ARM_REFUSED (the last arming
+was refused). Bits 9 and 10 clear at the next accepted command of their kind.
+
+Window elements are Q1.15 complex, real part in bits 15:0. The eigenvector
+window reads the copy that the last update finished in. Bank numbers in
+BIST_RESULT count MB0-MB7 as 0-7, EB0-EB3 as 8-11 and WB0-WB7 as 12-19.
+
+``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. An event sets
+its IRQ_STATUS bit a few ``apb_clk`` cycles after the core raises it.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+``apb_pslverr`` is high, and nothing changes, for:
+
+- an address outside the map, a write to a read-only register or window, and
+  a read of CONTROL;
+- SHIFT above 5 and MAX_RANK above 4;
+- any core register or window while the core is in reset;
+- any window access while an update or BIST runs (no bank is touched);
+- START refused: an update or BIST is running, the upload-complete flag is
+  clear, or an upload is armed;
+- ARM_UPLOAD refused: an update or BIST is running;
+- BIST refused: an update or BIST is running.
+
+A write to CONTROL with more than one command bit set is refused. The
+configuration (SHIFT, both thresholds, MAX_RANK) is copied with the START
+request into holding registers that no reset clears, and the core takes it
+from them, so an update always runs with one whole programmed configuration.
+
+Outcome where requests meet
+---------------------------
+
+================================================ ================================================
+Case                                             Outcome
+================================================ ================================================
+APB window access during an update or BIST       pslverr, no bank access
+Window read of a weight bank that the east       waits at most three cycles for a free bank cycle;
+port or the upload uses                          returns the value before or after a same-cycle
+                                                 upload write (order free)
+Window read of a word being uploaded             old or new word (order free)
+Beam request across the swap                     the set active in cycle 0 is read to the end
+Beam request mid-burst                           ends the old burst (see East port)
+START while busy, or without a complete upload   refused, START_REFUSED set
+ARM_UPLOAD during an update or BIST              refused, ARM_REFUSED set
+ARM_UPLOAD while armed                           restarts the upload at word 0, flag cleared
+BIST pin or command while busy                   ignored (pin) or refused (command)
+Two requests to one bank in one cycle            cannot occur; an RTL assertion checks it
+================================================ ================================================
+
+Resets
+------
+
+Each reset must be held low for at least 100 ns, which is five ``apb_clk``
+cycles and thirteen ``core_clk`` cycles, with both clocks running. That covers
+the two-flop synchronizer of each reset in its own domain and in the other.
+
+``core_rst_n`` alone aborts an update or BIST, empties every pipeline, drops
+``up_ready`` and ``bf_wt_valid``, disarms the upload, clears the
+upload-complete flag, both weight-set valid bits and the active-set pointer
+(set 0), and makes core register and window accesses return pslverr. It
+leaves SRAM contents as they are, so the loaded matrix survives. An APB
+access waiting for the core completes with pslverr. Events in flight are lost
+and no event is raised.
+
+``apb_rst_n`` alone returns the APB registers (IRQ_STATUS, IRQ_ENABLE, SHIFT,
+the thresholds, MAX_RANK) to their reset values and lets a running update or
+BIST finish. A command in flight is lost: either it has reached the core and
+acts there, or it does nothing. Its completion event is lost if it comes
+during the reset.
+
+No port takes a transfer while the logic behind it is in reset. The first
+access after a reset ends is served normally: for the core, the first rising
+edge of ``core_clk`` after the synchronized reset has ended can take a beam
+request or an upload word.
+
+Tile ports
+----------
+
+The tile is clocked by ``core_clk`` and reset by the top's synchronized core
+reset on ``core_rst_n``. Every ``in_`` port is registered at the tile's edge,
+and every ``out_`` port comes from a flop.
+
+================== ===== ===== ==================================================
+Port               Dir   Width Use
+================== ===== ===== ==================================================
+core_clk           in    1     clock
+core_rst_n         in    1     reset, active low, synchronous to core_clk
+in_pivot_valid     in    1     a pivot for one local pair
+in_pivot_pair      in    1     local pair 0 or 1
+in_pivot_parity    in    1     direction buffer to write
+in_pivot_app       in    16    real part of A_pp, Q1.15
+in_pivot_aqq       in    16    real part of A_qq, Q1.15
+in_pivot_apq       in    32    A_pq, complex Q1.15
+in_pair_valid      in    1     an element pair to rotate
+in_pair_select     in    1     local pair whose directions apply
+in_pair_parity     in    1     direction buffer to use
+in_pair_xp         in    32    x_p, complex Q1.15
+in_pair_xq         in    32    x_q, complex Q1.15
+out_pair_valid     out   1     a rotated pair
+out_pair_xp        out   32    x_p', complex Q1.15
+out_pair_xq        out   32    x_q', complex Q1.15
+out_solve_done     out   1     pulse: the directions of one local pair are written
+out_solve_pair     out   1     which local pair
+scan_en            in    1     shift enable
+test_mode          in    1     test mode
+scan_in            in    4     chains
+scan_out           out   4     chains
+================== ===== ===== ==================================================
+
+A pivot presented with ``in_pivot_valid`` in cycle 0 has its directions
+written into buffer ``in_pivot_parity`` so that an element pair presented in
+cycle ``ANGLE_LATENCY`` (18) uses them, and ``out_solve_done`` is high in that
+cycle. A second pivot may follow in any later cycle; the tile starts it as
+soon as CORDIC A is free, so the second of two pivots given together is done
+in cycle 26. At most one pivot per local pair and parity may be pending.
+
+An element pair presented in cycle c appears at ``out_pair_*`` in cycle c +
+``ROTATE_LATENCY`` (16), one pair a cycle without back-pressure. A pivot for
+parity P must not be given while pairs that use parity P are in the tile.
+``out_pair_xp`` and ``out_pair_xq`` are 0 when ``out_pair_valid`` is low.
+
+In the top, tile t takes ``scan_in[4t+3:4t]`` and drives
+``scan_out[4t+3:4t]``.

@@ -1,0 +1,421 @@
+Melilot-NSE specification
+=========================
+
+Melilot-NSE is the null-steering engine of one antenna panel. Ground control
+loads a 16x16 Hermitian steering matrix that describes the region to be
+protected. The engine finds the matrix's dominant eigenvectors by cyclic
+Jacobi and projects each of 128 beams of 16 complex weights onto their
+orthogonal complement. The beamformer reads the projected weights at the east
+port.
+
+The design has two levels on IHP SG13G2. The rotation tile (``nse_tile``) is
+hardened once and placed four times. The top (``nse_top``) holds the 20 SRAMs,
+the control, the feeders and the projection. Everything runs on ``core_clk``
+(7.5 ns) except the APB register file on ``apb_clk`` (20 ns).
+
+The ports, registers and the outcome of colliding requests are in
+``interface.rst``. This document gives the algorithm exactly enough that the
+reference model and the RTL agree bit for bit, and the budgets that size the
+implementation.
+
+Number formats
+--------------
+
+We store every matrix, eigenvector and weight element as complex Q1.15: 32
+bits, real part in bits 15:0 and imaginary part in bits 31:16, each a 16-bit
+two's complement number in units of 2^-15. Two elements share a 64-bit word,
+the lower-numbered element in bits 31:0.
+
+The following operations are used throughout.
+
+``rne(x, n)``
+   Divide the integer ``x`` by 2^n and round to the nearest integer, ties to
+   even. ``rne(x, 0) = x``.
+
+``sat16(x)``
+   Clamp to the range -32768 to 32767.
+
+``x >>> n``
+   Arithmetic shift right, that is floor(x / 2^n). For n at or above the word
+   width the result is 0 or -1.
+
+``conj(e)``
+   ``(re, sat16(-im))``. The imaginary part -1.0 becomes 1 - 2^-15.
+
+The CORDICs work on 20-bit two's complement numbers. The phase and theta
+CORDICs use Q3.17 (units of 2^-17, range -4 to 4). A Q1.15 value enters them
+shifted left by 2 bits. CORDIC B uses Q5.15 (units of 2^-15, range -16 to 16),
+because its input and gain reach about 15.5.
+
+The CORDIC gain for N micro-rotations is K = prod(sqrt(1 + 2^-2i)), i = 0 to
+N-1, which is 1.64676 for every allowed N. Two integer constants are derived
+from it:
+
+======================= ========= =======================================
+Constant                Value     Definition
+======================= ========= =======================================
+``GAIN_INVERSE``        79594     round(2^17 / K)
+``GAIN``                107922    round(2^16 * K)
+======================= ========= =======================================
+
+Gain correction of a Q3.17 value ``v`` is ``(v * GAIN_INVERSE) >>> 17``, with
+the full product kept before the shift.
+
+N, the number of micro-rotations of every CORDIC, is the package parameter
+``CORDIC_STEPS``. It must be 14, 16 or 18, and the tile refuses other values at
+elaboration. We chose 16 from the first synthesis.
+
+Jacobi rotation
+---------------
+
+For a pair of indices (p, q) with pivot a = A_pq = \|a\| e^{i phi}, the rotation
+is J = D R with D = diag(1, e^{-i phi}) and R the real rotation by theta, where
+tan(2 theta) = 2 \|a\| / (A_pp - A_qq) and \|theta\| is at most 45 degrees.
+J^H A J zeroes the pivot.
+
+The tile performs one operation on an element pair, the rotation operation
+
+   (x_p, x_q) -> R^T (x_p, e^{i phi} x_q),
+
+which is J^H applied to a column of the two rows p and q. Every other use is
+built from it in the top:
+
+- Rows p and q of a matrix are rotated (J^H from the left) by applying the
+  operation to (A_pj, A_qj) for every column j.
+- Columns p and q of a matrix are rotated (J from the right) by applying the
+  operation to (conj(A_ip), conj(A_iq)) and conjugating the result, for every
+  row i. The eigenvector matrix V is updated the same way, V' = V J.
+
+Angle solver
+~~~~~~~~~~~~
+
+The angle solver receives three Q1.15 numbers: ``app`` and ``aqq`` (the real
+parts of A_pp and A_qq) and ``apq`` = (ar, ai). It produces the phase
+directions (one pre-rotation bit ``dpre`` and N bits ``d``) and the theta
+directions (N bits ``f``). A direction bit 1 means +1 and 0 means -1.
+
+CORDIC A, vectoring in Q3.17::
+
+   x = ar << 2
+   y = ai << 2
+   if ai >= 0:  dpre = 1;  (x, y) = (y, -x)      # turn by -90 degrees
+   else:        dpre = 0;  (x, y) = (-y, x)      # turn by +90 degrees
+   for i in 0 .. N-1:
+       d[i] = (y >= 0)
+       s = +1 if d[i] else -1
+       (x, y) = (x + s * (y >>> i), y - s * (x >>> i))
+   m = x                                         # about K |apq|
+
+CORDIC B, vectoring in Q5.15 with double-angle micro-rotations::
+
+   neg = (app < aqq)
+   dif = (aqq - app) if neg else (app - aqq)     # 17 bits, not negative
+   x = (dif * GAIN) >>> 16
+   y = -(m >>> 1) if neg else (m >>> 1)
+   for i in 0 .. N-1:
+       f[i] = (y >= 0)
+       s = +1 if f[i] else -1
+       (x, y) = (x + 2 * s * (y >>> i) - (x >>> 2i),
+                 y - 2 * s * (x >>> i) - (y >>> 2i))
+
+Both assignments in a loop body use the values from before the step. CORDIC A
+and CORDIC B each perform two micro-rotations a cycle. The direction of the
+second comes from the sign of the first result in the same cycle, so each
+CORDIC holds a one-cycle loop that timing must close without exception.
+
+Negating both of B's inputs when A_pp < A_qq keeps \|theta\| at or below 45
+degrees. Multiplying the difference by the gain while A runs lets B start from
+A's last cycle.
+
+Rotation operation
+~~~~~~~~~~~~~~~~~~
+
+Inputs x_p = (a, b) and x_q = (c, d), each part Q1.15, and the pair's
+direction bits. Phase rotation of x_q by +phi in Q3.17::
+
+   (u, v) = (c << 2, d << 2)
+   if dpre: (u, v) = (-v, u)                      # turn by +90 degrees
+   else:    (u, v) = (v, -u)                      # turn by -90 degrees
+   for i in 0 .. N-1:
+       s = +1 if d[i] else -1
+       (u, v) = (u - s * (v >>> i), v + s * (u >>> i))
+   u = (u * GAIN_INVERSE) >>> 17
+   v = (v * GAIN_INVERSE) >>> 17
+
+Theta rotation, done twice, for (x, y) = (a << 2, u) and (x, y) = (b << 2,
+v)::
+
+   for i in 0 .. N-1:
+       s = +1 if f[i] else -1
+       (x, y) = (x + s * (y >>> i), y - s * (x >>> i))
+   x = (x * GAIN_INVERSE) >>> 17
+   y = (y * GAIN_INVERSE) >>> 17
+
+The results are rounded and saturated to Q1.15, ``sat16(rne(x, 2))``. The
+first rotation gives the real parts of x_p' (from a) and x_q' (from u); the
+second gives the imaginary parts.
+
+The phase CORDIC therefore uses A's directions inverted, and the theta
+CORDICs use B's directions as they are. No intermediate value leaves its
+range for Q1.15 inputs: the phase CORDIC peaks at sqrt(2) K = 2.33 and the
+theta CORDICs at sqrt(3) K = 2.85.
+
+Ordering
+--------
+
+One step rotates eight disjoint pairs. The engine keeps the matrix permuted so
+that the pairs of the current step are always the slots (2k, 2k+1), k = 0 to
+7, for rows and for columns alike. Slot s of step 0 holds index s, so the
+first step rotates the pairs (0, 1), (2, 3) up to (14, 15).
+
+Between steps every slot moves by the fixed permutation sigma of the
+round-robin (parallel cyclic) ordering. Slot 0 stays put and the other 15
+slots form one cycle:
+
+======= == == == == == == == == == == == == == == == ==
+s        0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15
+sigma(s) 0  2  4  1  6  3  8  5 10  7 12  9 14 11 15 13
+======= == == == == == == == == == == == == == == == ==
+
+Every pair of indices meets exactly once in 15 steps, which make a sweep, and
+after a sweep the slots are back in index order. Because sigma is fixed, the
+column permutation is wiring in the feeders.
+
+Pair k of a step is rotated by tile k / 2 (integer division). Tile t solves
+the angles of its own two pairs, 2t and 2t + 1, called its local pairs 0 and
+1.
+
+Update
+------
+
+An update runs as follows.
+
+1. Scale. Pass 1 of step 0 reads the loaded matrix and divides every real and
+   imaginary part by 2^s, ``rne(x, s)``, with s the programmed shift (0 to 5,
+   5 after reset). A legal Q1.15 matrix can have eigenvalues up to about 22;
+   with s = 5 no element of any rotated copy can exceed the spectral norm
+   divided by 32, so nothing saturates. The pivots of step 0 are read from the
+   loaded matrix and scaled the same way.
+2. Steps. Each step has an angle solve, pass 1, pass 2 and the eigenvector
+   pass, defined below. The pivots of step k+1 are taken from pass 2 of step
+   k as it writes them.
+3. Energy and stop. The off-diagonal energy of a sweep is the sum of
+   ``ar*ar + ai*ai`` over its 120 pivots, the exact Q1.15 integers that enter
+   the angle solver, so it is in units of 2^-30 and carries no CORDIC gain.
+   After the 15th step of a sweep the energy is compared with the programmed
+   threshold T (units of 2^-24). The update stops after that sweep if the
+   energy is below T * 64, or if it was the eighth sweep. With T = 0 all eight
+   sweeps run.
+4. Sort and rank. The eigenvalues are the real parts of the diagonal of the
+   final matrix, in slots. They are sorted in descending order, ties going to
+   the lower slot. The rank r is the number of eigenvalues at or above the
+   programmed eigenvalue threshold (16-bit signed, same units as the scaled
+   matrix), capped at the programmed maximum rank (0 to 4). The eigenvectors
+   of the first r sorted entries are selected: sorted entry j has slot s_j,
+   and its eigenvector is column s_j of V.
+5. Projection. Every beam of the staging weight set is projected in place
+   (below). With r = 0 no beam is rewritten.
+6. Swap. The staging set becomes the active set.
+
+Pass 1 rotates rows: for each pair k and each column slot j, the operation is
+applied to (A_{2k,j}, A_{2k+1,j}) with pair k's directions. The result is
+written to the working copy B in the same places.
+
+Pass 2 rotates columns of copy B: for each row slot i and pair k, the
+operation is applied to (conj(B_{i,2k}), conj(B_{i,2k+1})) and the result is
+conjugated. Each resulting row i is written to copy A as row sigma(i), with the
+element of column slot u moved to column slot sigma(u). Copy A then holds the
+rotated matrix in the slots of the next step.
+
+The eigenvector pass updates V, which is 16 rows (antenna elements, never
+permuted) by 16 columns (in slots). For each row r and pair k the operation is
+applied to (conj(V_{r,2k}), conj(V_{r,2k+1})) and the result is conjugated. The
+row is written to the other copy of V with column slot u moved to sigma(u).
+Before step 0 V is (1 - 2^-15) times the identity (0x00007FFF on the
+diagonal), which the feeder supplies without reading memory.
+
+The pivots of the next step's pair k are taken from the rows that pass 2
+writes: A_pp is the real part of the new row 2k at column 2k, A_qq the real
+part of the new row 2k+1 at column 2k+1, and A_pq the new row 2k at column
+2k+1. The eigenvalues after the last step are the real parts of the same
+diagonal elements.
+
+Projection
+~~~~~~~~~~
+
+For each beam with weights w_0 to w_15 and each selected eigenvector v_j =
+column s_j of V, j = 0 to r-1::
+
+   acc_j  = sum over k of conj(V[k][s_j]) * w_k        # units of 2^-30
+   alpha_j = sat(rne(acc_j, 18)) in Q4.12                # 16 bits per part
+
+   acc_k  = (w_k << 12) - sum over j of V[k][s_j] * alpha_j   # units of 2^-27
+   w'_k   = sat16(rne(acc_k, 12))                        # per part
+
+Each product is a complex product of 16-bit parts, so the unit does one
+complex 16x16 multiply-accumulate a cycle, 32r a beam. The accumulators hold
+every product exactly (37 bits for alpha, 36 for the output). alpha
+has a sign, three integer bits and 12 fraction bits, because \|alpha\| can reach
+the norm of w (up to 5.66). Its saturation to -32768 to 32767 never acts for
+legal inputs.
+
+Memories
+--------
+
+========== =============================== ==========================================
+Banks      Macro                           Contents
+========== =============================== ==========================================
+MB0-MB3    RM_IHPSG13_1P_64x64_c2_bm_bist  words 0-31 loaded matrix L, 32-63 copy A
+MB4-MB7    RM_IHPSG13_1P_64x64_c2_bm_bist  words 0-31 copy B, 32-63 not used
+EB0-EB1    RM_IHPSG13_1P_64x64_c2_bm_bist  eigenvector copy X
+EB2-EB3    RM_IHPSG13_1P_64x64_c2_bm_bist  eigenvector copy Y
+WB0-WB3    RM_IHPSG13_1P_256x64_c2_bm_bist weight set 0
+WB4-WB7    RM_IHPSG13_1P_256x64_c2_bm_bist weight set 1
+========== =============================== ==========================================
+
+Every macro sits behind a wrapper (``nse_sram_64x64``, ``nse_sram_256x64``)
+that registers the request beside the macro's pins, ties A_DLY high and
+registers the read data beside the pins. A request presented in cycle c is
+taken by the macro at the end of cycle c+1 and its read data is available in
+cycle c+3. The macro's clock-to-output of 5.3 ns at the slow corner leaves
+about 1.1 ns for the capture flops, so they share the macro's clock branch.
+
+Matrix layout
+~~~~~~~~~~~~~
+
+Word m (m = 0 to 7) of a row holds column slots 2m and 2m+1, that is both
+columns of pair m. Row slot s, word m of a matrix copy is in bank
+(s + m/2) mod 4 of its group at address base + 2s + (m mod 2), with base 0 for
+L and B and 32 for A. The loaded matrix is written by index, which is the slot
+order of step 0.
+
+With this layout every access pattern of the passes hits four different banks
+each cycle:
+
+- Pass 1, tile t, pair 2t + h, cycle n of the pass: row slot 4t + 2h + (n mod
+  2), word ((n/2 mod 8) + 2t) mod 8. The four tiles are in different banks.
+- Pass 2: two cycles a row, words 2t and 2t+1 to tile t; the four words of a
+  cycle are in banks s, s+1, s+2 and s+3.
+- Pass 2 writes: the even words of a row in one cycle and the odd words in the
+  next.
+
+Pass 1 reads L or A in MB0-MB3 and writes B in MB4-MB7. Pass 2 reads B and
+writes A. So reads and writes never meet in one bank.
+
+Eigenvector layout
+~~~~~~~~~~~~~~~~~~
+
+Row r (antenna element) word m of a copy is in the copy's bank m / 4 at address
+4r + (m mod 4). The pass reads words m and m+4 of one row in one cycle, two
+words a cycle, and writes the new row's words in the same pairs. Copy X is
+read while Y is written, and the copies alternate every step; step 0 reads the
+identity and writes X.
+
+Weight layout
+~~~~~~~~~~~~~
+
+Beam b word m holds elements 2m and 2m+1 and is in bank m mod 4 of its set at
+address 2b + m/4. A burst reads words 0 to 7 in order, one bank a cycle. The
+upload writes word n of its 1,024 to beam n/8, word n mod 8.
+
+Schedule and budget
+-------------------
+
+The rotators take one element pair a cycle in each tile and return it
+``ROTATE_LATENCY`` cycles later (16 at N = 16: input register, six phase
+stages of three micro-rotations, gain, six theta stages, gain, rounding). The
+angle solve of a pair takes ``ANGLE_LATENCY`` = N + 2 cycles from the input
+register to the directions; the second local pair's CORDIC A starts as soon
+as the first leaves it.
+
+Within a step the tiles are fed as follows:
+
+- Pass 1: 32 cycles, every tile every cycle.
+- Pass 2: 32 cycles. It reads copy B, so it starts once pass 1's last word is
+  written.
+- Eigenvector pass: 64 cycles at two words a cycle, in the cycles that the
+  matrix passes leave free (the wait before pass 2 and after it).
+- The next step's pass 1 starts when the eigenvector pass has issued its last
+  pair and all eight next angle solves are done. Pass 2 writes rows in order of
+  their new slot, so each tile's pivots come as early as they can.
+
+With the wrapper's three cycles of read latency and two cycles of feeder
+registers, pass 2 starts about 22 cycles after pass 1 ends, and the last
+angle solve ends about 40 cycles after pass 2 has issued its last pair. A step
+then takes about 140 cycles:
+
+=============================== ========= ================================
+Item                            Cycles    Note
+=============================== ========= ================================
+pass 1                          32
+wait for pass 1's writes        22        eigenvector pass runs
+pass 2                          32
+last pivot and angle solve      40        eigenvector pass ends
+step                            about 126-140
+120 steps                       about 16,800
+projection, 128 beams           about 17,400  128 MACs and turnaround a beam
+start, sort, rank, swap         about 300
+full update                     about 34,500  limit 36,000
+=============================== ========= ================================
+
+The bench measures the real figure (``update_cycles``), and the model's
+schedule estimate is kept beside it.
+
+Weight sets and the ports
+-------------------------
+
+The two weight sets ping-pong. The active set serves the east port; the other
+is the staging set. An upload writes the staging set, an update projects the
+staging set in place, and at completion the roles swap for every request
+accepted after that cycle. A new update therefore needs a new upload.
+
+Each set has a valid bit. It is cleared by the core reset, by BIST and when a
+projection of that set starts, and set when it completes. A request to a set
+that is not valid returns no words.
+
+An upload-complete flag is set by the 1,024th word. Arming an upload, BIST, the
+start of a projection and the core reset clear it. A start is refused unless
+the flag is set and no upload is armed. Arming is refused during an update and
+during BIST, and the upload's target set is fixed from arming to its last
+word. After a swap the upload port stays not ready until the last burst from
+the set just taken off the port has been read.
+
+Clocks, resets and modes
+------------------------
+
+======== ========== ============================================
+Clock    Period     Use
+======== ========== ============================================
+core_clk 7.5 ns     everything except the register file
+apb_clk  20 ns      APB register file, asynchronous to core_clk
+======== ========== ============================================
+
+Both clocks run at 25 MHz (40 ns) in scan shift, with ``scan_en`` and
+``test_mode`` at 1.
+
+Each reset is sampled by a two-flop synchronizer on its own clock, for
+assertion as well as deassertion, so every flop of a domain enters and leaves
+reset on the same clock edge. An access already taken by an SRAM's request
+register therefore completes with a consistent address, and no access is
+started from logic that is being cleared. Each reset is also synchronized into
+the other domain, where it clears that domain's end of every handshake and
+event toggle. In test mode the synchronizers are bypassed and the pins reset
+the logic directly.
+
+Clock gates are ``nse_clock_gate`` (sg13g2_slgcp_1, enable forced by
+``scan_en``). Synchronizers are ``nse_sync``.
+
+Scan and BIST
+-------------
+
+Full scan, one clock domain a chain. Each tile has four chains on
+``scan_in[4t+3:4t]``. The top has three ``core_clk`` chains on
+``scan_in[18:16]`` and one ``apb_clk`` chain on ``scan_in[19]``. No chain ends
+on the first stage of a synchronizer.
+
+BIST runs a March C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0),
+with 0 and 1 meaning words of all zeros and all ones, on every bank through its BIST
+port, one bank at a time from MB0 to WB7. It reports the first failing bank.
+It starts only while the engine is idle, keeps one idle cycle on each side of
+every change of A_BIST_EN, clears both weight-set valid bits and the
+upload-complete flag, and leaves every bank's contents undefined.
