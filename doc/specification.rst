@@ -259,6 +259,34 @@ has a sign, three integer bits and 12 fraction bits, because \|alpha\| can reach
 the norm of w (up to 5.66). Its saturation to -32768 to 32767 never acts for
 legal inputs.
 
+Accuracy
+~~~~~~~~
+
+The model is checked against a floating-point eigendecomposition (``make
+model``). The figures below come from that check, on matrices with the largest
+eigenvalues that a legal Q1.15 input allows. The null depth is the largest
+ratio, over beams, of \|u_j^H w'\| to \|w\|, where u_j is a floating-point
+eigenvector of the loaded matrix.
+
+=========================== ===== ====== ===================== ============
+Case                        Shift Rank   Worst null, per u_j   Median
+=========================== ===== ====== ===================== ============
+0.5 a a^H, lambda 8         5     1      -44.9 dB              -52.7 dB
+same, stopped at sweep 2    5     1      -51.7 dB              -61.4 dB
+full-scale, lambda 20.4     5     1      -54.2 dB              -61.7 dB
+rank-4 subspace, lambda 8.1 5     4      -49, -39, -36, -30 dB -46.6 dB
+same, shift 4               4     4      -55, -45, -40, -38 dB -53.5 dB
+=========================== ===== ====== ===================== ============
+
+The weaker eigenvectors set the depth. Every rotation rounds the scaled
+working matrix to 16 bits, which adds up to 30 to 70 LSB over 120 rotations,
+and an eigenvector moves by about that error over its eigenvalue gap. The
+truncating CORDIC shifts also bias the matrix slowly, so the off-diagonal
+energy stops falling after three or four sweeps and then creeps up. Firmware
+gets the deepest null by programming the smallest shift that the matrix's
+norm allows and an energy threshold just above the floor that the first
+sweeps reach.
+
 Memories
 --------
 
