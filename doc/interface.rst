@@ -31,7 +31,7 @@ bf_req_valid             in    1     core_clk  east; beam request
 bf_req_beam              in    7     core_clk  east; beam number
 bf_wt_valid              out   1     core_clk  east; weight word valid
 bf_wt_data               out   64    core_clk  east; two complex weights
-bist_start               in    1     core_clk  south; start BIST, a pulse or level
+bist_start               in    1     core_clk  south; a rising edge starts BIST
 bist_done                out   1     core_clk  south; BIST has finished
 bist_fail                out   1     core_clk  south; a bank failed
 scan_en                  in    1               south; shift enable
@@ -130,7 +130,8 @@ window reads the copy that the last update finished in. Bank numbers in
 BIST_RESULT count MB0-MB7 as 0-7, EB0-EB3 as 8-11 and WB0-WB7 as 12-19.
 
 ``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. An event sets
-its IRQ_STATUS bit a few ``apb_clk`` cycles after the core raises it.
+its IRQ_STATUS bit two to four ``apb_clk`` cycles after the core raises it,
+and ``irq`` follows one cycle later.
 
 Error responses
 ~~~~~~~~~~~~~~~
@@ -149,8 +150,9 @@ Error responses
 
 A write to CONTROL with more than one command bit set is refused. The
 configuration (SHIFT, both thresholds, MAX_RANK) is copied with the START
-request into holding registers that no reset clears, and the core takes it
-from them, so an update always runs with one whole programmed configuration.
+request into holding registers that no reset clears. The core copies it from
+them into its own registers in the cycle it accepts the START and uses only
+that copy, so an update always runs with one whole programmed configuration.
 
 Outcome where requests meet
 ---------------------------
@@ -159,16 +161,24 @@ Outcome where requests meet
 Case                                             Outcome
 ================================================ ================================================
 APB window access during an update or BIST       pslverr, no bank access
-Window read of a weight bank that the east       waits at most three cycles for a free bank cycle;
-port or the upload uses                          returns the value before or after a same-cycle
-                                                 upload write (order free)
+Window read of a weight bank that the east       waits for a cycle in which that bank is free;
+port or the upload uses                          with requests every cycle it waits until they stop
 Window read of a word being uploaded             old or new word (order free)
 Beam request across the swap                     the set active in cycle 0 is read to the end
 Beam request mid-burst                           ends the old burst (see East port)
 START while busy, or without a complete upload   refused, START_REFUSED set
 ARM_UPLOAD during an update or BIST              refused, ARM_REFUSED set
-ARM_UPLOAD while armed                           restarts the upload at word 0, flag cleared
+ARM_UPLOAD while armed                           restarts the upload: words taken before the
+                                                 command reaches the core keep their places, the
+                                                 next word taken is word 0; flag cleared
 BIST pin or command while busy                   ignored (pin) or refused (command)
+BIST pin and BIST command in one cycle           one BIST run
+BIST while an upload is armed                    runs; the upload is disarmed
+IRQ_STATUS write-1-to-clear at the edge where    the event wins: the bit stays set
+the event sets that bit
+Swap at the edge that takes a beam request       order free: that request reads either set
+Core reset during a window write                 order free: the element is written or not;
+                                                 pslverr in both cases
 Two requests to one bank in one cycle            cannot occur; an RTL assertion checks it
 ================================================ ================================================
 
@@ -193,10 +203,16 @@ BIST finish. A command in flight is lost: either it has reached the core and
 acts there, or it does nothing. Its completion event is lost if it comes
 during the reset.
 
-No port takes a transfer while the logic behind it is in reset. The first
-access after a reset ends is served normally: for the core, the first rising
-edge of ``core_clk`` after the synchronized reset has ended can take a beam
-request or an upload word.
+No port takes a transfer while the logic behind it is in reset. Because each
+reset is synchronized, the logic enters reset at the third rising edge of its
+clock after the pin falls and leaves it at the third rising edge after the
+pin rises. Upload words and beam requests taken at the two edges after
+``core_rst_n`` falls are discarded, and ``up_ready`` and ``bf_wt_valid`` are low
+from the third edge. The first access after a reset ends is served normally:
+the third rising edge of ``core_clk`` after ``core_rst_n`` rises can take a beam
+request or an upload word, and the third rising edge of ``apb_clk`` after
+``apb_rst_n`` rises can take an APB access. After a core reset the eigenvector
+window reads copy X.
 
 Tile ports
 ----------

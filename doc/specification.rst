@@ -124,7 +124,10 @@ second comes from the sign of the first result in the same cycle, so each
 CORDIC holds a one-cycle loop that timing must close without exception.
 
 Negating both of B's inputs when A_pp < A_qq keeps \|theta\| at or below 45
-degrees. Multiplying the difference by the gain while A runs lets B start from
+degrees, up to the CORDIC's resolution, for a nonzero pivot. A pivot of zero,
+or one whose vector lies exactly on an axis, can give a larger angle (99.9
+degrees for A_pq = 0 and A_pp = A_qq); the rotation is still exact for that
+block and only costs convergence. Multiplying the difference by the gain while A runs lets B start from
 A's last cycle.
 
 Rotation operation
@@ -364,26 +367,32 @@ Within a step the tiles are fed as follows:
 - Eigenvector pass: 64 cycles at two words a cycle, in the cycles that the
   matrix passes leave free (the wait before pass 2 and after it).
 - The next step's pass 1 starts when the eigenvector pass has issued its last
-  pair and all eight next angle solves are done. Pass 2 writes rows in order of
-  their new slot, so each tile's pivots come as early as they can.
+  pair and all eight next angle solves are done.
+
+Pass 2 writes the new rows in the order of new slots 0, 1, 4, 5, 8, 9, 12, 13,
+2, 3, 6, 7, 10, 11, 14, 15. The pivots of every tile's local pair 0 then come
+first and those of local pair 1 sixteen cycles later, so no pivot waits for
+CORDIC A and every angle solve takes ``ANGLE_LATENCY`` cycles from the tile's
+input register, within the limit of 20 x N / 16.
 
 With the wrapper's three cycles of read latency and two cycles of feeder
-registers, pass 2 starts about 22 cycles after pass 1 ends, and the last
-angle solve ends about 40 cycles after pass 2 has issued its last pair. A step
-then takes about 140 cycles:
+registers, pass 2 starts about 23 cycles after pass 1 ends, and the last
+angle solve ends about 40 cycles after pass 2 has issued its last pair. The
+eigenvector pass needs 64 issue cycles, so it sets the end of the step at
+about 134 cycles:
 
 =============================== ========= ================================
 Item                            Cycles    Note
 =============================== ========= ================================
 pass 1                          32
-wait for pass 1's writes        22        eigenvector pass runs
+wait for pass 1's writes        23        eigenvector pass runs
 pass 2                          32
-last pivot and angle solve      40        eigenvector pass ends
-step                            about 126-140
-120 steps                       about 16,800
+rest of the eigenvector pass    41        angle solves end within it
+step                            about 134
+120 steps                       about 16,100
 projection, 128 beams           about 17,400  128 MACs and turnaround a beam
 start, sort, rank, swap         about 300
-full update                     about 34,500  limit 36,000
+full update                     about 33,800  limit 36,000
 =============================== ========= ================================
 
 The bench measures the real figure (``update_cycles``), and the model's
@@ -402,7 +411,8 @@ projection of that set starts, and set when it completes. A request to a set
 that is not valid returns no words.
 
 An upload-complete flag is set by the 1,024th word. Arming an upload, BIST, the
-start of a projection and the core reset clear it. A start is refused unless
+start of a projection and the core reset clear it. BIST also disarms an armed
+upload, so the rest of that upload is never taken. A start is refused unless
 the flag is set and no upload is armed. Arming is refused during an update and
 during BIST, and the upload's target set is fixed from arming to its last
 word. After a swap the upload port stays not ready until the last burst from
@@ -433,6 +443,64 @@ the logic directly.
 Clock gates are ``nse_clock_gate`` (sg13g2_slgcp_1, enable forced by
 ``scan_en``). Synchronizers are ``nse_sync``.
 
+Floorplan, power and clock
+--------------------------
+
+The figures here are the first cut, sized from the estimates; the placed
+figures are in ``runs/``. Utilization is taken as OpenROAD's floorplan computes
+it: standard cells, SRAMs and tiles over the core area, after the scan flops
+are in and before repair.
+
+The tile is square, logic only, at 58% utilization, which gives about 700 to
+800 um a side for 17,000 cells of 15 to 20 um2. Its data pins are on the north
+edge, facing the crossbar strip of the top, and its scan pins on the south
+edge. Signals use Metal1 to Metal4. The grid is the Metal1 rails and Metal5,
+which carries the tile's supply pins. Metal5 runs the same way as the rails,
+so a Metal5 strap lies over every rail; Metal5 is then full over the tiles and
+no top signal crosses them.
+
+The top is a rectangle of about 1.5:1, long side east-west, at 52%::
+
+            north: APB, irq, clocks and resets
+   +----------------------------------------------------------------+
+   | APB file, | MB stack     | EB stack,     | proj. | WB stack     |
+ W | upload    | MB0-MB7      | one WB pair   | unit, | three WB     | E
+   | buffer,   | (4 facing    | (3 facing     | port  | pairs        |
+   | BIST,     |  pairs)      |  pairs)       | pipe  |              |
+   | sort      |              |               |       |              |
+   |----------------------------------------------------------------|
+   |   feeders, crossbar, sweep scheduler (strip over the tiles)    |
+   |----------------------------------------------------------------|
+   |   T0     |   T1     |   T2     |   T3     (30 um channels)     |
+   +----------------------------------------------------------------+
+            south: scan, BIST
+
+- The macros total 1.351 mm2 (twelve 64x64 of 784.48 x 64.36 um and eight
+  256x64 of 784.48 x 118.78 um). With four tiles of about 0.55 mm2 and 13,000
+  cells of top logic the die is about 3.6 to 4.3 mm2 at 52%.
+- Tiles sit in one row along the south edge, west to east, unrotated, with
+  channels of at most 30 um.
+- SRAMs are R0 or MX, never rotated, and stacked in facing pairs with their
+  pins toward a shared channel of about 80 um that holds the capture flops
+  and the hold buffers of their inputs. A facing pair of 64x64 macros is
+  209 um tall and one of 256x64 macros 318 um, so the MB stack is 835 um, the
+  EB stack with one WB pair 735 um and the WB stack 953 um.
+- Matrix banks sit nearest the crossbar, eigenvector banks next and weight
+  banks at the east edge by the weight port, whose four-cycle path runs
+  from the WB channels to the east pins.
+- Pins: APB, irq, clocks and resets north; upload west; weight port east;
+  scan and BIST south.
+- Power: straps on Metal5, TopMetal1 and TopMetal2. Each SRAM has its own
+  Metal5 grid across its Metal4 supply stripes, which cover only parts of the
+  64x64 macro's height. The tiles' Metal5 pins are joined from TopMetal1. The
+  static IR drop limit of 3% (36 mV) per rail is shared out as 2% at the top
+  and 1% in the tile, since their drops add.
+- core_clk is one tree from the north edge. It balances the SRAM clock pins,
+  the top's flops and the tiles' clock pins against the tile's own insertion
+  delay, taken from its timing view. Each SRAM and its capture flops share
+  their clock path as far down the tree as possible, because the macro's
+  5.3 ns clock-to-output leaves about 1.1 ns for the capture.
+
 Scan and BIST
 -------------
 
@@ -444,6 +512,7 @@ on the first stage of a synchronizer.
 BIST runs a March C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0),
 with 0 and 1 meaning words of all zeros and all ones, on every bank through its BIST
 port, one bank at a time from MB0 to WB7. It reports the first failing bank.
-It starts only while the engine is idle, keeps one idle cycle on each side of
+It starts on a rising edge of ``bist_start`` or on the BIST command, only
+while the engine is idle and no window access is pending, keeps one idle cycle on each side of
 every change of A_BIST_EN, clears both weight-set valid bits and the
 upload-complete flag, and leaves every bank's contents undefined.

@@ -1,0 +1,288 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it and reported faults with a failing case each. The plan was fixed as below;
+the fixes are now part of the specification. A second set of cases was found
+later by reading the plan and the requirements, and is at the end of the
+table (R2-1 to R2-4).
+
+Status gives what has been run so far. "Open" means the test or run named
+there has not yet been run on the design, or has not passed.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-1
+     - Q1.15 storage of the working matrix overflows for legal inputs,
+       whose eigenvalues reach about 22. A = 0.5 a a^H with unit-magnitude
+       a has lambda = 8, and A'pp saturates in the first step; the null
+       toward the protected direction is only -2.6 dB deep.
+     - high
+     - Pass 1 of step 0 divides the loaded matrix by 2^s (rounded to
+       nearest even), s programmed 0 to 5, 5 after reset; thresholds are in
+       scaled units.
+     - Model float check, case lambda = 8; top bench run workload
+       (lambda_max of 8 or more).
+   * - DR-2
+     - Banks chosen by row index put both rows of 24 of the 120 pairs in one
+       matrix bank; stalls push the update to about 39,600 cycles.
+     - high
+     - Storage by slot of the current step, for rows and columns, with the
+       bank rotated by slot; every pass pattern hits four different banks
+       each cycle (specification, Matrix layout).
+     - RTL assertion in the bank selection that no bank sees two requests in
+       a cycle; goal update_cycles.
+   * - DR-3
+     - The phase was stated two ways with opposite signs; with the wrong one
+       the off-diagonal norm grows.
+     - medium
+     - One definition: D = diag(1, e^{-i phi}), the operation turns x_q by
+       +phi, the phase CORDIC uses CORDIC A's directions inverted.
+     - Model float check; tile bench vectors with pivots in all four
+       quadrants and on both axes.
+   * - DR-4
+     - An upload armed during an update starts right after the swap into
+       the set that the last burst is still reading; a single-port bank
+       gets a read and a write in one cycle.
+     - medium
+     - After a swap up_ready stays low until the last burst from the set
+       taken off the port has been read.
+     - Top bench run upload (request in the cycle before completion with an
+       armed upload).
+   * - DR-5
+     - core_rst_n at beam 64 of a projection resets the active-set bit, and
+       the port can serve raw weights; bist_start during traffic overwrites
+       the active banks.
+     - high
+     - A valid bit per weight set, cleared by core reset, BIST and
+       projection start, set at completion; BIST only while idle.
+     - Top bench runs core_reset and bist.
+   * - DR-6
+     - Event toggles reset by their own domain only raise a false irq when
+       the other domain alone is reset.
+     - high
+     - Both ends of every handshake and event toggle are cleared by either
+       reset.
+     - Top bench runs apb_reset and core_reset (irq checked).
+   * - DR-7
+     - A start accepted after 512 of 1,024 upload words projects a mixed
+       set, and the rest of the upload lands in the live set.
+     - medium
+     - Start refused without a complete upload (see also R2-2); arming
+       refused during an update; target fixed at arming.
+     - Top bench run upload.
+   * - DR-8
+     - An odd CORDIC_STEPS misses the angle-solve bound (N = 15 gives 19
+       cycles against 18.75).
+     - high
+     - N is 14, 16 or 18, checked at elaboration; latency N + 2.
+     - Tile bench run latency; goal angle_latency_scaled.
+   * - DR-9
+     - CORDIC B's three-term loop takes about 7.4 ns of X1 cells at the slow
+       corner, against 6.9 ns for cells and wire.
+     - high
+     - Both loops budgeted at about 6.0 ns of cells (one-hot shift selects
+       decoded a cycle ahead, one XOR after the late operand).
+     - Both loops timed alone after the first synthesis; placed timing of
+       the tile; flat timing of all four instances.
+   * - DR-10
+     - SRAM stacks with 40 um channels fail global route; with 80 um
+       channels two stacks do not fit.
+     - medium
+     - 80 um channels and three stacks of at most about 1,000 um.
+     - Global route of the top, no overflow in the SRAM channels.
+   * - DR-11
+     - CORDIC B's input with its gain reaches about 15.5; a shared Q-format
+       overflows.
+     - medium
+     - CORDIC B works in Q5.15, the others in Q3.17.
+     - Tile bench vectors with full-scale pivots.
+   * - DR-12
+     - A maximum rank of 5 to 7 overruns the budget and the alpha buffer;
+       alpha reaches 5.66 and saturates as Q1.15.
+     - medium
+     - Ranks above 4 refused; alpha is Q4.12.
+     - Top bench run rank_cap; workload beams with large alpha.
+   * - DR-13
+     - apb_rst_n during the configuration copy mixes old and default bits.
+     - medium
+     - The configuration travels with the start request in holding
+       registers that no reset clears.
+     - Top bench run apb_reset (reset in each cycle of a start transfer).
+   * - DR-14
+     - An asynchronous core reset during a pass-2 write can move A_ADDR or
+       A_WEN inside the macro's hold window and write into the loaded
+       matrix.
+     - medium
+     - Both resets are synchronized for assertion too, and the SRAM request
+       registers take the reset synchronously (see R2-1).
+     - Top bench run core_reset (reset during pass 2, loaded matrix read
+       back).
+   * - DR-15
+     - Metal5 runs the same way as the tile's Metal1 rails, so a sparse
+       Metal5 strap reaches only the rail under it.
+     - medium
+     - A Metal5 strap over every rail.
+     - Tile grid and IR checks.
+   * - DR-16
+     - The 64x64 macro's Metal4 supply stripes cover only parts of its
+       height; a uniform Metal5 pitch can miss them.
+     - medium
+     - A Metal5 grid for each macro.
+     - Top macros and grid checks.
+   * - DR-17
+     - SRAM read capture leaves about 1.1 to 1.2 ns, not 1.5.
+     - medium
+     - Capture flops beside the pins, on the macro's clock branch.
+     - Slow-corner setup of every bank read after the clock tree.
+   * - DR-18
+     - With two or three micro-rotations per rotator stage the drain is 20
+       to 25 cycles and the update 33,300 to 35,700 cycles.
+     - medium
+     - Angle solves start as pivots come from pass 2, rows written in order
+       of new slot; the eigenvector pass fills the gaps between passes.
+     - Model schedule estimate; goal update_cycles.
+   * - DR-19
+     - Without sign handling theta reaches 90 degrees when A_pp < A_qq.
+     - low
+     - CORDIC B's inputs are negated when A_pp < A_qq.
+     - Tile bench vectors with A_pp < A_qq.
+   * - DR-20
+     - Energy taken from CORDIC A's magnitude carries its gain squared.
+     - low
+     - The energy is the exact sum of squared pivot parts, in units of
+       2^-30, without CORDIC gain.
+     - Top bench run threshold (just above and just below a sweep's
+       energy).
+   * - R2-1
+     - core_rst_n falling just before an edge during a pass-2 write clears
+       the address logic asynchronously while the SRAM request registers
+       sample it, so working data is written into the loaded matrix.
+       Simulation and static timing both miss it.
+     - high
+     - Reset assertion is synchronized in its own clock domain, so the
+       whole domain, SRAM request registers included, enters reset on one
+       clock edge.
+     - Top bench run core_reset; the crossings check holds the raw reset to
+       its synchronizer.
+   * - R2-2
+     - A second upload armed after a complete one, 500 words, then start:
+       the start is accepted and projects a mixture; BIST after an upload
+       likewise publishes test patterns.
+     - high
+     - An upload-complete flag, set by word 1,024, cleared by arming, BIST,
+       projection start and core reset; start needs it set and no upload
+       armed.
+     - Top bench run upload.
+   * - R2-3
+     - apb_rst_n as the core copies the configuration launches an update
+       with default or mixed settings; a window write can hit a wrong
+       address.
+     - medium
+     - Request, address, data and configuration are held in registers that
+       no reset clears while the request is pending.
+     - Top bench run apb_reset.
+   * - R2-4
+     - No rule covered APB memory-window accesses while the engine uses the
+       SRAMs; each unit could assume a different rule.
+     - medium
+     - Window accesses return pslverr during an update or BIST, without
+       touching a bank; weight-window reads wait for a free bank cycle.
+     - Top bench run windows.
+
+Review of the revised plan
+--------------------------
+
+The plan was revised before the RTL: storage in slot order with pairs (2k,
+2k+1) and a fixed round-robin permutation, pass 2 as a column rotation by
+conjugation instead of transposed writes, the eigenvector matrix V instead of
+W = V^H, new bank layouts, the energy without CORDIC gain, resets synchronized
+for assertion, and the configuration held with the start request. The revised
+plan went through the same review, by a reviewer with only the requirements
+and the plan, who also rebuilt the arithmetic from the text. The ordering, the
+conjugation identity, the CORDIC ranges (CORDIC B peaks at 506,921 of
+524,287), the accumulator widths, every bank pattern, the east latency and
+the reset lengths held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - RV-1
+     - The plan had no floorplan, grid or clock plan, so area, pins, the
+       channel rule and the outline could not be checked.
+     - high
+     - Section Floorplan, power and clock added, sized from the macros'
+       LEFs and the estimates.
+     - Placement of both levels; floorplan check in CI.
+   * - RV-2
+     - Pass 2 writing rows in plain slot order gives tile 3 both pivots four
+       cycles apart; local pair 1 waits for CORDIC A and is done 22 cycles
+       after its input register, against 20.
+     - medium
+     - Rows are written in the order 0, 1, 4, 5, 8, 9, 12, 13, 2, 3, ...,
+       so local pair 1 comes 16 cycles after local pair 0.
+     - Top bench (update_cycles); tile bench run latency.
+   * - RV-3
+     - BIST while an upload is armed left it armed; the rest of the upload
+       then completed it over BIST residue, and a start was accepted.
+     - medium
+     - BIST disarms the upload.
+     - Top bench run upload.
+   * - RV-4
+     - A weight-window read waits without bound while beam requests come
+       every cycle, because bank 0 is read every cycle.
+     - medium
+     - The bound was stated wrongly; the wait ends when the requests stop.
+     - Top bench run windows.
+   * - RV-5
+     - A core reset during a window write returns pslverr although the
+       element may have been written.
+     - medium
+     - Stated as order free.
+     - None needed; the outcome table states it.
+   * - RV-6
+     - A zero pivot with A_pp = A_qq gives theta = 99.9 degrees, not at most
+       45.
+     - low
+     - The claim now excludes such pivots; the rotation stays exact for that
+       block.
+     - Tile bench vectors (zero pivot).
+   * - RV-7
+     - Several colliding requests had no stated outcome (write-1-to-clear
+       against an event, bist_start as a level, re-arming mid-stream, the
+       swap edge).
+     - low
+     - Each is in the outcome table; bist_start acts on its rising edge.
+     - Top bench runs upload, bist and port.
+   * - RV-8
+     - A refused START can reload the holding registers during an update.
+     - low
+     - The core copies the configuration when it accepts START.
+     - Top bench run apb_reset.
+   * - RV-9
+     - The latency from the reset pins to the ports was not given.
+     - low
+     - Given in cycles of each clock in the interface.
+     - Top bench run core_reset.
+   * - RV-10
+     - The step table left the eigenvector pass two cycles short.
+     - low
+     - Table corrected to about 134 cycles a step, 33,800 an update.
+     - Model schedule estimate; goal update_cycles.
