@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Check the bit-exact model against a floating-point eigendecomposition."""
 
 import argparse
 import os
@@ -226,7 +225,7 @@ def run_check(fault, selected):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Check the bit-exact model against a floating-point eigendecomposition")
     parser.add_argument("--fault", choices=sorted(FAULTS), help="run with a known fault in the model")
     parser.add_argument("--self-test", action="store_true",
                         help="run the phase-sign fault and pass only if the check fails on it")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the test vectors in tests/cases/ from the bit-exact model."""
 
 import argparse
 import os
@@ -288,7 +287,7 @@ def write_top_cases(output):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--output", default=default_output())
     parser.add_argument("--tile-only", action="store_true")
     arguments = parser.parse_args()

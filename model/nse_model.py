@@ -1,8 +1,3 @@
-"""Bit-exact reference model of the null-steering engine.
-
-Only Python integers are used on the bit-exact path.
-"""
-
 # CONSTANTS
 
 ORDER = 16

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cycle estimate of a full update (eight sweeps, projection at a given rank)."""
 
 import argparse
 import math
@@ -103,18 +102,23 @@ def all_solves_done(pivot_cycles, steps):
 
 # PASS 2 WRITE-BACK
 
+NEW_SLOT_ORDER = [0, 1, 4, 5, 8, 9, 12, 13, 2, 3, 6, 7, 10, 11, 14, 15]
+
+
 def pass2_row_order():
-    """Rows of copy B in the order of their new slot."""
+    """Rows of copy B in the order in which pass 2 writes their new slots."""
     inverse = [0] * model.ORDER
     for slot, new in enumerate(model.SIGMA):
         inverse[new] = slot
-    return inverse
+    return [inverse[new] for new in NEW_SLOT_ORDER]
 
 
 def pass2_pivot_cycles(pass2_start, steps):
     """Cycle in which each next pivot is presented to its tile."""
     order = pass2_row_order()
-    inverse = order
+    inverse = [0] * model.ORDER
+    for slot, new in enumerate(model.SIGMA):
+        inverse[new] = slot
 
     def output_cycle(new_row, new_column):
         row = inverse[new_row]
@@ -236,7 +240,7 @@ def update_cycles(steps, rank=4, sweeps=8):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--rank", type=int, default=4)
     parser.add_argument("--sweeps", type=int, default=8)
     parser.add_argument("--detail", action="store_true")
