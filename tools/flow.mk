@@ -1,0 +1,195 @@
+# TOOLS
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+EQCHECK_EXE ?= eqcheck
+OPENROAD_OPEN ?= openroad
+PYTHON ?= python3
+THREADS ?= 4
+BUILD_DIR ?= build
+EQCHECK_BUDGET_S ?= 900
+
+KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+STDCELL_SLOW_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(KIT_DIR)/lef/sg13g2_tech.lef
+
+SELF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Prints the time a step took, after the step's own output, and keeps it in
+# STEP_LOG.
+STEP_LOG ?= $(abspath $(BUILD_DIR))/steps.log
+STEP_START = start=$$(date +%s)
+STEP_END = echo "step $(notdir $@): $$(( $$(date +%s) - start )) s" | tee -a $(STEP_LOG)
+
+# SYNTHESIS
+# $(call synthesize,TOP,RTL_FILES,SDC,BLACK_BOXES,MACRO_LIBS,RESETS,FOLDER)
+# writes FOLDER/TOP.v, the stages for the equivalence check and the reports.
+# BLACK_BOXES and MACRO_LIBS may be empty. Macro Liberty files are read after
+# the standard cells.
+define synthesize
+	@test -n "$(strip $(2))" || { echo "$@: no RTL files for $(1)"; exit 1; }
+	mkdir -p $(7)
+	printf '%s\n' $(abspath $(2)) > $(7)/files.f
+	rm -rf $(7)/stages
+	$(STEP_START); \
+	SYNTH_TOP=$(1) SYNTH_FILE_LIST=$(abspath $(7))/files.f SYNTH_SDC=$(abspath $(3)) \
+	SYNTH_BLACKBOXES="$(strip $(4))" SYNTH_MACRO_LIBS="$(strip $(5))" SYNTH_RESETS="$(strip $(6))" \
+	SYNTH_STDCELL_LIB=$(STDCELL_SLOW_LIB) SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_THREADS=$(THREADS) \
+	SYNTH_NETLIST=$(abspath $(7))/$(1).v SYNTH_REPORTS=$(abspath $(7)) SYNTH_STAGES=$(abspath $(7))/stages \
+	SIGNOFF_MODE=func TMPDIR=/tmp \
+	$(SYNTH_EXE) tools/synth.tcl > $(7)/synth.log 2>&1 || { tail -40 $(7)/synth.log; exit 1; }; \
+	grep -E 'FLOW-040|Warning' $(7)/synth.log; \
+	$(STEP_END)
+endef
+
+# TILE
+TILE_WORK := $(BUILD_DIR)/nse_tile
+TILE_CONFIG := $(abspath flow/nse_tile/config.mk)
+TILE_SDC := flow/constraints/nse_tile.sdc
+TILE_HOOKS := $(wildcard flow/nse_tile/*.tcl)
+TILE_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/nse_tile.json 2>/dev/null)
+TILE_SYNTH := $(TILE_WORK)/synth
+TILE_NETLIST := $(TILE_SYNTH)/nse_tile.v
+TILE_RESULTS := $(abspath $(TILE_WORK))/results/ihp-sg13g2/nse_tile/base
+TILE_REPORTS := $(abspath $(TILE_WORK))/reports/ihp-sg13g2/nse_tile/base
+TILE_LOGS := $(abspath $(TILE_WORK))/logs/ihp-sg13g2/nse_tile/base
+TILE_VIEWS := $(TILE_WORK)/views
+TILE_EQCHECK := $(TILE_WORK)/eqcheck
+
+# The stock flow takes the netlist of our synthesis. With -o on its own
+# synthesis results it does not synthesize again. The flow's stages run with
+# SIGNOFF_MODE empty, which gives the SDC's own mode for the flow.
+TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_WORK)) FLOW_VARIANT=base \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) \
+	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+TILE_FLOW = env SIGNOFF_MODE= $(TILE_MAKE)
+
+# Runs one of our scripts in the flow's environment:
+# $(call tile_run,MODE,SCRIPT,LOG[,PROGRAM]), by default in laypnr.
+tile_run = env SIGNOFF_MODE=$(1) $(TILE_MAKE) run OPENROAD_EXE=$(or $(4),$(PNR_EXE)) \
+	RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) > $(TILE_WORK)/$(3).log 2>&1 \
+	|| { tail -40 $(TILE_WORK)/$(3).log; exit 1; }
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-views \
+	tile-check-flow tile-check-floorplan tile-eqcheck tile-ci
+
+tile-synth: $(TILE_NETLIST)
+
+$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+	$(call synthesize,nse_tile,$(TILE_RTL),$(TILE_SDC),,,core_rst_n,$(TILE_SYNTH))
+	cat $(TILE_SYNTH)/synth_results.txt
+
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG) $(TILE_HOOKS)
+	$(STEP_START); \
+	$(TILE_FLOW) do-1_synth do-floorplan > $(TILE_WORK)/floorplan.log 2>&1 \
+	|| { tail -40 $(TILE_WORK)/floorplan.log; exit 1; }; \
+	grep -h '^Floorplan:\|^Scan:' $(TILE_LOGS)/2_1_floorplan.log; \
+	$(STEP_END)
+
+tile-global-place: $(TILE_RESULTS)/3_3_place_gp.odb
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb
+	$(STEP_START); \
+	$(TILE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(TILE_WORK)/global_place.log 2>&1 \
+	|| { tail -40 $(TILE_WORK)/global_place.log; exit 1; }; \
+	grep -h '^Scan:' $(TILE_LOGS)/3_1_place_gp_skip_io.log; \
+	$(STEP_END)
+
+tile-place: $(TILE_RESULTS)/3_place.def tile-timing
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(STEP_START); \
+	$(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > $(TILE_WORK)/place.log 2>&1 \
+	|| { tail -40 $(TILE_WORK)/place.log; exit 1; }; \
+	$(STEP_END)
+
+# DEF is the form in which other programs read the layout.
+$(TILE_RESULTS)/%.def: $(TILE_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $@.log 2>&1 \
+	|| { tail -20 $@.log; exit 1; }
+
+# PLACED TIMING AND VIEWS
+tile-timing: $(TILE_RESULTS)/3_place.odb
+	$(STEP_START); \
+	$(call tile_run,func,flow/nse_tile/report_placed.tcl,placed_timing_func); \
+	cat $(TILE_REPORTS)/placed_func_slow_summary.txt; \
+	$(STEP_END)
+
+tile-views: $(TILE_RESULTS)/3_place.odb
+	$(STEP_START); \
+	for corner in slow fast; do \
+	env VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEWS_DIR=$(abspath $(TILE_VIEWS)) SDC_NO_DRIVERS=1 \
+	$(call tile_run,func,flow/nse_tile/views.tcl,views_$$corner); \
+	done; \
+	ls -l $(TILE_VIEWS); \
+	$(STEP_END)
+
+# CHECKS
+tile-check-flow: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(STEP_START); \
+	for mode in func shift; do \
+	env CHECK_DESIGN=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(abspath $(TILE_SDC)) \
+	$(call tile_run,$$mode,scripts/check_flow.tcl,check_flow_$$mode); \
+	grep -h '^ok\|^FAIL\|^check_flow' $(TILE_WORK)/check_flow_$$mode.log; \
+	done; \
+	$(STEP_END)
+
+tile-check-floorplan: $(TILE_RESULTS)/3_3_place_gp.def
+	$(STEP_START); \
+	env CHECK_DESIGN=$< CHECK_TARGETS=$(abspath flow/nse_tile/targets.tcl) \
+	$(call tile_run,func,scripts/check_floorplan.tcl,check_floorplan,$(OPENROAD_OPEN)); \
+	grep -h '^ok\|^MISS\|^check_floorplan' $(TILE_WORK)/check_floorplan.log; \
+	$(STEP_END)
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the real folder with its inputs in in/. The scan outputs leave both
+# designs and scan_en is held at 0.
+tile-eqcheck: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_NETLIST)
+	$(STEP_START); \
+	rm -rf $(TILE_EQCHECK) && mkdir -p $(TILE_EQCHECK)/in && \
+	EQCHECK_DESIGN=$(TILE_RESULTS)/3_3_place_gp.odb EQCHECK_NETLIST=$(abspath $(TILE_EQCHECK))/in/net.v \
+	$(PNR_EXE) -exit -no_init tools/eqcheck_netlist.tcl > $(TILE_EQCHECK)/netlist.log 2>&1 \
+	|| { tail -20 $(TILE_EQCHECK)/netlist.log; exit 1; }; \
+	$(SYNTH_EXE) ref --top nse_tile --lib $(STDCELL_SLOW_LIB) --remove-port scan_out \
+	--findings $(TILE_EQCHECK)/in/findings.txt -o $(TILE_EQCHECK)/in/ref.v $(TILE_RTL) \
+	> $(TILE_EQCHECK)/ref.log 2>&1 || { tail -20 $(TILE_EQCHECK)/ref.log; exit 1; }; \
+	cp -r $(TILE_SYNTH)/stages $(TILE_EQCHECK)/in/stages && \
+	cp $(STDCELL_SLOW_LIB) $(TILE_EQCHECK)/in/ && \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'nse_tile'"; \
+	  echo "verilog_design2_top: 'nse_tile'"; \
+	  echo "liberty_files: ['in/$(notdir $(STDCELL_SLOW_LIB))']"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(TILE_EQCHECK)/job.yaml && \
+	cd $$(realpath $(TILE_EQCHECK)) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; \
+	status=$$?; tail -5 run.log; cd $(CURDIR); \
+	$(STEP_END); \
+	exit $$status
+
+# CI
+# The flow through global placement, its checks and the equivalence check.
+tile-ci:
+	mkdir -p $(TILE_WORK)
+	rm -f $(TILE_WORK)/steps.log
+	$(SELF_MAKE) tile-synth tile-global-place STEP_LOG=$(abspath $(TILE_WORK))/steps.log
+	$(SELF_MAKE) tile-check-flow tile-check-floorplan tile-eqcheck STEP_LOG=$(abspath $(TILE_WORK))/steps.log
+	cat $(TILE_WORK)/steps.log
