@@ -1,0 +1,67 @@
+# MODE
+# Sign-off names the mode in SIGNOFF_MODE (func or shift). Without it the
+# flow's own mode applies: the func clock with scan_en and test_mode left free
+# and timed as inputs, so that placement and repair also see the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} else {
+    set mode flow
+}
+if {$mode ni {func shift flow}} {
+    error "nse_tile.sdc: unknown mode $mode"
+}
+
+# The tile's views are written without the input drivers, which would
+# otherwise be counted into every arc of the timing model.
+set with_drivers [expr {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))}]
+
+# CORE_CLK
+if {$mode eq "shift"} {
+    set period 40.0
+} else {
+    set period 7.5
+}
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks core_clk]
+}
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# TEST CONTROLS
+if {$mode eq "func"} {
+    # Functional operation: the scan muxes and clock gates follow the design.
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "shift"} {
+    # Scan shift: every flop takes its scan input and every clock gate is open.
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# PORTS
+set inputs [get_ports {core_rst_n in_* scan_in[*]}]
+set outputs [get_ports {out_* scan_out[*]}]
+if {$mode eq "flow"} {
+    set inputs [concat $inputs [get_ports {scan_en test_mode}]]
+}
+if {$with_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+# PORT BUDGETS
+# Every port has 40% of the period outside the tile, counted from the mean
+# clock arrival at the registers: 3.0 ns in func, 16 ns in shift.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set budget [expr {0.4 * $period}]
+
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0.0 $outputs

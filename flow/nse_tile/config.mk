@@ -1,0 +1,50 @@
+export DESIGN_NAME = nse_tile
+export PLATFORM = ihp-sg13g2
+
+# The flow drops SDC_FILE after synthesis, so the hooks read TILE_SDC.
+export PROJECT_DIR = $(abspath $(DESIGN_DIR)/../..)
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/nse_tile.sdc
+export TILE_SDC = $(SDC_FILE)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# SCAN
+# Plain flops and their scan twins, as pairs.
+export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+                       sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+
+# FLOORPLAN
+# The hook sizes a square die from CORE_UTILIZATION, with the scan flops
+# counted in, and rounds CORE_MARGIN up to a whole row (3.78 um).
+export CORE_UTILIZATION = 58
+export CORE_MARGIN = 3.5
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_replace.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# PINS
+# The pins lie on the north and south edges, on Metal4, where the top's
+# vertical wires end on them without a via.
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_V = Metal4
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4
+
+# REPORTS
+# State registers of the angle solver's two loops.
+export LOOP_A_REGISTERS = u_solver.u_cordic_phase.x* u_solver.u_cordic_phase.y*
+export LOOP_B_REGISTERS = u_solver.u_cordic_angle.x* u_solver.u_cordic_angle.y*

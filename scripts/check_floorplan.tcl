@@ -1,0 +1,398 @@
+# INPUTS
+# CHECK_DESIGN names a placed DEF or database, CHECK_TARGETS the level's
+# targets file. With a DEF, TECH_LEF, SC_LEF and ADDITIONAL_LEFS give the
+# libraries. MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and CORE_UTILIZATION, where
+# set, are the flow's settings and are held to the targets too.
+
+# TARGETS
+# The targets file sets these Tcl variables, lengths in um:
+#   utilization_pct            cells over core at the floorplan, with scan
+#   utilization_tolerance_pct  how far the design may lie below it
+#   utilization_growth_pct     how far repair may take it above
+#   die_aspect                 die width over height
+#   aspect_tolerance           allowed difference of that ratio
+#   keepouts                   placement blockages, each {llx lly urx ury}
+#   macro_halo_um              least halo of every macro, 0 for none
+#   macro_orientations         pairs of cell pattern and allowed orientations,
+#                              where a macro that no pattern matches misses
+#   pin_sides                  pairs of edge (north, south, east, west) and
+#                              port patterns, the first match giving the edge
+#   pin_windows                pairs of port and {start end}, as fractions of
+#                              its edge from the west or south end
+#   pin_layers                 layers of signal pins
+#   supply_pin_layers          layers of supply pins
+#   signal_layers              {lowest highest} routing layer of signals
+#   scan_chains                chains, chain k from scan_in[k] to scan_out[k]
+#   scan_length_spread         longest minus shortest chain, in flops
+#   scan_mean_hop_um           mean distance between flops that follow each
+#                              other on a chain
+set misses 0
+proc miss {text} {
+    puts "MISS $text"
+    incr ::misses
+}
+proc pass {text} {
+    puts "ok   $text"
+}
+
+foreach name {CHECK_DESIGN CHECK_TARGETS} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        puts "MISS $name does not name a file"
+        exit 1
+    }
+}
+source $::env(CHECK_TARGETS)
+
+set design $::env(CHECK_DESIGN)
+if {[file extension $design] eq ".def"} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    if {[info exists ::env(ADDITIONAL_LEFS)]} {
+        foreach lef $::env(ADDITIONAL_LEFS) {
+            read_lef $lef
+        }
+    }
+    read_def $design
+} else {
+    read_db $design
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+# UTILIZATION
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+    if {[$master isFiller]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+set lowest [expr {$utilization_pct - $utilization_tolerance_pct}]
+set highest [expr {$utilization_pct + $utilization_growth_pct}]
+if {$utilization < $lowest || $utilization > $highest} {
+    miss [format "utilization %.1f%% outside %.1f%% to %.1f%%" $utilization $lowest $highest]
+} else {
+    pass [format "utilization %.1f%% (%.0f um2 of cells in %.0f um2 of core)" $utilization $cell_area $core_area]
+}
+if {[info exists ::env(CORE_UTILIZATION)] && $::env(CORE_UTILIZATION) != $utilization_pct} {
+    miss "the flow's CORE_UTILIZATION is $::env(CORE_UTILIZATION), the target $utilization_pct"
+}
+
+# OUTLINE
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - $die_aspect) > $aspect_tolerance} {
+    miss [format "die aspect %.4f, target %.4f" $aspect $die_aspect]
+} else {
+    pass [format "die %.2f x %.2f um, aspect %.4f" [microns [$die dx]] [microns [$die dy]] $aspect]
+}
+
+# KEEP-OUTS
+set found {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }]
+}
+foreach wanted $keepouts {
+    set hit 0
+    foreach box $found {
+        set close 1
+        foreach a $box b $wanted {
+            if {abs($a - $b) > 0.01} {
+                set close 0
+            }
+        }
+        set hit [expr {$hit || $close}]
+    }
+    if {!$hit} {
+        miss "keep-out $wanted is missing"
+    }
+}
+if {[llength $found] != [llength $keepouts]} {
+    miss "[llength $found] placement blockages, target [llength $keepouts]"
+} else {
+    pass "[llength $found] placement blockages"
+}
+
+# MACROS
+foreach inst $macros {
+    set name [$inst getName]
+    set cell [[$inst getMaster] getName]
+    set allowed {}
+    foreach {pattern orientations} $macro_orientations {
+        if {[string match $pattern $cell]} {
+            set allowed $orientations
+            break
+        }
+    }
+    if {[$inst getOrient] ni $allowed} {
+        miss "macro $name ($cell) is [$inst getOrient], allowed: $allowed"
+    }
+    set halo [$inst getHalo]
+    if {$macro_halo_um > 0} {
+        if {$halo eq "NULL"} {
+            miss "macro $name has no halo"
+        } else {
+            set least [microns [tcl::mathfunc::min [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]]
+            if {$least < $macro_halo_um} {
+                miss "macro $name has a halo of $least um, target $macro_halo_um"
+            }
+        }
+    }
+}
+pass "[llength $macros] macros checked"
+
+# PINS
+proc side_of {box} {
+    global die
+    if {[$box yMax] == [$die yMax]} {
+        return north
+    } elseif {[$box yMin] == [$die yMin]} {
+        return south
+    } elseif {[$box xMax] == [$die xMax]} {
+        return east
+    } elseif {[$box xMin] == [$die xMin]} {
+        return west
+    }
+    return inside
+}
+
+set before $misses
+set checked 0
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    set type [$port getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ni $supply_pin_layers} {
+                    miss "supply pin $name on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    set wanted ""
+    foreach {side patterns} $pin_sides {
+        foreach pattern $patterns {
+            if {$wanted eq "" && [string match $pattern $name]} {
+                set wanted $side
+            }
+        }
+    }
+    set pins [$port getBPins]
+    if {![llength $pins]} {
+        miss "pin $name is not placed"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set side [side_of $box]
+    set layer [[$box getTechLayer] getName]
+    if {$wanted eq ""} {
+        miss "pin $name has no side in the targets"
+    } elseif {$side ne $wanted} {
+        miss "pin $name is on the $side side, target $wanted"
+    }
+    if {$layer ni $pin_layers} {
+        miss "pin $name is on $layer"
+    }
+    if {[dict exists $pin_windows $name]} {
+        lassign [dict get $pin_windows $name] start end
+        if {$side in {north south}} {
+            set place [expr {double(([$box xMin] + [$box xMax]) / 2 - [$die xMin]) / [$die dx]}]
+        } else {
+            set place [expr {double(([$box yMin] + [$box yMax]) / 2 - [$die yMin]) / [$die dy]}]
+        }
+        if {$place < $start || $place > $end} {
+            miss [format "pin %s at %.3f of its edge, target %.2f to %.2f" $name $place $start $end]
+        }
+    }
+    incr checked
+}
+if {$misses == $before} {
+    pass "$checked signal pins on their sides, windows and layers"
+}
+
+# ROUTING LAYERS
+lassign $signal_layers lowest_layer highest_layer
+foreach {setting wanted} [list MIN_ROUTING_LAYER $lowest_layer MAX_ROUTING_LAYER $highest_layer] {
+    if {[info exists ::env($setting)] && $::env($setting) ne $wanted} {
+        miss "the flow's $setting is $::env($setting), target $wanted"
+    }
+}
+set top_level [[[ord::get_db_tech] findLayer $highest_layer] getRoutingLevel]
+set wired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    incr wired
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set step [$decoder next]
+    while {$step != $odb::dbWireDecoder_END_DECODE} {
+        if {$step == $odb::dbWireDecoder_PATH || $step == $odb::dbWireDecoder_JUNCTION} {
+            set layer [$decoder getLayer]
+            if {[$layer getRoutingLevel] > $top_level} {
+                miss "net [$net getName] is routed on [$layer getName]"
+                break
+            }
+        }
+        set step [$decoder next]
+    }
+}
+pass "signal layers $lowest_layer to $highest_layer ($wired nets routed)"
+
+# SCAN CHAINS
+# A chain is traced from scan_in[k] through the scan inputs of the flops to
+# scan_out[k]. Buffers and inverters that repair put on the way are followed.
+# Its order is held to the placement by the mean distance between flops that
+# follow each other.
+proc passes_through {inst} {
+    set inputs 0
+    set outputs 0
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+            incr inputs
+        } elseif {[$pin isOutputSignal]} {
+            incr outputs
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1 && [$inst findITerm SCD] eq "NULL"}
+}
+
+proc next_stage {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "OUTPUT"} {
+                lappend found [list port [$port getName]]
+            }
+        }
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            if {[[$pin getMTerm] getName] eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[passes_through $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc first_stage {flop} {
+    set net [[$flop findITerm Q] getNet]
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "SCD"} {
+            lappend loads $pin
+        }
+    }
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    set load [lindex $loads 0]
+    expr {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"}
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        lappend scan_flops [$inst getName]
+    }
+}
+set on_chain [dict create]
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set before $::misses
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        miss "scan_in\[$chain\] is missing or unconnected"
+        continue
+    }
+    set net [$port getNet]
+    set flops {}
+    set wire 0.0
+    set end ""
+    while {1} {
+        set stages [next_stage $net]
+        set flop_stages [lsearch -all -inline -index 0 $stages flop]
+        set port_stages [lsearch -all -inline -index 0 $stages port]
+        if {[llength $flop_stages] > 1} {
+            miss "chain $chain forks after [llength $flops] flops"
+            break
+        }
+        if {![llength $flop_stages]} {
+            set end [lindex $port_stages 0 1]
+            break
+        }
+        set flop [lindex $flop_stages 0 1]
+        if {[dict exists $on_chain [$flop getName]]} {
+            miss "flop [$flop getName] is on two chains or twice on one"
+            break
+        }
+        dict set on_chain [$flop getName] $chain
+        if {[llength $flops]} {
+            lassign [[lindex $flops end] getLocation] x0 y0
+            lassign [$flop getLocation] x1 y1
+            set wire [expr {$wire + [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+        }
+        lappend flops $flop
+        set net [[$flop findITerm Q] getNet]
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+        miss "chain $chain from scan_in\[$chain\] ends at '$end', target scan_out\[$chain\]"
+    }
+    if {[llength $flops] && [first_stage [lindex $flops end]]} {
+        miss "chain $chain ends on [[lindex $flops end] getName], a first synchronizer stage"
+    }
+    set mean_hop [expr {[llength $flops] > 1 ? $wire / ([llength $flops] - 1) : 0.0}]
+    if {$mean_hop > $scan_mean_hop_um} {
+        miss [format "chain %d has a mean hop of %.1f um, target at most %.1f" $chain $mean_hop $scan_mean_hop_um]
+    }
+    lappend lengths [llength $flops]
+    if {$::misses == $before} {
+        pass [format "chain %d: %d flops from scan_in\[%d\] to %s, mean hop %.1f um" \
+            $chain [llength $flops] $chain $end $mean_hop]
+    }
+}
+if {[llength [$block getBTerms]] && [$block findBTerm "scan_in\[$scan_chains\]"] ne "NULL"} {
+    miss "more scan inputs than $scan_chains chains"
+}
+set stray [expr {[llength $scan_flops] - [dict size $on_chain]}]
+if {$stray} {
+    miss "$stray of [llength $scan_flops] scan flops are on no chain"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > $scan_length_spread} {
+    miss "chain lengths $lengths differ by more than $scan_length_spread"
+}
+
+# VERDICT
+if {$misses} {
+    puts "check_floorplan: $misses misses"
+    exit 1
+}
+puts "check_floorplan: all targets met"
+exit 0

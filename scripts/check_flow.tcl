@@ -1,0 +1,128 @@
+# INPUTS
+# CHECK_DESIGN names a database or DEF of the flow and CHECK_SDC its
+# constraints, read in the mode that SIGNOFF_MODE names. The Liberty files
+# come from SLOW_LIB_FILES, and with a DEF the LEF files from TECH_LEF,
+# SC_LEF and ADDITIONAL_LEFS.
+set failures 0
+proc failure {text} {
+    puts "FAIL $text"
+    incr ::failures
+}
+
+foreach name {CHECK_DESIGN CHECK_SDC SIGNOFF_MODE SLOW_LIB_FILES} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL $name is not set"
+        exit 1
+    }
+}
+
+foreach library $::env(SLOW_LIB_FILES) {
+    read_liberty $library
+}
+set design $::env(CHECK_DESIGN)
+if {[file extension $design] eq ".def"} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    if {[info exists ::env(ADDITIONAL_LEFS)]} {
+        foreach lef $::env(ADDITIONAL_LEFS) {
+            read_lef $lef
+        }
+    }
+    read_def $design
+} else {
+    read_db $design
+}
+set mode $::env(SIGNOFF_MODE)
+
+# CONSTRAINTS
+# Every warning while the SDC is read counts, above all a name that matches
+# nothing and an exception that is left without paths.
+with_output_to_variable sdc_messages { read_sdc $::env(CHECK_SDC) }
+foreach line [split $sdc_messages "\n"] {
+    if {[string match -nocase "*warning*" $line] || [string match -nocase "*error*" $line]} {
+        failure "$mode: $line"
+    }
+}
+
+with_output_to_variable setup_messages { check_setup -verbose }
+foreach line [split [string trim $setup_messages] "\n"] {
+    if {[string trim $line] ne ""} {
+        failure "$mode: $line"
+    }
+}
+if {!$failures} {
+    puts "ok   $mode: constraints read without warnings, check_setup clean"
+}
+
+# MACROS
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+        failure "macro $name is not placed"
+        continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        failure "macro $name lies outside the core"
+    }
+    if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+        failure "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+        set near [$other getBBox]
+        if {[$inst getName] < [$other getName] && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+            && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+            failure "macro $name overlaps [$other getName]"
+        }
+    }
+}
+puts "ok   [llength $macros] macros checked"
+
+# SUPPLIES
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        set type [[$pin getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} {
+            continue
+        }
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            if {$unconnected < 10} {
+                failure "supply pin [$inst getName]/[[$pin getMTerm] getName] is not on a $type net"
+            }
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    failure "$unconnected supply pins unconnected in all"
+} else {
+    puts "ok   every supply pin is on a supply net"
+}
+# The cells may not sit on their rows yet, so the grid is checked as it stands
+# on its own: all of its shapes joined and reaching the supply ports.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        if {[catch {check_power_grid -net [$net getName] -floorplanning} message]} {
+            failure "grid of [$net getName]: $message"
+        }
+    }
+}
+
+# VERDICT
+if {$failures} {
+    puts "check_flow: $failures failures in $mode mode"
+    exit 1
+}
+puts "check_flow: $mode mode clean"
+exit 0

@@ -1,0 +1,38 @@
+include = "signoff/nse_tile.limits.toml"
+design = "designs/nse_tile.json"
+
+[files]
+synth = "build/nse_tile/synth/nse_tile.v"
+def = "build/nse_tile/final/nse_tile.def"
+gds = "build/nse_tile/final/nse_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/nse_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/nse_tile.sdc"]
+
+# Tile port budgets: 40% of the period outside the tile in each mode.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in and stitched by location after placement"
