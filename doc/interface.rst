@@ -250,13 +250,14 @@ scan_out           out   4     chains
 
 A pivot presented with ``in_pivot_valid`` in cycle 0 has its directions
 written into buffer ``in_pivot_parity`` so that an element pair presented in
-cycle ``ANGLE_LATENCY`` (18) uses them, and ``out_solve_done`` is high in that
-cycle. A second pivot may follow in any later cycle; the tile starts it as
-soon as CORDIC A is free, so the second of two pivots given together is done
-in cycle 26. At most one pivot per local pair and parity may be pending.
+cycle ``ANGLE_LATENCY`` (N + 2, 16 at N = 14) uses them, and
+``out_solve_done`` is high in that cycle. A second pivot may follow in any
+later cycle; the tile starts it as soon as CORDIC A is free, N/2 cycles after
+the one before, so pivots given in consecutive cycles are done in cycles 16,
+23, 30 and 37. At most one pivot per local pair and parity may be pending.
 
 An element pair presented in cycle c appears at ``out_pair_*`` in cycle c +
-``ROTATE_LATENCY`` (16), one pair a cycle without back-pressure. A pivot for
+``ROTATE_LATENCY`` (14 at N = 14), one pair a cycle without back-pressure. A pivot for
 parity P must not be given while pairs that use parity P are in the tile.
 ``out_pair_xp`` and ``out_pair_xq`` are 0 when ``out_pair_valid`` is low.
 

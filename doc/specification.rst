@@ -63,7 +63,10 @@ the full product kept before the shift.
 
 N, the number of micro-rotations of every CORDIC, is the package parameter
 ``CORDIC_STEPS``. It must be 14, 16 or 18, and the tile refuses other values at
-elaboration. We chose 16 from the first synthesis.
+elaboration. We chose 14 after the first synthesis, because it brings the
+tile nearest its estimate of 17,000 cells (about 18,300 at 14, 20,400 at 16
+and 22,200 at 18 micro-rotations), and the model's float check gives the
+same or a deeper null at 14 as at 16.
 
 Jacobi rotation
 ---------------
@@ -193,12 +196,12 @@ Update
 
 An update runs as follows.
 
-1. Scale. Pass 1 of step 0 reads the loaded matrix and divides every real and
-   imaginary part by 2^s, ``rne(x, s)``, with s the programmed shift (0 to 5,
-   5 after reset). A legal Q1.15 matrix can have eigenvalues up to about 22;
+1. Scale. Before step 0 the loaded matrix is copied into copy A with every
+   real and imaginary part divided by 2^s, ``rne(x, s)``, with s the
+   programmed shift (0 to 5, 5 after reset). This takes 128 word cycles. A legal Q1.15 matrix can have eigenvalues up to about 22;
    with s = 5 no element of any rotated copy can exceed the spectral norm
-   divided by 32, so nothing saturates. The pivots of step 0 are read from the
-   loaded matrix and scaled the same way.
+   divided by 32, so nothing saturates. The pivots of step 0 are read from
+   copy A.
 2. Steps. Each step has an angle solve, pass 1, pass 2 and the eigenvector
    pass, defined below. The pivots of step k+1 are taken from pass 2 of step
    k as it writes them.
@@ -237,6 +240,10 @@ row is written to the other copy of V with column slot u moved to sigma(u).
 Before step 0 V is (1 - 2^-15) times the identity (0x00007FFF on the
 diagonal), which the feeder supplies without reading memory.
 
+Copy B and the copies of V between steps may be held conjugated, which moves
+each conjugation from the read to the write and changes no result; the last
+step writes V itself, which the eigenvector window shows.
+
 The pivots of the next step's pair k are taken from the rows that pass 2
 writes: A_pp is the real part of the new row 2k at column 2k, A_qq the real
 part of the new row 2k+1 at column 2k+1, and A_pq the new row 2k at column
@@ -266,19 +273,19 @@ Accuracy
 ~~~~~~~~
 
 The model is checked against a floating-point eigendecomposition (``make
-model``). The figures below come from that check, on matrices with the largest
-eigenvalues that a legal Q1.15 input allows. The null depth is the largest
+model``). The figures below come from that check at N = 14, on matrices with the
+largest eigenvalues that a legal Q1.15 input allows. The null depth is the largest
 ratio, over beams, of \|u_j^H w'\| to \|w\|, where u_j is a floating-point
 eigenvector of the loaded matrix.
 
 =========================== ===== ====== ===================== ============
 Case                        Shift Rank   Worst null, per u_j   Median
 =========================== ===== ====== ===================== ============
-0.5 a a^H, lambda 8         5     1      -44.9 dB              -52.7 dB
-same, stopped at sweep 2    5     1      -51.7 dB              -61.4 dB
-full-scale, lambda 20.4     5     1      -54.2 dB              -61.7 dB
-rank-4 subspace, lambda 8.1 5     4      -49, -39, -36, -30 dB -46.6 dB
-same, shift 4               4     4      -55, -45, -40, -38 dB -53.5 dB
+0.5 a a^H, lambda 8         5     1      -47.7 dB              -56.0 dB
+same, stopped at sweep 2    5     1      -55.0 dB              -63.4 dB
+full-scale, lambda 20.4     5     1      -56.6 dB              -65.1 dB
+rank-4 subspace, lambda 8.1 5     4      -52, -43, -38, -33 dB -49.2 dB
+same, shift 4               4     4      -58, -47, -45, -42 dB -54.8 dB
 =========================== ===== ====== ===================== ============
 
 The weaker eigenvectors set the depth. Every rotation rounds the scaled
@@ -330,8 +337,10 @@ each cycle:
 - Pass 2 writes: the even words of a row in one cycle and the odd words in the
   next.
 
-Pass 1 reads L or A in MB0-MB3 and writes B in MB4-MB7. Pass 2 reads B and
-writes A. So reads and writes never meet in one bank.
+Pass 1 reads A in MB0-MB3 and writes B in MB4-MB7, and pass 2 reads B and
+writes A, so the reads and writes of a pass never meet in one bank. The
+scaling copy reads L and writes A in the same four banks, and alternates its
+reads and writes so that each bank has one request a cycle.
 
 Eigenvector layout
 ~~~~~~~~~~~~~~~~~~
@@ -353,8 +362,8 @@ Schedule and budget
 -------------------
 
 The rotators take one element pair a cycle in each tile and return it
-``ROTATE_LATENCY`` cycles later (16 at N = 16: input register, six phase
-stages of three micro-rotations, gain, six theta stages, gain, rounding). The
+``ROTATE_LATENCY`` cycles later (14 at N = 14: input register, five phase
+stages of three micro-rotations, gain, five theta stages, gain, rounding). The
 angle solve of a pair takes ``ANGLE_LATENCY`` = N + 2 cycles from the input
 register to the directions; the second local pair's CORDIC A starts as soon
 as the first leaves it.
@@ -457,7 +466,9 @@ edge, facing the crossbar strip of the top, and its scan pins on the south
 edge. Signals use Metal1 to Metal4. The grid is the Metal1 rails and Metal5,
 which carries the tile's supply pins. Metal5 runs the same way as the rails,
 so a Metal5 strap lies over every rail; Metal5 is then full over the tiles and
-no top signal crosses them.
+no top signal crosses them. A via stack from a rail straight to the strap
+above it would close Metal2 to Metal4 along the whole row, so narrow Metal4
+straps across the rails every 36 um carry the stacks.
 
 The top is a rectangle of about 1.5:1, long side east-west, at 52%::
 

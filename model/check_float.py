@@ -135,7 +135,7 @@ def cases():
 
 # FAULT
 
-def rotate_phase_flipped(xp, xq, angles, steps=16):
+def rotate_phase_flipped(xp, xq, angles, steps=model.CORDIC_STEPS):
     """rotate() with the phase turned by -phi, the review's sign error."""
     flipped = dict(angles, dpre=1 - angles["dpre"], d=[1 - bit for bit in angles["d"]])
     return ORIGINAL_ROTATE(xp, xq, flipped, steps)

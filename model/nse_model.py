@@ -1,4 +1,11 @@
+import os
+import re
+
 # CONSTANTS
+
+# The micro-rotation count is the RTL package's, so model and RTL cannot differ.
+_PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "nse_pkg.sv")
+CORDIC_STEPS = int(re.search(r"CORDIC_STEPS\s*=\s*(\d+)", open(_PACKAGE).read()).group(1))
 
 ORDER = 16
 PAIRS = 8
@@ -64,7 +71,7 @@ def check_steps(steps):
 
 # ANGLE SOLVER
 
-def angle_solve(app, aqq, apq_re, apq_im, steps=16):
+def angle_solve(app, aqq, apq_re, apq_im, steps=CORDIC_STEPS):
     check_steps(steps)
     check_q15(app, aqq, apq_re, apq_im)
 
@@ -129,7 +136,7 @@ def to_q15(value):
     return sat16(rne(value, 2))
 
 
-def rotate(xp, xq, angles, steps=16):
+def rotate(xp, xq, angles, steps=CORDIC_STEPS):
     check_steps(steps)
     a, b = xp
     c, d = xq
@@ -163,7 +170,7 @@ def rotate(xp, xq, angles, steps=16):
     return xp_new, xq_new
 
 
-def rotate_conjugated(xp, xq, angles, steps=16):
+def rotate_conjugated(xp, xq, angles, steps=CORDIC_STEPS):
     xp_new, xq_new = rotate(conj(xp), conj(xq), angles, steps)
     return conj(xp_new), conj(xq_new)
 
@@ -258,7 +265,7 @@ def identity_vectors():
             for row in range(ORDER)]
 
 
-def jacobi(matrix, shift=5, energy_threshold=0, steps=16):
+def jacobi(matrix, shift=5, energy_threshold=0, steps=CORDIC_STEPS):
     check_steps(steps)
     if not 0 <= shift <= 5:
         raise ValueError("shift must be 0 to 5")
@@ -336,7 +343,7 @@ def project(weights, vectors, slots):
 
 
 def update(matrix, weights, shift=5, energy_threshold=0, eigen_threshold=0,
-           max_rank=4, steps=16):
+           max_rank=4, steps=CORDIC_STEPS):
     if not 0 <= max_rank <= 4:
         raise ValueError("max_rank must be 0 to 4")
     if not 0 <= energy_threshold < (1 << 32):

@@ -2,7 +2,7 @@
 package nse_pkg;
 
   // CORDIC
-  localparam int CORDIC_STEPS    = 16;  // micro-rotations of every CORDIC, 14, 16 or 18
+  localparam int CORDIC_STEPS    = 14;  // micro-rotations of every CORDIC, 14, 16 or 18
   localparam int CORDIC_WIDTH    = 20;
   localparam int MICRO_PER_STAGE = 3;   // rotator micro-rotations per pipeline stage
   localparam int CORDIC_STAGES   = (CORDIC_STEPS + MICRO_PER_STAGE - 1) / MICRO_PER_STAGE;
