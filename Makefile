@@ -1,0 +1,79 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD_DIR ?= build
+THREADS ?= 4
+TOP_DESIGN := design.json
+
+export TMPDIR ?= /tmp
+
+.PHONY: all model cases cases-check bench bench-tile bench-top mutants early early-tile early-top \
+        ci signoff signoff-tile signoff-top help
+
+all: help
+
+help:
+	@echo "make model        float check of the reference model, its self-test, schedule estimate"
+	@echo "make cases        write the test vectors again from the model"
+	@echo "make bench        lock, design and bench checks of both levels"
+	@echo "make tile-ci      tile flow through global placement, its checks, equivalence"
+	@echo "make top-place    top flow through placement"
+	@echo "make early        early sign-off of both levels"
+	@echo "make ci           everything CI runs"
+	@echo "make signoff      every level from a clean checkout to GDS, then the full sign-off"
+
+include tools/flow.mk
+include tools/top.mk
+-include tools/checks.mk
+
+# MODEL
+model:
+	$(PYTHON) model/check_float.py
+	$(PYTHON) model/check_float.py --self-test
+	$(PYTHON) model/schedule.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# The committed vectors must be what the model writes now.
+cases-check:
+	rm -rf $(BUILD_DIR)/cases-check
+	mkdir -p $(BUILD_DIR)/cases-check
+	cp -r model rtl $(BUILD_DIR)/cases-check/
+	mkdir -p $(BUILD_DIR)/cases-check/tests/cases
+	cd $(BUILD_DIR)/cases-check && $(PYTHON) model/gen_cases.py > gen.log
+	diff -r tests/cases $(BUILD_DIR)/cases-check/tests/cases
+
+# FUNCTION
+bench: bench-tile bench-top
+
+bench-tile:
+	signoff lock
+	signoff run signoff/nse_tile.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench-tile
+
+bench-top:
+	signoff run signoff/nse_top.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench-top
+
+mutants:
+	signoff run signoff/nse_tile.toml --only mutants --out $(BUILD_DIR)/signoff/mutants-tile
+	signoff run signoff/nse_top.toml --only mutants --out $(BUILD_DIR)/signoff/mutants-top
+
+# EARLY SIGN-OFF
+early: early-tile early-top
+
+early-tile: $(TILE_RESULTS)/3_3_place_gp.def
+	signoff run signoff/nse_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.def
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/nse_top.toml --early $(TOP_NETLIST)
+
+# CI
+ci: cases-check model bench tile-ci early
+
+# SIGN-OFF
+signoff: signoff-tile signoff-top
+
+signoff-tile:
+	signoff run signoff/nse_tile.toml
+
+signoff-top:
+	signoff run signoff/nse_top.toml
