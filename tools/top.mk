@@ -1,0 +1,117 @@
+# TOP
+# Synthesis of nse_top with the tiles and SRAMs as black boxes, then the stock
+# flow with our hooks in flow/nse_top, on the router. The flow works in
+# TOP_FLOW_WORK; the results of each stage are copied to TOP_WORK.
+TOP_WORK := $(BUILD_DIR)/nse_top
+TOP_FLOW_WORK := $(BUILD_DIR)/top_flow
+TOP_CONFIG := $(abspath flow/nse_top/config.mk)
+TOP_SDC := flow/constraints/nse_top.sdc
+TOP_FLOORPLAN_HOOKS := $(addprefix flow/nse_top/,floorplan.tcl macros.tcl tapcell.tcl pdn.tcl) \
+	flow/nse_tile/scan_replace.tcl
+TOP_PLACE_HOOKS := $(addprefix flow/nse_top/,pins.tcl sram_registers.tcl place_repair.tcl report_placed.tcl \
+	picture.tcl)
+TOP_ROUTE_HOOKS := $(addprefix flow/nse_top/,route_layers.tcl global_route.tcl)
+TOP_DESIGN ?= designs/nse_top.json
+TOP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null)
+TOP_SYNTH := $(TOP_WORK)/synth
+TOP_NETLIST := $(TOP_SYNTH)/nse_top.v
+TOP_RESULTS := $(abspath $(TOP_FLOW_WORK))/results/ihp-sg13g2/nse_top/base
+TOP_LOGS := $(abspath $(TOP_FLOW_WORK))/logs/ihp-sg13g2/nse_top/base
+TOP_REPORTS := $(abspath $(TOP_FLOW_WORK))/reports/ihp-sg13g2/nse_top/base
+
+# The tiles' LEF and Liberty come from the tile's flow; TOP_TILE_VIEWS may
+# point elsewhere while that flow has not written them. They are copied once
+# at synthesis, so that a later run of the tile's flow cannot change them
+# under a running top.
+TOP_TILE_VIEWS ?= $(abspath $(TILE_VIEWS))
+TOP_TILE_NAMES := nse_tile.lef nse_tile_slow.lib nse_tile_fast.lib
+TOP_TILE_COPY := $(abspath $(TOP_WORK))/tile_views
+TOP_SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_MACRO_LIBS := $(foreach sram,$(TOP_SRAMS),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+	$(TOP_TILE_COPY)/nse_tile_slow.lib
+TOP_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(TOP_SRAMS),$(KIT_DIR)/lef/$(sram).lef) $(TOP_TILE_COPY)/nse_tile.lef
+
+TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_FLOW_WORK)) FLOW_VARIANT=base \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+	TILE_VIEWS=$(TOP_TILE_COPY) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_FLOW = env SIGNOFF_MODE=func $(TOP_MAKE)
+
+# Runs a script of ours in the flow's environment: $(call top_script,MODE,SCRIPT,LOG).
+top_script = env SIGNOFF_MODE=$(1) $(TOP_MAKE) run \
+	RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) > $(TOP_WORK)/$(3).log 2>&1 \
+	|| { tail -40 $(TOP_WORK)/$(3).log; exit 1; }
+
+.PHONY: top-synth top-floorplan top-place top-groute top-check-floorplan
+
+# SYNTHESIS
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+	mkdir -p $(TOP_TILE_COPY)
+	@for name in $(TOP_TILE_NAMES); do \
+		test -f $(TOP_TILE_VIEWS)/$$name || { echo "top: $(TOP_TILE_VIEWS)/$$name is missing; run the tile's views or set TOP_TILE_VIEWS"; exit 1; }; \
+		cp $(TOP_TILE_VIEWS)/$$name $(TOP_TILE_COPY)/; \
+	done
+	$(call synthesize,nse_top,$(TOP_RTL),$(TOP_SDC),nse_tile,$(TOP_MACRO_LIBS),core_rst_n apb_rst_n,$(TOP_SYNTH))
+	cat $(TOP_SYNTH)/synth_results.txt
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+# FLOORPLAN
+# Die and core, scan flops, macros with their keep-outs, rows and the power
+# grid. The pins are placed with the cells.
+top-floorplan: $(TOP_WORK)/floorplan.odb
+
+$(TOP_WORK)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS)
+	$(STEP_START); \
+	$(TOP_FLOW) do-1_synth do-floorplan > $(TOP_WORK)/floorplan.log 2>&1 \
+	|| { tail -40 $(TOP_WORK)/floorplan.log; exit 1; }; \
+	grep -h '^Floorplan:\|^Scan:\|^Macros:' $(TOP_LOGS)/2_1_floorplan.log $(TOP_LOGS)/2_2_floorplan_macro.log; \
+	$(STEP_END)
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+# PLACEMENT
+# Global placement, pins, port buffers, repair and detailed placement, then
+# the placed timing at the slow corner in func mode and a picture.
+top-place: $(TOP_WORK)/place.odb
+
+$(TOP_WORK)/place.odb: $(TOP_WORK)/floorplan.odb $(TOP_PLACE_HOOKS)
+	$(STEP_START); \
+	$(TOP_FLOW) do-place > $(TOP_WORK)/place.log 2>&1 \
+	|| { tail -40 $(TOP_WORK)/place.log; exit 1; }; \
+	$(STEP_END)
+	$(call top_script,func,flow/nse_top/report_placed.tcl,report_placed)
+	cat $(TOP_REPORTS)/placed_func_slow_summary.txt
+	cp $(TOP_REPORTS)/placed_func_slow.rpt $(TOP_REPORTS)/placed_func_slow_summary.txt $(TOP_WORK)/
+	cp $(TOP_RESULTS)/3_place.def $(TOP_WORK)/place.def
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_WORK)/place.def PICTURE_PNG=$(TOP_WORK)/nse_top_placed.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_OPEN) -exit -no_splash flow/nse_top/picture.tcl > $(TOP_WORK)/picture.log 2>&1 \
+	|| { tail -20 $(TOP_WORK)/picture.log; exit 1; }
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+# GLOBAL ROUTE
+# One global route of the placed top, for the congestion of the SRAM channels.
+top-groute: $(TOP_WORK)/global_route.odb
+
+$(TOP_WORK)/global_route.odb: $(TOP_WORK)/place.odb $(TOP_ROUTE_HOOKS)
+	$(STEP_START); \
+	$(call top_script,func,flow/nse_top/global_route.tcl,global_route); \
+	$(STEP_END)
+	cat $(TOP_REPORTS)/global_route_channels.txt
+	grep -A12 'Final congestion report' $(TOP_WORK)/global_route.log || true
+	cp $(TOP_REPORTS)/global_route_channels.txt $(TOP_WORK)/
+	cp $(TOP_RESULTS)/global_route.odb $@
+
+# FLOORPLAN CHECK
+# The placed top against flow/nse_top/targets.tcl, in OpenROAD from the DEF.
+top-check-floorplan: $(TOP_WORK)/place.odb flow/nse_top/targets.tcl
+	env CHECK_DESIGN=$(abspath $(TOP_WORK)/place.def) CHECK_TARGETS=$(abspath flow/nse_top/targets.tcl) \
+	$(TOP_MAKE) run OPENROAD_EXE=$(OPENROAD_OPEN) RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+	RUN_LOG_NAME_STEM=check_floorplan > $(TOP_WORK)/check_floorplan.log 2>&1; \
+	status=$$?; grep -h '^ok\|^MISS\|^check_floorplan' $(TOP_WORK)/check_floorplan.log; exit $$status
