@@ -15,6 +15,9 @@ if {$scan_enable eq "NULL"} {
 set swapped 0
 foreach register [all_registers -edge_triggered -cells] {
     set flop [$block findInst [get_full_name $register]]
+    if {[[$flop getMaster] isBlock]} {
+        continue
+    }
     set master [[$flop getMaster] getName]
     if {![dict exists $scan_twin $master]} {
         error "flop [$flop getName] ($master) has no scan twin in SCAN_FLOP_MAP"

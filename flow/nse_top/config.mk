@@ -1,0 +1,72 @@
+export DESIGN_NAME = nse_top
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR = $(abspath $(DESIGN_DIR)/../..)
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/nse_top.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# MACROS
+# Twenty SRAMs from the platform and four tiles from the tile's own views.
+export TILE_VIEWS ?= $(PROJECT_DIR)/build/nse_tile/views
+SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_VIEWS)/nse_tile.lef
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+                        $(TILE_VIEWS)/nse_tile_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+                        $(TILE_VIEWS)/nse_tile_fast.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SCAN
+# Plain flops and their scan twins, as pairs.
+export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+                       sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+
+# FLOORPLAN
+# The hook sizes the die from CORE_UTILIZATION with the scan flops counted
+# in; CORE_ASPECT_RATIO is the die's height over its width.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.66667
+export CORE_MARGIN = 20
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export SCAN_REPLACE_TCL ?= $(PROJECT_DIR)/flow/nse_tile/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(SCAN_REPLACE_TCL)
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+# Besides the hard keep-outs of the macro script, the macro placer puts a
+# soft halo of 40 um round every macro. Repair keeps its buffers out of the
+# SRAM channels then, which cut the channels' global-route overflow.
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/sram_registers.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
+
+# CLOCK TREE
+# Leaves of eight, the kit's fanout limit. The tiles' timing models carry
+# their internal clock latency, which the tree builder balances against.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

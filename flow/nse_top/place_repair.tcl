@@ -1,0 +1,58 @@
+# CAPTURE FLOPS
+# The read-capture flops were moved to their SRAM pins after global
+# placement. They are locked there, with any buffer between pin and flop, so
+# that setup repair mends their other side by sizing and buffering instead of
+# pulling them away from the pins.
+proc single_load {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads $term
+        }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+        return NULL
+    }
+    return [[lindex $loads 0] getInst]
+}
+
+set locked 0
+foreach macro [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+    foreach pin [$macro getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        set chain {}
+        set load [single_load [$pin getNet]]
+        while {$load ne "NULL" && [$load findITerm CLK] eq "NULL" && [llength $chain] < 4} {
+            lappend chain $load
+            set output NULL
+            foreach term [$load getITerms] {
+                if {[$term isOutputSignal]} {
+                    set output $term
+                }
+            }
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                set load NULL
+                break
+            }
+            set load [single_load [$output getNet]]
+        }
+        if {$load eq "NULL" || [$load findITerm CLK] eq "NULL"} continue
+        foreach inst [concat $chain [list $load]] {
+            $inst setPlacementStatus FIRM
+        }
+        incr locked
+    }
+}
+utl::info FLW 14 "Locked $locked read-capture flops beside their SRAM pins."
+
+# SETUP REPAIR
+# The stock placement stage repairs slew, capacitance and fanout only. Setup
+# is repaired here on the legal placement, and the new and resized cells are
+# legalized again.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+utl::info FLW 13 "Placement violations after setup repair [check_placement -verbose]."
+estimate_parasitics -placement
