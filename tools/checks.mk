@@ -1,0 +1,118 @@
+# TOOLS
+SIM_EXE ?= poppy
+STA_EXE ?= sta
+OPENROAD_OPEN ?= openroad
+THREADS ?= 4
+BUILD_DIR ?= build
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+KIT_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+CHECK_ENV = CHECKS_DIR=$(CHECKS_DIR) THREADS=$(THREADS) SIM_EXE=$(SIM_EXE)
+
+.PHONY: reset-check reset-check-netlist scan-check flat-timing
+
+# RESET
+# RESET_CHECK_RTL_DIR may name a changed copy of rtl/.
+RESET_CHECK_RTL_DIR ?= rtl
+RESET_TILE_NETLIST ?= $(BUILD_DIR)/nse_tile/synth/nse_tile.v
+RESET_TOP_NETLIST ?= $(BUILD_DIR)/nse_top/synth/nse_top.v
+
+reset-check:
+	status=0; \
+	for level in nse_tile nse_top; do \
+		$(CHECK_ENV) RESET_CHECK_RTL_DIR=$(RESET_CHECK_RTL_DIR) tools/reset_check.sh $$level rtl || status=1; \
+	done; \
+	exit $$status
+
+reset-check-netlist:
+	status=0; \
+	$(CHECK_ENV) tools/reset_check.sh nse_tile netlist $(RESET_TILE_NETLIST) || status=1; \
+	$(CHECK_ENV) tools/reset_check.sh nse_top netlist $(RESET_TOP_NETLIST) $(RESET_TILE_NETLIST) || status=1; \
+	exit $$status
+
+# LAYOUTS
+# Until the routed layouts exist, the netlists are written from the placed
+# DEFs and the parasitics estimated from the placement, one file for both
+# corners. CHECK_LAYOUT=signoff takes sign-off's routed netlists and
+# extracted parasitics instead.
+CHECK_LAYOUT ?= placed
+PLACED_DIR := $(CHECKS_DIR)/placed
+TILE_CHECK_DEF ?= $(BUILD_DIR)/nse_tile/results/ihp-sg13g2/nse_tile/base/3_place.def
+TOP_CHECK_DEF ?= $(BUILD_DIR)/nse_top/place.def
+TOP_CHECK_TILE_VIEWS ?= $(BUILD_DIR)/nse_top/tile_views
+
+ifeq ($(CHECK_LAYOUT),signoff)
+TILE_CHECK_NETLIST ?= $(BUILD_DIR)/signoff/nse_tile/layout/final.v
+TOP_CHECK_NETLIST ?= $(BUILD_DIR)/signoff/nse_top/layout/final.v
+TILE_SPEF_slow ?= $(BUILD_DIR)/signoff/nse_tile/parasitics/slow_1p08V_125C.spef
+TILE_SPEF_fast ?= $(BUILD_DIR)/signoff/nse_tile/parasitics/fast_1p32V_m40C.spef
+TOP_SPEF_slow ?= $(BUILD_DIR)/signoff/nse_top/parasitics/slow_1p08V_125C.spef
+TOP_SPEF_fast ?= $(BUILD_DIR)/signoff/nse_top/parasitics/fast_1p32V_m40C.spef
+FLAT_PROPAGATED ?= 1
+else
+TILE_CHECK_NETLIST ?= $(PLACED_DIR)/nse_tile.v
+TOP_CHECK_NETLIST ?= $(PLACED_DIR)/nse_top.v
+TILE_SPEF_slow ?= $(PLACED_DIR)/nse_tile.spef
+TILE_SPEF_fast ?= $(PLACED_DIR)/nse_tile.spef
+TOP_SPEF_slow ?= $(PLACED_DIR)/nse_top.spef
+TOP_SPEF_fast ?= $(PLACED_DIR)/nse_top.spef
+FLAT_PROPAGATED ?= 0
+endif
+
+# $(call placed_views,DEF,LEFS,LIBS,LEVEL)
+define placed_views
+	mkdir -p $(PLACED_DIR)
+	VIEW_DEF=$(1) VIEW_LEFS="$(2)" VIEW_LIBS="$(3)" VIEW_NETLIST=$(PLACED_DIR)/$(4).v \
+	VIEW_SPEF=$(PLACED_DIR)/$(4).spef VIEW_RC=$(KIT_DIR)/setRC.tcl \
+	$(OPENROAD_OPEN) -no_splash -exit -threads $(THREADS) scripts/placed_views.tcl > $(PLACED_DIR)/$(4).log 2>&1 \
+	|| { tail -20 $(PLACED_DIR)/$(4).log; rm -f $(PLACED_DIR)/$(4).v $(PLACED_DIR)/$(4).spef; exit 1; }
+endef
+
+$(PLACED_DIR)/nse_tile.v $(PLACED_DIR)/nse_tile.spef &: $(TILE_CHECK_DEF)
+	$(call placed_views,$<,$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef,\
+		$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib,nse_tile)
+
+$(PLACED_DIR)/nse_top.v $(PLACED_DIR)/nse_top.spef &: $(TOP_CHECK_DEF) $(TOP_CHECK_TILE_VIEWS)/nse_tile.lef
+	$(call placed_views,$<,$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+		$(foreach sram,$(CHECK_SRAMS),$(KIT_DIR)/lef/$(sram).lef) $(TOP_CHECK_TILE_VIEWS)/nse_tile.lef,\
+		$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$(foreach sram,$(CHECK_SRAMS),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+		$(TOP_CHECK_TILE_VIEWS)/nse_tile_slow.lib,nse_top)
+
+# SCAN
+# make scan-check LEVEL=nse_tile or LEVEL=nse_top. The chain lengths are
+# read from the logs of the stitch steps.
+LEVEL ?= nse_tile
+SCAN_TILE_LOG ?= $(BUILD_DIR)/nse_tile/logs/ihp-sg13g2/nse_tile/base/3_1_place_gp_skip_io.log
+SCAN_TOP_LOG ?= $(BUILD_DIR)/top_flow/logs/ihp-sg13g2/nse_top/base/3_1_place_gp_skip_io.log
+SCAN_NETLISTS_nse_tile = $(TILE_CHECK_NETLIST)
+SCAN_NETLISTS_nse_top = $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)
+
+scan-check: $(SCAN_NETLISTS_$(LEVEL))
+	@test -n "$(SCAN_NETLISTS_$(LEVEL))" || { echo "scan-check: LEVEL is nse_tile or nse_top"; exit 1; }
+	$(CHECK_ENV) SCAN_TILE_LOG=$(SCAN_TILE_LOG) SCAN_TOP_LOG=$(SCAN_TOP_LOG) \
+	tools/scan_check.sh $(LEVEL) $(SCAN_NETLISTS_$(LEVEL))
+
+# FLAT TIMING
+# The top's SDC in func mode, one session a corner.
+FLAT_SDC ?= flow/constraints/nse_top.sdc
+FLAT_LIBS_slow := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,$(CHECK_SRAMS),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+FLAT_LIBS_fast := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach sram,$(CHECK_SRAMS),$(KIT_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# $(call flat_timing,CORNER)
+flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(FLAT_SDC) \
+	FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_TILE_NETLIST=$(TILE_CHECK_NETLIST) \
+	FLAT_TOP_NETLIST=$(TOP_CHECK_NETLIST) FLAT_TILE_SPEF=$(TILE_SPEF_$(1)) FLAT_TOP_SPEF=$(TOP_SPEF_$(1)) \
+	timeout 1800 $(STA_EXE) -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	> $(CHECKS_DIR)/flat/$(1).log 2>&1 || status=1; \
+	grep -h '^FLAT' $(CHECKS_DIR)/flat/$(1).log || tail -20 $(CHECKS_DIR)/flat/$(1).log
+
+flat-timing: $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TILE_SPEF_slow) $(TILE_SPEF_fast) \
+		$(TOP_SPEF_slow) $(TOP_SPEF_fast)
+	mkdir -p $(CHECKS_DIR)/flat
+	status=0; \
+	$(call flat_timing,slow); \
+	$(call flat_timing,fast); \
+	exit $$status
