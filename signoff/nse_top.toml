@@ -15,6 +15,55 @@ sdc = ["flow/constraints/nse_top.sdc"]
 name = "shift"
 sdc = ["flow/constraints/nse_top.sdc"]
 
+# Ports the specification leaves open: scan ports in func mode get 40% of
+# their chain's clock, and in shift mode the functional ports keep their
+# func budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "bf_*"
+modes = ["shift"]
+input_ns = [0.0, 4.875]
+output_ns = [0.0, 4.875]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "up_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "bist_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 9.0]
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

@@ -1,0 +1,97 @@
+# DESIGN
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design nse_top
+
+# CONSTRAINTS
+# Loads are set before the parasitics are read, or they are timed wrongly.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built $::env(FLAT_PROPAGATED)
+read_sdc $::env(FLAT_SDC)
+
+# PARASITICS
+set instances {u_tile0 u_tile1 u_tile2 u_tile3}
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $instances {
+    read_spef -path $instance $::env(FLAT_TILE_SPEF)
+}
+
+# ANNOTATION
+# Every driver with a load must take its parasitics from one of the files. A
+# driver of a net with nothing on it (an unused input, a spare tie cell) has
+# no wire and is passed.
+set corner $::env(FLAT_CORNER)
+set failures {}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set kind ""
+set missing {}
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (.*) drivers} $line -> kind] || ![string match " *" $line]} {
+        continue
+    }
+    set name [string trim $line]
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+        set net [get_nets -quiet -of_objects $driver]
+    } else {
+        set net [get_nets -quiet $name]
+    }
+    set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    if {$kind ne "unannotated" || $others > 0} {
+        lappend missing $name
+    }
+}
+if {[llength $missing]} {
+    puts "FLAT $corner drivers without parasitics: [join [lrange $missing 0 19] { }]"
+    lappend failures "[llength $missing] drivers without parasitics"
+}
+
+# WHOLE DESIGN
+puts [format "FLAT %s setup_slack_ns %.3f" $corner [worst_slack -max]]
+puts [format "FLAT %s hold_slack_ns %.3f" $corner [worst_slack -min]]
+
+# ANGLE SOLVER LOOPS
+# A loop is every path from the state registers of one CORDIC back to them.
+# Their setup binds at the slow corner. The name patterns also match the tie
+# cells on the registers' reset pins, so only registers are kept.
+set loops {
+    cordic_a {u_solver.u_cordic_phase.x* u_solver.u_cordic_phase.y*}
+    cordic_b {u_solver.u_cordic_angle.x* u_solver.u_cordic_angle.y*}
+}
+set flops [dict create]
+foreach cell [all_registers -cells] {
+    dict set flops [get_full_name $cell] 1
+}
+foreach instance [expr {$corner eq "slow" ? $instances : {}}] {
+    foreach {loop patterns} $loops {
+        set registers {}
+        foreach cell [get_cells -quiet [lmap pattern $patterns { string cat $instance / $pattern }]] {
+            if {[dict exists $flops [get_full_name $cell]]} {
+                lappend registers $cell
+            }
+        }
+        if {![llength $registers]} {
+            lappend failures "no $loop registers in $instance"
+            continue
+        }
+        set path [lindex [find_timing_paths -from $registers -to $registers -path_delay max] 0]
+        if {$path eq ""} {
+            lappend failures "no $loop paths in $instance"
+            continue
+        }
+        set slack [get_property $path slack]
+        puts [format "FLAT %s %s setup_slack_ns %.3f" $instance $loop $slack]
+        if {$slack < 0} {
+            lappend failures [format "%s %s misses by %.3f ns" $instance $loop [expr {-$slack}]]
+        }
+    }
+}
+
+if {[llength $failures]} {
+    puts "FLAT TIMING FAIL $corner: [join $failures {; }]"
+    exit 1
+}
+puts "FLAT TIMING PASS $corner"
