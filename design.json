@@ -72,8 +72,18 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=threshold +seed=1",
+      "+test=rank_cap +seed=1",
+      "+test=upload +seed=2",
+      "+test=port +seed=3",
+      "+test=windows +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=apb_reset +seed=6",
+      "+test=both_resets +seed=7",
+      "+test=bist +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -214,6 +214,16 @@ request or an upload word, and the third rising edge of ``apb_clk`` after
 ``apb_rst_n`` rises can take an APB access. After a core reset the eigenvector
 window reads copy X.
 
+The APB side learns of the core reset through a synchronizer, so core
+registers and windows keep answering pslverr for up to 300 ns after
+``core_rst_n`` rises. A beam request or an upload word in the first cycle
+after a core reset is served by the rules above: the request returns no
+words, because both sets are invalid, and the word is not taken, because no
+upload is armed. The response to an APB transfer cut by ``apb_rst_n`` is
+undefined, since the bus master is reset with it, and a transfer that the
+master still presents after the reset ends is a new transfer, which takes
+the registers' values from after the reset.
+
 Tile ports
 ----------
 

@@ -76,6 +76,11 @@ lef = "build/nse_tile/views/nse_tile.lef"
 gds = "build/nse_tile/final/nse_tile.gds"
 lib = { slow = "build/nse_tile/views/nse_tile_slow.lib", fast = "build/nse_tile/views/nse_tile_fast.lib", typical = "build/nse_tile/views/nse_tile_typ.lib" }
 
+[power]
+workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
