@@ -37,17 +37,20 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/tile_rotation.hex",
-      "tests/cases/tile_angles.hex"
+      "tests/cases/tile_rotation.hex"
     ],
     "seconds": 10,
     "plusargs": [
       "+test=vectors",
       "+test=latency",
       "+test=stream +seed=1",
-      "+test=buffers",
-      "+test=reset +seed=2",
-      "+test=random +seed=3"
+      "+test=buffers +seed=2",
+      "+test=reset +seed=3",
+      "+test=reset +seed=4",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

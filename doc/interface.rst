@@ -269,7 +269,12 @@ the one before, so pivots given in consecutive cycles are done in cycles 16,
 An element pair presented in cycle c appears at ``out_pair_*`` in cycle c +
 ``ROTATE_LATENCY`` (14 at N = 14), one pair a cycle without back-pressure. A pivot for
 parity P must not be given while pairs that use parity P are in the tile.
-``out_pair_xp`` and ``out_pair_xq`` are 0 when ``out_pair_valid`` is low.
+``out_pair_xp`` and ``out_pair_xq`` are 0 when ``out_pair_valid`` is low, and
+``out_solve_pair`` is 0 when ``out_solve_done`` is low. Pending pivots are
+solved in the order they arrive. Pairs of the other local pair may use a
+parity while a pivot of that parity is pending for this one. After a reset
+each direction buffer must be loaded by a pivot before pairs use it. A reset of the tile needs one
+cycle of ``core_clk``; the top holds it far longer.
 
 In the top, tile t takes ``scan_in[4t+3:4t]`` and drives
 ``scan_out[4t+3:4t]``.
