@@ -45,7 +45,8 @@ endef
 TILE_WORK := $(BUILD_DIR)/nse_tile
 TILE_CONFIG := $(abspath flow/nse_tile/config.mk)
 TILE_SDC := flow/constraints/nse_tile.sdc
-TILE_HOOKS := $(wildcard flow/nse_tile/*.tcl)
+TILE_FLOORPLAN_HOOKS := $(addprefix flow/nse_tile/,floorplan.tcl scan_replace.tcl pdn.tcl make_tracks.tcl)
+TILE_PLACE_HOOKS := $(addprefix flow/nse_tile/,pins.tcl scan_stitch.tcl)
 TILE_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/nse_tile.json 2>/dev/null)
 TILE_SYNTH := $(TILE_WORK)/synth
 TILE_NETLIST := $(TILE_SYNTH)/nse_tile.v
@@ -53,6 +54,7 @@ TILE_RESULTS := $(abspath $(TILE_WORK))/results/ihp-sg13g2/nse_tile/base
 TILE_REPORTS := $(abspath $(TILE_WORK))/reports/ihp-sg13g2/nse_tile/base
 TILE_LOGS := $(abspath $(TILE_WORK))/logs/ihp-sg13g2/nse_tile/base
 TILE_VIEWS := $(TILE_WORK)/views
+TILE_FINAL_VIEWS := $(TILE_WORK)/views_final
 TILE_EQCHECK := $(TILE_WORK)/eqcheck
 
 # The stock flow takes the netlist of our synthesis. With -o on its own
@@ -71,6 +73,7 @@ tile_run = env SIGNOFF_MODE=$(1) $(TILE_MAKE) run OPENROAD_EXE=$(or $(4),$(PNR_E
 	|| { tail -40 $(TILE_WORK)/$(3).log; exit 1; }
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-views \
+	tile-cts tile-global-route tile-route tile-final tile-views-final tile-picture \
 	tile-check-flow tile-check-floorplan tile-eqcheck tile-ci
 
 tile-synth: $(TILE_NETLIST)
@@ -86,7 +89,7 @@ $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
 
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG) $(TILE_HOOKS)
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG) $(TILE_FLOORPLAN_HOOKS)
 	$(STEP_START); \
 	$(TILE_FLOW) do-1_synth do-floorplan > $(TILE_WORK)/floorplan.log 2>&1 \
 	|| { tail -40 $(TILE_WORK)/floorplan.log; exit 1; }; \
@@ -95,7 +98,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG) $(TI
 
 tile-global-place: $(TILE_RESULTS)/3_3_place_gp.odb
 
-$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_HOOKS)
 	$(STEP_START); \
 	$(TILE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(TILE_WORK)/global_place.log 2>&1 \
 	|| { tail -40 $(TILE_WORK)/global_place.log; exit 1; }; \
@@ -130,6 +133,83 @@ tile-views: $(TILE_RESULTS)/3_place.odb
 	done; \
 	ls -l $(TILE_VIEWS); \
 	$(STEP_END)
+
+# CLOCK TREE AND ROUTING
+# CTS_ARGS replaces the flow's tree flags, so the cluster size of 8 (Liberty's
+# fanout limit) is given again. Without -max_skew laypnr's tree builder spends
+# skew on timing, and the port budgets want every register near the mean.
+TILE_MAX_SKEW ?= 0.15
+TILE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew $(TILE_MAX_SKEW)
+
+# $(call tile_report,STAGE) times a stage at both corners, one session each.
+tile_report = for corner in slow fast; do \
+	env REPORT_STAGE=$(1) REPORT_CORNER=$$corner \
+	$(call tile_run,func,flow/nse_tile/report_stage.tcl,$(1)_timing_$$corner); \
+	cat $(TILE_REPORTS)/$(1)_func_$${corner}_summary.txt; \
+	done
+
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/nse_tile/cts.tcl
+	$(STEP_START); \
+	$(TILE_FLOW) do-cts CTS_ARGS="$(TILE_CTS_ARGS)" > $(TILE_WORK)/cts.log 2>&1 \
+	|| { tail -40 $(TILE_WORK)/cts.log; exit 1; }; \
+	$(STEP_END)
+	$(call tile_report,4_cts)
+
+tile-global-route: $(TILE_RESULTS)/5_1_grt.odb
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb flow/nse_tile/global_route.tcl
+	$(STEP_START); \
+	$(TILE_FLOW) do-5_1_grt > $(TILE_WORK)/global_route.log 2>&1 \
+	|| { tail -40 $(TILE_WORK)/global_route.log; exit 1; }; \
+	grep -h '^Total \|Tightest' $(TILE_LOGS)/5_1_grt.log | tail -2; \
+	$(STEP_END)
+	$(call tile_report,5_1_grt)
+
+tile-route: $(TILE_RESULTS)/5_2_route.odb
+
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(STEP_START); \
+	$(TILE_FLOW) do-5_2_route > $(TILE_WORK)/route.log 2>&1 \
+	|| { tail -40 $(TILE_WORK)/route.log; exit 1; }; \
+	grep -h 'Number of violations\|ANT-0002' $(TILE_LOGS)/5_2_route.log | tail -2; \
+	$(STEP_END)
+
+# FINAL
+# Fill cells, the final database and DEF (written before extraction), the
+# flow's extraction and drop analysis, and the GDS.
+tile-final: $(TILE_RESULTS)/6_final.gds
+
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds &: $(TILE_RESULTS)/5_2_route.odb
+	$(STEP_START); \
+	$(TILE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+	do-6_report do-gds > $(TILE_WORK)/final.log 2>&1 \
+	|| { tail -40 $(TILE_WORK)/final.log; exit 1; }; \
+	$(STEP_END)
+	$(call tile_report,6_final)
+
+tile-views-final: $(TILE_FINAL_VIEWS)/nse_tile.lef
+
+$(TILE_FINAL_VIEWS)/nse_tile.lef: $(TILE_RESULTS)/6_final.odb flow/nse_tile/views.tcl
+	$(STEP_START); \
+	for corner in slow fast; do \
+	env VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEWS_DIR=$(abspath $(TILE_FINAL_VIEWS)) SDC_NO_DRIVERS=1 \
+	$(call tile_run,func,flow/nse_tile/views.tcl,views_final_$$corner); \
+	done; \
+	ls -l $(TILE_FINAL_VIEWS); \
+	$(STEP_END)
+
+# PICTURE
+# Drawn by the open OpenROAD from the DEF, since laypnr draws none.
+TILE_PICTURE := $(TILE_WORK)/nse_tile.png
+
+tile-picture: $(TILE_PICTURE)
+
+$(TILE_PICTURE): $(TILE_RESULTS)/6_final.def flow/nse_tile/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=720 PICTURE_FILE=$(abspath $@) \
+	$(call tile_run,func,flow/nse_tile/picture.tcl,picture,$(OPENROAD_OPEN))
+	ls -l $@
 
 # CHECKS
 tile-check-flow: $(TILE_RESULTS)/3_3_place_gp.odb
