@@ -3,8 +3,8 @@ design = "designs/nse_tile.json"
 
 [files]
 synth = "build/nse_tile/synth/nse_tile.v"
-def = "build/nse_tile/final/nse_tile.def"
-gds = "build/nse_tile/final/nse_tile.gds"
+def = "build/nse_tile/results/ihp-sg13g2/nse_tile/base/6_final.def"
+gds = "build/nse_tile/results/ihp-sg13g2/nse_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,3 +36,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of the scan interface; the tile has no reset synchronizer to bypass and its clock gates are forced by scan_en alone"

@@ -40,9 +40,22 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 
+# REPAIR
+# Repair sees both corners, so hold is mended at the fast one. The margin
+# covers the gap between the flow's wire estimates and sign-off's extraction.
+export HOLD_SLACK_MARGIN = 0.05
+
 # ROUTING
+# Tracks on the site and row grids, and lighter Metal3 and Metal4 adjustments
+# than on the crowded Metal2 (global_route.tcl).
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
+export MAKE_TRACKS = $(DESIGN_DIR)/make_tracks.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+
+# FILL
+# Decap cells break rule M1.b of the kit's deck, so the rows get plain fill.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # REPORTS
 # State registers of the angle solver's two loops.

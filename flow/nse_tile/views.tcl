@@ -8,9 +8,17 @@ file mkdir $views
 
 read_liberty $::env([string toupper $corner]_LIB_FILES)
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
-read_sdc $::env(TILE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed tile is timed from the flow's extraction, with its clock tree
+# propagated, so that the views carry the tree's insertion delay.
+if {$::env(VIEW_SOURCE) eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    set ::clock_tree_built 1
+} else {
+    estimate_parasitics -placement
+}
+read_sdc $::env(TILE_SDC)
 
 # TIMING MODEL
 write_timing_model -library_name nse_tile_$corner $views/nse_tile_$corner.lib
