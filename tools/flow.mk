@@ -10,6 +10,7 @@ EQCHECK_BUDGET_S ?= 900
 
 KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 STDCELL_SLOW_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_TYP_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TECH_LEF := $(KIT_DIR)/lef/sg13g2_tech.lef
 
 SELF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -127,8 +128,8 @@ tile-timing: $(TILE_RESULTS)/3_place.odb
 
 tile-views: $(TILE_RESULTS)/3_place.odb
 	$(STEP_START); \
-	for corner in slow fast; do \
-	env VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEWS_DIR=$(abspath $(TILE_VIEWS)) SDC_NO_DRIVERS=1 \
+	for corner in slow typ fast; do \
+	env VIEW_CORNER=$$corner TYP_LIB_FILES=$(STDCELL_TYP_LIB) VIEW_SOURCE=3_place VIEWS_DIR=$(abspath $(TILE_VIEWS)) SDC_NO_DRIVERS=1 \
 	$(call tile_run,func,flow/nse_tile/views.tcl,views_$$corner); \
 	done; \
 	ls -l $(TILE_VIEWS); \
@@ -193,8 +194,8 @@ tile-views-final: $(TILE_FINAL_VIEWS)/nse_tile.lef
 
 $(TILE_FINAL_VIEWS)/nse_tile.lef: $(TILE_RESULTS)/6_final.odb flow/nse_tile/views.tcl
 	$(STEP_START); \
-	for corner in slow fast; do \
-	env VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEWS_DIR=$(abspath $(TILE_FINAL_VIEWS)) SDC_NO_DRIVERS=1 \
+	for corner in slow typ fast; do \
+	env VIEW_CORNER=$$corner TYP_LIB_FILES=$(STDCELL_TYP_LIB) VIEW_SOURCE=6_final VIEWS_DIR=$(abspath $(TILE_FINAL_VIEWS)) SDC_NO_DRIVERS=1 \
 	$(call tile_run,func,flow/nse_tile/views.tcl,views_final_$$corner); \
 	done; \
 	ls -l $(TILE_FINAL_VIEWS); \
