@@ -8,8 +8,7 @@ the fixes are now part of the specification. A second set of cases was found
 later by reading the plan and the requirements, and is at the end of the
 table (R2-1 to R2-4).
 
-Status gives what has been run so far. "Open" means the test or run named
-there has not yet been run on the design, or has not passed.
+The results of the tests and runs named in the tables are listed at the end.
 
 Findings
 --------
@@ -286,3 +285,55 @@ the reset lengths held.
      - low
      - Table corrected to about 134 cycles a step, 33,800 an update.
      - Model schedule estimate; goal update_cycles.
+
+Results
+-------
+
+Each line names the run that gave the result. Bench runs are the top and tile
+testbenches on the RTL, through the sign-off command's bench check.
+
+========= ================================================================
+ID        Result
+========= ================================================================
+DR-1      passed: model float check, case lambda = 8 (null -47.7 dB);
+          top bench workload, lambda_max 8.9, bit-exact
+DR-2      passed: the bank assertions never fired in any bench run;
+          update_cycles 32,160 against 36,000
+DR-3      passed: model float check; tile bench vectors in all quadrants
+DR-4      passed: top bench upload
+DR-5      passed: top bench core_reset and bist
+DR-6      passed: top bench apb_reset and core_reset
+DR-7      passed: top bench upload
+DR-8      passed: tile bench latency, 16 cycles at 14 micro-rotations,
+          18.3 scaled against 20
+DR-9      passed so far: both loops alone after the first synthesis
+          (+1.38 and +1.28 ns before wires); routed tile +0.501 and
+          +0.468 ns; flat timing of the four placed instances +0.465 and
+          +0.493 ns each. Flat timing of the routed levels is still open.
+DR-10     open: the top's global route overflows in the SRAM channels
+          (``runs/nse_top_place.rst``)
+DR-11     passed: tile bench vectors with full-scale pivots
+DR-12     passed: top bench rank_cap; workload beams with alpha up to 5.09
+DR-13     passed: top bench apb_reset
+DR-14     passed: top bench core_reset
+DR-15     passed: tile sign-off grid and ir checks, 0.41 mV of 12 mV
+DR-16     open: the top's grid checks need its routed layout
+DR-17     open: bank read timing after the top's clock tree
+DR-18     passed: model estimate 32,838 cycles, bench 32,160
+DR-19     passed: tile bench vectors with A_pp < A_qq
+DR-20     passed: top bench threshold
+R2-1      passed: top bench core_reset
+R2-2      passed: top bench upload
+R2-3      passed: top bench apb_reset
+R2-4      passed: top bench windows
+RV-1      passed: both levels placed on the planned floorplan; floorplan
+          check in CI
+RV-2      passed: top bench workload (steps of 129 cycles); tile bench
+          latency
+RV-3      passed: top bench upload; it fails on the RTL without the fix
+RV-4      passed: top bench windows
+RV-7      passed: top bench upload, bist and port
+RV-8      passed: top bench apb_reset
+RV-9      passed: top bench core_reset
+RV-10     passed: model schedule estimate
+========= ================================================================
