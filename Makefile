@@ -67,7 +67,8 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/nse_top.toml --early $(TOP_NETLIST)
 
 # CI
-ci: cases-check model bench tile-ci early
+# The top's early check reads the tile's views, so the tile is placed first.
+ci: cases-check model bench mutants tile-ci tile-place tile-views early
 
 # SIGN-OFF
 signoff: signoff-tile signoff-top
