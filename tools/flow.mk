@@ -42,6 +42,24 @@ define synthesize
 	$(STEP_END)
 endef
 
+# CONTENT STAMPS
+# A stage depends on the stamp of its own source files. The stamp is
+# rewritten only when their content changes, so a checkout or a touch redoes
+# no stage. STAMP_INPUTS_name lists the sources of the stamp name.sha.
+STAMP_DIR = $(BUILD_DIR)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(STAMP_DIR); \
+	sha256sum /dev/null $(STAMP_INPUTS_$*) > $@.new; \
+	cmp -s $@.new $@ || mv $@.new $@; \
+	rm -f $@.new
+
+# Copies a file only when its content differs, keeping the old date otherwise.
+copy_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
+
 # TILE
 TILE_WORK := $(BUILD_DIR)/nse_tile
 TILE_CONFIG := $(abspath flow/nse_tile/config.mk)
@@ -79,18 +97,25 @@ tile_run = env SIGNOFF_MODE=$(1) $(TILE_MAKE) run OPENROAD_EXE=$(or $(4),$(PNR_E
 
 tile-synth: $(TILE_NETLIST)
 
-$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+STAMP_INPUTS_tile-synth = $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+STAMP_INPUTS_tile-floorplan = $(TILE_CONFIG) $(TILE_FLOORPLAN_HOOKS)
+STAMP_INPUTS_tile-place = $(TILE_PLACE_HOOKS)
+STAMP_INPUTS_tile-cts = flow/nse_tile/cts.tcl
+STAMP_INPUTS_tile-global-route = flow/nse_tile/global_route.tcl
+STAMP_INPUTS_tile-views = flow/nse_tile/views.tcl
+
+$(TILE_NETLIST): $(STAMP_DIR)/tile-synth.sha
 	$(call synthesize,nse_tile,$(TILE_RTL),$(TILE_SDC),,,core_rst_n,$(TILE_SYNTH))
 	cat $(TILE_SYNTH)/synth_results.txt
 
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
 	mkdir -p $(TILE_RESULTS)
-	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
-	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(call copy_if_changed,$(TILE_NETLIST),$(TILE_RESULTS)/1_2_yosys.v)
+	$(call copy_if_changed,$(TILE_SDC),$(TILE_RESULTS)/1_2_yosys.sdc)
 
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG) $(TILE_FLOORPLAN_HOOKS)
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(STAMP_DIR)/tile-floorplan.sha
 	$(STEP_START); \
 	$(TILE_FLOW) do-1_synth do-floorplan > $(TILE_WORK)/floorplan.log 2>&1 \
 	|| { tail -40 $(TILE_WORK)/floorplan.log; exit 1; }; \
@@ -99,7 +124,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_CONFIG) $(TI
 
 tile-global-place: $(TILE_RESULTS)/3_3_place_gp.odb
 
-$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_HOOKS)
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(STAMP_DIR)/tile-place.sha
 	$(STEP_START); \
 	$(TILE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(TILE_WORK)/global_place.log 2>&1 \
 	|| { tail -40 $(TILE_WORK)/global_place.log; exit 1; }; \
@@ -151,7 +176,7 @@ tile_report = for corner in slow fast; do \
 
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/nse_tile/cts.tcl
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(STAMP_DIR)/tile-cts.sha
 	$(STEP_START); \
 	$(TILE_FLOW) do-cts CTS_ARGS="$(TILE_CTS_ARGS)" > $(TILE_WORK)/cts.log 2>&1 \
 	|| { tail -40 $(TILE_WORK)/cts.log; exit 1; }; \
@@ -160,7 +185,7 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/nse_tile/cts.tcl
 
 tile-global-route: $(TILE_RESULTS)/5_1_grt.odb
 
-$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb flow/nse_tile/global_route.tcl
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(STAMP_DIR)/tile-global-route.sha
 	$(STEP_START); \
 	$(TILE_FLOW) do-5_1_grt > $(TILE_WORK)/global_route.log 2>&1 \
 	|| { tail -40 $(TILE_WORK)/global_route.log; exit 1; }; \
@@ -192,7 +217,7 @@ $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.
 
 tile-views-final: $(TILE_FINAL_VIEWS)/nse_tile.lef
 
-$(TILE_FINAL_VIEWS)/nse_tile.lef: $(TILE_RESULTS)/6_final.odb flow/nse_tile/views.tcl
+$(TILE_FINAL_VIEWS)/nse_tile.lef: $(TILE_RESULTS)/6_final.odb $(STAMP_DIR)/tile-views.sha
 	$(STEP_START); \
 	for corner in slow typ fast; do \
 	env VIEW_CORNER=$$corner TYP_LIB_FILES=$(STDCELL_TYP_LIB) VIEW_SOURCE=6_final VIEWS_DIR=$(abspath $(TILE_FINAL_VIEWS)) SDC_NO_DRIVERS=1 \
