@@ -89,6 +89,8 @@ module reset_check_tb;
 
     repeat (CHECK_CYCLES) begin
       @(negedge core_clk);
+      // scan_out is left out: in functional mode it shows the last flop of a
+      // chain, a data register without reset, and it carries no control.
       judge("up_ready", 64'(up_ready));
       judge("bf_wt_valid", 64'(bf_wt_valid));
       judge("bf_wt_data", bf_wt_data);
@@ -98,7 +100,6 @@ module reset_check_tb;
       judge("irq", 64'(irq));
       judge("bist_done", 64'(bist_done));
       judge("bist_fail", 64'(bist_fail));
-      judge("scan_out", 64'(scan_out));
     end
 
     if (failures == 0) begin

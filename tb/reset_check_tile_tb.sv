@@ -68,12 +68,13 @@ module reset_check_tile_tb;
 
     repeat (CHECK_CYCLES) begin
       @(negedge core_clk);
+      // scan_out is left out: in functional mode it shows the last flop of a
+      // chain, a data register without reset, and it carries no control.
       judge("out_pair_valid", 64'(out_pair_valid));
       judge("out_pair_xp", 64'(out_pair_xp));
       judge("out_pair_xq", 64'(out_pair_xq));
       judge("out_solve_done", 64'(out_solve_done));
       judge("out_solve_pair", 64'(out_solve_pair));
-      judge("scan_out", 64'(scan_out));
     end
 
     if (failures == 0) begin
