@@ -15,6 +15,7 @@ help:
 	@echo "make model        float check of the reference model, its self-test, schedule estimate"
 	@echo "make cases        write the test vectors again from the model"
 	@echo "make bench        lock, design and bench checks of both levels"
+	@echo "make mutants      coverage and mutants of both levels"
 	@echo "make tile-ci      tile flow through global placement, its checks, equivalence"
 	@echo "make top-place    top flow through placement"
 	@echo "make early        early sign-off of both levels"
@@ -53,9 +54,10 @@ bench-tile:
 bench-top:
 	signoff run signoff/nse_top.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench-top
 
+# Coverage counts from RTL freeze on.
 mutants:
-	signoff run signoff/nse_tile.toml --only mutants --out $(BUILD_DIR)/signoff/mutants-tile
-	signoff run signoff/nse_top.toml --only mutants --out $(BUILD_DIR)/signoff/mutants-top
+	signoff run signoff/nse_tile.toml --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants-tile
+	signoff run signoff/nse_top.toml --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants-top
 
 # EARLY SIGN-OFF
 early: early-tile early-top
