@@ -39,6 +39,13 @@ Figures come from the runs named, at commit `5b112d0` for the layouts and
 | static IR drop, top | 2% (24 mV) | not measured yet | |
 | DRC, LVS, antennas, tile | clean | clean | tile sign-off |
 
+## RTL freeze
+
+The RTL is frozen at commit `cdc39d4`, the last change to `rtl/`. Since
+then, an RTL change needs a reason from a report, a review finding or a
+failing test, written in its commit message; coverage runs in CI with the
+mutants.
+
 ## Closed and open
 
 Closed:
