@@ -7,7 +7,7 @@ TOP_DESIGN := design.json
 export TMPDIR ?= /tmp
 
 .PHONY: all model cases cases-check bench bench-tile bench-top mutants early early-tile early-top \
-        ci signoff signoff-tile signoff-top help
+        ci signoff signoff-tile signoff-top own-checks help
 
 all: help
 
@@ -73,10 +73,20 @@ early-top: $(TOP_NETLIST)
 ci: cases-check model bench mutants tile-ci tile-place tile-views early
 
 # SIGN-OFF
-signoff: signoff-tile signoff-top
+# Every level from its sources to GDS and views, the whole sign-off run of
+# each level, one at a time, then our own checks on the routed layouts.
+signoff: signoff-tile signoff-top own-checks
 
-signoff-tile:
+signoff-tile: tile-final tile-views-final
 	signoff run signoff/nse_tile.toml
 
-signoff-top:
+signoff-top: signoff-tile top-final
 	signoff run signoff/nse_top.toml
+
+own-checks:
+	$(MAKE) reset-check
+	$(MAKE) reset-check-netlist RESET_TILE_NETLIST=$(BUILD_DIR)/signoff/nse_tile/layout/final.v \
+		RESET_TOP_NETLIST=$(BUILD_DIR)/signoff/nse_top/layout/final.v
+	$(MAKE) scan-check LEVEL=nse_tile CHECK_LAYOUT=signoff
+	$(MAKE) scan-check LEVEL=nse_top CHECK_LAYOUT=signoff
+	$(MAKE) flat-timing CHECK_LAYOUT=signoff
