@@ -3,7 +3,8 @@ Integration notes
 
 These notes are for the chip team that places ``nse_top``, one engine per
 antenna panel, two in all. The ports, registers and timing are in
-``interface.rst``; the floorplan and clocking in ``specification.rst``.
+the Melilot-NSE interface; the floorplan and clocking in the Melilot-NSE
+specification, section Floorplan, power and clock.
 
 Hand-off views
 --------------

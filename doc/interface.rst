@@ -3,7 +3,7 @@ Melilot-NSE interface
 
 This document gives what is seen at the ports and registers of ``nse_top``
 and ``nse_tile``, fully enough to verify the design from it. Formats and the
-algorithm are in ``specification.rst``.
+algorithm are in the Melilot-NSE specification.
 
 Top ports
 ---------

@@ -14,7 +14,7 @@ the control, the feeders and the projection. Everything runs on ``core_clk``
 (7.5 ns) except the APB register file on ``apb_clk`` (20 ns).
 
 The ports, registers and the outcome of colliding requests are in
-``interface.rst``. This document gives the algorithm exactly enough that the
+the Melilot-NSE interface. This document gives the algorithm exactly enough that the
 reference model and the RTL agree bit for bit, and the budgets that size the
 implementation.
 
