@@ -8,9 +8,10 @@ TOP_CONFIG := $(abspath flow/nse_top/config.mk)
 TOP_SDC := flow/constraints/nse_top.sdc
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/nse_top/,floorplan.tcl macros.tcl tapcell.tcl pdn.tcl) \
 	flow/nse_tile/scan_replace.tcl
-TOP_PLACE_HOOKS := $(addprefix flow/nse_top/,pins.tcl sram_registers.tcl place_repair.tcl report_placed.tcl \
-	picture.tcl)
-TOP_ROUTE_HOOKS := $(addprefix flow/nse_top/,route_layers.tcl global_route.tcl)
+TOP_PLACE_HOOKS := $(addprefix flow/nse_top/,scan_stitch.tcl pins.tcl sram_registers.tcl place_repair.tcl \
+	report_placed.tcl picture.tcl)
+TOP_ROUTE_HOOKS := $(addprefix flow/nse_top/,route_layers.tcl tile_antennas.tcl shift_repair.tcl global_route.tcl)
+TOP_CTS_HOOKS := flow/nse_top/cts.tcl
 TOP_DESIGN ?= designs/nse_top.json
 TOP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null)
 TOP_SYNTH := $(TOP_WORK)/synth
@@ -19,11 +20,14 @@ TOP_RESULTS := $(abspath $(TOP_FLOW_WORK))/results/ihp-sg13g2/nse_top/base
 TOP_LOGS := $(abspath $(TOP_FLOW_WORK))/logs/ihp-sg13g2/nse_top/base
 TOP_REPORTS := $(abspath $(TOP_FLOW_WORK))/reports/ihp-sg13g2/nse_top/base
 
-# The tiles' LEF and Liberty come from the tile's flow; TOP_TILE_VIEWS may
-# point elsewhere while that flow has not written them. They are copied once
-# at synthesis, so that a later run of the tile's flow cannot change them
-# under a running top.
-TOP_TILE_VIEWS ?= $(abspath $(TILE_VIEWS))
+# The tiles' LEF and Liberty are those written from the tile's routed
+# layout, with its GDS beside them; TOP_TILE_VIEWS and TOP_TILE_GDS may point
+# elsewhere. They are copied once at synthesis, so that a later run of the
+# tile's flow cannot change them under a running top.
+TOP_TILE_VIEWS ?= $(abspath $(TILE_FINAL_VIEWS))
+TOP_TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
+TOP_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
+TOP_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 TOP_TILE_NAMES := nse_tile.lef nse_tile_slow.lib nse_tile_fast.lib
 TOP_TILE_COPY := $(abspath $(TOP_WORK))/tile_views
 TOP_SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -44,7 +48,8 @@ top_script = env SIGNOFF_MODE=$(1) $(TOP_MAKE) run \
 	RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) > $(TOP_WORK)/$(3).log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/$(3).log; exit 1; }
 
-.PHONY: top-synth top-floorplan top-place top-groute top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-groute top-cts top-route top-final top-timing top-picture \
+	top-check-floorplan
 
 # SYNTHESIS
 top-synth: $(TOP_NETLIST)
@@ -55,6 +60,17 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 		test -f $(TOP_TILE_VIEWS)/$$name || { echo "top: $(TOP_TILE_VIEWS)/$$name is missing; run the tile's views or set TOP_TILE_VIEWS"; exit 1; }; \
 		cp $(TOP_TILE_VIEWS)/$$name $(TOP_TILE_COPY)/; \
 	done
+	test -f $(TOP_TILE_GDS) || { echo "top: $(TOP_TILE_GDS) is missing; run the tile to GDS or set TOP_TILE_GDS"; exit 1; }
+	cp $(TOP_TILE_GDS) $(TOP_TILE_COPY)/nse_tile.gds
+	if [ -f $(TOP_TILE_VIEWS)/nse_tile_typ.lib ]; then \
+		cp $(TOP_TILE_VIEWS)/nse_tile_typ.lib $(TOP_TILE_COPY)/; \
+	else \
+		env TILE_TYPICAL_LIBS=$(STDCELL_TYP_LIB) TILE_DB=$(TOP_TILE_DB) \
+		TILE_SPEF=$(TOP_TILE_SPEF) TILE_SDC=$(abspath flow/constraints/nse_tile.sdc) SIGNOFF_MODE=func \
+		PLATFORM_DIR=$(KIT_DIR) TILE_TYPICAL_VIEW=$(TOP_TILE_COPY)/nse_tile_typ.lib \
+		$(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/nse_top/tile_typical.tcl \
+		> $(TOP_WORK)/tile_typical.log 2>&1 || { tail -20 $(TOP_WORK)/tile_typical.log; exit 1; }; \
+	fi
 	$(call synthesize,nse_top,$(TOP_RTL),$(TOP_SDC),nse_tile,$(TOP_MACRO_LIBS),core_rst_n apb_rst_n,$(TOP_SYNTH))
 	cat $(TOP_SYNTH)/synth_results.txt
 
@@ -85,7 +101,9 @@ $(TOP_WORK)/place.odb: $(TOP_WORK)/floorplan.odb $(TOP_PLACE_HOOKS)
 	$(STEP_START); \
 	$(TOP_FLOW) do-place > $(TOP_WORK)/place.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/place.log; exit 1; }; \
+	grep -h '^Scan:' $(TOP_LOGS)/3_1_place_gp_skip_io.log; \
 	$(STEP_END)
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_WORK)/scan_chains.txt
 	$(call top_script,func,flow/nse_top/report_placed.tcl,report_placed)
 	cat $(TOP_REPORTS)/placed_func_slow_summary.txt
 	cp $(TOP_REPORTS)/placed_func_slow.rpt $(TOP_REPORTS)/placed_func_slow_summary.txt $(TOP_WORK)/
@@ -107,6 +125,71 @@ $(TOP_WORK)/global_route.odb: $(TOP_WORK)/place.odb $(TOP_ROUTE_HOOKS)
 	grep -A12 'Final congestion report' $(TOP_WORK)/global_route.log || true
 	cp $(TOP_REPORTS)/global_route_channels.txt $(TOP_WORK)/
 	cp $(TOP_RESULTS)/global_route.odb $@
+
+# CLOCK TREE
+# The tree, then timing repair on it in POST_CTS_TCL (flow/nse_top/cts.tcl).
+top-cts: $(TOP_WORK)/cts.odb
+
+$(TOP_WORK)/cts.odb: $(TOP_WORK)/place.odb $(TOP_CTS_HOOKS)
+	$(STEP_START); \
+	$(TOP_FLOW) do-cts > $(TOP_WORK)/cts.log 2>&1 \
+	|| { tail -40 $(TOP_WORK)/cts.log; exit 1; }; \
+	grep -h 'CTS-0901\|SRAM branch\|^worst slack' $(TOP_LOGS)/4_1_cts.log; \
+	$(STEP_END)
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+# ROUTING
+# Global route with repair and the tiles' antenna diodes, detailed route with
+# antenna repair, fill cells.
+top-route: $(TOP_WORK)/route.odb
+
+$(TOP_WORK)/route.odb: $(TOP_WORK)/cts.odb $(TOP_ROUTE_HOOKS)
+	$(STEP_START); \
+	$(TOP_FLOW) do-route > $(TOP_WORK)/route.log 2>&1 \
+	|| { tail -40 $(TOP_WORK)/route.log; exit 1; }; \
+	grep -h 'FLW-0015\|^Total \|Tightest' $(TOP_LOGS)/5_1_grt.log | tail -3; \
+	grep -h 'Number of violations\|ANT-0002' $(TOP_LOGS)/5_2_route.log | tail -2; \
+	$(STEP_END)
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+# FINAL
+# The final database and DEF (written before extraction), the flow's report,
+# and the GDS with the SRAMs' and tiles' GDS merged in.
+TOP_FINAL := $(TOP_WORK)/final
+
+top-final: $(TOP_FINAL)/nse_top.gds
+
+$(TOP_FINAL)/nse_top.gds: $(TOP_WORK)/route.odb
+	$(STEP_START); \
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(TOP_WORK)/final.log 2>&1 \
+	|| { tail -40 $(TOP_WORK)/final.log; exit 1; }; \
+	$(STEP_END)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/nse_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/nse_top.v
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# FINAL TIMING
+# Both corners from the flow's extraction, in func and shift mode, and the
+# supply nets' connection to every macro.
+top-timing: $(TOP_FINAL)/nse_top.gds flow/nse_top/report_final.tcl
+	$(call top_script,func,flow/nse_top/report_final.tcl,report_final_func)
+	$(call top_script,shift,flow/nse_top/report_final.tcl,report_final_shift)
+	cat $(TOP_REPORTS)/final_func_summary.txt $(TOP_REPORTS)/final_shift_summary.txt
+	cp $(TOP_REPORTS)/final_func.rpt $(TOP_REPORTS)/final_shift.rpt $(TOP_REPORTS)/final_*_summary.txt $(TOP_WORK)/
+
+# PICTURE
+# The routed top at 3 um a pixel, in 128 colours to keep the file small.
+TOP_PICTURE := $(TOP_WORK)/nse_top.png
+
+top-picture: $(TOP_PICTURE)
+
+$(TOP_PICTURE): $(TOP_FINAL)/nse_top.gds flow/nse_top/picture.tcl
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL)/nse_top.def PICTURE_PNG=$(TOP_WORK)/nse_top_full.png \
+	PICTURE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen $(OPENROAD_OPEN) -exit -no_splash -threads 1 \
+	flow/nse_top/picture.tcl > $(TOP_WORK)/picture_final.log 2>&1 || { tail -20 $(TOP_WORK)/picture_final.log; exit 1; }
+	convert $(TOP_WORK)/nse_top_full.png -resize 1000x -colors 128 -strip PNG8:$@
+	ls -l $@
 
 # FLOORPLAN CHECK
 # The placed top against flow/nse_top/targets.tcl, in OpenROAD from the DEF.
