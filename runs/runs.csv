@@ -5,3 +5,10 @@ nse_tile_route,tile,global_route,0.207,0.000,0.059,0,,299485,HEAD,loops +0.358/+
 nse_tile_route,tile,route,,,,,0,299539,HEAD,3 router iterations; 10 more diodes
 nse_tile_route,tile,final,0.305,0.000,0.054,,0,299539,HEAD,flow extraction at nominal RC; loops +0.501/+0.468
 nse_tile_route,tile,signoff,0.297,0.000,0.056,,0,299539,HEAD,slow at max RC and fast at min RC; open: rtl sync/core_rst_n and structure unread_input and record
+nse_top_channels,top,place,0.491,0.000,,24467,,,HEAD,as placed before: 80 um channels and density 0.60; 4523 tracks over in the channels
+nse_top_channels,top,place,0.654,0.000,,65,,623758,HEAD,channels 130/140/200 um and density 0.30; 2 tracks over in the channels
+nse_top_clock,top,cts,0.480,0.000,0.150,,,701462,HEAD,placement parasitics; core_clk latency 1.22-2.37 ns; shift then func repair
+nse_top_route,top,global_route,0.930,0.000,0.150,385,,716869,HEAD,22 tracks over in the channels; 1057 tile antenna diodes
+nse_top_route,top,route,,,,,0,716869,HEAD,no router violations; 70 diodes from antenna repair
+nse_top_route,top,final,0.522,0.000,0.048,,0,716869,HEAD,flow extraction; shift setup +1.432; slow-corner hold +0.016
+nse_top_signoff,top,signoff,0.192,0.000,0.078,,0,798540,HEAD,slow at max RC and fast at min RC; open: crossings and sdc (passed with --only since) and levels and record

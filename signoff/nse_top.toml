@@ -64,17 +64,28 @@ modes = ["shift"]
 output_ns = [0.0, 9.0]
 load_ff = 20
 
+# Clocks and resets come from the same drivers as the other inputs.
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_4"
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The top is built on these copies of the tile's routed views and GDS, taken
+# at the top's synthesis.
 [[macro]]
 name = "nse_tile"
-lef = "build/nse_tile/views/nse_tile.lef"
-gds = "build/nse_tile/final/nse_tile.gds"
-lib = { slow = "build/nse_tile/views/nse_tile_slow.lib", fast = "build/nse_tile/views/nse_tile_fast.lib", typical = "build/nse_tile/views/nse_tile_typ.lib" }
+lef = "build/nse_top/tile_views/nse_tile.lef"
+gds = "build/nse_top/tile_views/nse_tile.gds"
+lib = { slow = "build/nse_top/tile_views/nse_tile_slow.lib", typical = "build/nse_top/tile_views/nse_tile_typ.lib", fast = "build/nse_top/tile_views/nse_tile_fast.lib" }
 
 [power]
 workload = "test=workload"
@@ -87,8 +98,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan chains are swapped in and stitched by location after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB register file starts a transfer on psel alone and holds whole words only, so it reads neither penable nor the two byte-address bits"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req_toggle", "u_core_regs.ack_toggle", "u_core_regs.bist_done_toggle", "u_core_regs.update_done_toggle", "u_core_regs.upload_done_toggle"]
+reason = "toggles of the register handshake and of the core's events, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_addr", "u_apb_regs.hold_wdata", "u_apb_regs.hold_write", "u_apb_regs.cfg_shift", "u_apb_regs.cfg_energy_threshold", "u_apb_regs.cfg_eigen_threshold", "u_apb_regs.cfg_max_rank"]
+reason = "held in the APB domain from the request toggle on; the core samples them through clock gates that the synchronized request enables, the configuration in the cycle it accepts START"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.resp_rdata", "u_core_regs.resp_err"]
+reason = "held in the core domain from the acknowledge toggle on; the APB side samples them when the synchronized acknowledge arrives"

@@ -6,11 +6,12 @@ export SDC_FILE = $(PROJECT_DIR)/flow/constraints/nse_top.sdc
 export TOP_SDC = $(SDC_FILE)
 
 # MACROS
-# Twenty SRAMs from the platform and four tiles from the tile's own views.
+# Twenty SRAMs from the platform and four tiles from the tile's own views
+# and GDS.
 export TILE_VIEWS ?= $(PROJECT_DIR)/build/nse_tile/views
 SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_VIEWS)/nse_tile.lef
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds) $(TILE_VIEWS)/nse_tile.gds
 
 # CORNERS
 export CORNERS = slow fast
@@ -50,23 +51,43 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The logic fills about a seventh of the core left by the macros. At a target
+# density of 0.60 the placer packed it into clusters at the channel ends and
+# in the corridor, whose wires overflowed there; 0.30 spreads it, and 0.25
+# lengthened the paths from the east tiles to the feeders past the period.
+export PLACE_DENSITY = 0.30
 export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/sram_registers.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 # CLOCK TREE
 # Leaves of eight, the kit's fanout limit. The tiles' timing models carry
-# their internal clock latency, which the tree builder balances against.
+# their internal clock latency, which the tree builder balances against. No
+# CTS_BUF_DISTANCE: the router's tree builder spaces its trunk buffers
+# itself, and at 150 um the tree grew from 17 to 48 levels.
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAMs needs a margin of 0.1 ns after the tree. With the
+# request registers beside the macro pins the routed top kept none of it at
+# the slow corner, so the repair aims at 0.15.
+export HOLD_SLACK_MARGIN = 0.15
+# Sign-off times the slow corner with maximum RC, which read the first routed
+# top 0.26 ns worse than the flow's own extraction did.
+export SETUP_SLACK_MARGIN = 0.4
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/shift_repair.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FILL
+# Fill cells only: the decap cells break Metal1 rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

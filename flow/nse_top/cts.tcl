@@ -3,11 +3,29 @@
 # from the mean clock arrival at the registers. The flow's repair after the
 # tree is switched off (SKIP_CTS_REPAIR_TIMING) and runs here instead.
 set ::clock_tree_built 1
+
+# SHIFT MODE
+# The flow repairs func mode only. In shift mode test_mode passes the reset
+# pins straight to the reset tree, which is repaired for setup first. No cell
+# is made smaller, no buffer removed and no logic rebuilt: against the 40 ns
+# shift clock the repair would otherwise give back the sizes and the logic
+# that func needs. Hold stays with func mode, which times the chains' scan
+# inputs as well.
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_size_down -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -verbose
+
+# FUNC MODE
+set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 
 # SRAM BRANCHES
 # Each SRAM's read data has about a nanosecond, so the macro and its capture

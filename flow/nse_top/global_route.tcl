@@ -36,7 +36,7 @@ foreach lower $pins_up {
     set low [$lower getBBox]
     foreach upper $pins_down {
         set high [$upper getBBox]
-        if {[$high xMin] == [$low xMin] && [$high yMin] > [$low yMax] && [$high yMin] - [$low yMax] < 100 * $dbu} {
+        if {[$high xMin] == [$low xMin] && [$high yMin] > [$low yMax] && [$high yMin] - [$low yMax] < 300 * $dbu} {
             lappend channels [list "[$lower getName] [$upper getName]" [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
         }
     }

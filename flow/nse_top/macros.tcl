@@ -2,16 +2,15 @@
 # Tiles sit in one row on the south edge of the core. Above them a strip holds
 # the feeders, the crossbar and the scheduler. The SRAMs stand above the strip
 # in three stacks of facing pairs: matrix banks, eigenvector banks with one
-# weight pair, and the other weight pairs at the east edge. The west region
-# and the gaps between stacks are left for the other logic.
+# weight pair, and the other weight pairs toward the east edge. The regions
+# beside and between the stacks are left for the other logic.
 set tile_gap 20.0            ;# between tiles
-set channel 80.0             ;# between the pin edges of a facing pair
+set channel 130.0            ;# least width between the pin edges of a facing pair
 set back_gap 20.0            ;# between the back edges of two pairs
 set pin_keepout 4.0          ;# keep-out on the pin edge of an SRAM
 set keepout 10.0             ;# keep-out on the other edges of SRAMs and tiles
 set north_margin 30.0        ;# above the tallest stack
-set east_margin 10.0
-set stack_limit 1000.0
+set stack_limit 1200.0
 
 # Each stack is a list of pairs from bottom to top, each pair {lower upper}.
 # The lower macro is mirrored so that both face the shared channel.
@@ -21,11 +20,15 @@ set stacks {
     weight      {{u_wb1 u_wb5} {u_wb2 u_wb6} {u_wb3 u_wb7}}
 }
 
-# Free width across the stacks goes 35% to the west region, 25% to the
-# corridor between the matrix and eigenvector stacks and 40% to the
-# projection region.
-set west_share 0.35
-set corridor_share 0.25
+# Every channel has to be left at its ends, since the macros close Metal1 to
+# Metal4 above them, and its nets then run down to the strip beside the
+# stacks. The corridor between the matrix and eigenvector stacks takes the
+# ends of seven channels and the logic between them, so it gets half of the
+# free width; the west region gets 13%, the east region 10% and the
+# projection region the rest, 27%.
+set west_share 0.13
+set corridor_share 0.50
+set east_share 0.10
 
 # INSTANCES
 set block [ord::get_db_block]
@@ -90,6 +93,15 @@ foreach {stack pairs} $stacks {
 }
 set tallest [tcl::mathfunc::max {*}[lmap {stack pairs} $stacks { set stack_height($stack) }]]
 
+# The stacks share their base, and the tallest one sets it. A shorter stack
+# shares out the height it has to spare among its own channels, so that all
+# three reach the same top edge.
+foreach {stack pairs} $stacks {
+    set stack_channel($stack) [snap [expr {$channel + ($tallest - $stack_height($stack)) / [llength $pairs]}] \
+        0.0 $site_height]
+    set stack_height($stack) [expr {$stack_height($stack) + ($stack_channel($stack) - $channel) * [llength $pairs]}]
+}
+
 # TILES
 set tile_width [width_of [$block findInst [lindex $tiles 0]]]
 set tile_height [height_of [$block findInst [lindex $tiles 0]]]
@@ -109,15 +121,16 @@ set strip_height [expr {$stack_base - $core_y0 - $tile_height}]
 if {$strip_height < 100.0} {
     error "macros.tcl: only [format %.1f $strip_height] um left for the strip over the tiles"
 }
-set free_width [expr {$core_x1 - $core_x0 - $east_margin - 3 * $stack_width}]
+set free_width [expr {$core_x1 - $core_x0 - 3 * $stack_width}]
 if {$free_width < 300.0} {
     error "macros.tcl: only [format %.1f $free_width] um left beside the stacks"
 }
 set west_width [expr {$west_share * $free_width}]
 set corridor_width [expr {$corridor_share * $free_width}]
+set east_width [expr {$east_share * $free_width}]
 set stack_x(matrix) [snap [expr {$core_x0 + $west_width}] $core_x0 $site_width]
 set stack_x(eigenvector) [snap [expr {$stack_x(matrix) + $stack_width + $corridor_width}] $core_x0 $site_width]
-set stack_x(weight) [snap [expr {$core_x1 - $east_margin - $stack_width}] $core_x0 $site_width]
+set stack_x(weight) [snap [expr {$core_x1 - $east_width - $stack_width}] $core_x0 $site_width]
 
 foreach {stack pairs} $stacks {
     set y $stack_base
@@ -127,8 +140,9 @@ foreach {stack pairs} $stacks {
         set upper_height [height_of $sram($upper)]
         place_macro -macro_name [$sram($lower) getName] -location [list $stack_x($stack) $y] -orientation MX -exact
         set channel_y [expr {$y + $lower_height}]
-        place_macro -macro_name [$sram($upper) getName] -location [list $stack_x($stack) [expr {$channel_y + $channel}]] -orientation R0 -exact
-        set y [expr {$channel_y + $channel + $upper_height + $back_gap}]
+        set channel_top [expr {$channel_y + $stack_channel($stack)}]
+        place_macro -macro_name [$sram($upper) getName] -location [list $stack_x($stack) $channel_top] -orientation R0 -exact
+        set y [expr {$channel_top + $upper_height + $back_gap}]
     }
 }
 
@@ -174,9 +188,10 @@ foreach inst [$block getInsts] {
     add_blockage $block [expr {$x0 - $keepout}] [expr {$y0 - $bottom}] [expr {$x1 + $keepout}] [expr {$y1 + $top}]
 }
 
-puts [format "Macros: core %.1f x %.1f um, strip %.1f um, west %.1f um, corridor %.1f um, projection %.1f um" \
+puts [format "Macros: core %.1f x %.1f um, strip %.1f um, west %.1f um, corridor %.1f um, projection %.1f um, east %.1f um" \
     [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $strip_height $west_width $corridor_width \
-    [expr {$stack_x(weight) - $stack_x(eigenvector) - $stack_width}]]
+    [expr {$stack_x(weight) - $stack_x(eigenvector) - $stack_width}] [expr {$core_x1 - $stack_x(weight) - $stack_width}]]
 foreach {stack pairs} $stacks {
-    puts [format "Macros: %s stack %.1f um tall at x %.1f" $stack $stack_height($stack) $stack_x($stack)]
+    puts [format "Macros: %s stack %.1f um tall at x %.1f, channels %.1f um" $stack $stack_height($stack) \
+        $stack_x($stack) $stack_channel($stack)]
 }

@@ -1,6 +1,7 @@
 # PICTURE
 # Reads the LEFs named in PICTURE_LEFS and the DEF in PICTURE_DEF, and writes
-# PICTURE_PNG. Runs in OpenROAD under QT_QPA_PLATFORM=offscreen.
+# PICTURE_PNG, at PICTURE_RESOLUTION um a pixel (2 by default). Runs in
+# OpenROAD under QT_QPA_PLATFORM=offscreen.
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }
@@ -19,4 +20,8 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -resolution 2.0 {*}$options $::env(PICTURE_PNG)
+set resolution 2.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

@@ -1,0 +1,71 @@
+Top level, clock tree and repair in both modes
+==============================================
+
+The top's clock tree was built on the placement of ``nse_top_channels.rst``,
+with the tile's routed views, whose timing model gives a ``core_clk``
+insertion of 0.81 ns at the slow corner. The trial before it had 889 ps of
+skew at 1.34 to 2.23 ns of latency, a clock-gate enable 0.455 ns short, and a
+setup repair that took itself back (RSZ-9930).
+
+Settings
+--------
+
+- Leaves of at most 8 sinks (``CTS_CLUSTER_SIZE``), the Liberty fanout
+  limit.
+- No ``CTS_BUF_DISTANCE``. The router's tree builder spaces its own trunk
+  buffers; at 150 um it built 33 to 48 levels and 2.48 to 3.70 ns of latency,
+  against 6 to 17 levels and 1.40 to 2.71 ns without, on the same placement.
+- ``HOLD_SLACK_MARGIN`` 0.15 ns: the SRAM inputs need 0.1 ns, and at 0.1
+  the routed top kept none of it at the slow corner. ``SETUP_SLACK_MARGIN``
+  0.4 ns (see below).
+- ``cts.tcl`` reads the SDC again with the tree built, repairs shift mode for
+  setup, then func mode for setup and hold. ``shift_repair.tcl`` does the
+  same on the global routes after the flow's own repair.
+
+Shift mode
+----------
+
+In shift mode ``test_mode`` passes ``core_rst_n`` straight to the reset tree,
+and the port's 7.5 ns bound then covers the whole tree, not only the path to
+the synchronizer. The flow repairs func mode only, so the first routed top
+missed shift setup::
+
+    Startpoint: core_rst_n (input port clocked by core_clk)
+    Endpoint: u_wb5.ren$_DFF_P_
+      6    0.244    0.771    0.739    6.259 ^ load_slew12382/X (sg13g2_buf_2)
+                                    -0.890   slack (VIOLATED)
+
+A shift repair that could also size cells down broke func mode (down to
+-5.79 ns after the tree), since every path has 40 ns there. It now only
+sizes up and buffers, rebuilding no logic, and func is repaired after it. A shift hold repair
+with the clocks left ideal put nine delay cells on each ``bf_req_beam``
+input and cost func 4.5 ns; hold is left to func mode, which times the scan
+inputs of the chains too.
+
+Results
+-------
+
+=================================== ========= ========= ========= =========
+Stage                               func      func      shift     shift
+                                    setup     hold      setup     hold
+=================================== ========= ========= ========= =========
+clock tree, placement parasitics    +0.48     +0.15
+global route                        +0.93     +0.15
+final, flow's extraction            +0.522    +0.048    +1.432    +0.048
+=================================== ========= ========= ========= =========
+
+Setup is at the slow corner and hold at the fast one; the slow corner's hold
+is +0.016 ns in both modes. ``core_clk`` has 1,983 buffers on 8 to 17
+levels, 1.22 to 2.37 ns of latency, a largest slew of 87 ps at a register
+and 269 mm of wire; ``apb_clk`` has 52 buffers, 0.68 to 0.70 ns. The spread
+includes the tiles' clock pins, which the tree reaches 0.81 ns early to
+balance the tile's own insertion. Every SRAM meets its capture flops on the
+last buffer above them (``SRAM branch`` lines of the tree's log). The
+clock-gate enable that failed in the trial (``u_core_regs.active_set`` to
+``u_wb0.u_request_gate``) is no longer among the ten worst paths.
+
+Sign-off's first timing run on a routed top (``--only slack,electrical``)
+found func setup at the slow corner 0.034 ns short, where the flow's own
+extraction read +0.224 ns. The setup margin went from 0 to 0.4 ns for that.
+The electrical check passed all 19 items, with no SRAM ``A_DOUT`` pin over
+its capacitance limit, so no ``[[timing.macro_pin]]`` entry was needed.

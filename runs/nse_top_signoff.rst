@@ -1,0 +1,56 @@
+Top level, sign-off
+===================
+
+We ran the whole sign-off once on the routed top of ``nse_top_route.rst``
+(``signoff run signoff/nse_top.toml -j 8``), after the tile's own whole run
+had finished. It took 113 minutes, 102 of them in the kit's DRC decks.
+
+Results
+-------
+
+============ ====== ===========================================================
+Check        Result Figure or cause
+============ ====== ===========================================================
+slack        pass   setup +0.192 ns, hold +0.078 ns over both modes and corners
+electrical   pass   19 of 19; no SRAM output over its capacitance limit
+clocks       pass   16 of 16
+equiv, rtl   pass   scan compared with scan_en held at 0
+grid, ir     pass   every SRAM and tile on both nets
+antenna      pass   with the 1,057 tile diodes and the router's repair
+drc, lvs     pass   the tiles and SRAMs as black boxes
+crossings    fail   170 crossings without a [[crossing]] entry
+sdc          fail   clock and reset ports: no [[timing.port]] gave their driver
+levels       fail   the tile's report says FAIL
+record       error  no row in runs/signoff.csv yet
+mutants      open   24 of 30 caught, on the pending list
+============ ====== ===========================================================
+
+The other checks passed or did not apply. Sign-off read setup 0.33 ns below
+the flow's own extraction (+0.522 ns), where the first routed top had lost
+0.26 ns; the setup margin of 0.4 ns covers that.
+
+Fixes after the run
+-------------------
+
+- ``[[crossing]]`` entries for the toggle synchronizers and for the held
+  request, configuration and response registers, which are sampled through
+  clock gates that the synchronized toggles enable. ``--only crossings``
+  then passed 6 of 6.
+- ``[[timing.port]]`` entries for the drivers of ``*_clk`` and ``*_rst_n``.
+  ``--only sdc`` then passed 23 of 23.
+
+Both changes are in ``signoff/nse_top.toml`` only; the layout is the one
+that was signed off. Before this run ``--only slack,electrical`` had found
+setup 0.034 ns short on the first routed top and ``structure`` two drivers
+on each top scan output (the stitch now removes the old constant), plus
+three unread APB inputs, now listed under ``[[allow]]``.
+
+Open
+----
+
+``levels`` waits for the tile's run to pass, and ``record`` for a whole run
+with ``--record``, which did not fit in this session. One DRC item of the
+extra decks (M3.d, 0.104 um2 at 1429.5, 732.4 um) lies where sign-off cuts
+the tile down to its edge band: the cut drops a via and leaves part of a
+wire, whose whole shape in the tile's GDS has 0.1449 um2. The check passed
+with it.
