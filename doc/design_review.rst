@@ -306,19 +306,23 @@ DR-6      passed: top bench apb_reset and core_reset
 DR-7      passed: top bench upload
 DR-8      passed: tile bench latency, 16 cycles at 14 micro-rotations,
           18.3 scaled against 20
-DR-9      passed so far: both loops alone after the first synthesis
-          (+1.38 and +1.28 ns before wires); routed tile +0.501 and
-          +0.468 ns; flat timing of the four placed instances +0.465 and
-          +0.493 ns each. Flat timing of the routed levels is still open.
-DR-10     open: the top's global route overflows in the SRAM channels
-          (``runs/nse_top_place.rst``)
+DR-9      passed: both loops alone after the first synthesis (+1.38 and
+          +1.28 ns before wires); flat timing of the routed, extracted
+          levels gives +0.464 and +0.379 ns in each of the four tiles
+DR-10     open: channels widened to 130 to 200 um took the placed
+          overflow from 24,467 tracks to 65 (2 in the channels), but after
+          the clock tree 22 tracks are over in the channels, one to three
+          on an edge; detailed routing finished with no violation
+          (``runs/nse_top_channels.rst``)
 DR-11     passed: tile bench vectors with full-scale pivots
 DR-12     passed: top bench rank_cap; workload beams with alpha up to 5.09
 DR-13     passed: top bench apb_reset
 DR-14     passed: top bench core_reset
 DR-15     passed: tile sign-off grid and ir checks, 0.41 mV of 12 mV
-DR-16     open: the top's grid checks need its routed layout
-DR-17     open: bank read timing after the top's clock tree
+DR-16     passed: the top's sign-off grid check, every SRAM and tile on
+          both nets; IR drop 1.22 mV
+DR-17     passed: the top's sign-off slack check at every corner and
+          mode (setup +0.192 ns), bank reads included
 DR-18     passed: model estimate 32,838 cycles, bench 32,160
 DR-19     passed: tile bench vectors with A_pp < A_qq
 DR-20     passed: top bench threshold

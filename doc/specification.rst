@@ -455,8 +455,8 @@ Clock gates are ``nse_clock_gate`` (sg13g2_slgcp_1, enable forced by
 Floorplan, power and clock
 --------------------------
 
-The figures here are the first cut, sized from the estimates; the placed
-figures are in ``runs/``. Utilization is taken as OpenROAD's floorplan computes
+The figures here follow the routed layouts; each run record in ``runs/``
+gives how they were reached. Utilization is taken as OpenROAD's floorplan computes
 it: standard cells, SRAMs and tiles over the core area, after the scan flops
 are in and before repair.
 
@@ -488,22 +488,29 @@ The top is a rectangle of about 1.5:1, long side east-west, at 52%::
 
 - The macros total 1.351 mm2 (twelve 64x64 of 784.48 x 64.36 um and eight
   256x64 of 784.48 x 118.78 um). With four tiles of about 0.55 mm2 and 13,000
-  cells of top logic the die is about 3.6 to 4.3 mm2 at 52%.
+  cells of top logic the die was first estimated at 3.6 to 4.3 mm2 at 52%.
+  The top's own logic came out at about 27,000 cells, and the die is
+  3458.9 x 2305.8 um (1.50:1).
 - Tiles sit in one row along the south edge, west to east, unrotated, with
   channels of at most 30 um.
 - SRAMs are R0 or MX, never rotated, and stacked in facing pairs with their
-  pins toward a shared channel of about 80 um that holds the capture flops
-  and the hold buffers of their inputs. A facing pair of 64x64 macros is
-  209 um tall and one of 256x64 macros 318 um, so the MB stack is 835 um, the
-  EB stack with one WB pair 735 um and the WB stack 953 um.
+  pins toward a shared channel that holds the capture flops and the hold
+  buffers of their inputs. The macros close Metal1 to Metal4 over their
+  whole area, so every net of a pair, about 300, leaves by the two channel
+  ends, and an 80 um end holds only about 230 tracks. The channels are
+  therefore 130 um at least, and the shorter stacks spend their spare height
+  on wider channels (140 and 200 um); the free width is shared out by the
+  channel ends that each stack serves.
 - Matrix banks sit nearest the crossbar, eigenvector banks next and weight
   banks at the east edge by the weight port, whose four-cycle path runs
   from the WB channels to the east pins.
 - Pins: APB, irq, clocks and resets north; upload west; weight port east;
   scan and BIST south.
-- Power: straps on Metal5, TopMetal1 and TopMetal2. Each SRAM has its own
-  Metal5 grid across its Metal4 supply stripes, which cover only parts of the
-  64x64 macro's height. The tiles' Metal5 pins are joined from TopMetal1. The
+- Power: straps on TopMetal1 and TopMetal2 over the core. Each SRAM has its
+  own Metal5 grid across its Metal4 supply stripes, which cover only parts of
+  the 64x64 macro's height. The tiles' Metal5 pins are joined from TopMetal1.
+  The core has no Metal5 straps of its own, because they would run along the
+  channels, whose ends need every horizontal track. The
   static IR drop limit of 3% (36 mV) per rail is shared out as 2% at the top
   and 1% in the tile, since their drops add.
 - core_clk is one tree from the north edge. It balances the SRAM clock pins,

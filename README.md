@@ -10,34 +10,36 @@ hardened once and placed four times, and the top (`nse_top`) with 20 SRAMs,
 the sweep scheduler, the feeders, the projection unit and the APB register
 file.
 
-![Routed rotation tile](runs/nse_tile.png)
+![Routed top level](runs/nse_top.png)
 
-*The routed rotation tile, 710.64 um square (`runs/nse_tile_route.rst`).*
+*The routed top, 3458.9 x 2305.8 um: four tiles along the south edge, three
+SRAM stacks above them (`runs/nse_top_route.rst`).*
 
 ## Targets and results
 
-Figures come from the runs named, at commit `5b112d0` for the layouts and
-`25164aa` for the benches, unless the run says otherwise.
+Layout figures are from the whole sign-off runs of commit `417dac1`
+(tile SIGNOFF PASS; top 26 checks passed, see below), bench figures from the
+sign-off's bench check at the same commit.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, tile | 7.5 ns | +0.297 ns slack | tile sign-off |
-| hold, fast corner, tile | 0 | +0.056 ns slack | tile sign-off |
-| angle-solver loops, tile alone (A / B) | one cycle, no exception | +0.501 / +0.468 ns | tile final |
-| angle-solver loops, flat, each of four instances | one cycle, no exception | +0.465 / +0.493 ns (placed layouts, estimated parasitics) | flat timing dry run |
-| core_clk setup, slow corner, top | 7.5 ns | +0.491 ns slack, placed, ideal clocks | `runs/nse_top_place.rst` |
+| core_clk setup, slow corner, top (flat over both levels in own check) | 7.5 ns | +0.192 ns slack | top sign-off; `runs/own_checks.rst` |
+| hold, fast corner, top | 0 | +0.078 ns slack | top sign-off |
+| core_clk setup / hold, tile | 7.5 ns / 0 | +0.297 / +0.056 ns | tile sign-off |
+| angle-solver loops, flat, each of four instances (A / B) | one cycle, no exception | +0.464 / +0.379 ns in every instance | `runs/own_checks.rst` |
 | angle-solve latency, scaled to 16 micro-rotations | 20 cycles | 18.3 (16 cycles at 14) | tile bench, latency |
 | full update (8 sweeps, rank 4, 128 beams) | 36,000 cycles | 32,160 | top bench, workload |
 | east port latency | 4 cycles | 4 | top bench, workload |
 | micro-rotations a CORDIC | 14 to 18 | 14 | `runs/first_synthesis.rst` |
 | tile size | about 17,000 cells | 20,227 cells | first synthesis |
-| top's own size | about 13,000 cells | 26,959 cells | first synthesis |
-| tile utilization, shape | 58%, square | 57.8% at start, 60.6% routed, square | tile flow |
-| top utilization, shape | 52%, 1.5:1 | 52%, 1.50 | top placement |
-| channels between tiles | 30 um | 19.8 um | top placement |
-| static IR drop, tile | 1% (12 mV) | 0.41 mV | tile sign-off |
-| static IR drop, top | 2% (24 mV) | not measured yet | |
-| DRC, LVS, antennas, tile | clean | clean | tile sign-off |
+| top's own size | about 13,000 cells | 26,935 cells | top synthesis |
+| all cells, both levels | about 81,000 | 105,557 placed | top sign-off |
+| tile utilization, shape | 58%, square | 57.8% at start, 60.6% routed; 710.64 um square | tile flow |
+| top utilization, shape | 52%, 1.5:1 | 52% at start, 54.0% routed; 1.50:1 | top flow, sign-off |
+| channels between tiles | 30 um | 19.8 um | top floorplan |
+| static IR drop, tile / top | 1% / 2% | 0.41 mV (0.03%) / 1.22 mV (0.10%) | sign-off ir |
+| DRC, LVS, antennas | clean | clean at both levels | sign-off |
+| scan chains | full scan | 20 chains, all shifted through | `runs/own_checks.rst` |
 
 ## RTL freeze
 
@@ -50,20 +52,28 @@ mutants.
 
 Closed:
 
-- Specification, interface and design review (`doc/`), the bit-exact model and
-  its float check, the whole RTL, both testbenches, constraints for both
-  modes, synthesis, both levels placed at 7.5 ns within 5% of the period.
-- The tile routed to GDS; its whole sign-off run passes every layout, timing
-  and deck check.
+- Specification, interface, design review and integration notes (`doc/`),
+  the bit-exact model and its float check, the whole RTL, both testbenches,
+  constraints for both modes.
+- The tile: routed to GDS, SIGNOFF PASS on its whole sign-off run.
+- The top: routed to GDS; its whole sign-off run passed 26 checks, slack,
+  electrical, clocks, equivalence, gate simulation, grid, IR drop, antennas,
+  DRC (with the kit's extra decks) and LVS among them.
+- Our own checks on the routed levels: flat timing with the loop slack of all
+  four tiles, scan shift through all 20 chains, four-state reset.
 
-Open (each with its figure in `signoff/pending` or in the runs):
+Open (each with its figure in `signoff/pending`):
 
-- The top's scan chains, clock tree, routing and GDS, and its sign-off run.
-- Global route of the top overflows in the SRAM channels (design review
-  DR-10).
-- Flat timing on the routed layouts of both levels, and the scan shift check
-  of the top's own chains.
-- The design is not signed off: no level has a SIGNOFF PASS yet.
+- The top is not signed off. Its whole run failed crossings and sdc, whose
+  configuration entries were missing and now pass on their own, levels,
+  which waited for the tile's PASS, and record. A whole run takes about 113
+  minutes and has not been repeated since.
+- The top's mutant score is 24 of 30 against 26.
+- After the clock tree, global route still shows 22 tracks over in the SRAM
+  channels (design review DR-10), one to three on an edge; detailed routing
+  finished clean.
+- The core has no Metal5 straps of its own (see the specification, section
+  Floorplan, power and clock).
 
 ## Building and testing
 
