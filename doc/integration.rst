@@ -9,24 +9,25 @@ specification, section Floorplan, power and clock.
 Hand-off views
 --------------
 
-``make signoff`` builds every view from a clean checkout. Nothing below is
-committed; each path is under ``build/``.
+``make signoff`` builds every view from a clean checkout, and ``make
+top-views`` the top's LEF and Liberty. Nothing below but the SDC is
+committed; the other paths are under ``build/``.
 
-============================ ============================================ =================
-View                         Path                                         Level
-============================ ============================================ =================
-GDS                          ``nse_tile/final/nse_tile.gds``,             tile, top
-                             ``nse_top/final/nse_top.gds``
-LEF                          ``nse_tile/views/nse_tile.lef``,             tile, top
-                             ``nse_top/views/nse_top.lef``
-Liberty (slow, typical,      ``nse_tile/views/nse_tile_CORNER.lib``,      tile, top
-fast)                        ``nse_top/views/nse_top_CORNER.lib``
-Scan-inserted netlist        ``signoff/NAME/layout/final.v``              tile, top
-SPEF                         ``signoff/NAME/parasitics/CORNER.spef``      tile, top
-SDC by mode                  ``flow/constraints/nse_tile.sdc``,           tile, top
-                             ``flow/constraints/nse_top.sdc``
-                             with ``SIGNOFF_MODE`` set to func or shift
-============================ ============================================ =================
+======================= =========================================================== =========
+View                    Path                                                        Level
+======================= =========================================================== =========
+GDS                     ``nse_tile/results/ihp-sg13g2/nse_tile/base/6_final.gds``   tile
+                        ``nse_top/final/nse_top.gds``                               top
+LEF                     ``nse_tile/views_final/nse_tile.lef``                       tile
+                        ``nse_top/views/nse_top.lef``                               top
+Liberty (slow, typ,     ``nse_tile/views_final/nse_tile_CORNER.lib``                tile
+fast)                   ``nse_top/views/nse_top_CORNER.lib``                        top
+Scan-inserted netlist   ``signoff/NAME/layout/final.v``                             both
+SPEF                    ``signoff/NAME/parasitics/CORNER.spef``                     both
+SDC by mode             ``flow/constraints/nse_tile.sdc`` and                       both
+                        ``flow/constraints/nse_top.sdc`` (committed), with
+                        ``SIGNOFF_MODE`` set to func or shift
+======================= =========================================================== =========
 
 The top's GDS contains the four tiles and the 20 SRAM macros as references
 to their own cells. The SRAMs are the kit's ``RM_IHPSG13_1P_64x64_c2_bm_bist``

@@ -178,10 +178,10 @@ Between steps every slot moves by the fixed permutation sigma of the
 round-robin (parallel cyclic) ordering. Slot 0 stays put and the other 15
 slots form one cycle:
 
-======= == == == == == == == == == == == == == == == ==
-s        0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15
-sigma(s) 0  2  4  1  6  3  8  5 10  7 12  9 14 11 15 13
-======= == == == == == == == == == == == == == == == ==
+======== == == == == == == == == == == == == == == == ==
+s         0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15
+sigma(s)  0  2  4  1  6  3  8  5 10  7 12  9 14 11 15 13
+======== == == == == == == == == == == == == == == == ==
 
 Every pair of indices meets exactly once in 15 steps, which make a sweep, and
 after a sweep the slots are back in index order. Because sigma is fixed, the
@@ -390,19 +390,19 @@ angle solve ends about 40 cycles after pass 2 has issued its last pair. The
 eigenvector pass needs 64 issue cycles, so it sets the end of the step at
 about 134 cycles:
 
-=============================== ========= ================================
-Item                            Cycles    Note
-=============================== ========= ================================
+=============================== ============= ================================
+Item                            Cycles        Note
+=============================== ============= ================================
 pass 1                          32
-wait for pass 1's writes        23        eigenvector pass runs
+wait for pass 1's writes        23            eigenvector pass runs
 pass 2                          32
-rest of the eigenvector pass    41        angle solves end within it
+rest of the eigenvector pass    41            angle solves end within it
 step                            about 134
 120 steps                       about 16,100
 projection, 128 beams           about 17,400  128 MACs and turnaround a beam
 start, sort, rank, swap         about 300
 full update                     about 33,800  limit 36,000
-=============================== ========= ================================
+=============================== ============= ================================
 
 The bench measures the real figure (``update_cycles``), and the model's
 schedule estimate is kept beside it.

@@ -48,7 +48,7 @@ top_script = env SIGNOFF_MODE=$(1) $(TOP_MAKE) run \
 	RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) > $(TOP_WORK)/$(3).log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/$(3).log; exit 1; }
 
-.PHONY: top-synth top-floorplan top-place top-groute top-cts top-route top-final top-timing top-picture \
+.PHONY: top-synth top-floorplan top-place top-groute top-cts top-route top-final top-timing top-views top-picture \
 	top-check-floorplan
 
 # SYNTHESIS
@@ -177,6 +177,26 @@ top-timing: $(TOP_FINAL)/nse_top.gds flow/nse_top/report_final.tcl
 	$(call top_script,shift,flow/nse_top/report_final.tcl,report_final_shift)
 	cat $(TOP_REPORTS)/final_func_summary.txt $(TOP_REPORTS)/final_shift_summary.txt
 	cp $(TOP_REPORTS)/final_func.rpt $(TOP_REPORTS)/final_shift.rpt $(TOP_REPORTS)/final_*_summary.txt $(TOP_WORK)/
+
+# HAND-OFF VIEWS
+# LEF and a Liberty timing model a corner from the final layout, each corner
+# in a session of its own.
+TOP_VIEWS := $(TOP_WORK)/views
+top_view_libs = $(KIT_DIR)/lib/sg13g2_stdcell_$(1).lib \
+	$(foreach sram,$(TOP_SRAMS),$(KIT_DIR)/lib/$(sram)_$(2).lib) $(TOP_TILE_COPY)/nse_tile_$(3).lib
+
+top-views: $(TOP_VIEWS)/nse_top.lef
+
+$(TOP_VIEWS)/nse_top.lef: $(TOP_FINAL)/nse_top.gds flow/nse_top/views.tcl
+	$(STEP_START); \
+	env VIEW_CORNER=slow VIEWS_DIR=$(abspath $(TOP_VIEWS)) VIEW_LIB_FILES="$(call top_view_libs,slow_1p08V_125C,slow_1p08V_125C,slow)" \
+	$(call top_script,func,flow/nse_top/views.tcl,views_slow); \
+	env VIEW_CORNER=typ VIEWS_DIR=$(abspath $(TOP_VIEWS)) VIEW_LIB_FILES="$(call top_view_libs,typ_1p20V_25C,typ_1p20V_25C,typ)" \
+	$(call top_script,func,flow/nse_top/views.tcl,views_typ); \
+	env VIEW_CORNER=fast VIEWS_DIR=$(abspath $(TOP_VIEWS)) VIEW_LIB_FILES="$(call top_view_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast)" \
+	$(call top_script,func,flow/nse_top/views.tcl,views_fast); \
+	ls -l $(TOP_VIEWS); \
+	$(STEP_END)
 
 # PICTURE
 # The routed top at 3 um a pixel, in 128 colours to keep the file small.
