@@ -1,14 +1,16 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
-nse_tile_route,tile,place,0.381,0.000,0.256,,,294473,HEAD,slow corner with ideal clocks; loops +0.464/+0.493
-nse_tile_route,tile,cts,0.382,0.000,0.050,,,298861,HEAD,fast-corner hold; skew 0.059 ns at 1.03 ns insertion (slow)
-nse_tile_route,tile,global_route,0.207,0.000,0.059,0,,299485,HEAD,loops +0.358/+0.329; 17 antenna diodes
-nse_tile_route,tile,route,,,,,0,299539,HEAD,3 router iterations; 10 more diodes
-nse_tile_route,tile,final,0.305,0.000,0.054,,0,299539,HEAD,flow extraction at nominal RC; loops +0.501/+0.468
-nse_tile_route,tile,signoff,0.297,0.000,0.056,,0,299539,HEAD,slow at max RC and fast at min RC; open: rtl sync/core_rst_n and structure unread_input and record
-nse_top_channels,top,place,0.491,0.000,,24467,,,HEAD,as placed before: 80 um channels and density 0.60; 4523 tracks over in the channels
-nse_top_channels,top,place,0.654,0.000,,65,,623758,HEAD,channels 130/140/200 um and density 0.30; 2 tracks over in the channels
-nse_top_clock,top,cts,0.480,0.000,0.150,,,701462,HEAD,placement parasitics; core_clk latency 1.22-2.37 ns; shift then func repair
-nse_top_route,top,global_route,0.930,0.000,0.150,385,,716869,HEAD,22 tracks over in the channels; 1057 tile antenna diodes
-nse_top_route,top,route,,,,,0,716869,HEAD,no router violations; 70 diodes from antenna repair
-nse_top_route,top,final,0.522,0.000,0.048,,0,716869,HEAD,flow extraction; shift setup +1.432; slow-corner hold +0.016
-nse_top_signoff,top,signoff,0.192,0.000,0.078,,0,798540,HEAD,slow at max RC and fast at min RC; open: crossings and sdc (passed with --only since) and levels and record
+first_synthesis,tile,synthesis,,,,,,261506,cdc39d4,20227 cells at 14 micro-rotations; 22062 at 16 (ac2e80c)
+nse_tile_signoff,tile,signoff,0.297,0.000,0.056,,0,299539,417dac1,whole run SIGNOFF PASS (29 passed)
+nse_tile_route,tile,place,0.381,0.000,0.256,,,294473,5b112d0,slow corner with ideal clocks; loops +0.464/+0.493
+nse_tile_route,tile,cts,0.382,0.000,0.050,,,298861,5b112d0,fast-corner hold; skew 0.059 ns at 1.03 ns insertion (slow)
+nse_tile_route,tile,global_route,0.207,0.000,0.059,0,,299485,5b112d0,loops +0.358/+0.329; 17 antenna diodes
+nse_tile_route,tile,route,,,,,0,299539,5b112d0,3 router iterations; 10 more diodes
+nse_tile_route,tile,final,0.305,0.000,0.054,,0,299539,5b112d0,flow extraction at nominal RC; loops +0.501/+0.468
+nse_tile_route,tile,signoff,0.297,0.000,0.056,,0,299539,5b112d0,slow at max RC and fast at min RC; open: rtl sync/core_rst_n and structure unread_input and record
+nse_top_channels,top,place,0.491,0.000,,24467,,,d0c90ce,as placed before: 80 um channels and density 0.60; 4523 tracks over in the channels
+nse_top_channels,top,place,0.654,0.000,,65,,623758,417dac1,channels 130/140/200 um and density 0.30; 2 tracks over in the channels
+nse_top_clock,top,cts,0.480,0.000,0.150,,,701462,417dac1,placement parasitics; core_clk latency 1.22-2.37 ns; shift then func repair
+nse_top_route,top,global_route,0.930,0.000,0.150,385,,716869,417dac1,22 tracks over in the channels; 1057 tile antenna diodes
+nse_top_route,top,route,,,,,0,716869,417dac1,no router violations; 70 diodes from antenna repair
+nse_top_route,top,final,0.522,0.000,0.048,,0,716869,417dac1,flow extraction; shift setup +1.432; slow-corner hold +0.016
+nse_top_signoff,top,signoff,0.192,0.000,0.078,,0,798540,417dac1,slow at max RC and fast at min RC; open: crossings and sdc (passed with --only since) and levels and record
