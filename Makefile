@@ -69,8 +69,9 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/nse_top.toml --early $(TOP_NETLIST)
 
 # CI
-# The top's early check reads the tile's views, so the tile is placed first.
-ci: cases-check model bench mutants tile-ci tile-place tile-views early
+# The top's synthesis reads the tile's routed views and GDS, so CI takes the
+# tile to GDS (about two minutes) before the early checks.
+ci: cases-check model bench mutants tile-ci tile-final tile-views-final early
 
 # SIGN-OFF
 # Every level from its sources to GDS and views, the whole sign-off run of
