@@ -490,7 +490,7 @@ The top is a rectangle of about 1.5:1, long side east-west, at 52%::
   256x64 of 784.48 x 118.78 um). With four tiles of about 0.55 mm2 and 13,000
   cells of top logic the die was first estimated at 3.6 to 4.3 mm2 at 52%.
   The top's own logic came out at about 27,000 cells, and the die is
-  3458.9 x 2305.8 um (1.50:1).
+  3458.88 x 2305.80 um (1.50:1), as derived under Outline below.
 - Tiles sit in one row along the south edge, west to east, unrotated, with
   channels of at most 30 um.
 - SRAMs are R0 or MX, never rotated, and stacked in facing pairs with their
@@ -518,6 +518,38 @@ The top is a rectangle of about 1.5:1, long side east-west, at 52%::
   delay, taken from its timing view. Each SRAM and its capture flops share
   their clock path as far down the tree as possible, because the macro's
   5.3 ns clock-to-output leaves about 1.1 ns for the capture.
+
+Outline
+~~~~~~~
+
+Both outlines were fixed at RTL freeze and are held as figures in the flow
+settings (DIE_AREA and CORE_AREA), so that a resynthesis cannot move the die.
+They were derived once from the frozen netlists as follows, with rows of
+3.78 um and sites of 0.48 um.
+
+- Tile: 261,560 um2 of cells and 22,949 um2 of growth when the scan flops are
+  swapped in, over 58% utilization, give a core of about 490,500 um2. The
+  square root rounded up to whole rows is 186 rows, and a margin of one row
+  and eight sites on each side gives a die of 188 rows, 710.64 um square,
+  with a core of 1,464 sites by 186 rows (702.72 x 703.08 um, 494,068 um2,
+  57.6% utilization).
+- Top: standard cells, scan growth, the 20 SRAMs and the four tiles over 52%
+  utilization, at a height of two thirds of the width, with margins of 42
+  sites and 6 rows (20.16 and 22.68 um), give the smallest core of whole rows
+  and sites that reaches the area: 7,122 sites by 598 rows (3418.56 x
+  2260.44 um). The die is 3458.88 x 2305.80 um (7,975,000 um2).
+
+The die-area goals of the specification's limits are these outlines with row
+and site rounding only (506,000 and 7,990,000 um2).
+
+The planned sizes that the size check reads (cells) are twice the first
+estimates, since synthesis settings alone move the count by half. The first
+synthesis on the frozen RTL gave about 20,200 cells for the tile at 14
+micro-rotations, inside the tile's planned 34,000, and about 27,000 cells of
+the top's own logic, inside the top's planned 26,000 with the check's
+allowance of 1.5 times. The top came out at twice its estimate because the
+SRAMs' capture and hold registers, the window logic and the holding
+registers of the APB crossing were not in the first count.
 
 Scan and BIST
 -------------

@@ -17,10 +17,12 @@ export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfr
                        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 
 # FLOORPLAN
-# The hook sizes a square die from CORE_UTILIZATION, with the scan flops
-# counted in, and rounds CORE_MARGIN up to a whole row (3.78 um).
-export CORE_UTILIZATION = 58
-export CORE_MARGIN = 3.5
+# The outline is frozen at the figures that 58% starting utilization gave at
+# RTL freeze (derivation in the specification, Floorplan, power and clock): a
+# square die of 188 rows, with one row and eight sites of margin. The hook
+# only reports the utilization that the netlist gives inside it.
+export DIE_AREA = 0 0 710.640 710.640
+export CORE_AREA = 3.840 3.780 706.560 706.860
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_replace.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl

@@ -29,11 +29,12 @@ export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfr
                        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 
 # FLOORPLAN
-# The hook sizes the die from CORE_UTILIZATION with the scan flops counted
-# in; CORE_ASPECT_RATIO is the die's height over its width.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.66667
-export CORE_MARGIN = 20
+# The outline is frozen at the figures that 52% starting utilization and a
+# 1.5:1 aspect gave at RTL freeze (derivation in the specification,
+# Floorplan, power and clock): 598 rows of 7,122 sites, with margins of six
+# rows and 42 sites. The hook only reports the utilization inside it.
+export DIE_AREA = 0 0 3458.880 2305.800
+export CORE_AREA = 20.160 22.680 3438.720 2283.120
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export SCAN_REPLACE_TCL ?= $(PROJECT_DIR)/flow/nse_tile/scan_replace.tcl
 export POST_FLOORPLAN_TCL = $(SCAN_REPLACE_TCL)
