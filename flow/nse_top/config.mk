@@ -74,9 +74,10 @@ export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 # request registers beside the macro pins the routed top kept none of it at
 # the slow corner, so the repair aims at 0.15.
 export HOLD_SLACK_MARGIN = 0.15
-# Sign-off times the slow corner with maximum RC, which read the first routed
-# top 0.26 ns worse than the flow's own extraction did.
-export SETUP_SLACK_MARGIN = 0.4
+# Sign-off times the slow corner with maximum RC, which read the routed top
+# up to 0.49 ns worse than the flow's own extraction did, on paths whose
+# small drivers carry long wires (runs/nse_top_congestion.rst).
+export SETUP_SLACK_MARGIN = 0.6
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

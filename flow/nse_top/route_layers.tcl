@@ -1,9 +1,11 @@
 # LAYER ADJUSTMENTS
 # Metal2 carries most pin access and Metal3 the short horizontal hops, so
-# both keep more spare capacity than the upper layers.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# both keep spare capacity. Metal4 and Metal5 hold no cell pins, and a
+# reserve there only pushed the write-data and crossbar nets between the
+# SRAM stacks down onto Metal2, where they overflowed (runs/nse_top_route.rst).
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 set_routing_layers -signal Metal2-Metal5
 
 # TILE ANTENNAS
