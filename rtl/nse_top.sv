@@ -322,7 +322,7 @@ module nse_top
     .scan_en       (scan_en),
     .bist_start    (bist_start),
     .command       (bist_command),
-    .update_busy   (update_running),
+    .update_busy   (update_running | window_reading),   // the pin is also ignored during a window read
     .busy          (bist_busy),
     .started       (bist_started),
     .finished      (bist_finished),
