@@ -42,6 +42,16 @@ define synthesize
 	$(STEP_END)
 endef
 
+# CORNER PARASITICS
+# $(call extract_corners,DEF,LEFS,NAME,FOLDER) writes FOLDER/NAME_CORNER.spef
+# for typ, slow (maximum RC) and fast (minimum RC) with the open OpenROAD,
+# which reads the DEF and scales capacitance as sign-off does, and the
+# netlist without physical cells.
+extract_corners = mkdir -p $(4) && \
+	HANDOFF_NAME=$(3) HANDOFF_LEFS="$(2)" HANDOFF_DEF=$(abspath $(1)) HANDOFF_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	HANDOFF_DIR=$(abspath $(4)) $(OPENROAD_OPEN) -no_splash -no_init -threads $(THREADS) -exit scripts/handoff_extract.tcl \
+	> $(4)/extract.log 2>&1 || { tail -20 $(4)/extract.log; exit 1; }
+
 # CONTENT STAMPS
 # A stage depends on the stamp of its own source files. The stamp is
 # rewritten only when their content changes, so a checkout or a touch redoes
@@ -102,7 +112,7 @@ STAMP_INPUTS_tile-floorplan = $(TILE_CONFIG) $(TILE_FLOORPLAN_HOOKS)
 STAMP_INPUTS_tile-place = $(TILE_PLACE_HOOKS)
 STAMP_INPUTS_tile-cts = flow/nse_tile/cts.tcl
 STAMP_INPUTS_tile-global-route = flow/nse_tile/global_route.tcl
-STAMP_INPUTS_tile-views = flow/nse_tile/views.tcl
+STAMP_INPUTS_tile-views = flow/nse_tile/views.tcl scripts/handoff_extract.tcl
 
 $(TILE_NETLIST): $(STAMP_DIR)/tile-synth.sha
 	$(call synthesize,nse_tile,$(TILE_RTL),$(TILE_SDC),,,core_rst_n,$(TILE_SYNTH))
@@ -219,8 +229,10 @@ tile-views-final: $(TILE_FINAL_VIEWS)/nse_tile.lef
 
 $(TILE_FINAL_VIEWS)/nse_tile.lef: $(TILE_RESULTS)/6_final.odb $(STAMP_DIR)/tile-views.sha
 	$(STEP_START); \
+	$(call extract_corners,$(TILE_RESULTS)/6_final.def,$(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef,nse_tile,$(TILE_FINAL_VIEWS)/parasitics); \
 	for corner in slow typ fast; do \
 	env VIEW_CORNER=$$corner TYP_LIB_FILES=$(STDCELL_TYP_LIB) VIEW_SOURCE=6_final VIEWS_DIR=$(abspath $(TILE_FINAL_VIEWS)) SDC_NO_DRIVERS=1 \
+	VIEW_SPEF=$(abspath $(TILE_FINAL_VIEWS))/parasitics/nse_tile_$$corner.spef \
 	$(call tile_run,func,flow/nse_tile/views.tcl,views_final_$$corner); \
 	done; \
 	ls -l $(TILE_FINAL_VIEWS); \

@@ -49,7 +49,7 @@ top_script = env SIGNOFF_MODE=$(1) $(TOP_MAKE) run \
 	|| { tail -40 $(TOP_WORK)/$(3).log; exit 1; }
 
 .PHONY: top-synth top-floorplan top-place top-groute top-cts top-route top-final top-timing top-views top-picture \
-	top-check-floorplan
+	top-check-flow top-check-floorplan top-eqcheck top-ci
 
 # SYNTHESIS
 top-synth: $(TOP_NETLIST)
@@ -187,13 +187,17 @@ top_view_libs = $(KIT_DIR)/lib/sg13g2_stdcell_$(1).lib \
 
 top-views: $(TOP_VIEWS)/nse_top.lef
 
-$(TOP_VIEWS)/nse_top.lef: $(TOP_FINAL)/nse_top.gds flow/nse_top/views.tcl
+$(TOP_VIEWS)/nse_top.lef: $(TOP_FINAL)/nse_top.gds flow/nse_top/views.tcl scripts/handoff_extract.tcl
 	$(STEP_START); \
+	$(call extract_corners,$(TOP_FINAL)/nse_top.def,$(TOP_LEFS),nse_top,$(TOP_VIEWS)/parasitics); \
 	env VIEW_CORNER=slow VIEWS_DIR=$(abspath $(TOP_VIEWS)) VIEW_LIB_FILES="$(call top_view_libs,slow_1p08V_125C,slow_1p08V_125C,slow)" \
+	VIEW_SPEF=$(abspath $(TOP_VIEWS))/parasitics/nse_top_slow.spef \
 	$(call top_script,func,flow/nse_top/views.tcl,views_slow); \
 	env VIEW_CORNER=typ VIEWS_DIR=$(abspath $(TOP_VIEWS)) VIEW_LIB_FILES="$(call top_view_libs,typ_1p20V_25C,typ_1p20V_25C,typ)" \
+	VIEW_SPEF=$(abspath $(TOP_VIEWS))/parasitics/nse_top_typ.spef \
 	$(call top_script,func,flow/nse_top/views.tcl,views_typ); \
 	env VIEW_CORNER=fast VIEWS_DIR=$(abspath $(TOP_VIEWS)) VIEW_LIB_FILES="$(call top_view_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast)" \
+	VIEW_SPEF=$(abspath $(TOP_VIEWS))/parasitics/nse_top_fast.spef \
 	$(call top_script,func,flow/nse_top/views.tcl,views_fast); \
 	ls -l $(TOP_VIEWS); \
 	$(STEP_END)
@@ -211,10 +215,85 @@ $(TOP_PICTURE): $(TOP_FINAL)/nse_top.gds flow/nse_top/picture.tcl
 	convert $(TOP_WORK)/nse_top_full.png -resize 1000x -colors 128 -strip PNG8:$@
 	ls -l $@
 
-# FLOORPLAN CHECK
-# The placed top against flow/nse_top/targets.tcl, in OpenROAD from the DEF.
-top-check-floorplan: $(TOP_WORK)/place.odb flow/nse_top/targets.tcl
-	env CHECK_DESIGN=$(abspath $(TOP_WORK)/place.def) CHECK_TARGETS=$(abspath flow/nse_top/targets.tcl) \
+# CHECKS
+# The placed top in both modes, and against flow/nse_top/targets.tcl in
+# OpenROAD from the DEF that report_placed.tcl writes from the placed database.
+TOP_TARGETS := flow/nse_top/targets.tcl
+TOP_PLACED_DEF := $(TOP_WORK)/place.def
+
+$(TOP_PLACED_DEF): $(TOP_WORK)/place.odb
+	test -f $@
+
+top-check-flow: $(TOP_WORK)/place.odb $(TOP_TARGETS)
+	$(STEP_START); \
+	for mode in func shift; do \
+	env CHECK_DESIGN=$(abspath $(TOP_WORK)/place.odb) CHECK_SDC=$(abspath $(TOP_SDC)) CHECK_TARGETS=$(abspath $(TOP_TARGETS)) \
+	$(call top_script,$$mode,scripts/check_flow.tcl,check_flow_$$mode); \
+	grep -h '^ok\|^FAIL\|^check_flow' $(TOP_WORK)/check_flow_$$mode.log; \
+	done; \
+	$(STEP_END)
+
+top-check-floorplan: $(TOP_PLACED_DEF) $(TOP_TARGETS)
+	$(STEP_START); \
+	env CHECK_DESIGN=$(abspath $(TOP_PLACED_DEF)) CHECK_TARGETS=$(abspath $(TOP_TARGETS)) \
 	$(TOP_MAKE) run OPENROAD_EXE=$(OPENROAD_OPEN) RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
 	RUN_LOG_NAME_STEM=check_floorplan > $(TOP_WORK)/check_floorplan.log 2>&1; \
-	status=$$?; grep -h '^ok\|^MISS\|^check_floorplan' $(TOP_WORK)/check_floorplan.log; exit $$status
+	status=$$?; grep -h '^ok\|^MISS\|^check_floorplan\|ERROR\|^Error' $(TOP_WORK)/check_floorplan.log; \
+	$(STEP_END); \
+	exit $$status
+
+# EQUIVALENCE
+# The placed netlist against the RTL, as in tile-eqcheck. The tiles are black
+# boxes and the SRAMs cells of their Liberty files, both compared at their
+# pins. Both clocks are listed and control_rule is off, so glitches and the
+# crossings between the clocks go unchecked here. The synthesis stages name
+# the tile without defining it, so eqcheck leaves their ladder out (a note in
+# run.log) and takes only the register hints.
+TOP_EQCHECK := $(TOP_WORK)/eqcheck
+TOP_SRAM_LIBS := $(foreach sram,$(TOP_SRAMS),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+top-eqcheck: $(TOP_WORK)/place.odb $(TOP_NETLIST)
+	$(STEP_START); \
+	rm -rf $(TOP_EQCHECK) && mkdir -p $(TOP_EQCHECK)/in && \
+	EQCHECK_DESIGN=$(abspath $(TOP_WORK)/place.odb) EQCHECK_NETLIST=$(abspath $(TOP_EQCHECK))/in/net.v \
+	$(PNR_EXE) -exit -no_init tools/eqcheck_netlist.tcl > $(TOP_EQCHECK)/netlist.log 2>&1 \
+	|| { tail -20 $(TOP_EQCHECK)/netlist.log; exit 1; }; \
+	$(SYNTH_EXE) ref --top nse_top $(addprefix --lib ,$(STDCELL_SLOW_LIB) $(TOP_SRAM_LIBS)) \
+	--blackbox nse_tile --remove-port scan_out \
+	--findings $(TOP_EQCHECK)/in/findings.txt -o $(TOP_EQCHECK)/in/ref.v $(TOP_RTL) \
+	> $(TOP_EQCHECK)/ref.log 2>&1 || { tail -20 $(TOP_EQCHECK)/ref.log; exit 1; }; \
+	cp -r $(TOP_SYNTH)/stages $(TOP_EQCHECK)/in/stages && \
+	cp $(STDCELL_SLOW_LIB) $(TOP_SRAM_LIBS) $(TOP_EQCHECK)/in/ && \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'nse_top'"; \
+	  echo "verilog_design2_top: 'nse_top'"; \
+	  echo "liberty_files:"; \
+	  for lib in $(notdir $(STDCELL_SLOW_LIB) $(TOP_SRAM_LIBS)); do echo "  - 'in/$$lib'"; done; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'apb_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(TOP_EQCHECK)/job.yaml && \
+	cd $$(realpath $(TOP_EQCHECK)) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; \
+	status=$$?; tail -5 run.log; cd $(CURDIR); \
+	$(STEP_END); \
+	exit $$status
+
+# CI
+# The top through placement on the tile's routed views, which CI has built
+# before, then the checks of the placed top and the equivalence check.
+top-ci:
+	mkdir -p $(TOP_WORK)
+	rm -f $(TOP_WORK)/steps.log
+	$(SELF_MAKE) top-place STEP_LOG=$(abspath $(TOP_WORK))/steps.log
+	$(SELF_MAKE) top-check-flow top-check-floorplan top-eqcheck STEP_LOG=$(abspath $(TOP_WORK))/steps.log
+	cat $(TOP_WORK)/steps.log
