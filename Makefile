@@ -25,6 +25,7 @@ help:
 include tools/flow.mk
 include tools/top.mk
 -include tools/checks.mk
+-include tools/views.mk
 
 # MODEL
 model:
@@ -63,26 +64,26 @@ mutants:
 early: early-tile early-top
 
 early-tile: $(TILE_RESULTS)/3_3_place_gp.def
-	signoff run signoff/nse_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.def
+	signoff run signoff/nse_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.def --out $(BUILD_DIR)/signoff/early-tile
 
-early-top: $(TOP_NETLIST)
-	signoff run signoff/nse_top.toml --early $(TOP_NETLIST)
+early-top: $(TOP_PLACED_DEF)
+	signoff run signoff/nse_top.toml --early $(TOP_PLACED_DEF) --out $(BUILD_DIR)/signoff/early-top
 
 # CI
 # The top's synthesis reads the tile's routed views and GDS, so CI takes the
-# tile to GDS (about two minutes) before the early checks.
-ci: cases-check model bench mutants tile-ci tile-final tile-views-final early
+# tile to GDS (about two minutes) before it places the top.
+ci: cases-check model bench mutants tile-ci tile-final tile-views-final top-ci early
 
 # SIGN-OFF
 # Every level from its sources to GDS and views, the whole sign-off run of
 # each level, one at a time, then our own checks on the routed layouts.
-signoff: signoff-tile signoff-top own-checks
+signoff: signoff-tile signoff-top own-checks views
 
 signoff-tile: tile-final tile-views-final
-	signoff run signoff/nse_tile.toml
+	signoff run signoff/nse_tile.toml --record
 
-signoff-top: signoff-tile top-final
-	signoff run signoff/nse_top.toml
+signoff-top: signoff-tile top-final top-views
+	signoff run signoff/nse_top.toml --record
 
 own-checks:
 	$(MAKE) reset-check

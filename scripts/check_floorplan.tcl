@@ -22,8 +22,15 @@
 #   pin_layers                 layers of signal pins
 #   supply_pin_layers          layers of supply pins
 #   signal_layers              {lowest highest} routing layer of signals
-#   scan_chains                chains, chain k from scan_in[k] to scan_out[k]
-#   scan_length_spread         longest minus shortest chain, in flops
+#   scan_first_chain           first chain of the level's own flops, 0 if unset
+#   scan_chains                chains of its own flops, chain k from scan_in[k]
+#                              to scan_out[k]
+#   scan_chain_clocks          clock of each of those chains, if they differ
+#   scan_through               pairs of block instance and the chains below
+#                              scan_first_chain that pass through it, the
+#                              block's chain j on the j-th of them
+#   scan_length_spread         longest minus shortest chain of one clock, in
+#                              flops
 #   scan_mean_hop_um           mean distance between flops that follow each
 #                              other on a chain
 set misses 0
@@ -257,9 +264,10 @@ pass "signal layers $lowest_layer to $highest_layer ($wired nets routed)"
 
 # SCAN CHAINS
 # A chain is traced from scan_in[k] through the scan inputs of the flops to
-# scan_out[k]. Buffers and inverters that repair put on the way are followed.
-# Its order is held to the placement by the mean distance between flops that
-# follow each other.
+# scan_out[k]. Buffers and inverters that repair put on the way are followed,
+# and so is a block's own chain, from its scan_in[j] pin to its scan_out[j].
+# The order of the flops is held to the placement by the mean distance
+# between flops that follow each other.
 proc passes_through {inst} {
     set inputs 0
     set outputs 0
@@ -288,7 +296,12 @@ proc next_stage {net} {
                 continue
             }
             set inst [$pin getInst]
-            if {[[$pin getMTerm] getName] eq "SCD"} {
+            set pin_name [[$pin getMTerm] getName]
+            if {[[$inst getMaster] isBlock]} {
+                if {[regexp {^scan_in\[([0-9]+)\]$} $pin_name -> bit]} {
+                    lappend found [list block $inst $bit]
+                }
+            } elseif {$pin_name eq "SCD"} {
                 lappend found [list flop $inst]
             } elseif {[passes_through $inst]} {
                 foreach out [$inst getITerms] {
@@ -323,10 +336,33 @@ foreach inst [$block getInsts] {
         lappend scan_flops [$inst getName]
     }
 }
+
+# Chains below scan_first_chain pass through blocks, as scan_through lists.
+foreach {name default} {scan_first_chain 0 scan_through {} scan_chain_clocks {}} {
+    if {![info exists $name]} {
+        set $name $default
+    }
+}
+set through [dict create]
+foreach {instance chains} $scan_through {
+    set bit 0
+    foreach chain $chains {
+        dict set through $chain [list $instance $bit]
+        incr bit
+    }
+}
+
+set chain_count [expr {$scan_first_chain + $scan_chains}]
 set on_chain [dict create]
-set lengths {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+set crossed [dict create]
+set lengths [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
     set before $::misses
+    set own [expr {$chain >= $scan_first_chain}]
+    if {!$own && ![dict exists $through $chain]} {
+        miss "chain $chain is not one of the top's own and passes through no block in the targets"
+        continue
+    }
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         miss "scan_in\[$chain\] is missing or unconnected"
@@ -334,15 +370,37 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set net [$port getNet]
     set flops {}
+    set blocks {}
+    set previous ""
+    set hops 0
     set wire 0.0
     set end ""
     while {1} {
         set stages [next_stage $net]
         set flop_stages [lsearch -all -inline -index 0 $stages flop]
+        set block_stages [lsearch -all -inline -index 0 $stages block]
         set port_stages [lsearch -all -inline -index 0 $stages port]
-        if {[llength $flop_stages] > 1} {
+        if {[llength $flop_stages] + [llength $block_stages] > 1} {
             miss "chain $chain forks after [llength $flops] flops"
             break
+        }
+        if {[llength $block_stages]} {
+            lassign [lindex $block_stages 0] kind inst bit
+            set crossing "[$inst getName]/scan_in\[$bit\]"
+            if {[dict exists $crossed $crossing]} {
+                miss "chain $chain enters $crossing, which chain [dict get $crossed $crossing] entered"
+                break
+            }
+            dict set crossed $crossing $chain
+            lappend blocks [list [$inst getName] $bit]
+            set previous ""
+            set out [$inst findITerm "scan_out\[$bit\]"]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+                miss "chain $chain stops at [$inst getName]/scan_out\[$bit\], which drives nothing"
+                break
+            }
+            set net [$out getNet]
+            continue
         }
         if {![llength $flop_stages]} {
             set end [lindex $port_stages 0 1]
@@ -354,39 +412,57 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         dict set on_chain [$flop getName] $chain
-        if {[llength $flops]} {
-            lassign [[lindex $flops end] getLocation] x0 y0
+        if {$previous ne ""} {
+            lassign [$previous getLocation] x0 y0
             lassign [$flop getLocation] x1 y1
             set wire [expr {$wire + [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+            incr hops
         }
         lappend flops $flop
+        set previous $flop
         set net [[$flop findITerm Q] getNet]
     }
     if {$end ne "scan_out\[$chain\]"} {
         miss "chain $chain from scan_in\[$chain\] ends at '$end', target scan_out\[$chain\]"
     }
-    if {[llength $flops] && [first_stage [lindex $flops end]]} {
-        miss "chain $chain ends on [[lindex $flops end] getName], a first synchronizer stage"
+    if {$previous ne "" && [first_stage $previous]} {
+        miss "chain $chain ends on [$previous getName], a first synchronizer stage"
     }
-    set mean_hop [expr {[llength $flops] > 1 ? $wire / ([llength $flops] - 1) : 0.0}]
+    set mean_hop [expr {$hops ? $wire / $hops : 0.0}]
     if {$mean_hop > $scan_mean_hop_um} {
         miss [format "chain %d has a mean hop of %.1f um, target at most %.1f" $chain $mean_hop $scan_mean_hop_um]
     }
-    lappend lengths [llength $flops]
-    if {$::misses == $before} {
+    set path [join [lmap crossing $blocks { format "%s chain %d" {*}$crossing }] ", "]
+    if {$own} {
+        if {[llength $blocks]} {
+            miss "chain $chain passes through $path, target the top's flops alone"
+        }
+        set clock [lindex $scan_chain_clocks [expr {$chain - $scan_first_chain}]]
+        dict lappend lengths $clock [llength $flops]
+    } elseif {$blocks ne [list [dict get $through $chain]]} {
+        miss "chain $chain passes through '$path', target [join [dict get $through $chain] { chain }]"
+    }
+    if {$::misses == $before && $own} {
         pass [format "chain %d: %d flops from scan_in\[%d\] to %s, mean hop %.1f um" \
             $chain [llength $flops] $chain $end $mean_hop]
+    } elseif {$::misses == $before} {
+        set own_flops [expr {[llength $flops] ? ", [llength $flops] flops of the top" : ""}]
+        pass "chain $chain: from scan_in\[$chain\] through $path to $end$own_flops"
     }
 }
-if {[llength [$block getBTerms]] && [$block findBTerm "scan_in\[$scan_chains\]"] ne "NULL"} {
-    miss "more scan inputs than $scan_chains chains"
+if {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+    miss "more scan inputs than $chain_count chains"
 }
 set stray [expr {[llength $scan_flops] - [dict size $on_chain]}]
 if {$stray} {
     miss "$stray of [llength $scan_flops] scan flops are on no chain"
 }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > $scan_length_spread} {
-    miss "chain lengths $lengths differ by more than $scan_length_spread"
+
+# Lengths are compared among the chains of one clock.
+dict for {clock counts} $lengths {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > $scan_length_spread} {
+        miss "chain lengths $counts [expr {$clock eq "" ? "" : "on $clock "}]differ by more than $scan_length_spread"
+    }
 }
 
 # VERDICT

@@ -2,7 +2,9 @@
 # CHECK_DESIGN names a database or DEF of the flow and CHECK_SDC its
 # constraints, read in the mode that SIGNOFF_MODE names. The Liberty files
 # come from SLOW_LIB_FILES, and with a DEF the LEF files from TECH_LEF,
-# SC_LEF and ADDITIONAL_LEFS.
+# SC_LEF and ADDITIONAL_LEFS. A level with macros names its targets file in
+# CHECK_TARGETS for their orientations (macro_orientations), and without one
+# every macro fails.
 set failures 0
 proc failure {text} {
     puts "FAIL $text"
@@ -36,8 +38,12 @@ set mode $::env(SIGNOFF_MODE)
 
 # CONSTRAINTS
 # Every warning while the SDC is read counts, above all a name that matches
-# nothing and an exception that is left without paths.
-with_output_to_variable sdc_messages { read_sdc $::env(CHECK_SDC) }
+# nothing and an exception that is left without paths. An SDC that stops
+# half-way fails as well.
+set sdc_messages ""
+if {[catch { with_output_to_variable sdc_messages { read_sdc $::env(CHECK_SDC) } } message]} {
+    failure "$mode: the SDC stopped: $message"
+}
 foreach line [split $sdc_messages "\n"] {
     if {[string match -nocase "*warning*" $line] || [string match -nocase "*error*" $line]} {
         failure "$mode: $line"
@@ -55,15 +61,23 @@ if {!$failures} {
 }
 
 # MACROS
+set macro_orientations {}
+if {[info exists ::env(CHECK_TARGETS)] && $::env(CHECK_TARGETS) ne ""} {
+    source $::env(CHECK_TARGETS)
+}
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
+set row [lindex [$block getRows] 0]
+set row_x [lindex [$row getOrigin] 0]
+set site_width [[$row getSite] getWidth]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     }
 }
+set before $failures
 foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
@@ -77,6 +91,22 @@ foreach inst $macros {
     if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
         failure "macro $name is off the manufacturing grid"
     }
+    # Only the x edges follow the sites: a stack of SRAMs stands on the rows
+    # at its base alone.
+    if {([$box xMin] - $row_x) % $site_width} {
+        failure "macro $name is off the site grid of the rows"
+    }
+    set cell [[$inst getMaster] getName]
+    set allowed {}
+    foreach {pattern orientations} $macro_orientations {
+        if {[string match $pattern $cell]} {
+            set allowed $orientations
+            break
+        }
+    }
+    if {[$inst getOrient] ni $allowed} {
+        failure "macro $name ($cell) is [$inst getOrient], allowed: $allowed"
+    }
     foreach other $macros {
         set near [$other getBBox]
         if {[$inst getName] < [$other getName] && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
@@ -85,7 +115,9 @@ foreach inst $macros {
         }
     }
 }
-puts "ok   [llength $macros] macros checked"
+if {$failures == $before} {
+    puts "ok   [llength $macros] macros placed, legal and in allowed orientations"
+}
 
 # SUPPLIES
 set unconnected 0

@@ -84,10 +84,17 @@ set signal_layers {Metal2 Metal5}
 
 # SCAN
 # The top's own chains are scan_in[16] to scan_in[19], one clock domain a
-# chain; the first sixteen run through the tiles. Lengths are balanced among
-# the chains of one clock only, since the apb_clk domain is small.
+# chain; the first sixteen run through the tiles, four a tile as in the RTL.
+# Lengths are balanced among the chains of one clock only, since the apb_clk
+# domain is small.
 set scan_first_chain 16
 set scan_chains 4
 set scan_chain_clocks {core_clk core_clk core_clk apb_clk}
+set scan_through {
+    u_tile0 {0 1 2 3}
+    u_tile1 {4 5 6 7}
+    u_tile2 {8 9 10 11}
+    u_tile3 {12 13 14 15}
+}
 set scan_length_spread 1
 set scan_mean_hop_um 40
