@@ -10,10 +10,15 @@ read_liberty $::env([string toupper $corner]_LIB_FILES)
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# A routed tile is timed from the flow's extraction, with its clock tree
-# propagated, so that the views carry the tree's insertion delay.
+# A routed tile is timed from the parasitics of its sign-off corner (VIEW_SPEF)
+# or else the flow's extraction, with its clock tree propagated, so that the
+# views carry the tree's insertion delay.
 if {$::env(VIEW_SOURCE) eq "6_final"} {
-    read_spef $::env(RESULTS_DIR)/6_final.spef
+    if {[info exists ::env(VIEW_SPEF)]} {
+        read_spef $::env(VIEW_SPEF)
+    } else {
+        read_spef $::env(RESULTS_DIR)/6_final.spef
+    }
     set ::clock_tree_built 1
 } else {
     estimate_parasitics -placement

@@ -10,7 +10,7 @@ foreach library $::env(VIEW_LIB_FILES) {
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
