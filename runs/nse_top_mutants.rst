@@ -1,0 +1,81 @@
+Top level, mutants
+==================
+
+Sign-off draws 30 mutants of the top's RTL and a control set of 20, and
+each must be caught by a failing run of the top bench: 26 of the 30 and 70%
+of the control set. The first draw caught 24.
+
+What was run
+------------
+
+From the project root, after each bench change::
+
+    signoff run signoff/nse_top.toml --only coverage,mutants --out build/signoff/mutants-top-tb
+    signoff run signoff/nse_top.toml --only lock,design,bench --out build/signoff/bench-top-tb
+
+Survivors and the tests added
+-----------------------------
+
+- A window request to WB1 (mutant 18). The windows run read every weight
+  bank only while set 0 was active. It now reads beams 40 and 41 of both
+  sets after the update has made set 1 active, with a new image uploaded
+  into set 0. On the mutant the WB1 elements read 0.
+- The vector feeder's flush state after a core reset (mutant 6). The
+  core_reset run now keeps row 15 of eigenvector copy X, starts a second
+  update and resets the core 240 cycles after START, early in step 0, and
+  reads row 15 back unchanged. On the mutant six slots of the row read
+  wrong. The test relies on step 0 writing X in row order, which the RTL
+  does and the specification does not state.
+- BIST's start rule. Writing a test for BIST's fail path showed that an
+  edge of ``bist_start`` started BIST while a weight-window read was
+  waiting for the east port, against the specification (Scan and BIST). The
+  windows run now gives the pin an edge during such a read; it failed on the
+  frozen RTL with 44 mismatches and passes since the pin's start condition
+  also waits out the window access.
+
+Result: 26 of 30 caught, and 17 of 20 in the control set (one set aside by
+the command's own rule), with line coverage 99.3% and branch coverage
+98.0%. The bench's ten runs take about 34 s of the 40 s allowed.
+
+Mutants that survive
+--------------------
+
+=========== ================================= =============================================
+Mutant      Change                            Why no bench run sees it
+=========== ================================= =============================================
+0           ``read_slot[1]`` inverted in      Only a tile that receives three pivots within
+            tile 3's angle solver             one CORDIC A solve (about 16 cycles) reaches
+                                              the third queue slot. At the top a tile gets
+                                              two pivots a step, one a local pair, 16 cycles
+                                              apart, and two more at the start of an update;
+                                              the last step issues none, so updates do not
+                                              overlap. The tile bench, which drives the
+                                              queue directly, is where it can be caught.
+1           the APB link reset's early block  The core-side link reset takes effect at most
+            stuck inactive                    22.5 ns after ``apb_rst_n`` falls, and the APB
+                                              side cannot clear its request toggle before its
+                                              third edge, 40 ns after. A request in the one
+                                              core cycle between enters DECODE at the edge
+                                              that resets the state machine. It could show
+                                              only with ``core_clk`` slower than ``apb_clk``.
+12; 101,    BIST's fail flag, its first-      No bank can be made to fail from the ports.
+104 in the  failure capture, and the length   While A_BIST_EN is high the macro serves only
+control     of the single-operation elements  its BIST port, and window, beam and upload
+                                              accesses stop within about 8 cycles of BIST
+                                              starting. The bench may not reach inside the
+                                              design to force a fault. Mutant 104 only makes
+                                              BIST longer (about 28,540 to 34,170 cycles),
+                                              and the specification gives no BIST duration.
+24          MB4's request stuck high          It adds reads of MB4 in idle cycles. Reads do
+                                              not change the bank, MB4 is never a window
+                                              bank, BIST checks it only while its functional
+                                              port is blocked, and the engine takes MB4's
+                                              data at a fixed latency after its own
+                                              requests.
+95 in the   tile 1's rotator ``out_valid``    Not traced; 17 of the control set's 20 are
+control     inverted                          caught, against 14 needed.
+=========== ================================= =============================================
+
+Not done: a BIST duration in the specification, which would let the bench
+catch mutant 104, and a fault hook in the bank wrapper for the fail path,
+which would change the design.
