@@ -9,25 +9,26 @@ specification, section Floorplan, power and clock.
 Hand-off views
 --------------
 
-``make signoff`` builds every view from a clean checkout, and ``make
-top-views`` the top's LEF and Liberty. Nothing below but the SDC is
-committed; the other paths are under ``build/``.
+``make views`` writes every view of a level into one folder,
+``build/handoff/nse_tile`` and ``build/handoff/nse_top``, from the final
+layout that the flow left (``make signoff`` builds it from a clean
+checkout). ``make views-check`` then times the written SDCs against the
+flow's and compares the views with each other. The last run is in the run
+record Hand-off views. Nothing in these folders is committed.
 
-======================= =========================================================== =========
-View                    Path                                                        Level
-======================= =========================================================== =========
-GDS                     ``nse_tile/results/ihp-sg13g2/nse_tile/base/6_final.gds``   tile
-                        ``nse_top/final/nse_top.gds``                               top
-LEF                     ``nse_tile/views_final/nse_tile.lef``                       tile
-                        ``nse_top/views/nse_top.lef``                               top
-Liberty (slow, typ,     ``nse_tile/views_final/nse_tile_CORNER.lib``                tile
-fast)                   ``nse_top/views/nse_top_CORNER.lib``                        top
-Scan-inserted netlist   ``signoff/NAME/layout/final.v``                             both
-SPEF                    ``signoff/NAME/parasitics/CORNER.spef``                     both
-SDC by mode             ``flow/constraints/nse_tile.sdc`` and                       both
-                        ``flow/constraints/nse_top.sdc`` (committed), with
-                        ``SIGNOFF_MODE`` set to func or shift
-======================= =========================================================== =========
+======================= ====================================== =============================================
+View                    File                                   Note
+======================= ====================================== =============================================
+GDS                     ``NAME.gds``                           the top's refers to the tile and SRAM cells
+DEF                     ``NAME.def``                           the final layout, which the SPEF describes
+LEF                     ``NAME.lef``
+Liberty                 ``NAME_slow.lib``, ``_typ``, ``_fast``  one corner a session
+Scan-inserted netlist   ``NAME.v``                             without fill, taps and decap
+SPEF                    ``NAME_slow.spef``, ``_typ``,          maximum C at slow, minimum C at fast, as
+                        ``_fast``                              sign-off extracts them
+SDC by mode             ``NAME_func.sdc``, ``NAME_shift.sdc``  standalone, with the budgets counted from
+                                                               one named register at every corner
+======================= ====================================== =============================================
 
 The top's GDS contains the four tiles and the 20 SRAM macros as references
 to their own cells. The SRAMs are the kit's ``RM_IHPSG13_1P_64x64_c2_bm_bist``
@@ -38,34 +39,86 @@ Placing the engine
 
 - Keep the pin edges: APB, irq, clocks and resets north, upload west, weight
   port east, scan and BIST south. The east port's 4.875 ns outside delay
-  assumes the beamformer's fan-out starts at the east edge.
-- Power: connect VDD and VSS to the top's TopMetal2 straps. The engine's own
-  static drop is budgeted at 2% in the top and 1% in the tiles, 3% (36 mV)
-  in all, measured from those straps; the chip grid's drop comes on top.
-- Route nothing over the engine below TopMetal2; the engine uses Metal1 to
-  Metal5 for signals and Metal5 to TopMetal2 for its grid.
+  assumes the beamformer's fan-out starts at the east edge. Signal pins are
+  on Metal3 and Metal4.
+- Power: connect VDD and VSS to the top's TopMetal2 straps (32 pin shapes a
+  net). The engine's static drop is budgeted at 2% in the top and 1% in the
+  tiles, 3% (36 mV) in all, measured from those straps; the chip grid's
+  drop comes on top of it. Sign-off, fed ideally at those pins, read 0.41 mV
+  in the tile and 1.22 mV in the top.
+- Keep-outs: route nothing over the engine below TopMetal2. The engine uses
+  Metal1 to Metal5 for signals and Metal5 to TopMetal2 for its grid, and the
+  tiles close Metal1 to Metal5 over their whole area.
+
+Loop timing
+-----------
+
+The angle solver's two CORDIC loops must close in one cycle in every tile
+instance, with no multicycle exception. Flat timing of the routed levels
+(both netlists linked, each tile's slow parasitics read under its instance,
+slow corner, func mode) gives:
+
+============ ============ ============
+Instance     CORDIC A     CORDIC B
+============ ============ ============
+``u_tile0``  +0.464 ns    +0.379 ns
+``u_tile1``  +0.464 ns    +0.379 ns
+``u_tile2``  +0.464 ns    +0.379 ns
+``u_tile3``  +0.464 ns    +0.379 ns
+============ ============ ============
+
+The loops lie inside the tile and start and end on the same registers, so
+the top's clock tree does not move them. The run and its commit are in the
+run record Own checks on the routed levels.
+
+Antennas at the tile's edge
+---------------------------
+
+The tile's LEF carries no antenna areas for its pins. The top therefore puts
+an ``sg13g2_antennanp`` diode beside each tile input that a top cell drives
+and beside each gate that a tile output drives, 1,057 in all, before global
+routing. Anyone who places the tile elsewhere must do the same, or add the
+pins' gate and diffusion areas to a copy of the LEF and let the router's
+antenna repair use them.
 
 Clocks and resets
 -----------------
 
 - ``core_clk`` (7.5 ns) and ``apb_clk`` (20 ns) are asynchronous. The chip
   may skew them freely.
-- Both resets are synchronized inside the engine for assertion and
-  deassertion, so they need the clocks running and must be held low for at
-  least 100 ns. They may be asserted in any order.
-- The engine's clock tree starts at the ``core_clk`` pin; its insertion delay
-  is in the top's Liberty view.
+- Both resets are synchronized inside the engine for assertion as well as
+  deassertion, in their own domain and in the other. Both clocks must
+  therefore run while a reset is held, and a reset must stay low for at
+  least 100 ns: five ``apb_clk`` and thirteen ``core_clk`` cycles, which
+  covers each two-flop synchronizer in the slower domain with margin. They
+  may be asserted in any order.
+- The engine's clock tree starts at the ``core_clk`` pin; its insertion
+  delay is in the top's Liberty view.
 
 Test
 ----
 
-- Scan: 20 chains, ``scan_in[15:0]`` through the tiles (four a tile),
-  ``scan_in[18:16]`` on ``core_clk`` and ``scan_in[19]`` on ``apb_clk``. Shift
-  at 25 MHz with ``scan_en`` and ``test_mode`` at 1. Chain lengths are in
-  ``build/nse_top/scan_chains.txt`` after the flow.
-- BIST: a rising edge of ``bist_start`` while the engine is idle runs March C-
-  on all 20 banks; ``bist_done`` rises at the end and ``bist_fail`` says
-  whether a bank failed. The first failing bank is in BIST_RESULT.
+Scan has 20 chains, one clock domain a chain. Shift at 25 MHz with
+``scan_en`` and ``test_mode`` at 1; in functional mode both must be 0.
+The lengths below are counted in the routed netlists, where every chain was
+shifted through by the own scan check.
+
+====================== ========= ============== =================
+Chains                 Clock     Flops          Path
+====================== ========= ============== =================
+``scan_in[4t+3:4t]``   core_clk  395, 395,      through tile t
+                                 395, 396
+``scan_in[16]``        core_clk  2,216          top
+``scan_in[17]``        core_clk  2,217          top
+``scan_in[18]``        core_clk  2,217          top
+``scan_in[19]``        apb_clk   219            top
+====================== ========= ============== =================
+
+BIST: a rising edge of ``bist_start`` while the engine is idle and no window
+access is pending, or the BIST command, runs March C- on all 20 banks;
+``bist_done`` rises at the end and ``bist_fail`` says whether a bank failed.
+The first failing bank is in BIST_RESULT. A BIST clears both weight sets and
+the upload-complete flag, and leaves the banks' contents undefined.
 
 Firmware
 --------
@@ -76,5 +129,22 @@ Firmware
 - Program the smallest shift that the matrix's norm allows: the null gets
   deeper with every bit of headroom not wasted (see the specification,
   section Accuracy).
-- A full update of eight sweeps and 128 beams at rank 4 takes about 32,200
-  cycles of ``core_clk`` (4.3 us).
+- A full update of eight sweeps and 128 beams at rank 4 takes 32,160 cycles
+  of ``core_clk`` in the top bench's workload run, about 241 us at 7.5 ns.
+
+What was not checked
+--------------------
+
+- The SRAMs have the kit's slow, typical and fast Liberty views and its
+  simulation model; their internal timing and BIST fail behaviour were not
+  checked beyond those. No bench can make a bank fail.
+- Power and IR drop were computed at the typical corner with the activity of
+  the bench's workload run, and static drop only. The tiles enter the top's
+  power with the figure of their own run.
+- The tile enters the top's sign-off as its LEF abstract and Liberty model.
+  Only the own flat timing links both levels' netlists and parasitics.
+- The timing models carry the 5% late derate on their setup arcs and not on
+  their clock-to-output arcs; the reader's own derate completes them, as the
+  model check does.
+- The hand-off views were compared as the run record Hand-off views lists;
+  the GDS was not compared with the LEF.
