@@ -309,11 +309,12 @@ DR-8      passed: tile bench latency, 16 cycles at 14 micro-rotations,
 DR-9      passed: both loops alone after the first synthesis (+1.38 and
           +1.28 ns before wires); flat timing of the routed, extracted
           levels gives +0.464 and +0.379 ns in each of the four tiles
-DR-10     open: channels widened to 130 to 200 um took the placed
-          overflow from 24,467 tracks to 65 (2 in the channels), but after
-          the clock tree 22 tracks are over in the channels, one to three
-          on an edge; detailed routing finished with no violation
-          (``runs/nse_top_channels.rst``)
+DR-10     open, reduced: channels widened to 130 to 200 um took the
+          placed overflow from 24,467 tracks to 65; lighter routing
+          reserves on Metal3 to Metal5 then took it to 3, and the global
+          route after the clock tree from 428 to 13 tracks on 12 gcell
+          edges, one or two an edge, none inside an SRAM channel; detailed
+          routing has no violation (``runs/nse_top_congestion.rst``)
 DR-11     passed: tile bench vectors with full-scale pivots
 DR-12     passed: top bench rank_cap; workload beams with alpha up to 5.09
 DR-13     passed: top bench apb_reset
@@ -326,12 +327,18 @@ DR-17     passed: the top's sign-off slack check at every corner and
 DR-18     passed: model estimate 32,838 cycles, bench 32,160
 DR-19     passed: tile bench vectors with A_pp < A_qq
 DR-20     passed: top bench threshold
-R2-1      passed: top bench core_reset
+R2-1      passed: top bench core_reset, which also keeps eigenvector
+          copy X across a core reset in step 0
 R2-2      passed: top bench upload
 R2-3      passed: top bench apb_reset
-R2-4      passed: top bench windows
-RV-1      passed: both levels placed on the planned floorplan; floorplan
-          check in CI
+R2-4      passed: top bench windows, which now reads every weight bank
+          with either set active and gives ``bist_start`` an edge while a
+          window read waits; the latter failed on the frozen RTL and led
+          to the one RTL change since the freeze
+          (``runs/nse_top_mutants.rst``)
+RV-1      passed: both levels placed on the planned floorplan; CI places
+          both and checks the floorplan, macros, constraints and scan
+          chains of each
 RV-2      passed: top bench workload (steps of 129 cycles); tile bench
           latency
 RV-3      passed: top bench upload; it fails on the RTL without the fix

@@ -14,3 +14,11 @@ nse_top_route,top,global_route,0.930,0.000,0.150,385,,716869,417dac1,22 tracks o
 nse_top_route,top,route,,,,,0,716869,417dac1,no router violations; 70 diodes from antenna repair
 nse_top_route,top,final,0.522,0.000,0.048,,0,716869,417dac1,flow extraction; shift setup +1.432; slow-corner hold +0.016
 nse_top_signoff,top,signoff,0.192,0.000,0.078,,0,798540,417dac1,slow at max RC and fast at min RC; open: crossings and sdc (passed with --only since) and levels and record
+nse_top_congestion,top,global_route,0.930,0.000,0.150,428,,716869,a9a6685,rebuild before the change: Metal2/3/4-5 reserves 0.65/0.50/0.15; 338 tracks on Metal2 between the EB and WB stacks
+nse_top_congestion,top,place,,,,3,,,f354a48,reserves 0.50/0.30/0.05
+nse_top_congestion,top,global_route,,,,3,,,f354a48,after clock tree and repair; setup margin 0.4
+nse_top_congestion,top,signoff,-0.013,,,,,,f354a48,slack only: tile output through a buf_1 carrying 0.17 pF; flow read +0.475 at nominal RC
+nse_top_congestion,top,global_route,,,,13,,,f354a48,setup margin 0.6
+nse_top_congestion,top,route,,,,,0,,f354a48,detailed route clean
+nse_top_congestion,top,signoff,0.145,,0.057,,,,f354a48,slack and electrical only
+nse_top_views,top,signoff,0.093,,0.088,18,0,,8f88d0a,top on the tile's views from corner parasitics; slack electrical levels antenna routing
