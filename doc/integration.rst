@@ -26,8 +26,8 @@ Liberty                 ``NAME_slow.lib``, ``_typ``, ``_fast``  one corner a ses
 Scan-inserted netlist   ``NAME.v``                             without fill, taps and decap
 SPEF                    ``NAME_slow.spef``, ``_typ``,          maximum C at slow, minimum C at fast, as
                         ``_fast``                              sign-off extracts them
-SDC by mode             ``NAME_func.sdc``, ``NAME_shift.sdc``  standalone, with the budgets counted from
-                                                               one named register at every corner
+SDC by mode             ``NAME_func.sdc``, ``NAME_shift.sdc``  standalone; budgets count from the register
+                                                               that the flow picks at the slow corner
 ======================= ====================================== =============================================
 
 The top's GDS contains the four tiles and the 20 SRAM macros as references

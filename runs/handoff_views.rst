@@ -61,15 +61,16 @@ run's folders are therefore not needed.
 Constraints
 ~~~~~~~~~~~
 
-``handoff_sdc.tcl`` reads the flow's SDC with all three corners loaded,
+``handoff_sdc.tcl`` reads the flow's SDC with the slow corner loaded,
 writes the constraints as the timer holds them and groups the port commands.
 The files source nothing and read no variable. Each port budget keeps its
-``-reference_pin``, now naming one register for all corners: the one nearest
-the mean clock arrival at every corner. A comment gives that register's
-arrival and the mean at each corner, for example on the top::
+``-reference_pin``, naming the register that the flow's SDC picks at the
+slow corner for every corner. A comment gives that register's arrival and
+the mean, for example on the top::
 
-    # core_clk budgets count from u_engine.u_projection.wb_req[3]$_DFF_P_/CLK, ...
-    # 2.448 ns (mean 2.448) slow, 1.549 ns (mean 1.549) typ, 1.040 ns (mean 1.041) fast.
+    # core_clk budgets count from u_mb1.rdata[49]$_DFF_P_/CLK, the register nearest the mean
+    # clock arrival at the slow corner, on nse_top.def with the parasitics of this hand-off:
+    # 2.448 ns (mean 2.448) slow.
 
 We kept the register rather than writing the arrivals into the delays,
 because one figure cannot serve every corner. A copy of the tile's SDCs with
@@ -93,27 +94,32 @@ nse_tile func  fast   +3.205 / +3.206   +0.056 / +0.056 +3.205 / +3.206   +0.056
 nse_tile shift slow   +21.050 / +21.050 +0.210 / +0.210 +21.050 / +21.050 +0.210 / +0.210 0.4
 nse_tile shift typ    +22.105 / +22.105 +0.116 / +0.117 +22.105 / +22.105 +0.116 / +0.117 0.6
 nse_tile shift fast   +22.706 / +22.706 +0.056 / +0.056 +22.706 / +22.706 +0.056 / +0.056 0.2
-nse_top  func  slow   +0.092 / +0.092   +0.174 / +0.174 +0.286 / +0.400   +0.315 / +0.315 114.4
-nse_top  func  typ    +1.224 / +1.224   +0.141 / +0.141 +1.224 / +1.224   +0.186 / +0.186 0.2
-nse_top  func  fast   +1.663 / +1.695   +0.088 / +0.088 +1.663 / +1.695   +0.109 / +0.109 31.7
-nse_top  shift slow   +1.002 / +1.002   +0.174 / +0.174 +1.002 / +1.002   +0.315 / +0.315 0.3
-nse_top  shift typ    +3.411 / +3.411   +0.141 / +0.141 +3.411 / +3.411   +0.186 / +0.186 0.2
-nse_top  shift fast   +4.764 / +4.764   +0.088 / +0.088 +4.764 / +4.764   +0.109 / +0.109 0.3
+nse_top  func  slow   +0.092 / +0.092   +0.174 / +0.174 +0.286 / +0.286   +0.315 / +0.315 0.0
+nse_top  func  typ    +1.224 / +1.147   +0.141 / +0.141 +1.224 / +1.147   +0.186 / +0.184 76.4
+nse_top  func  fast   +1.663 / +1.638   +0.088 / +0.088 +1.663 / +1.638   +0.109 / +0.103 25.6
+nse_top  shift slow   +1.002 / +1.002   +0.174 / +0.174 +1.002 / +1.002   +0.315 / +0.315 0.0
+nse_top  shift typ    +3.411 / +3.413   +0.141 / +0.141 +3.411 / +3.413   +0.186 / +0.184 2.4
+nse_top  shift fast   +4.764 / +4.771   +0.088 / +0.088 +4.764 / +4.771   +0.109 / +0.103 6.7
 ======== ===== ====== ================= =============== ================= =============== =========
 
-The check allows 20 ps, and it fails on the top in func mode. The whole
-design's slack agrees at every corner, but the port paths do not: the east
-port's outputs (``bf_wt_data[54]`` first) get a required time of 4.77 ns
-from the flow's SDC and 4.89 ns from the hand-off SDC at the slow corner,
-so the hand-off file is 0.114 ns too lenient there (0.032 ns at the fast
-corner). Both name a reference register that arrives at the mean, 2.448 ns
-at the slow corner, and the gap is close to 5% of that arrival, the size of
-the derate on the clock path, but it was not traced further. Shift mode and
-the tile agree within 1 ps. On an earlier layout of the top, timed on the
-tile's views from nominal parasitics, func mode agreed within 2 ps, so the
-difference came with the views written from the corners' parasitics; the
-hand-off func SDC of the top must not be used for sign-off until it is
-resolved.
+The check allows 20 ps, and it fails on the top in func mode at the typical
+and fast corners. The flow's SDC lets the sign-off helper pick, at each
+corner, the register nearest the mean clock arrival as the reference of its
+port budgets; a single file can name only one. The reference is a clock pin,
+so the budgets of a port path also depend on how much of the tree the
+reference shares with the port's own register, through the clock
+reconvergence credit. A first generator picked the register over all three
+corners (``u_engine.u_projection.wb_req[3]``); it arrives at the mean, but
+it shares a branch with the east port's registers, and the hand-off func
+SDC then gave ``bf_wt_data[54]`` a required time of 4.89 ns against the
+flow's 4.77 ns at the slow corner, 0.114 ns too lenient. The generator now
+picks the register as the flow does at the slow corner, where setup binds
+(``u_mb1.rdata[49]`` for core_clk): the slow corner agrees exactly, hold at
+the fast corner within 6 ps, and port setup at the typical and fast corners
+reads 25 to 76 ps tighter than the flow's. Shift mode agrees within 7 ps
+and the tile within 1 ps. The hand-off SDC is therefore exact for sign-off's
+setup corner and conservative elsewhere, but it does not time the same as
+the flow's at every corner; one SDC a mode and corner would.
 
 Every port of both levels is a pin of the LEF and of all three Liberty
 files, with the same direction: 213 on the tile (142 in) and 274 on the top

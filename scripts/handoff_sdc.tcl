@@ -1,9 +1,12 @@
 # DESIGN
-# All corners in one session, so that the port budgets count from the one
-# register that is nearest the mean clock arrival at every corner.
+# The slow corner alone, where setup binds, so that the port budgets count
+# from the register that the flow's SDC picks there. A register picked over
+# all corners shares a different part of the clock tree with the port
+# registers, and the clock reconvergence credit then moved the east port's
+# budgets by 0.114 ns.
 set name $::env(HANDOFF_NAME)
 set mode $::env(SIGNOFF_MODE)
-set corners {slow typ fast}
+set corners {slow}
 define_corners {*}$corners
 foreach corner $corners {
     foreach library $::env(HANDOFF_LIBS_$corner) {
@@ -106,7 +109,7 @@ foreach {section commands} $sections {
                     format "%s ns (mean %.3f) %s" [arrival $clock $pin $corner] [mean_clock_arrival $clock $corner] $corner
                 }]
                 puts $out "# $clock budgets count from $pin, the register nearest the mean"
-                puts $out "# clock arrival at every corner, on [file tail $::env(HANDOFF_DEF)] with the parasitics of this hand-off:"
+                puts $out "# clock arrival at the slow corner, on [file tail $::env(HANDOFF_DEF)] with the parasitics of this hand-off:"
                 puts $out "# [join $figures {, }]."
             }
         }
