@@ -39,7 +39,8 @@ handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HAN
 # VIEWS
 # $(call handoff_views,LEVEL): GDS, DEF, LEF and Liberty copied; netlist and
 # parasitics from the DEF's copy in OpenROAD, since laypnr has no adjust_rc;
-# one SDC a mode from the flow's own. Later steps read only the copies, so a
+# one SDC a mode and corner from the flow's own, and the slow corner's as
+# the mode's SDC. Later steps read only the copies, so a
 # new run of the flow cannot mix two layouts. A LEF or Liberty file older
 # than the DEF was written from an earlier layout and stops the target.
 define handoff_views
@@ -60,13 +61,15 @@ define handoff_views
 	HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
 	$(OPENROAD_OPEN) -no_splash -no_init -threads $(THREADS) -exit scripts/handoff_extract.tcl \
 	> $(HANDOFF_WORK)/$(1)_extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_extract.log; exit 1; }; \
-	for mode in $(HANDOFF_MODES); do \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		env SIGNOFF_MODE=$$mode HANDOFF_NAME=$(1) HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_DEF=$(HANDOFF_DIR)/$(1)/$(1).def \
-		HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
+		HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_SDC_CORNER=$$corner \
 		HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_FLOW_SDC=$(HANDOFF_SDC_$(1)) $(call handoff_libs,$(1)) \
-		HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc \
+		HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$${mode}_$$corner.sdc \
 		$(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
-		> $(HANDOFF_WORK)/$(1)_sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_sdc_$$mode.log; exit 1; }; \
+		> $(HANDOFF_WORK)/$(1)_sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; \
+	cp $(HANDOFF_DIR)/$(1)/$(1)_$${mode}_slow.sdc $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc; \
 	done; \
 	ls -l $(HANDOFF_DIR)/$(1); \
 	$(STEP_END)
@@ -109,7 +112,7 @@ views-check-timing:
 	rm -f $(HANDOFF_SLACK)
 	$(STEP_START); \
 	$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-	$(call handoff_timing,$(level),$(mode),$(corner),handoff,$(HANDOFF_CHECK_SDC_DIR)/$(level)/$(level)_$(mode).sdc); \
+	$(call handoff_timing,$(level),$(mode),$(corner),handoff,$(HANDOFF_CHECK_SDC_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc); \
 	$(call handoff_timing,$(level),$(mode),$(corner),flow,$(HANDOFF_SDC_$(level)));))) \
 	$(STEP_END)
 	$(PYTHON) scripts/handoff_compare.py $(HANDOFF_SLACK) --tolerance $(HANDOFF_TOLERANCE) \
