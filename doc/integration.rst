@@ -26,8 +26,8 @@ Liberty                 ``NAME_slow.lib``, ``_typ``, ``_fast``  one corner a ses
 Scan-inserted netlist   ``NAME.v``                             without fill, taps and decap
 SPEF                    ``NAME_slow.spef``, ``_typ``,          maximum C at slow, minimum C at fast, as
                         ``_fast``                              sign-off extracts them
-SDC by mode             ``NAME_func.sdc``, ``NAME_shift.sdc``  standalone; budgets count from the register
-                                                               that the flow picks at the slow corner
+SDC by mode and corner  ``NAME_MODE_CORNER.sdc``; the mode's   standalone; budgets count from the register
+                        plain file is the slow corner's        that the flow picks at that corner
 ======================= ====================================== =============================================
 
 The top's GDS contains the four tiles and the 20 SRAM macros as references

@@ -41,7 +41,8 @@ File                      Source                                               W
 ``LEVEL_CORNER.lib``      slow, typ and fast models from the same folders      copy
 ``LEVEL.v``               the DEF, without fill, taps and decap                ``handoff_extract.tcl``
 ``LEVEL_CORNER.spef``     the DEF, slow with maximum C, fast with minimum C    ``handoff_extract.tcl``
-``LEVEL_MODE.sdc``        the flow's SDC in func and shift mode                ``handoff_sdc.tcl``
+``LEVEL_MODE_CORNER.sdc`` the flow's SDC, func and shift, at each corner        ``handoff_sdc.tcl``
+``LEVEL_MODE.sdc``        the slow corner's file of the mode                   copy
 ========================= ==================================================== =========================
 
 The DEF is handed off too, since the checks below read it, and because a new
@@ -61,12 +62,12 @@ run's folders are therefore not needed.
 Constraints
 ~~~~~~~~~~~
 
-``handoff_sdc.tcl`` reads the flow's SDC with the slow corner loaded,
-writes the constraints as the timer holds them and groups the port commands.
+``handoff_sdc.tcl`` reads the flow's SDC with one corner loaded, writes the
+constraints as the timer holds them and groups the port commands.
 The files source nothing and read no variable. Each port budget keeps its
-``-reference_pin``, naming the register that the flow's SDC picks at the
-slow corner for every corner. A comment gives that register's arrival and
-the mean, for example on the top::
+``-reference_pin``, naming the register that the flow's SDC picks at that
+corner. A comment gives that register's arrival and the mean, for example
+on the top at the slow corner::
 
     # core_clk budgets count from u_mb1.rdata[49]$_DFF_P_/CLK, the register nearest the mean
     # clock arrival at the slow corner, on nse_top.def with the parasitics of this hand-off:
@@ -81,45 +82,49 @@ output delays, and no reference pin, read the fast corner's hold as
 Results
 -------
 
-Worst slack in ns, flow's SDC / hand-off SDC, on the hand-off DEF and SPEF,
-one corner a session. Port columns take only paths that start or end at a
-port. The last column is the largest difference of the four.
+Worst slack in ns, flow's SDC / hand-off SDC of the same mode and corner,
+on the hand-off DEF and SPEF, one corner a session. Port columns take only
+paths that start or end at a port. The last column is the largest
+difference of the four.
 
 ======== ===== ====== ================= =============== ================= =============== =========
 Level    Mode  Corner Setup             Hold            Port setup        Port hold       Diff (ps)
 ======== ===== ====== ================= =============== ================= =============== =========
-nse_tile func  slow   +0.297 / +0.297   +0.210 / +0.210 +1.550 / +1.550   +0.210 / +0.210 0.4
-nse_tile func  typ    +2.606 / +2.605   +0.116 / +0.117 +2.606 / +2.605   +0.116 / +0.117 0.6
-nse_tile func  fast   +3.205 / +3.206   +0.056 / +0.056 +3.205 / +3.206   +0.056 / +0.056 0.2
-nse_tile shift slow   +21.050 / +21.050 +0.210 / +0.210 +21.050 / +21.050 +0.210 / +0.210 0.4
-nse_tile shift typ    +22.105 / +22.105 +0.116 / +0.117 +22.105 / +22.105 +0.116 / +0.117 0.6
-nse_tile shift fast   +22.706 / +22.706 +0.056 / +0.056 +22.706 / +22.706 +0.056 / +0.056 0.2
+nse_tile func  slow   +0.297 / +0.297   +0.210 / +0.210 +1.550 / +1.550   +0.210 / +0.210 0.0
+nse_tile func  typ    +2.606 / +2.606   +0.116 / +0.116 +2.606 / +2.606   +0.116 / +0.116 0.0
+nse_tile func  fast   +3.205 / +3.205   +0.056 / +0.056 +3.205 / +3.205   +0.056 / +0.056 0.0
+nse_tile shift slow   +21.050 / +21.050 +0.210 / +0.210 +21.050 / +21.050 +0.210 / +0.210 0.0
+nse_tile shift typ    +22.105 / +22.105 +0.116 / +0.116 +22.105 / +22.105 +0.116 / +0.116 0.0
+nse_tile shift fast   +22.706 / +22.706 +0.056 / +0.056 +22.706 / +22.706 +0.056 / +0.056 0.0
 nse_top  func  slow   +0.092 / +0.092   +0.174 / +0.174 +0.286 / +0.286   +0.315 / +0.315 0.0
-nse_top  func  typ    +1.224 / +1.147   +0.141 / +0.141 +1.224 / +1.147   +0.186 / +0.184 76.4
-nse_top  func  fast   +1.663 / +1.638   +0.088 / +0.088 +1.663 / +1.638   +0.109 / +0.103 25.6
+nse_top  func  typ    +1.224 / +1.224   +0.141 / +0.141 +1.224 / +1.224   +0.186 / +0.186 0.0
+nse_top  func  fast   +1.663 / +1.663   +0.088 / +0.088 +1.663 / +1.663   +0.109 / +0.109 0.0
 nse_top  shift slow   +1.002 / +1.002   +0.174 / +0.174 +1.002 / +1.002   +0.315 / +0.315 0.0
-nse_top  shift typ    +3.411 / +3.413   +0.141 / +0.141 +3.411 / +3.413   +0.186 / +0.184 2.4
-nse_top  shift fast   +4.764 / +4.771   +0.088 / +0.088 +4.764 / +4.771   +0.109 / +0.103 6.7
+nse_top  shift typ    +3.411 / +3.411   +0.141 / +0.141 +3.411 / +3.411   +0.186 / +0.186 0.0
+nse_top  shift fast   +4.764 / +4.764   +0.088 / +0.088 +4.764 / +4.764   +0.109 / +0.109 0.0
 ======== ===== ====== ================= =============== ================= =============== =========
 
-The check allows 20 ps, and it fails on the top in func mode at the typical
-and fast corners. The flow's SDC lets the sign-off helper pick, at each
-corner, the register nearest the mean clock arrival as the reference of its
-port budgets; a single file can name only one. The reference is a clock pin,
-so the budgets of a port path also depend on how much of the tree the
-reference shares with the port's own register, through the clock
-reconvergence credit. A first generator picked the register over all three
-corners (``u_engine.u_projection.wb_req[3]``); it arrives at the mean, but
-it shares a branch with the east port's registers, and the hand-off func
-SDC then gave ``bf_wt_data[54]`` a required time of 4.89 ns against the
-flow's 4.77 ns at the slow corner, 0.114 ns too lenient. The generator now
-picks the register as the flow does at the slow corner, where setup binds
-(``u_mb1.rdata[49]`` for core_clk): the slow corner agrees exactly, hold at
-the fast corner within 6 ps, and port setup at the typical and fast corners
-reads 25 to 76 ps tighter than the flow's. Shift mode agrees within 7 ps
-and the tile within 1 ps. The hand-off SDC is therefore exact for sign-off's
-setup corner and conservative elsewhere, but it does not time the same as
-the flow's at every corner; one SDC a mode and corner would.
+The check allows 20 ps, and every case agrees to 0.1 ps. The flow's SDC
+lets the sign-off helper pick, at each corner, the register nearest the
+mean clock arrival as the reference of its port budgets, and the budgets of
+a port path also depend on how much of the tree that reference shares with
+the port's own register, through the clock reconvergence credit. A single
+file a mode therefore cannot match every corner. Two earlier forms were
+tried on this layout:
+
+- one file a mode with the register picked over all three corners
+  (``u_engine.u_projection.wb_req[3]``): it arrives at the mean but shares
+  a branch with the east port's registers, and the top's func SDC gave
+  ``bf_wt_data[54]`` a required time of 4.89 ns against the flow's
+  4.77 ns at the slow corner, 0.114 ns too lenient;
+- one file a mode with the slow corner's register (``u_mb1.rdata[49]``):
+  exact at the slow corner, hold at the fast corner within 6 ps, and port
+  setup at the typical and fast corners 25 to 76 ps tighter than the
+  flow's.
+
+The hand-off now holds one file a mode and corner, each written with that
+corner's reference, and the mode's plain file is the slow corner's, exact
+where setup binds and conservative elsewhere.
 
 Every port of both levels is a pin of the LEF and of all three Liberty
 files, with the same direction: 213 on the tile (142 in) and 274 on the top
