@@ -174,6 +174,11 @@ Checks seen to fail
   failed by 0.500 ns in every corner. Note that the whole-design slack at
   the slow corner did not move, only the port setup did. The copy with
   single figures in place of the reference register failed by 0.525 ns.
+- Timing, on the files by mode and corner: the tile's func slow SDC with
+  the input budget raised from 3.0 to 3.5 ns failed by 0.500 ns. The same
+  file with the output budget raised by 0.5 ns passed, since the outputs
+  keep 3.1 ns of slack and the check compares the worst port slack only: a
+  budget changed on a port group that does not bind is not seen.
 - Timing: hand-off parasitics from an older DEF than the one timed stopped
   the session (``2489 drivers are annotated in part``).
 - Pins: a tile LEF without ``scan_out[3]`` and a typical Liberty with
