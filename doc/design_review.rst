@@ -308,7 +308,8 @@ DR-8      passed: tile bench latency, 16 cycles at 14 micro-rotations,
           18.3 scaled against 20
 DR-9      passed: both loops alone after the first synthesis (+1.38 and
           +1.28 ns before wires); flat timing of the routed, extracted
-          levels gives +0.464 and +0.379 ns in each of the four tiles
+          levels gives +0.464 and +0.379 ns in each of the four tiles, again on
+          the release layouts of 8f88d0a
 DR-10     open, reduced: channels widened to 130 to 200 um took the
           placed overflow from 24,467 tracks to 65; lighter routing
           reserves on Metal3 to Metal5 then took it to 3, and the global
@@ -321,9 +322,10 @@ DR-13     passed: top bench apb_reset
 DR-14     passed: top bench core_reset
 DR-15     passed: tile sign-off grid and ir checks, 0.41 mV of 12 mV
 DR-16     passed: the top's sign-off grid check, every SRAM and tile on
-          both nets; IR drop 1.22 mV
+          both nets; IR drop 1.27 mV in the release run
 DR-17     passed: the top's sign-off slack check at every corner and
-          mode (setup +0.192 ns), bank reads included
+          mode (setup +0.093 ns, hold +0.088 ns in the release run of
+          8f88d0a), bank reads included
 DR-18     passed: model estimate 32,838 cycles, bench 32,160
 DR-19     passed: tile bench vectors with A_pp < A_qq
 DR-20     passed: top bench threshold

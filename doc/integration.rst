@@ -44,8 +44,8 @@ Placing the engine
 - Power: connect VDD and VSS to the top's TopMetal2 straps (32 pin shapes a
   net). The engine's static drop is budgeted at 2% in the top and 1% in the
   tiles, 3% (36 mV) in all, measured from those straps; the chip grid's
-  drop comes on top of it. Sign-off, fed ideally at those pins, read 0.41 mV
-  in the tile and 1.22 mV in the top.
+  drop comes on top of it. Sign-off, fed ideally at those pins, read 0.415 mV
+  in the tile and 1.27 mV in the top (release run).
 - Keep-outs: route nothing over the engine below TopMetal2. The engine uses
   Metal1 to Metal5 for signals and Metal5 to TopMetal2 for its grid, and the
   tiles close Metal1 to Metal5 over their whole area.

@@ -1,12 +1,47 @@
 Top level, sign-off
 ===================
 
+Release run
+-----------
+
+``make signoff`` in a clean clone of commit 8f88d0a (``build/`` empty,
+eight threads) rebuilt both levels from their sources and ran the tile's
+whole sign-off and then the top's, each with ``--record``. The top's run
+took about 100 minutes, most of them in the kit's DRC decks with the extra
+rules left in, and ended SIGNOFF PASS with 30 checks passed; frozen,
+rebuilt and faults did not apply, and record wrote the figures into
+``runs/signoff.csv``. The report's main lines are in ``nse_top_signoff.txt``.
+
+============ ====== ===========================================================
+Check        Result Figure
+============ ====== ===========================================================
+slack        pass   setup +0.093 ns (``u_tile2/out_pair_xp[25]`` to the vector
+                    feeder), hold +0.088 ns, over both modes and three corners
+electrical   pass   19 of 19; worst capacitance 254 fF of 300
+clocks       pass   16 of 16; port skew 0.070 ns of 0.5 (core_clk)
+ir           pass   0.93 mV on VDD and 1.27 mV on VSS, against 2%
+drc, lvs     pass   862 rules of the kit's deck, extra rules included
+antenna      pass   with the 1,057 tile diodes and the router's repair
+mutants      pass   26 of 30, and 17 of 20 in the control set
+levels       pass   the tile's own whole run passed
+goals        pass   update 32,160 cycles, weight latency 4, die 7.976 mm2
+============ ====== ===========================================================
+
+The top is timed here with the tile's Liberty models, which are now written
+from the tile's slow and fast parasitics (``handoff_views.rst``). Flat
+timing of both levels on the same layouts reads +0.099 ns
+(``own_checks.rst``).
+
+First whole run
+---------------
+
+The first whole run was made on the layouts of commit 417dac1.
 We ran the whole sign-off once on the routed top of ``nse_top_route.rst``
 (``signoff run signoff/nse_top.toml -j 8``), after the tile's own whole run
 had finished. It took 113 minutes, 102 of them in the kit's DRC decks.
 
 Results
--------
+~~~~~~~
 
 ============ ====== ===========================================================
 Check        Result Figure or cause
@@ -30,7 +65,7 @@ the flow's own extraction (+0.522 ns), where the first routed top had lost
 0.26 ns; the setup margin of 0.4 ns covers that.
 
 Fixes after the run
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 - ``[[crossing]]`` entries for the toggle synchronizers and for the held
   request, configuration and response registers, which are sampled through
@@ -46,7 +81,7 @@ on each top scan output (the stitch now removes the old constant), plus
 three unread APB inputs, now listed under ``[[allow]]``.
 
 Open
-----
+~~~~
 
 ``levels`` waits for the tile's run to pass, and ``record`` for a whole run
 with ``--record``, which did not fit in this session. One DRC item of the

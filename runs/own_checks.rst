@@ -3,7 +3,9 @@ Own checks on the routed levels
 
 The checks that the sign-off command does not make were run on the routed
 netlists and extracted parasitics of both levels, as the sign-off runs wrote
-them (``make own-checks``, which takes ``CHECK_LAYOUT=signoff``).
+them (``make own-checks``, which takes ``CHECK_LAYOUT=signoff``). The
+figures below are from ``make signoff`` in a clean clone of commit 8f88d0a,
+the layouts of release 1.0.
 
 Flat timing
 -----------
@@ -22,9 +24,10 @@ u_tile2      +0.464 ns   +0.379 ns
 u_tile3      +0.464 ns   +0.379 ns
 ============ =========== ===========
 
-The whole design has +0.192 ns of setup slack at the slow corner and
-+0.078 ns of hold slack at the fast one (+0.103 ns of hold at the slow
-corner, +1.835 ns of setup at the fast). Every loop closes in one cycle,
+The whole design has +0.099 ns of setup slack at the slow corner and
++0.082 ns of hold slack at the fast one (+0.174 ns of hold at the slow
+corner, +1.700 ns of setup at the fast). The top's sign-off, which times
+the tiles through their Liberty models, read +0.093 ns and +0.088 ns. Every loop closes in one cycle,
 flat, with no exception. CORDIC B's loop reads 0.089 ns less in flat timing
 than in the tile's own final report (+0.468 ns); the next section traces
 the difference.

@@ -14,3 +14,20 @@ nse_tile,setup_slack_ns,0.297346
 nse_tile,synth_cells,20227
 nse_tile,timed_endpoints,6964
 nse_tile,wire_length_um,590102
+nse_top,bench_sustained_from_ns,358748
+nse_top,bench_sustained_to_ns,662918
+nse_top,bench_update_cycles,32160
+nse_top,bench_weight_latency_cycles,4
+nse_top,cell_area_um2,807849
+nse_top,core_area_um2,7.72745e+06
+nse_top,die_area_um2,7.97549e+06
+nse_top,excepted_endpoints,2536
+nse_top,exceptions,8
+nse_top,hold_slack_ns,0.088044
+nse_top,max_delays_ns,7.5
+nse_top,period_ns,7.5
+nse_top,power_mw,119.507
+nse_top,setup_slack_ns,0.092588
+nse_top,synth_cells,26957
+nse_top,timed_endpoints,36068
+nse_top,wire_length_um,6.8543e+06
