@@ -24,7 +24,7 @@ drc, lvs     pass   862 rules of the kit's deck, extra rules included
 antenna      pass   with the 1,057 tile diodes and the router's repair
 mutants      pass   26 of 30, and 17 of 20 in the control set
 levels       pass   the tile's own whole run passed
-goals        pass   update 32,160 cycles, weight latency 4, die 7.976 mm2
+goals        pass   update 32,160 cycles, weight latency 4, die 7,975,487 um2
 ============ ====== ===========================================================
 
 The top is timed here with the tile's Liberty models, which are now written
