@@ -12,68 +12,82 @@ file.
 
 ![Routed top level](runs/nse_top.png)
 
-*The routed top, 3458.9 x 2305.8 um: four tiles along the south edge, three
-SRAM stacks above them (`runs/nse_top_route.rst`).*
+*The routed top, 3458.88 x 2305.80 um: four tiles along the south edge, three
+SRAM stacks above them (`runs/nse_top_congestion.rst`).*
+
+## Release 1.0
+
+Release 1.0 is commit `8f88d0a`. `make signoff` from a clean clone of it
+gave SIGNOFF PASS at both levels in whole runs with `--record`, the own
+checks passed on the same layouts, `make views` built every hand-off view,
+and `signoff run --release` passed at both levels (`runs/release_1.0.rst`).
 
 ## Targets and results
 
-Layout figures are from the whole sign-off runs of commit `417dac1`
-(tile SIGNOFF PASS; top 26 checks passed, see below), bench figures from the
-sign-off's bench check at the same commit.
+Figures are from the whole sign-off runs of commit `8f88d0a` (`make signoff`
+in a clean clone, `runs/release_1.0.rst`), bench figures from those runs'
+bench checks, and flat timing from the own checks on the same layouts.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, top (flat over both levels in own check) | 7.5 ns | +0.192 ns slack | top sign-off; `runs/own_checks.rst` |
-| hold, fast corner, top | 0 | +0.078 ns slack | top sign-off |
+| core_clk setup, top, all modes and corners | 7.5 ns | +0.093 ns slack | top sign-off |
+| hold, top | 0 | +0.088 ns slack | top sign-off |
+| setup, flat over both levels | 7.5 ns | +0.099 (hold +0.082) ns slack | own checks, flat timing |
 | core_clk setup / hold, tile | 7.5 ns / 0 | +0.297 / +0.056 ns | tile sign-off |
-| angle-solver loops, flat, each of four instances (A / B) | one cycle, no exception | +0.464 / +0.379 ns in every instance | `runs/own_checks.rst` |
-| angle-solve latency, scaled to 16 micro-rotations | 20 cycles | 18.3 (16 cycles at 14) | tile bench, latency |
-| full update (8 sweeps, rank 4, 128 beams) | 36,000 cycles | 32,160 | top bench, workload |
-| east port latency | 4 cycles | 4 | top bench, workload |
-| micro-rotations a CORDIC | 14 to 18 | 14 | `runs/first_synthesis.rst` |
-| tile size | about 17,000 cells | 20,227 cells | first synthesis |
-| top's own size | about 13,000 cells | 26,935 cells | top synthesis |
-| all cells, both levels | about 81,000 | 105,557 placed | top sign-off |
-| tile utilization, shape | 58%, square | 57.8% at start, 60.6% routed; 710.64 um square | tile flow |
-| top utilization, shape | 52%, 1.5:1 | 52% at start, 54.0% routed; 1.50:1 | top flow, sign-off |
-| channels between tiles | 30 um | 19.8 um | top floorplan |
-| static IR drop, tile / top | 1% / 2% | 0.41 mV (0.03%) / 1.22 mV (0.10%) | sign-off ir |
-| DRC, LVS, antennas | clean | clean at both levels | sign-off |
-| scan chains | full scan | 20 chains, all shifted through | `runs/own_checks.rst` |
+| angle-solver loops, flat, each of four instances (A / B) | one cycle, no exception | +0.464 / +0.379 ns in every instance | own checks, flat timing |
+| angle-solve latency, scaled to 16 micro-rotations | 20 cycles | 18.3 (16 cycles at 14) | tile sign-off, bench |
+| full update (8 sweeps, rank 4, 128 beams) | 36,000 cycles | 32,160 | top sign-off, bench (workload) |
+| east port latency | 4 cycles | 4 | top sign-off, bench (workload) |
+| tile size (planned size; the size check allows 1.5 times) | 34,000 cells | 20,227 cells | tile sign-off |
+| top's own size (planned size) | 26,000 cells | 26,957 cells | top sign-off |
+| die area, tile / top | 506,000 / 7,990,000 um2 | 505,009 / 7,975,487 um2 | sign-off goals |
+| static IR drop, tile / top | 1% / 2% | 0.415 mV (0.03%) / 1.27 mV (0.11%) | sign-off ir |
+| DRC (with the kit's extra rules), LVS, antennas | clean | clean at both levels | sign-off |
+| power, top with four tiles | | 119.5 mW | top sign-off, power |
+| global route overflow after the clock tree, top | none | 13 tracks on 12 gcell edges | `runs/nse_top_congestion.rst` |
+| scan chains | full scan | 20 chains, all shifted through | own checks |
+| mutants caught, tile / top | per the limits | pass / 26 of 30 (26 needed), 17 of 20 control | sign-off mutants |
 
 ## RTL freeze
 
-The RTL is frozen at commit `cdc39d4`, the last change to `rtl/`. Since
-then, an RTL change needs a reason from a report, a review finding or a
-failing test, written in its commit message; coverage runs in CI with the
-mutants.
+The RTL was frozen at commit `cdc39d4`. Since then it changed once, in
+`5dca1a7`: BIST ignores its pin while a window access is pending, as the
+specification says, after the top bench's windows run failed on it
+(`runs/nse_top_mutants.rst`). Any further change needs a reason from a
+report, a review finding or a failing test, written in its commit message.
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, design review and integration notes (`doc/`),
-  the bit-exact model and its float check, the whole RTL, both testbenches,
-  constraints for both modes.
-- The tile: routed to GDS, SIGNOFF PASS on its whole sign-off run.
-- The top: routed to GDS; its whole sign-off run passed 26 checks, slack,
-  electrical, clocks, equivalence, gate simulation, grid, IR drop, antennas,
-  DRC (with the kit's extra decks) and LVS among them.
-- Our own checks on the routed levels: flat timing with the loop slack of all
-  four tiles, scan shift through all 20 chains, four-state reset.
+- Both levels signed off: SIGNOFF PASS in whole runs with `--record` on the
+  layouts that `make signoff` builds from a clean clone of `8f88d0a`, with
+  the kit's extra DRC rules; `signoff/pending` is empty.
+- Own checks on those layouts: flat timing with the loop slack of all four
+  tiles, scan shift through all 20 chains, four-state reset.
+- Hand-off views of both levels in one folder a level (`make views`), with
+  standalone SDCs by mode and corner that time exactly as the flow's
+  constraints, corner parasitics, and models within 2.1% of the period of
+  flat timing (`make views-check`, `doc/integration.rst`,
+  `runs/handoff_views.rst`).
+- CI places the top on the tile's views and checks its floorplan, macros,
+  constraints, supplies, scan chains and equivalence, besides the tile's own
+  flow and the early sign-off of both levels.
 
-Open (each with its figure in `signoff/pending`):
+Open:
 
-- The top is not signed off. Its whole run failed crossings and sdc, whose
-  configuration entries were missing and now pass on their own, levels,
-  which waited for the tile's PASS, and record. A whole run takes about 113
-  minutes and has not been repeated since.
-- The top's mutant score is 24 of 30 against 26.
-- After the clock tree, global route still shows 22 tracks over in the SRAM
-  channels (design review DR-10), one to three on an edge; detailed routing
-  finished clean.
-- The core has no Metal5 straps of its own (see the specification, section
+- The top's setup margin is thin: +0.093 ns at sign-off, +0.099 ns flat,
+  on paths from a tile output across the top to the vector feeder. The
+  tile's output ports drive up to 155 fF of wire inside the tile.
+- The hand-off views check compares the worst port slack only, so a changed
+  budget on a port group that does not bind goes unseen
+  (`runs/handoff_views.rst`).
+- Thirteen tracks of global-route overflow stay after the clock tree on the
+  top (design review DR-10); detailed routing is clean.
+- The core of the top has no Metal5 straps of its own (the specification,
   Floorplan, power and clock).
+- Four of the top's 30 mutants survive; each is explained in
+  `runs/nse_top_mutants.rst`.
 
 ## Building and testing
 
@@ -82,11 +96,17 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the committed vectors against the model, runs the model's float
-check, the lock, design and bench checks of both levels, the tile's flow
-through global placement with its constraint, floorplan and equivalence
-checks, and the early sign-off of both levels. `make signoff` rebuilds every
-level from a clean checkout to GDS and runs the whole sign-off. `make help`
-lists the other targets.
+check, the lock, design and bench checks, coverage and mutants of both
+levels, the tile's flow through global placement with its checks and
+equivalence, the tile to GDS and views, the top through placement with its
+checks and equivalence, and the early sign-off of both levels. From a clean clone of
+commit `13e26a6` with an empty `HOME`, `.ci/run` took 12 min 53 s on eight
+threads, while another sign-off run shared the machine.
+
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the
+whole sign-off of each level with `--record`, then the own checks and the
+hand-off views; it took 115 minutes on eight threads for the release, most of it in the top's DRC decks. `make views-check` compares the
+views. `make help` lists the other targets.
 
 The project needs:
 
@@ -109,7 +129,7 @@ the checkout.
 | `model/` | bit-exact reference model, float check, schedule estimate, vector generator |
 | `tests/cases/` | vectors written by the model |
 | `flow/` | constraints and the layout hooks of each level |
-| `scripts/` | our own checks: floorplan, flat timing |
+| `scripts/` | our own checks (floorplan, flow, flat timing) and the hand-off view scripts |
 | `tools/` | everything that names the tools, and their versions |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | table of runs, run records, layout pictures, report excerpts |
