@@ -10,23 +10,27 @@ models follow flat timing.
 What was run
 ------------
 
-From the project root, on two threads, on the layouts of commit 8f88d0a
-(the tile as signed off, the top built on the tile's views from the slow
-and fast corners' parasitics)::
+From the project root, on four threads, on the release-1.0 layouts in
+``build/`` with the working tree at commit 534bd0b (the tile as signed off,
+the top built on the tile's views from the slow and fast corners'
+parasitics)::
 
-    make views
-    make views-check
+    make views THREADS=4
+    make views-check THREADS=4
 
 ======================= ======= ===============================================
 Target                  Time    Work
 ======================= ======= ===============================================
-``views-tile``          24 s    copies, extraction, two SDCs
-``views-top``           63 s    copies, extraction, two SDCs
+``views-tile``          12 s    copies, extraction, six SDCs
+``views-top``           65 s    copies, extraction, six SDCs
 ``views-check-pins``    1 s     both levels
-``views-check-timing``  38 s    24 timing sessions
-``views-check-model``   about   four sessions, the top's flat one the longest
-                        1 min
+``views-check-timing``  31 s    24 timing sessions
+``views-check-model``   63 s    four sessions, the top's flat one the longest
 ======================= ======= ===============================================
+
+``make views-check`` passed in 1 min 37 s. The pins, the model errors and
+the whole design's slack are the same as on the layouts of commit 8f88d0a,
+where these checks were first run.
 
 Contents
 --------
@@ -82,34 +86,52 @@ output delays, and no reference pin, read the fast corner's hold as
 Results
 -------
 
-Worst slack in ns, flow's SDC / hand-off SDC of the same mode and corner,
-on the hand-off DEF and SPEF, one corner a session. Port columns take only
-paths that start or end at a port. The last column is the largest
-difference of the four.
+Each level, mode and corner is timed on the hand-off DEF and SPEF, one
+corner a session, once with the flow's SDC and once with the hand-off SDC.
+The check compares the worst setup and hold slack of the whole design and of
+every port group (see Port groups below), and each figure must agree within
+20 ps. The table gives the slack with the flow's SDC in ns, and the largest
+difference from the hand-off SDC in the row. It is the func mode of the
+generated ``build/handoff/work/slack_table.rst``, whose shift rows agree to
+0.0 ps as well.
 
-======== ===== ====== ================= =============== ================= =============== =========
-Level    Mode  Corner Setup             Hold            Port setup        Port hold       Diff (ps)
-======== ===== ====== ================= =============== ================= =============== =========
-nse_tile func  slow   +0.297 / +0.297   +0.210 / +0.210 +1.550 / +1.550   +0.210 / +0.210 0.0
-nse_tile func  typ    +2.606 / +2.606   +0.116 / +0.116 +2.606 / +2.606   +0.116 / +0.116 0.0
-nse_tile func  fast   +3.205 / +3.205   +0.056 / +0.056 +3.205 / +3.205   +0.056 / +0.056 0.0
-nse_tile shift slow   +21.050 / +21.050 +0.210 / +0.210 +21.050 / +21.050 +0.210 / +0.210 0.0
-nse_tile shift typ    +22.105 / +22.105 +0.116 / +0.116 +22.105 / +22.105 +0.116 / +0.116 0.0
-nse_tile shift fast   +22.706 / +22.706 +0.056 / +0.056 +22.706 / +22.706 +0.056 / +0.056 0.0
-nse_top  func  slow   +0.092 / +0.092   +0.174 / +0.174 +0.286 / +0.286   +0.315 / +0.315 0.0
-nse_top  func  typ    +1.224 / +1.224   +0.141 / +0.141 +1.224 / +1.224   +0.186 / +0.186 0.0
-nse_top  func  fast   +1.663 / +1.663   +0.088 / +0.088 +1.663 / +1.663   +0.109 / +0.109 0.0
-nse_top  shift slow   +1.002 / +1.002   +0.174 / +0.174 +1.002 / +1.002   +0.315 / +0.315 0.0
-nse_top  shift typ    +3.411 / +3.411   +0.141 / +0.141 +3.411 / +3.411   +0.186 / +0.186 0.0
-nse_top  shift fast   +4.764 / +4.764   +0.088 / +0.088 +4.764 / +4.764   +0.109 / +0.109 0.0
-======== ===== ====== ================= =============== ================= =============== =========
+======== ===== ========== === ======== ========== ======= ======= ========= ====== ====== =========
+Level    Mode  Group      Dir Clock    Setup slow typ     fast    Hold slow typ    fast   Diff (ps)
+======== ===== ========== === ======== ========== ======= ======= ========= ====== ====== =========
+nse_tile func  (design)                +0.297     +2.606  +3.205  +0.210    +0.116 +0.056 0.0
+nse_tile func  scan_en    in  -        none       none    none    none      none   none   0.0
+nse_tile func  test_mode  in  -        none       none    none    none      none   none   0.0
+nse_tile func  core_rst_n in  core_clk +1.550     +2.606  +3.205  +0.412    +0.226 +0.129 0.0
+nse_tile func  in_*       in  core_clk +3.010     +3.498  +3.773  +0.230    +0.125 +0.059 0.0
+nse_tile func  out_*      out core_clk +3.038     +3.533  +3.825  +0.453    +0.254 +0.152 0.0
+nse_tile func  scan_*     in  core_clk +3.628     +3.871  +4.013  +0.210    +0.116 +0.056 0.0
+nse_tile func  scan_*     out core_clk +3.503     +3.795  +3.964  +0.411    +0.234 +0.135 0.0
+nse_top  func  (design)                +0.092     +1.224  +1.663  +0.174    +0.141 +0.088 0.0
+nse_top  func  scan_en    in  -        none       none    none    none      none   none   0.0
+nse_top  func  test_mode  in  -        none       none    none    none      none   none   0.0
+nse_top  func  \*_rst_n   in  apb_clk  +6.039     +6.579  +6.895  none      none   none   0.0
+nse_top  func  \*_rst_n   in  core_clk +4.174     +5.400  +6.101  none      none   none   0.0
+nse_top  func  up_*       in  core_clk +1.729     +2.738  +3.294  +0.315    +0.186 +0.109 0.0
+nse_top  func  up_*       out core_clk +2.112     +3.001  +3.498  +1.367    +0.750 +0.437 0.0
+nse_top  func  bf_*       in  core_clk +1.067     +1.594  +1.885  +0.542    +0.289 +0.151 0.0
+nse_top  func  bf_*       out core_clk +0.286     +1.224  +1.663  +0.475    +0.337 +0.168 0.0
+nse_top  func  bist_*     in  core_clk +2.443     +3.174  +3.596  +0.967    +0.538 +0.307 0.0
+nse_top  func  bist_*     out core_clk +1.687     +2.726  +3.307  +1.564    +0.877 +0.531 0.0
+nse_top  func  apb_p*     in  apb_clk  +6.676     +8.264  +9.165  +0.435    +0.232 +0.125 0.0
+nse_top  func  apb_p*     out apb_clk  +9.885     +10.214 +10.418 +0.505    +0.281 +0.163 0.0
+nse_top  func  irq        out apb_clk  +9.966     +10.260 +10.445 +0.627    +0.326 +0.191 0.0
+nse_top  func  scan_*     in  apb_clk  +10.262    +10.894 +11.237 +1.005    +0.545 +0.314 0.0
+nse_top  func  scan_*     in  core_clk +1.954     +2.930  +3.452  +0.393    +0.214 +0.119 0.0
+nse_top  func  scan_*     out apb_clk  +9.254     +10.244 +10.812 +1.971    +1.143 +0.713 0.0
+nse_top  func  scan_*     out core_clk +1.457     +2.625  +3.277  +0.922    +0.497 +0.288 0.0
+======== ===== ========== === ======== ========== ======= ======= ========= ====== ====== =========
 
-The check allows 20 ps, and every case agrees to 0.1 ps. The flow's SDC
-lets the sign-off helper pick, at each corner, the register nearest the
-mean clock arrival as the reference of its port budgets, and the budgets of
-a port path also depend on how much of the tree that reference shares with
-the port's own register, through the clock reconvergence credit. A single
-file a mode therefore cannot match every corner. Two earlier forms were
+Every figure agrees to 0.1 ps. The flow's SDC lets the sign-off helper
+pick, at each corner, the register nearest the mean clock arrival as the
+reference of its port budgets, and the budgets of a port path also depend
+on how much of the tree that reference shares with the port's own register,
+through the clock reconvergence credit. A single file a mode therefore
+cannot match every corner. Two earlier forms were
 tried on this layout:
 
 - one file a mode with the register picked over all three corners
@@ -129,6 +151,69 @@ where setup binds and conservative elsewhere.
 Every port of both levels is a pin of the LEF and of all three Liberty
 files, with the same direction: 213 on the tile (142 in) and 274 on the top
 (151 in). VDD and VSS are supply pins of both LEFs.
+
+Port groups
+~~~~~~~~~~~
+
+The first form of the timing check compared only the worst slack over all
+port paths. On the tile that is the recovery check of ``core_rst_n``
+(+1.550 ns at the slow corner in func), so a budget changed on any group
+with more slack went unseen. A copy of the tile's func slow SDC with the
+output budget raised by 0.5 ns passed that check.
+
+The check now times every group of ports below by direction and by the
+clock of the port's budget, and compares the worst setup and hold slack of
+each. A port joins the first pattern that it matches, clock sources join
+none, and a port outside every group stops the timing session. The groups
+follow the port prefixes of ``flow/constraints/*.sdc`` and the port budgets
+of ``signoff/*.toml``.
+
+======== ====================================================================
+Level    Groups, in the order they are matched
+======== ====================================================================
+nse_tile ``scan_en``, ``test_mode``, ``core_rst_n``, ``in_*``, ``out_*``,
+         ``scan_*``
+nse_top  ``scan_en``, ``test_mode``, ``*_rst_n``, ``up_*``, ``bf_*``,
+         ``bist_*``, ``apb_p*``, ``irq``, ``scan_*``
+======== ====================================================================
+
+A group with no constrained path is written as ``none`` and noted in the
+check's output, and it must be so with both SDCs. The test controls are
+held by case analysis in both modes and are the only such groups. The
+top's resets have no hold figure, because its SDC checks no hold from them.
+Its ``scan_*`` and ``*_rst_n`` groups come out once for each clock, since
+``scan_in[19]``, ``scan_out[19]`` and ``apb_rst_n`` are timed on apb_clk.
+The check fails on a line it cannot read, on a group reported with one SDC
+only, and on a figure that one SDC constrains and the other does not.
+
+We repeated the raised output budget on a copy under ``build/``, pointing
+the check at it with ``HANDOFF_CHECK_SDC_DIR``::
+
+    mkdir -p build/handoff/work/bad_sdc/nse_tile
+    cp build/handoff/nse_tile/nse_tile_*_*.sdc build/handoff/work/bad_sdc/nse_tile/
+    sed -i 's/^set_output_delay 3\.000000 \(-clock .* -max \)/set_output_delay 3.500000 \1/' \
+        build/handoff/work/bad_sdc/nse_tile/nse_tile_func_slow.sdc
+    make views-check-timing HANDOFF_CHECK_LEVELS=nse_tile \
+        HANDOFF_CHECK_SDC_DIR=build/handoff/work/bad_sdc THREADS=4
+
+It failed in 7 s with::
+
+    HANDOFF TIMING FAIL nse_tile func slow out_* out core_clk setup: flow's +3.038 (out_pair_xq[26]), hand-off +2.538 (out_pair_xq[26]), 0.500 ns apart
+    HANDOFF TIMING FAIL nse_tile func slow scan_* out core_clk setup: flow's +3.503 (scan_out[0]), hand-off +3.003 (scan_out[0]), 0.500 ns apart
+
+Both output groups moved, because the hand-off SDC sets every output budget
+of the tile in one command. The whole design's setup slack stayed at
++0.297 ns. The clean check that followed passed::
+
+    HANDOFF TIMING PASS: 12 mode and corner cases, 48 port groups by mode, within 0.020 ns
+
+=============================== ======================================= ========
+Check on the raised output copy Compared at func slow (flow / hand-off) Result
+=============================== ======================================= ========
+worst port slack (earlier form) +1.550 / +1.550 (``core_rst_n``)        passed
+worst slack of each port group  ``out_*`` +3.038 / +2.538,              failed
+                                ``scan_*`` out +3.503 / +3.003
+=============================== ======================================= ========
 
 Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,10 +260,14 @@ Checks seen to fail
   the slow corner did not move, only the port setup did. The copy with
   single figures in place of the reference register failed by 0.525 ns.
 - Timing, on the files by mode and corner: the tile's func slow SDC with
-  the input budget raised from 3.0 to 3.5 ns failed by 0.500 ns. The same
-  file with the output budget raised by 0.5 ns passed, since the outputs
-  keep 3.1 ns of slack and the check compares the worst port slack only: a
-  budget changed on a port group that does not bind is not seen.
+  the input budget raised from 3.0 to 3.5 ns failed by 0.500 ns. With the
+  output budget raised by 0.5 ns instead, the check by port group failed on
+  both output groups (see Port groups).
+- Timing: with ``scan_*`` left out of the tile's groups, the session stopped
+  (``port scan_in[0] is in no group of HANDOFF_PORT_GROUPS``). Slack files
+  edited by hand, with a line cut short, a group dropped with one SDC, a
+  group with no path with one SDC, a group under another clock and a whole
+  design line missing, each failed the comparison.
 - Timing: hand-off parasitics from an older DEF than the one timed stopped
   the session (``2489 drivers are annotated in part``).
 - Pins: a tile LEF without ``scan_out[3]`` and a typical Liberty with
@@ -195,7 +284,10 @@ Not compared
   the top's folder.
 - Liberty at the typical and fast corners was not compared with flat timing,
   and no hold arcs were compared.
-- Exceptions of the top's SDC (crossings and resets) were checked only
-  through the worst slack, not path by path.
+- Within a group only the worst port is compared, so a budget changed on
+  one port that does not bind its group is not seen.
+- The crossings of the top's SDC were checked only through the whole
+  design's worst slack, and the resets through their group, not path by
+  path.
 - The slow and fast SPEF follow sign-off's scaling by construction; only
   the typical one was compared with sign-off's file.

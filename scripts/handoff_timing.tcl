@@ -39,22 +39,92 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_CHECK_SDC)
 
 # SLACK
-# The whole design, then only the paths that start or end at a port.
-proc port_slack {side} {
-    set worst {}
-    foreach path [concat [find_timing_paths -from [all_inputs] -path_delay $side] \
-            [find_timing_paths -to [all_outputs] -path_delay $side]] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
+set name $::env(HANDOFF_NAME)
+set mode $::env(SIGNOFF_MODE)
+set label $::env(HANDOFF_LABEL)
+puts [format "SLACK %s %s %s %s setup %.4f hold %.4f" $name $mode $corner $label \
+    [worst_slack -max] [worst_slack -min]]
+
+# PORT GROUPS
+# A port joins the first pattern of HANDOFF_PORT_GROUPS that it matches, so
+# single ports such as scan_en are listed ahead of a wider prefix. Clock
+# sources join none, and any other port left over stops the session.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
     }
-    if {$worst eq ""} {
-        error "handoff_timing.tcl: no $side path at a port"
-    }
-    return $worst
 }
 
-puts [format "SLACK %s %s %s %s setup %.4f hold %.4f port_setup %.4f port_hold %.4f" \
-    $::env(HANDOFF_NAME) $::env(SIGNOFF_MODE) $corner $::env(HANDOFF_LABEL) \
-    [worst_slack -max] [worst_slack -min] [port_slack max] [port_slack min]]
+set patterns $::env(HANDOFF_PORT_GROUPS)
+set members {}
+foreach direction {in out} ports [list [all_inputs] [all_outputs]] {
+    foreach port $ports {
+        set port_name [get_full_name $port]
+        if {$port_name in $clock_ports} {
+            continue
+        }
+        set group ""
+        foreach pattern $patterns {
+            if {[string match [string map {\[ \\\[ \] \\\]} $pattern] $port_name]} {
+                set group $pattern
+                break
+            }
+        }
+        if {$group eq ""} {
+            error "handoff_timing.tcl: port $port_name is in no group of HANDOFF_PORT_GROUPS"
+        }
+        dict lappend members $group,$direction $port
+    }
+}
+foreach pattern $patterns {
+    if {![dict exists $members $pattern,in] && ![dict exists $members $pattern,out]} {
+        error "handoff_timing.tcl: group $pattern has no port"
+    }
+}
+
+# WORST SLACK BY GROUP
+# Each port is searched alone, and a path is filed under the clock of the
+# port's own budget: the launch clock at an input, the capture clock at an
+# output.
+foreach pattern $patterns {
+    foreach direction {in out} {
+        if {![dict exists $members $pattern,$direction]} {
+            continue
+        }
+        set worst {}
+        foreach port [dict get $members $pattern,$direction] {
+            foreach side {max min} {
+                if {$direction eq "in"} {
+                    set paths [find_timing_paths -from $port -path_delay $side]
+                } else {
+                    set paths [find_timing_paths -to $port -path_delay $side]
+                }
+                foreach path $paths {
+                    set clock [get_property $path [expr {$direction eq "in" ? "startpoint_clock" : "endpoint_clock"}]]
+                    set clock_name [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+                    set slack [get_property $path slack]
+                    if {![dict exists $worst $clock_name $side] || $slack < [lindex [dict get $worst $clock_name $side] 0]} {
+                        dict set worst $clock_name $side [list $slack [get_full_name $port]]
+                    }
+                }
+            }
+        }
+        if {![dict size $worst]} {
+            puts "PORT $name $mode $corner $label $pattern $direction - setup none - hold none -"
+            continue
+        }
+        foreach clock_name [lsort [dict keys $worst]] {
+            set figures {}
+            foreach side {max min} {
+                if {[dict exists $worst $clock_name $side]} {
+                    lassign [dict get $worst $clock_name $side] slack port_name
+                    lappend figures [format %.4f $slack] $port_name
+                } else {
+                    lappend figures none -
+                }
+            }
+            puts "PORT $name $mode $corner $label $pattern $direction $clock_name setup [lindex $figures 0] [lindex $figures 1] hold [lindex $figures 2] [lindex $figures 3]"
+        }
+    }
+}
