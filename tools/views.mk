@@ -97,15 +97,23 @@ HANDOFF_CHECK_SDC_DIR ?= $(HANDOFF_DIR)
 HANDOFF_TOLERANCE ?= 0.020
 HANDOFF_SLACK := $(HANDOFF_WORK)/slack.txt
 
+# Port groups by the prefixes of the SDCs and the sign-off port budgets, each
+# compared by direction and budget clock, setup and hold apart. A port joins
+# the first pattern it matches. The test controls are held by case analysis
+# in both modes and must come out with no constrained path.
+HANDOFF_PORT_GROUPS_nse_tile := scan_en test_mode core_rst_n in_* out_* scan_*
+HANDOFF_PORT_GROUPS_nse_top := scan_en test_mode *_rst_n up_* bf_* bist_* apb_p* irq scan_*
+
 # $(call handoff_timing,LEVEL,MODE,CORNER,LABEL,SDC)
 handoff_timing = env SIGNOFF_MODE=$(2) HANDOFF_NAME=$(1) HANDOFF_CORNER=$(3) HANDOFF_LABEL=$(4) \
+	HANDOFF_PORT_GROUPS="$(HANDOFF_PORT_GROUPS_$(1))" \
 	HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_DEF=$(HANDOFF_DIR)/$(1)/$(1).def \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef HANDOFF_CHECK_SDC=$(5) \
 	$(call handoff_libs,$(1)) \
 	$(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit scripts/handoff_timing.tcl \
 	> $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3)_$(4).log 2>&1 \
 	|| { tail -20 $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3)_$(4).log; exit 1; }; \
-	grep '^SLACK' $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3)_$(4).log >> $(HANDOFF_SLACK)
+	grep -E '^(SLACK|PORT) ' $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3)_$(4).log >> $(HANDOFF_SLACK)
 
 views-check-timing:
 	mkdir -p $(HANDOFF_WORK)
@@ -116,6 +124,7 @@ views-check-timing:
 	$(call handoff_timing,$(level),$(mode),$(corner),flow,$(HANDOFF_SDC_$(level)));))) \
 	$(STEP_END)
 	$(PYTHON) scripts/handoff_compare.py $(HANDOFF_SLACK) --tolerance $(HANDOFF_TOLERANCE) \
+		$(foreach level,$(HANDOFF_CHECK_LEVELS),--groups '$(level)=$(HANDOFF_PORT_GROUPS_$(level))') \
 		--table $(HANDOFF_WORK)/slack_table.rst
 
 # PIN CHECK
