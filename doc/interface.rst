@@ -110,8 +110,12 @@ Offset  Name                  Access Domain  Contents
 0x018   ENERGY_THRESHOLD      RW     apb     bits 31:0, units 2^-24, reset 0
 0x01C   EIGEN_THRESHOLD       RW     apb     bits 15:0 signed Q1.15, reset 0
 0x020   MAX_RANK              RW     apb     bits 2:0, 0 to 4, reset 4
-0x024   RESULT                RO     core    bits 2:0 rank, bits 7:4 sweeps, bits 31:16 steps
+0x024   RESULT                RO     core    bits 2:0 rank, bits 7:4 sweeps, bits 11:8
+                                             MIN_SWEEP, bit 12 CONVERGED, bits 31:16 steps
 0x028   BIST_RESULT           RO     core    bits 4:0 first failing bank, bit 8 fail
+0x02C   LAST_ENERGY           RO     core    bits 31:0, the last sweep's energy, units 2^-24
+0x030   MIN_ENERGY            RO     core    bits 31:0, the update's lowest sweep energy,
+                                             units 2^-24
 0x040   EIGENVALUE0..15       RO     core    sorted entry j at 0x040 + 4j: bits 15:0 value,
                                              bits 19:16 slot
 0x1000  MATRIX window         RW     core    loaded matrix element (i, j) at 0x1000 + 64i + 4j
@@ -124,6 +128,25 @@ STATUS bits: 0 BUSY (update running), 1 UPLOAD_ARMED, 2 UPLOAD_COMPLETE, 3
 ACTIVE_SET, 4 SET0_VALID, 5 SET1_VALID, 6 BIST_BUSY, 7 BIST_DONE, 8 BIST_FAIL,
 9 START_REFUSED (the last start was refused), 10 ARM_REFUSED (the last arming
 was refused). Bits 9 and 10 clear at the next accepted command of their kind.
+
+RESULT, LAST_ENERGY and MIN_ENERGY are loaded together when an update's
+results are loaded, before its projection. A sweep's energy in these
+registers is the specification's sweep energy (units of 2^-30) shifted right
+by six, the units of ENERGY_THRESHOLD, so the update stops after the first
+sweep whose LAST_ENERGY would be below ENERGY_THRESHOLD. MIN_SWEEP is the
+sweep (1 to 8) whose energy was lowest, the earlier sweep on a tie.
+CONVERGED is set when the update stopped because its last sweep's energy
+was below the threshold, and clear when it stopped because the eighth sweep
+ended. A converged update has MIN_SWEEP equal to the sweep count and
+MIN_ENERGY equal to LAST_ENERGY. All four fields read 0 until the first
+update ends and after a core reset. A refused START and an update in
+progress leave them unchanged, and an update cut by a core reset loads
+nothing.
+
+Release 1.0 does not have LAST_ENERGY, MIN_ENERGY, MIN_SWEEP and CONVERGED:
+its RESULT bits 15:8 read 0 and 0x02C and 0x030 answer pslverr as addresses
+outside the map. Everything else is the same in both releases, the ID
+register included.
 
 Window elements are Q1.15 complex, real part in bits 15:0. The eigenvector
 window reads the copy that the last update finished in. Bank numbers in

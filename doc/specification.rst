@@ -211,7 +211,8 @@ An update runs as follows.
    After the 15th step of a sweep the energy is compared with the programmed
    threshold T (units of 2^-24). The update stops after that sweep if the
    energy is below T * 64, or if it was the eighth sweep. With T = 0 all eight
-   sweeps run.
+   sweeps run. From release 1.1 the same compare also records the sweep's
+   energy (see Sweep-energy telemetry).
 4. Sort and rank. The eigenvalues are the real parts of the diagonal of the
    final matrix, in slots. They are sorted in descending order, ties going to
    the lower slot. The rank r is the number of eigenvalues at or above the
@@ -296,6 +297,53 @@ energy stops falling after three or four sweeps and then creeps up. Firmware
 gets the deepest null by programming the smallest shift that the matrix's
 norm allows and an energy threshold just above the floor that the first
 sweeps reach.
+
+Sweep-energy telemetry
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 lets firmware see that floor. The shifted energy of a sweep is
+its energy in units of 2^-30 shifted right by six, truncated, which puts it
+in the threshold's units of 2^-24. It fits 32 bits for every legal input (at
+most 120 x 2^31 / 64 = 0xF0000000), so nothing saturates, and the stop rule
+reads exactly "shifted energy below T".
+
+In the cycle of each stop compare, and under its condition, the core loads:
+
+- the last energy, the sweep's shifted energy;
+- the running minimum and its sweep number (1 to 8), when the shifted energy
+  is below the minimum so far or the sweep is the update's first, so that the
+  earlier sweep wins a tie;
+- the converged flag, set when the shifted energy is below T.
+
+START clears the last energy and the running minimum. When the update's
+results are loaded (where RESULT's sweeps and steps are loaded), the core
+publishes the four values together as LAST_ENERGY, MIN_ENERGY, MIN_SWEEP and
+CONVERGED. An update that stops because the eighth sweep ended without
+meeting the threshold is not converged, and an eighth sweep that meets it
+is. A converged update therefore has MIN_SWEEP equal to RESULT's sweep count
+and MIN_ENERGY equal to LAST_ENERGY, because every earlier sweep was at or
+above the threshold. The published values read 0 until the first update
+ends and after a core reset, a refused START or an update in progress leaves
+them as they are, and an update cut by a core reset publishes nothing.
+
+The workload matrix of the top's testbench shows the shape (energies in
+2^-30, from the reference model):
+
+===== ============== =======
+Sweep Energy (2^-30) Shifted
+===== ============== =======
+1     39,952,164     624,252
+2     1,931,389      30,177
+3     265,546        4,149
+4     12,065         188
+5     9,816          153
+6     10,951         171
+7     11,683         182
+8     12,831         200
+===== ============== =======
+
+With T = 0 it reads LAST_ENERGY 200 (12,831 >> 6), MIN_ENERGY 153 and
+MIN_SWEEP 5, with CONVERGED clear. Firmware then programs T just above 153.
 
 Memories
 --------

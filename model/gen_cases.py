@@ -17,6 +17,14 @@ PAIRS_PER_CASE = 8
 FULL_POSITIVE = 32767
 FULL_NEGATIVE = -32768
 
+# The first seed, counting from 1, whose noise matrix at shift 0 has a lower
+# shifted energy in every sweep than in the one before.
+LATE_MINIMUM_SEED = 4
+
+# The first seed, counting from 1, whose noise matrix at shift 0 has a sweep
+# that ties the lowest shifted energy so far with a lower unshifted energy.
+SHIFTED_TIE_SEED = 9
+
 
 def default_output():
     return os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
@@ -222,6 +230,7 @@ def write_top_case(output, name, matrix, weights, config, result):
     write_hex(prefix + "result.hex", registers, 8)
     write_hex(prefix + "projected.hex", model.weights_to_words(result["projected"]), 16)
     write_hex(prefix + "vectors.hex", model.matrix_to_words(result["vectors"]), 8)
+    write_hex(prefix + "energy.hex", model.energy_registers(result), 8)
 
 
 def run_top_case(output, name, matrix, weights, config):
@@ -239,6 +248,8 @@ def run_top_case(output, name, matrix, weights, config):
             alphas = model.project_beam(beam, result["vectors"], result["slots"])[1]
             largest = max([largest] + [abs(complex(*alpha)) / 4096 for alpha in alphas])
     print(f"  energies (2^-30) {result['energies']}")
+    print(f"  last energy {result['last_energy']} min energy {result['min_energy']}"
+          f" in sweep {result['min_sweep']} converged {int(result['converged'])}")
     print(f"  largest |alpha| {largest:.3f}")
     print(f"  eigenvalues (scaled) {values}")
     print(f"  eigenvalues (x 2^shift) {[round(value * 2 ** shift / 32768, 3) for value in values]}")
@@ -274,6 +285,7 @@ def write_top_cases(output):
               f" (threshold x 64 = {threshold * 64})")
         result = run_top_case(output, name, matrix, weights, case_config)
         print(f"  stops after sweep {result['sweeps']}")
+    workload_matrix, workload_beams, workload_config = matrix, weights, config
 
     # rank cap, shift 4
     matrix = dominant_matrix(rng, [-0.7, -0.4, -0.1, 0.2, 0.45, 0.8],
@@ -284,6 +296,41 @@ def write_top_cases(output):
     weights = [[random_element(rng) for _ in range(model.ORDER)] for _ in range(model.BEAMS)]
     config = dict(shift=4, energy_threshold=0, eigen_threshold=scaled_threshold(0.3, 4), max_rank=2)
     run_top_case(output, "rank_cap", matrix, weights, config)
+
+    # workload stopped after sweep 3, then projected at rank 1
+    energy = workload["energies"][2]
+    case_config = dict(workload_config, energy_threshold=energy // 64 + 1, max_rank=1)
+    result = run_top_case(output, "early_stop", workload_matrix, workload_beams, case_config)
+    if result["sweeps"] != 3 or result["rank"] == 0:
+        raise RuntimeError(f"early_stop: {result['sweeps']} sweeps, rank {result['rank']}")
+
+    # eight sweeps with the lowest energy in the last, rank 1
+    rng = np.random.default_rng(LATE_MINIMUM_SEED)
+    matrix = quantize_hermitian(random_hermitian(rng, 0.9))
+    values, _ = float_eigen(matrix)
+    weights = [[random_element(rng) for _ in range(model.ORDER)] for _ in range(model.BEAMS)]
+    config = dict(shift=0, energy_threshold=0, eigen_threshold=scaled_threshold((values[0] + values[1]) / 2, 0),
+                  max_rank=4)
+    print(f"late_minimum float eigenvalues {np.round(values[:4], 3)}")
+    late = run_top_case(output, "late_minimum", matrix, weights, config)
+    if late["min_sweep"] != model.MAX_SWEEPS or late["rank"] != 1:
+        raise RuntimeError(f"late_minimum: lowest energy in sweep {late['min_sweep']}, rank {late['rank']}")
+
+    # the same with a threshold that only the eighth sweep meets
+    case_config = dict(config, energy_threshold=late["last_energy"] + 1)
+    result = run_top_case(output, "late_converged", matrix, weights, case_config)
+    if result["sweeps"] != model.MAX_SWEEPS or not result["converged"]:
+        raise RuntimeError(f"late_converged: {result['sweeps']} sweeps, converged {result['converged']}")
+
+    # eight sweeps with a tie in shifted energy, rank 0
+    rng = np.random.default_rng(SHIFTED_TIE_SEED)
+    matrix = quantize_hermitian(random_hermitian(rng, 0.9))
+    weights = [[random_element(rng) for _ in range(model.ORDER)] for _ in range(model.BEAMS)]
+    config = dict(shift=0, energy_threshold=0, eigen_threshold=0, max_rank=0)
+    result = run_top_case(output, "shifted_tie", matrix, weights, config)
+    shifted = [energy >> 6 for energy in result["energies"]]
+    if shifted.count(result["min_energy"]) < 2:
+        raise RuntimeError(f"shifted_tie: no tie in {shifted}")
 
 
 def main():

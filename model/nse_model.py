@@ -290,7 +290,21 @@ def jacobi(matrix, shift=5, energy_threshold=0, steps=CORDIC_STEPS):
             break
 
     return dict(sweeps=len(energies), steps=executed, energies=energies,
-                final_matrix=working, vectors=vectors, peak=peak)
+                final_matrix=working, vectors=vectors, peak=peak,
+                **sweep_telemetry(energies, energy_threshold))
+
+
+# SWEEP-ENERGY TELEMETRY
+
+def sweep_telemetry(energies, energy_threshold):
+    """Last and lowest shifted sweep energy (units of 2^-24), the lowest one's sweep, and the stop flag."""
+    shifted = [energy >> 6 for energy in energies]
+    min_sweep = 1
+    for sweep, energy in enumerate(shifted[1:], start=2):
+        if energy < shifted[min_sweep - 1]:
+            min_sweep = sweep
+    return dict(last_energy=shifted[-1], min_energy=shifted[min_sweep - 1], min_sweep=min_sweep,
+                converged=shifted[-1] < energy_threshold)
 
 
 # SORT AND RANK
@@ -423,6 +437,12 @@ def angles_word(angles):
 
 def result_register(result):
     return result["rank"] | (result["sweeps"] << 4) | (result["steps"] << 16)
+
+
+def energy_registers(result):
+    """LAST_ENERGY, MIN_ENERGY and RESULT with MIN_SWEEP and CONVERGED, as release 1.1 reads them."""
+    result_word = result_register(result) | (result["min_sweep"] << 8) | (int(result["converged"]) << 12)
+    return [result["last_energy"], result["min_energy"], result_word]
 
 
 def eigenvalue_registers(result):
