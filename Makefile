@@ -6,7 +6,7 @@ TOP_DESIGN := design.json
 
 export TMPDIR ?= /tmp
 
-.PHONY: all model cases cases-check bench bench-tile bench-top mutants early early-tile early-top \
+.PHONY: all model cases cases-check bench bench-tile bench-top bench-eco eco-source mutants early early-tile early-top \
         ci signoff signoff-tile signoff-top own-checks help
 
 all: help
@@ -59,6 +59,27 @@ bench-top:
 mutants:
 	signoff run signoff/nse_tile.toml --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants-tile
 	signoff run signoff/nse_top.toml --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants-top
+
+# RELEASE 1.1 SOURCES
+# Release 1.1 is an ECO of release 1.0's routed top. rtl/ and tb/ stay as
+# released, and the patch is applied to a copy of them under build/eco/src.
+ECO_PATCH := eco/release_1.1.patch
+ECO_SOURCE := $(BUILD_DIR)/eco/src
+STAMP_INPUTS_eco_source = $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/cells/*.v)
+
+eco-source: $(ECO_SOURCE)/applied
+
+$(ECO_SOURCE)/applied: $(STAMP_DIR)/eco_source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	touch $@
+
+bench-eco: $(ECO_SOURCE)/applied
+	signoff run signoff/nse_top_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench-eco
+
+-include tools/eco.mk
 
 # EARLY SIGN-OFF
 early: early-tile early-top

@@ -1,0 +1,304 @@
+# DESIGN
+# Release 1.0's routed top at both corners, in func mode.
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $library
+    }
+}
+read_db $::env(ECO_BASE_DB)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The routing layers and adjustments of route_layers.tcl, without its antenna
+# cells, which the routed top already has.
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+set_routing_layers -signal Metal2-Metal5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::eco_block $block
+set ::eco_cells {}
+set ::eco_touched [dict create]
+set ::eco_fill_prefix ECOFILL_
+set ::eco_start [dict create]
+foreach inst [$block getInsts] {
+    dict set ::eco_start [$inst getName] 1
+}
+
+# EDIT COMMANDS
+# The patch that eco_patch.py writes is a list of these calls.
+proc eco_net {name} {
+    if {[$::eco_block findNet $name] ne "NULL"} {
+        error "eco: net $name exists"
+    }
+    odb::dbNet_create $::eco_block $name
+}
+
+proc eco_cell {name master_name x y group} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    set inst [odb::dbInst_create $::eco_block $master $name]
+    if {$inst eq "NULL"} {
+        error "eco: cell $name exists"
+    }
+    set dbu [$::eco_block getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend ::eco_cells $inst
+}
+
+proc eco_touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::eco_touched [$net getName] 1
+    }
+}
+
+proc eco_connect {inst_name pin net_name} {
+    set inst [$::eco_block findInst $inst_name]
+    set net [$::eco_block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        error "eco: cannot connect $inst_name/$pin to $net_name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: $inst_name has no pin $pin"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        eco_touch [$iterm getNet]
+        $iterm disconnect
+    }
+    $iterm connect $net
+    eco_touch $net
+}
+
+proc eco_disconnect {inst_name pin} {
+    set iterm [[$::eco_block findInst $inst_name] findITerm $pin]
+    eco_touch [$iterm getNet]
+    $iterm disconnect
+}
+
+proc eco_remove {inst_name} {
+    set inst [$::eco_block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $inst_name to remove"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            eco_touch $net
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+
+# Fill cells in the listed bins make room for the added cells.
+proc eco_clear_fill {bin_size bins} {
+    set wanted [dict create]
+    foreach bin $bins {
+        dict set wanted $bin 1
+    }
+    set removed 0
+    foreach inst [$::eco_block getInsts] {
+        if {![[$inst getMaster] isFiller]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set ix [expr {[$box xMin] / $bin_size}]
+        set iy [expr {[$box yMin] / $bin_size}]
+        if {[dict exists $wanted "$ix,$iy"]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "ECO: $removed fill cells removed"
+}
+
+# PATCH
+global_route -start_incremental
+source $::env(ECO_PATCH_TCL)
+global_connect
+
+# Nets left with no pins were only joined to removed cells.
+set dropped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset ::eco_touched [$net getName]
+        odb::dbNet_destroy $net
+        incr dropped
+    }
+}
+puts "ECO: [llength $::eco_cells] cells added, $dropped nets dropped, [dict size $::eco_touched] nets touched"
+
+if {[info exists ::env(ECO_NETLIST_ONLY)] && $::env(ECO_NETLIST_ONLY) ne ""} {
+    foreach port [$block getBTerms] {
+        if {[string match "scan_out*" [$port getName]]} {
+            $port disconnect
+            odb::dbBTerm_destroy $port
+        }
+    }
+    write_verilog $::env(ECO_NETLIST_ONLY)
+    exit
+}
+
+# LEGALIZATION
+# Only the added cells move: every other cell is locked meanwhile.
+proc eco_legalize {} {
+    set saved {}
+    foreach inst [$::eco_block getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+            lappend saved $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach inst [$::eco_block getInsts] {
+        if {![dict exists $::eco_start [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    foreach {inst status} $saved {
+        if {[dict exists $::eco_start [$inst getName]]} {
+            $inst setPlacementStatus $status
+        }
+    }
+}
+eco_legalize
+check_placement -verbose
+
+# Nets that gained or lost a pin are routed again.
+foreach name [dict keys $::eco_touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3
+
+# REPAIR
+# Only the added cells and the nets of the ECO may change. Every other cell
+# and net is dont_touch, so that no start cell is resized or moved.
+set held_cells {}
+set new_names [dict create]
+foreach inst $::eco_cells {
+    dict set new_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && ![[$inst getMaster] isFiller]} {
+        lappend held_cells $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $::eco_touched [$net getName]] && ![string match eco* [$net getName]]} {
+        lappend held_nets $net
+    }
+}
+foreach inst $held_cells {
+    $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
+
+proc eco_record_new {before} {
+    foreach inst [$::eco_block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                eco_touch [$iterm getNet]
+            }
+        }
+    }
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Shift mode, for the hold of the chains through the new registers
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(TOP_SDC)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(TOP_SDC)
+
+eco_record_new $before
+eco_legalize
+foreach name [dict keys $::eco_touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $::eco_start [$inst getName]]} {
+        incr added
+    }
+}
+puts "ECO: $added cells added after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+write_db $::env(RESULTS_DIR)/eco_groute.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    eco_legalize
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    incr antenna_rounds
+}
+
+# FILL
+filler_placement -prefix $::eco_fill_prefix $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# RECORD
+set record [open $::env(REPORTS_DIR)/eco_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $::eco_start [$inst getName]] && ![[$inst getMaster] isFiller]} {
+        puts $record "[$inst getName] [[$inst getMaster] getName]"
+    }
+}
+close $record
+set record [open $::env(REPORTS_DIR)/eco_nets.txt w]
+foreach name [lsort [dict keys $::eco_touched]] {
+    puts $record $name
+}
+close $record
