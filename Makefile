@@ -93,7 +93,7 @@ early-top: $(TOP_PLACED_DEF)
 # CI
 # The top's synthesis reads the tile's routed views and GDS, so CI takes the
 # tile to GDS (about two minutes) before it places the top.
-ci: cases-check model bench mutants tile-ci tile-final tile-views-final top-ci early
+ci: cases-check model bench bench-eco mutants tile-ci tile-final tile-views-final top-ci early
 
 # SIGN-OFF
 # Every level from its sources to GDS and views, the whole sign-off run of

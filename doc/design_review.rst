@@ -286,6 +286,119 @@ the reset lengths held.
      - Table corrected to about 134 cycles a step, 33,800 an update.
      - Model schedule estimate; goal update_cycles.
 
+Release 1.1
+-----------
+
+The plan for release 1.1, sweep-energy telemetry made as a functional ECO of
+release 1.0's routed top, was reviewed against the requirements in one pass,
+by reading and arithmetic. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-21
+     - One clock gate opened only by the result load also clocks the running
+       minimum, which then never sees sweeps 1 to 8 and is never cleared at
+       START; with T = 0 and sweep energies 9000, 700, 240, 230, 235, 238,
+       241, 239 it must give 230 at sweep 4. One gate would also drive about
+       100 flops at both ends of the die, against a fanout limit of eight.
+     - high
+     - One gate for the last-energy and running-minimum group, enabled at
+       the energy compare and at START, and one for the published group,
+       enabled by the result load, each beside its flops, with gated nets
+       buffered to eight.
+     - Patched top bench runs workload (minimum in sweep 5 of 8, then a
+       second update) and telemetry; scan check through chain 18; sign-off
+       clocks and electrical checks of the ECO level.
+   * - DR-22
+     - No register held the last sweep's energy, so LAST_ENERGY read the
+       accumulator at the result load, about 17,600 cycles after the last
+       sweep of an update that stops at sweep 3. Loaded a cycle late, the
+       running minimum misses the last sweep of every converged update.
+     - high
+     - A last-energy register, loaded with the running minimum in the cycle
+       and under the condition of the stop compare.
+     - Patched top bench runs threshold (thresh_above, thresh_below and
+       early_stop, which stops at sweep 3 and is then projected).
+   * - DR-23
+     - MIN_SWEEP of 1 to 8 needs four bits, so it and CONVERGED do not fit
+       RESULT bits 11:8, and an offset code collides with reading 0 before
+       the first update.
+     - low
+     - MIN_SWEEP in bits 11:8, CONVERGED in bit 12.
+     - Patched top bench run telemetry (late_minimum, eight sweeps with the
+       minimum in sweep 8, and late_converged).
+   * - DR-24
+     - A pipeline register added in the layout alone is in no RTL, so
+       equivalence fails and the cells-added goal is missed.
+     - low
+     - Every register of the ECO is in the patched RTL; a stage that timing
+       needs goes into the patch, model and bench first.
+     - The patch rounds of ``make eco-patch`` prove the patched connectivity
+       equal to the patched synthesis; sign-off equiv and rtl of the ECO
+       level.
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed after its sign-off. These findings are work for a
+later release that may change every layer. The frozen base of release 1.1
+does not change for them, except the last, which is a check of ours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - RR-1
+     - The tile's output ports are driven over long wires inside the tile.
+       At the slow corner output1558/X drives 155 fF with a 0.98 ns slew,
+       and the top's worst path starts at a tile output
+       (u_tile2/out_pair_xp[25] to the vector feeder, +0.093 ns).
+     - medium
+     - None in release 1.1, whose tile is frozen. Output buffers at the
+       tile's edge belong to the next tile layout.
+     - Top sign-off slack; flat timing.
+   * - RR-2
+     - The flow's parasitics read the slow corner up to 0.49 ns kinder than
+       sign-off's maximum RC, so the top repairs to a 0.6 ns setup margin,
+       which costs area, power and overflow.
+     - medium
+     - None in release 1.1. Sign-off's maximum RC is the kit's nominal
+       extraction with capacitance times 1.12, which the flow can apply
+       itself in a later layout.
+     - Top sign-off slack against the flow's final report.
+   * - RR-3
+     - The top has no spare cells, so no metal-only ECO is possible on it.
+     - low
+     - None in release 1.1, which adds cells in place of fill.
+     - None yet.
+   * - RR-4
+     - The top's core_clk chains hold about 2,217 flops against the tile's
+       395, and set the shift time, about 89 us a pattern at 25 MHz.
+       Release 1.1 lengthens chain 18 to 2,355.
+     - low
+     - None in release 1.1. A later layout can split the top's chains.
+     - Scan check of both levels.
+   * - RR-5
+     - The hand-off timing check compared only the worst port slack, so a
+       budget changed on a port group that does not bind went unseen.
+     - medium
+     - The check compares the worst slack of every port group by mode and
+       corner.
+     - ``make views-check``, seen to fail on a raised output budget of the
+       tile, which does not bind (``runs/handoff_views.rst``).
+
 Results
 -------
 
@@ -349,4 +462,12 @@ RV-7      passed: top bench upload, bist and port
 RV-8      passed: top bench apb_reset
 RV-9      passed: top bench core_reset
 RV-10     passed: model schedule estimate
+DR-21     passed: patched top bench runs workload and telemetry; the
+          ECO-level sign-off checks have not been run
+DR-22     passed: patched top bench run threshold
+DR-23     passed: patched top bench run telemetry
+DR-24     passed before layout: ``make eco-patch`` proved the patched
+          connectivity equal in round 3; sign-off equiv and rtl of the
+          ECO level have not been run
+RR-5      passed: ``make views-check`` on release 1.0's layouts
 ========= ================================================================

@@ -22,6 +22,43 @@ gave SIGNOFF PASS at both levels in whole runs with `--record`, the own
 checks passed on the same layouts, `make views` built every hand-off view,
 and `signoff run --release` passed at both levels (`runs/release_1.0.rst`).
 
+## Release 1.1, in progress
+
+Release 1.1 adds the sweep-energy registers LAST_ENERGY (0x02C) and
+MIN_ENERGY (0x030) and the RESULT fields MIN_SWEEP and CONVERGED (the
+interface, Registers). It is made as a functional ECO of release 1.0's
+routed top; the tile does not change. `rtl/`, `tb/` and the flow of release
+1.0 are unchanged, so `make top-final` still builds release 1.0. The RTL and
+bench changes are the patch `eco/release_1.1.patch`, which `make eco-source`
+applies to a copy in `build/eco/src`.
+
+What has been run, on commit `bcf8094`'s files:
+
+- `make bench-eco`: the patched bench passes its 11 runs on the patched RTL
+  (25 s), and fails every run on release 1.0's RTL. `make bench-top` still
+  passes on release 1.0. A mutant run of the patched bench caught 26 of 30.
+- `make cases-check` and `make model`: the model gives the new figures bit
+  for bit, and every release 1.0 case file is unchanged.
+- `make eco-patch`: the checker's difference of the routed netlist and the
+  patched synthesis gives 82 differing points, all in the APB register file,
+  plus the 32 response-data bits that read the new registers. The patch was
+  proved equal to the patched synthesis before layout after three rounds.
+- `make eco-route`: 738 cells added by the patch, 1,183 after repair of the
+  ECO's own cells and nets, 27 routed gates removed, detailed routing with no
+  violation and no antenna violation. The 138 new scan flops join chain 18,
+  which grows from 2,217 to 2,355 flops.
+
+Open for release 1.1 (not signed off):
+
+- The whole sign-off of the ECO level (`signoff/nse_top_eco.toml`), its
+  [frozen] check and goals, the own checks on the ECO layout, its hand-off
+  views and the release record have not been run.
+- The goal of at most 900 added cells, set from the plan's size, is missed
+  by the last ECO round (1,183): repair adds about 330 buffers, most on the
+  69 nets between the two register groups and on the compare.
+- CI applies the patch and runs the patched bench (`make bench-eco`); the
+  CI time with it has not been measured.
+
 ## Targets and results
 
 Figures are from the whole sign-off runs of commit `8f88d0a` (`make signoff`
@@ -79,15 +116,22 @@ Open:
 - The top's setup margin is thin: +0.093 ns at sign-off, +0.099 ns flat,
   on paths from a tile output across the top to the vector feeder. The
   tile's output ports drive up to 155 fF of wire inside the tile.
-- The hand-off views check compares the worst port slack only, so a changed
-  budget on a port group that does not bind goes unseen
-  (`runs/handoff_views.rst`).
+- The hand-off views check now compares the worst slack of every port group
+  by mode and corner (`runs/handoff_views.rst`); a budget changed on one port
+  that does not bind its group still goes unseen.
 - Thirteen tracks of global-route overflow stay after the clock tree on the
   top (design review DR-10); detailed routing is clean.
 - The core of the top has no Metal5 straps of its own (the specification,
   Floorplan, power and clock).
 - Four of the top's 30 mutants survive; each is explained in
   `runs/nse_top_mutants.rst`.
+- From the review of release 1.0 (RR-1 to RR-4 in the design review), each
+  for a later release that may change every layer: tile outputs driven over
+  long wires inside the tile; the flow's slow-corner parasitics up to
+  0.49 ns kinder than sign-off's maximum RC, which the flow could match by
+  scaling capacitance by 1.12; no spare cells on the top, so no metal-only
+  ECO; top chains of about 2,217 flops (2,355 for chain 18 in release 1.1),
+  about 89 us a shift pattern at 25 MHz.
 
 ## Building and testing
 
