@@ -727,14 +727,15 @@ def main():
                 x = sum(point[0] for _, point in cluster) / len(cluster)
                 y = sum(point[1] for _, point in cluster) / len(cluster)
                 name = f"eco_clkbuf_{gate.split('.')[-2]}_{stage}_{index}"
-                lines.append(f"eco_net {{{name}}}")
+                clock_net = f"eco_clknet_{gate.split('.')[-2]}_{stage}_{index}"
+                lines.append(f"eco_net {{{clock_net}}}")
                 lines.append(f"eco_cell {{{name}}} {'sg13g2_buf_4' if stage == 0 else 'sg13g2_buf_8'} {x / old.units:.3f} {y / old.units:.3f} clock")
-                lines.append(f"eco_connect {{{name}}} X {{{name}}}")
+                lines.append(f"eco_connect {{{name}}} X {{{clock_net}}}")
                 for (kind_, item), _ in cluster:
                     if kind_ == "pin":
-                        lines.append(f"eco_connect {{{item}}} CLK {{{name}}}")
+                        lines.append(f"eco_connect {{{item}}} CLK {{{clock_net}}}")
                     else:
-                        lines.append(f"eco_connect {{{item}}} A {{{name}}}")
+                        lines.append(f"eco_connect {{{item}}} A {{{clock_net}}}")
                 next_level.append((("buffer", name), (x, y)))
                 buffers += 1
             level = next_level
@@ -769,11 +770,12 @@ def main():
             x = sum(item[2][0] for item in chunk) / len(chunk)
             y = sum(item[2][1] for item in chunk) / len(chunk)
             name = f"eco_tie{'hi' if value else 'lo'}_{start // 8}"
-            lines.append(f"eco_net {{{name}}}")
+            tie_net = f"eco_tie{'hi' if value else 'lo'}_net_{start // 8}"
+            lines.append(f"eco_net {{{tie_net}}}")
             lines.append(f"eco_cell {{{name}}} sg13g2_tie{'hi' if value else 'lo'} {x / old.units:.3f} {y / old.units:.3f} tie")
-            lines.append(f"eco_connect {{{name}}} {'L_HI' if value else 'L_LO'} {{{name}}}")
+            lines.append(f"eco_connect {{{name}}} {'L_HI' if value else 'L_LO'} {{{tie_net}}}")
             for owner, pin, _ in chunk:
-                lines.append(f"eco_connect {{{owner}}} {pin} {{{name}}}")
+                lines.append(f"eco_connect {{{owner}}} {pin} {{{tie_net}}}")
 
     # DEAD LOGIC
     # Routed gates whose every load has gone, and then their own fan-in.

@@ -46,16 +46,20 @@ What has been run, on commit `bcf8094`'s files:
 - `make eco-route`: 738 cells added by the patch, 1,183 after repair of the
   ECO's own cells and nets, 27 routed gates removed, detailed routing with no
   violation and no antenna violation. The 138 new scan flops join chain 18,
-  which grows from 2,217 to 2,355 flops.
+  which grows from 2,217 to 2,355 flops (`runs/nse_top_eco.rst`).
+- `signoff run signoff/nse_top_eco.toml --only frozen,goals`: pins, pin
+  order, outline and ports unchanged; placement changed in 41 cells (27
+  removed, 14 moved); cells_added 1,183 (at most 900), cells_moved 14 (at
+  most 0), nets_rerouted 2,018 (at most 1,500). All four misses stand in
+  `signoff/pending`.
 
 Open for release 1.1 (not signed off):
 
 - The whole sign-off of the ECO level (`signoff/nse_top_eco.toml`), its
   [frozen] check and goals, the own checks on the ECO layout, its hand-off
   views and the release record have not been run.
-- The goal of at most 900 added cells, set from the plan's size, is missed
-  by the last ECO round (1,183): repair adds about 330 buffers, most on the
-  69 nets between the two register groups and on the compare.
+- The three goals of the ECO level and its frozen placement are missed (see
+  above and `signoff/pending`).
 - CI applies the patch and runs the patched bench (`make bench-eco`); the
   CI time with it has not been measured.
 
