@@ -16,6 +16,10 @@ checkout). ``make views-check`` then times the written SDCs against the
 flow's and compares the views with each other. The last run is in the run
 record Hand-off views. Nothing in these folders is committed.
 
+Release 1.1 changes only the top. ``make views-eco`` writes its views into
+``build/handoff/release_1.1/nse_top``, with the same files as release 1.0's
+folder, and the tile's folder serves both releases.
+
 ======================= ====================================== =============================================
 View                    File                                   Note
 ======================= ====================================== =============================================
@@ -110,9 +114,13 @@ Chains                 Clock     Flops          Path
                                  395, 396
 ``scan_in[16]``        core_clk  2,216          top
 ``scan_in[17]``        core_clk  2,217          top
-``scan_in[18]``        core_clk  2,217          top
+``scan_in[18]``        core_clk  2,217          top (2,355 in
+                                                release 1.1)
 ``scan_in[19]``        apb_clk   219            top
 ====================== ========= ============== =================
+
+Release 1.1 adds its 138 new scan flops to chain 18, which sets the top's
+shift time then: 2,355 shifts a pattern, about 94 us at 25 MHz.
 
 BIST: a rising edge of ``bist_start`` while the engine is idle and no window
 access is pending, or the BIST command, runs March C- on all 20 banks;
@@ -131,6 +139,16 @@ Firmware
   section Accuracy).
 - A full update of eight sweeps and 128 beams at rank 4 takes 32,160 cycles
   of ``core_clk`` in the top bench's workload run, about 241 us at 7.5 ns.
+
+Release 1.1 register map
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 maps LAST_ENERGY at 0x02C and MIN_ENERGY at 0x030 (read-only
+core registers) and adds MIN_SWEEP (bits 11:8) and CONVERGED (bit 12) to
+RESULT; the interface, section Registers, defines them. In release 1.0 the
+two addresses answer pslverr and RESULT bits 15:8 read 0. Firmware that
+follows the guidance on null depth reads MIN_ENERGY after an update at
+ENERGY_THRESHOLD = 0 and programs the threshold just above it.
 
 What was not checked
 --------------------
