@@ -133,3 +133,31 @@ $(ECO_FINAL)/nse_top.gds: $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 .PHONY: eco-patch eco-route eco-final
+
+# VIEWS
+# LEF and a Liberty timing model a corner of the ECO top, each corner in a
+# session of its own, as top-views writes release 1.0's. views-eco then
+# fills build/handoff/release_1.1/nse_top as views-top fills release 1.0's
+# folder.
+ECO_VIEWS := $(ECO_WORK)/views
+eco_view = env VIEW_CORNER=$(1) VIEWS_DIR=$(abspath $(ECO_VIEWS)) VIEW_LIB_FILES="$(2)" \
+	VIEW_SPEF=$(abspath $(ECO_VIEWS))/parasitics/nse_top_$(1).spef SIGNOFF_MODE=func \
+	$(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/nse_top/views.tcl) RUN_LOG_NAME_STEM=views_$(1) \
+	> $(ECO_WORK)/views_$(1).log 2>&1 || { tail -40 $(ECO_WORK)/views_$(1).log; exit 1; }
+
+eco-views: $(ECO_VIEWS)/nse_top.lef
+
+$(ECO_VIEWS)/nse_top.lef: $(ECO_FINAL)/nse_top.gds flow/nse_top/views.tcl scripts/handoff_extract.tcl
+	$(STEP_START); \
+	$(call extract_corners,$(ECO_FINAL)/nse_top.def,$(TOP_LEFS),nse_top,$(ECO_VIEWS)/parasitics); \
+	$(call eco_view,slow,$(call top_view_libs,slow_1p08V_125C,slow_1p08V_125C,slow)); \
+	$(call eco_view,typ,$(call top_view_libs,typ_1p20V_25C,typ_1p20V_25C,typ)); \
+	$(call eco_view,fast,$(call top_view_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast)); \
+	ls -l $(ECO_VIEWS); \
+	$(STEP_END)
+
+views-eco: $(ECO_VIEWS)/nse_top.lef
+	$(SELF_MAKE) views-top HANDOFF_DIR=$(BUILD_DIR)/handoff/release_1.1 TOP_FINAL=$(abspath $(ECO_FINAL)) \
+		TOP_VIEWS=$(abspath $(ECO_VIEWS))
+
+.PHONY: eco-views views-eco
