@@ -6,7 +6,7 @@ TOP_DESIGN := design.json
 
 export TMPDIR ?= /tmp
 
-.PHONY: all model cases cases-check bench bench-tile bench-top bench-eco eco-source mutants early early-tile early-top \
+.PHONY: all model cases cases-check bench bench-tile bench-top bench-eco eco-source signoff-eco signoff-release-1.0 own-checks-tile own-checks-eco mutants early early-tile early-top \
         ci signoff signoff-tile signoff-top own-checks help
 
 all: help
@@ -20,7 +20,7 @@ help:
 	@echo "make top-place    top flow through placement"
 	@echo "make early        early sign-off of both levels"
 	@echo "make ci           everything CI runs"
-	@echo "make signoff      every level from a clean checkout to GDS, then the full sign-off"
+	@echo "make signoff      release 1.1 from a clean checkout: both levels to GDS, the ECO, the full sign-off"
 
 include tools/flow.mk
 include tools/top.mk
@@ -96,15 +96,37 @@ early-top: $(TOP_PLACED_DEF)
 ci: cases-check model bench bench-eco mutants tile-ci tile-final tile-views-final top-ci early
 
 # SIGN-OFF
-# Every level from its sources to GDS and views, the whole sign-off run of
-# each level, one at a time, then our own checks on the routed layouts.
-signoff: signoff-tile signoff-top own-checks views
+# Release 1.1: release 1.0's levels from their sources to GDS, the ECO of the
+# top, the whole sign-off run of each released level (the tile and the ECO
+# top), one at a time, then our own checks on the routed layouts and the
+# hand-off views. signoff-release-1.0 signs off release 1.0's own top.
+signoff: signoff-tile signoff-eco own-checks-tile own-checks-eco views-tile views-eco
 
 signoff-tile: tile-final tile-views-final
 	signoff run signoff/nse_tile.toml --record
 
+signoff-eco: signoff-tile top-final eco-final
+	signoff run signoff/nse_top_eco.toml --record
+
+signoff-release-1.0: signoff-tile signoff-top own-checks views
+
 signoff-top: signoff-tile top-final top-views
 	signoff run signoff/nse_top.toml --record
+
+ECO_SIGNOFF := $(BUILD_DIR)/signoff/nse_top_eco
+
+own-checks-tile:
+	$(MAKE) reset-check-netlist RESET_TILE_NETLIST=$(BUILD_DIR)/signoff/nse_tile/layout/final.v \
+		RESET_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v
+	$(MAKE) scan-check LEVEL=nse_tile CHECK_LAYOUT=signoff
+
+own-checks-eco:
+	$(MAKE) reset-check RESET_CHECK_RTL_DIR=$(ECO_SOURCE)/rtl
+	$(MAKE) scan-check LEVEL=nse_top CHECK_LAYOUT=signoff TOP_CHECK_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+		SCAN_TOP_LOG=$(ECO_WORK)/patch/chains.txt
+	$(MAKE) flat-timing CHECK_LAYOUT=signoff TOP_CHECK_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+		TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
 own-checks:
 	$(MAKE) reset-check

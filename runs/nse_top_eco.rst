@@ -4,9 +4,9 @@ Release 1.1 ECO of the routed top
 Release 1.1 adds the sweep-energy registers to release 1.0's routed top as a
 functional ECO. The start is release 1.0's ``5_route.odb`` of the top, built
 from this checkout by ``make top-final``. The figures below are from
-``make eco-final THREADS=8`` on commit ``bcf8094``'s files with the names of
-the clock-buffer and tie nets made distinct from their cells, and from
-``signoff run signoff/nse_top_eco.toml --only frozen,goals`` on its result.
+``make eco-final THREADS=8`` and ``signoff run signoff/nse_top_eco.toml
+--only slack,electrical,frozen,goals`` on the files of the commit that adds
+this record.
 
 How the patch is found
 ----------------------
@@ -58,48 +58,82 @@ gates (one and two loads before), and their registers hang on 22 buffers in
 clusters of eight. The new scan flops join chain 18 at the links nearest
 each group, which grows from 2,217 to 2,355 flops.
 
-Repair then runs with every start cell and untouched net held by dont_touch,
-then incremental global routing, detailed routing, antenna repair and fill.
+Repair then runs with every start cell and untouched net held by dont_touch
+and every start cell and fill cell locked, then incremental global routing,
+detailed routing, antenna repair and fill. Setup is repaired in both modes,
+since in shift mode ``test_mode`` passes the reset pins to the new APB
+decode, and hold in both.
 
 =============================== ============ ============
 Figure                          Before       After
 =============================== ============ ============
-Worst setup, global route (ns)  -4.29        +0.82
-Worst hold, global route (ns)   +0.06        +0.14
-Cells added                     738 (patch)  1,183
+Worst setup, global route (ns)  -4.50        +0.79
+Worst hold, global route (ns)   +0.14        +0.14
+Cells added                     738 (patch)  1,330
+Start cells moved               0            0
 Detailed-route violations       812          0
 Antenna violations              0            0
 =============================== ============ ============
+
+Sign-off's timing on the result (``--only slack,electrical``) passes in both
+modes at the three corners: setup +0.089 ns, hold +0.094 ns, and slew,
+capacitance, fanout and port buffers clean.
+
+What failed on the way
+----------------------
+
+- The first ECO round tapped the port net of ``core_clk`` for both new
+  clock gates, because the nearest net of the clock's tree was taken, and
+  the port net has no driver cell to be far from. The gates now take the
+  tree nets of named neighbours.
+- Legalization moved cells up to 270 um where the mean of a cell's
+  neighbours lay over a macro. Such cells now start at the nearest edge of
+  the macro's keep-out.
+- The clock buffers and ties had nets of their own names, which the final
+  Verilog cannot hold, so the frozen check could not read it.
+- The decode reused the APB address ports' own nets, which sign-off's port
+  buffer check failed (17 ports), and shift mode missed setup by 1.90 ns
+  from ``core_rst_n`` to ``pslverr``, which the ECO round had not repaired.
+- Repair moved 474 start and fill cells to make room for its buffers, 18 of
+  them logic cells (frozen placement failed). Start cells and fill are now
+  locked during repair, which took the cells added from 1,275 to 1,330.
 
 Frozen check and goals
 ----------------------
 
 ::
 
-    FAIL  frozen   4 of 5 items passed
-          fail placement: 41 changes: _21680_ (was 1065.12 2097.9 MX, is 1065.6 2097.9 MX),
-          _21715_ (removed), ...
-    fail cells_added: 1183 (at most 900)
-    fail cells_moved: 14 (at most 0)
-    fail nets_rerouted: 2018 (at most 1500)
+    OPEN  frozen   4 of 5 items passed
+          fail placement: 11 changes: _21715_ (removed), _41217_ (removed), ...
+    fail cells_added: 1330 (at most 900)
+    fail nets_rerouted: 2098 (at most 1500)
+    cells_moved: 0 (at most 0)
 
-Pins, pin order, outline and ports are unchanged, and no start cell is
-resized. The 41 placement changes are the 27 removed gates and 14 start
-cells moved by 0.5 to 12 um. The fill cells that were taken out are not
-counted. All three goals are missed and stand in ``signoff/pending``:
+Pins, pin order, outline and ports are unchanged, and no start cell is moved
+or resized. The 11 placement changes are the gates removed as dead logic,
+which the configuration now lists under ``except`` with their reason. The
+fill cells that were taken out are not counted. Two goals are missed and
+stand in ``signoff/pending``:
 
-- Cells added: the patch adds 738 cells and repair about 445 more, mostly
-  buffers on the 69 nets that cross between the two register groups (about
-  2.3 mm) and on the compare.
+- Cells added: the patch adds 738 cells and repair 592 more, mostly buffers
+  on the 69 nets that cross between the two register groups (about 2.3 mm),
+  on the compare and on the rebuilt APB decode.
 - Nets rerouted: the repair buffers split the long nets, and the router
   moves neighbours of the touched nets.
-- Cells moved: the moved cells keep their masters, and the step that moves
-  them (the legalization after repair or the antenna repair) has not been
-  found yet.
+
+Own checks on the ECO layout
+----------------------------
+
+On ``build/eco/final/nse_top.v`` with the tile's signed-off netlist:
+
+- the four-state reset check passes on the patched RTL and on the netlist;
+- the scan check shifts through all 20 chains, chain 18 at 2,355 flops. With
+  the chain's length given as 2,354 it fails: ``scan chain 18: FAIL, 2354
+  flops expected, the pattern comes out after 2355``.
 
 Not run yet
 -----------
 
-The whole sign-off of the ECO level, the own checks on its layout (flat
-timing, the scan check at the new chain length, the four-state reset
-check), its hand-off views and the release record.
+The whole sign-off of the ECO level with ``--record`` (the kit's DRC and LVS
+among it), flat timing across both levels of the ECO layout, its hand-off
+views and the release record.

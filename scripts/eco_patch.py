@@ -610,9 +610,12 @@ def main():
             driver = old.driver.get(candidate)
             if driver is None:
                 continue
-            where = old.position(driver[0]) if driver[0] != "PORT" else point
+            # A port's own net is taken only where no buffered copy exists,
+            # since every port must meet a buffer before any logic.
+            at_port = driver[0] == "PORT"
+            where = old.position(driver[0]) if not at_port else point
             full = len(old.loads.get(candidate, [])) >= 8 and avoid_full
-            score = (full, distance(where, point))
+            score = (at_port, full, distance(where, point))
             if best is None or score < best[0]:
                 best = (score, candidate)
         return best[1]

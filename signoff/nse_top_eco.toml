@@ -12,7 +12,11 @@ gds = "build/eco/final/nse_top.gds"
 [frozen]
 start = "build/nse_top/final/nse_top.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports"]
-reason = "a functional ECO on release 1.0's routed database: cells are added and rewired, and no start cell moves"
+# The routed gates that the rebuilt cones left without loads, which the ECO
+# removes (build/eco/patch/summary.txt lists them).
+except = ["_21715_", "_41217_", "_41601_", "_41602_", "_41603_", "rebuffer16452", "rebuffer18040",
+          "rebuffer18045", "rebuffer18046", "rebuffer19591", "rebuffer21257"]
+reason = "a functional ECO on release 1.0's routed database: cells are added and rewired, no start cell moves, and the listed gates are removed as dead logic of the rebuilt cones"
 
 # Goals from the planned size of the change, set before its first run:
 # about 140 flops, a 32-bit comparator, two clock gates with their buffers,

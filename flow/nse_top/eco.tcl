@@ -26,7 +26,19 @@ set ::eco_touched [dict create]
 set ::eco_fill_prefix ECOFILL_
 set ::eco_start [dict create]
 foreach inst [$block getInsts] {
-    dict set ::eco_start [$inst getName] 1
+    dict set ::eco_start [$inst getName] [$inst getLocation]
+}
+
+# Start cells that left their place, by step
+proc eco_moved {step} {
+    set moved 0
+    foreach inst [$::eco_block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::eco_start $name] && [dict get $::eco_start $name] ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+    puts "ECO: $moved start cells moved after $step"
 }
 
 # EDIT COMMANDS
@@ -173,6 +185,7 @@ proc eco_legalize {} {
 }
 eco_legalize
 check_placement -verbose
+eco_moved "legalization"
 
 # Nets that gained or lost a pin are routed again.
 foreach name [dict keys $::eco_touched] {
@@ -182,6 +195,7 @@ foreach name [dict keys $::eco_touched] {
     }
 }
 global_route -end_incremental
+eco_moved "global routing"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -210,6 +224,15 @@ foreach net [$block getNets] {
         lappend held_nets $net
     }
 }
+# The repair also moves cells to make room for its buffers: start cells and
+# fill are locked for it, fill included, so that only the added cells move.
+set held_status {}
+foreach inst [$block getInsts] {
+    if {[dict exists $::eco_start [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+        lappend held_status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
 foreach inst $held_cells {
     $inst setDoNotTouch 1
 }
@@ -236,15 +259,22 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# Shift mode, for the hold of the chains through the new registers
+# Shift mode, where test_mode passes the reset pins to the reset logic, and
+# for the hold of the chains through the new registers
 set ::env(SIGNOFF_MODE) shift
 read_sdc $::env(TOP_SDC)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 
+eco_moved "repair"
+foreach {inst status} $held_status {
+    $inst setPlacementStatus $status
+}
 eco_record_new $before
 eco_legalize
+eco_moved "legalization after repair"
 foreach name [dict keys $::eco_touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -252,6 +282,7 @@ foreach name [dict keys $::eco_touched] {
     }
 }
 global_route -end_incremental
+eco_moved "global routing after repair"
 estimate_parasitics -global_routing
 set added 0
 foreach inst [$block getInsts] {
@@ -274,16 +305,19 @@ write_db $::env(RESULTS_DIR)/eco_groute.odb
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+eco_moved "detailed routing"
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas
     eco_legalize
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
     incr antenna_rounds
+    eco_moved "antenna repair $antenna_rounds"
 }
 
 # FILL
 filler_placement -prefix $::eco_fill_prefix $::env(FILL_CELLS)
+eco_moved "fill"
 global_connect
 check_placement
 write_db $::env(RESULTS_DIR)/5_route.odb
