@@ -32,7 +32,7 @@ routed top; the tile does not change. `rtl/`, `tb/` and the flow of release
 bench changes are the patch `eco/release_1.1.patch`, which `make eco-source`
 applies to a copy in `build/eco/src`.
 
-What has been run, on commit `bcf8094`'s files:
+What has been run, on the files of commit `30d05d4`:
 
 - `make bench-eco`: the patched bench passes its 11 runs on the patched RTL
   (25 s), and fails every run on release 1.0's RTL. `make bench-top` still
@@ -42,26 +42,33 @@ What has been run, on commit `bcf8094`'s files:
 - `make eco-patch`: the checker's difference of the routed netlist and the
   patched synthesis gives 82 differing points, all in the APB register file,
   plus the 32 response-data bits that read the new registers. The patch was
-  proved equal to the patched synthesis before layout after three rounds.
-- `make eco-route`: 738 cells added by the patch, 1,183 after repair of the
-  ECO's own cells and nets, 27 routed gates removed, detailed routing with no
-  violation and no antenna violation. The 138 new scan flops join chain 18,
-  which grows from 2,217 to 2,355 flops (`runs/nse_top_eco.rst`).
-- `signoff run signoff/nse_top_eco.toml --only frozen,goals`: pins, pin
-  order, outline and ports unchanged; placement changed in 41 cells (27
-  removed, 14 moved); cells_added 1,183 (at most 900), cells_moved 14 (at
-  most 0), nets_rerouted 2,018 (at most 1,500). All four misses stand in
+  proved equal to the patched synthesis before layout in round 3.
+- `make eco-final`: 738 cells added by the patch, 1,330 after repair of the
+  ECO's own cells and nets, 11 dead gates removed, no start cell moved,
+  detailed routing with no violation and no antenna violation. The 138 new
+  scan flops join chain 18, which grows from 2,217 to 2,355 flops
+  (`runs/nse_top_eco.rst`).
+- `signoff run signoff/nse_top_eco.toml --only slack,electrical,frozen,goals`:
+  slack passes in both modes at every corner (setup +0.089 ns, hold
+  +0.094 ns), electrical passes; pins, pin order, outline and ports are
+  unchanged and no start cell moved; cells_added 1,330 (at most 900) and
+  nets_rerouted 2,098 (at most 1,500) are missed and stand in
   `signoff/pending`.
+- The own reset check (patched RTL and ECO netlist) and scan check (20
+  chains, chain 18 at 2,355) pass on the ECO layout.
 
 Open for release 1.1 (not signed off):
 
-- The whole sign-off of the ECO level (`signoff/nse_top_eco.toml`), its
-  [frozen] check and goals, the own checks on the ECO layout, its hand-off
-  views and the release record have not been run.
-- The three goals of the ECO level and its frozen placement are missed (see
-  above and `signoff/pending`).
+- The whole sign-off of the ECO level with `--record`, with the kit's DRC and
+  LVS, has not been run; nor have flat timing of the ECO layout, its
+  hand-off views (`make views-eco`) and the release record.
+- The goals cells_added and nets_rerouted of the ECO level are missed (see
+  `signoff/pending`).
 - CI applies the patch and runs the patched bench (`make bench-eco`); the
   CI time with it has not been measured.
+
+`make signoff` now targets release 1.1 (the tile and the ECO top);
+`make signoff-release-1.0` signs off release 1.0's own top.
 
 ## Targets and results
 
