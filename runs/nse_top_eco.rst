@@ -131,9 +131,35 @@ On ``build/eco/final/nse_top.v`` with the tile's signed-off netlist:
   the chain's length given as 2,354 it fails: ``scan chain 18: FAIL, 2354
   flops expected, the pattern comes out after 2355``.
 
+Sign-off checks of the ECO level
+--------------------------------
+
+``signoff run signoff/nse_top_eco.toml --only lock,design,bench,equiv,rtl,
+structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,
+levels,goals`` on the same layout passed 24 checks and left goals open::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  routing      5 of 5 items passed
+    OPEN  goals        4 of 6 items passed
+    figures: power_mw=119.93 setup_slack_ns=0.088623 hold_slack_ns=0.094419
+    SIGNOFF PARTIAL nse_top_eco (not signed off): 24 passed; open: goals;
+      not run: coverage, mutants, gatesim, size, drc, lvs, rebuilt, faults, record
+
+Flat timing of the tile's and the ECO top's signed-off netlists and
+parasitics (``make flat-timing`` with the ECO's files) passes: setup
++0.095 ns and hold +0.174 ns at the slow corner, setup +1.693 ns and hold
++0.075 ns at the fast one, CORDIC A +0.464 ns and B +0.379 ns in each of the
+four tiles, as in release 1.0. The hand-off views of the ECO top
+(``make views-eco``) pass the pin check (274 ports) and the timing check
+(6 mode and corner cases, 34 port groups, every one within 0.020 ns).
+
 Not run yet
 -----------
 
-The whole sign-off of the ECO level with ``--record`` (the kit's DRC and LVS
-among it), flat timing across both levels of the ECO layout, its hand-off
-views and the release record.
+A whole sign-off run of the ECO level with ``--record``, and with it the
+kit's DRC with its extra rules, and the release record. The checks of the
+last paragraph ran as parts, not as one whole run.
