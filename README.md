@@ -70,8 +70,8 @@ Open for release 1.1 (not signed off):
   above ran as parts.
 - The goals cells_added and nets_rerouted of the ECO level are missed (see
   `signoff/pending`).
-- CI applies the patch and runs the patched bench (`make bench-eco`); the
-  CI time with it has not been measured.
+- CI applies the patch and runs the patched bench (`make bench-eco`); it
+  passed from a clean clone of `cce8b7d` in 10 min 49 s.
 
 `make signoff` now targets release 1.1 (the tile and the ECO top);
 `make signoff-release-1.0` signs off release 1.0's own top.
@@ -157,16 +157,19 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the committed vectors against the model, runs the model's float
-check, the lock, design and bench checks, coverage and mutants of both
-levels, the tile's flow through global placement with its checks and
+check, the lock, design and bench checks of both levels and of release
+1.1's patched bench, coverage and mutants of both levels, the tile's flow through global placement with its checks and
 equivalence, the tile to GDS and views, the top through placement with its
 checks and equivalence, and the early sign-off of both levels. From a clean clone of
-commit `13e26a6` with an empty `HOME`, `.ci/run` took 12 min 53 s on eight
-threads, while another sign-off run shared the machine.
+commit `cce8b7d` with an empty `HOME`, `.ci/run` passed in 10 min 49 s on
+eight threads, while a sign-off run of the ECO level shared the machine.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the
-whole sign-off of each level with `--record`, then the own checks and the
-hand-off views; it took 115 minutes on eight threads for the release, most of it in the top's DRC decks. `make views-check` compares the
+`make signoff` rebuilds release 1.0's levels from a clean checkout to GDS,
+applies the ECO, runs the whole sign-off of the released levels (the tile
+and the ECO top) with `--record`, then the own checks and the hand-off
+views; for release 1.0 it took 115 minutes on eight threads, most of it in
+the top's DRC decks, and it has not yet been run for release 1.1.
+`make signoff-release-1.0` signs off release 1.0's own top as before. `make views-check` compares the
 views. `make help` lists the other targets.
 
 The project needs:
