@@ -462,12 +462,13 @@ RV-7      passed: top bench upload, bist and port
 RV-8      passed: top bench apb_reset
 RV-9      passed: top bench core_reset
 RV-10     passed: model schedule estimate
-DR-21     passed: patched top bench runs workload and telemetry; the
-          ECO-level sign-off checks have not been run
+DR-21     passed: patched top bench runs workload and telemetry; scan
+          check through chain 18 (2,355 flops); the ECO level's sign-off
+          clocks and electrical checks, run in parts, not in one whole run
 DR-22     passed: patched top bench run threshold
 DR-23     passed: patched top bench run telemetry
-DR-24     passed before layout: ``make eco-patch`` proved the patched
-          connectivity equal in round 3; sign-off equiv and rtl of the
-          ECO level have not been run
+DR-24     passed: ``make eco-patch`` proved the patched connectivity
+          equal in round 3; the ECO level's sign-off equiv and rtl
+          checks, run in parts, not in one whole run
 RR-5      passed: ``make views-check`` on release 1.0's layouts
 ========= ================================================================
