@@ -149,6 +149,11 @@ levels,goals`` on the same layout passed 24 checks and left goals open::
     SIGNOFF PARTIAL nse_top_eco (not signed off): 24 passed; open: goals;
       not run: coverage, mutants, gatesim, size, drc, lvs, rebuilt, faults, record
 
+A second part, ``--only size,lvs,gatesim,coverage,mutants``, passed all
+five: LVS 12 of 12 items (19 minutes), gate-level simulation 22 of 22,
+mutants and coverage. Only ``drc``, ``rebuilt``, ``faults`` and ``record``
+have not run on the ECO level.
+
 Flat timing of the tile's and the ECO top's signed-off netlists and
 parasitics (``make flat-timing`` with the ECO's files) passes: setup
 +0.095 ns and hold +0.174 ns at the slow corner, setup +1.693 ns and hold

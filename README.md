@@ -59,7 +59,8 @@ What has been run, on the files of commit `30d05d4`:
 - `signoff run signoff/nse_top_eco.toml --only` with every check but
   coverage, mutants, gatesim, size, drc, lvs, rebuilt, faults and record:
   24 checks pass (equiv, rtl, frozen, slack, routing, power 119.9 mW among
-  them), goals stay open. Flat timing of the ECO layout passes (+0.095 ns
+  them), goals stay open; a second part passes size, LVS, gatesim,
+  coverage and mutants. DRC has not run on the ECO level. Flat timing of the ECO layout passes (+0.095 ns
   setup, +0.075 ns hold), and the ECO top's hand-off views pass their pin
   and timing checks.
 
