@@ -151,8 +151,11 @@ levels,goals`` on the same layout passed 24 checks and left goals open::
 
 A second part, ``--only size,lvs,gatesim,coverage,mutants``, passed all
 five: LVS 12 of 12 items (19 minutes), gate-level simulation 22 of 22,
-mutants and coverage. Only ``drc``, ``rebuilt``, ``faults`` and ``record``
-have not run on the ECO level.
+mutants and coverage. A third part, ``--only drc`` from a scratch copy of the configuration with
+``[decks] extra_rules = false``, passed in about 21 minutes; sign-off notes
+that the kit's extra rules and density were not checked then. DRC with the
+extra rules, as the configuration asks, ``rebuilt``, ``faults`` and
+``record`` have not run on the ECO level.
 
 Flat timing of the tile's and the ECO top's signed-off netlists and
 parasitics (``make flat-timing`` with the ECO's files) passes: setup

@@ -60,7 +60,9 @@ What has been run, on the files of commit `30d05d4`:
   coverage, mutants, gatesim, size, drc, lvs, rebuilt, faults and record:
   24 checks pass (equiv, rtl, frozen, slack, routing, power 119.9 mW among
   them), goals stay open; a second part passes size, LVS, gatesim,
-  coverage and mutants. DRC has not run on the ECO level. Flat timing of the ECO layout passes (+0.095 ns
+  coverage and mutants, and DRC passes without the kit's extra rules (a
+  scratch copy of the configuration); DRC with the extra rules has not run
+  on the ECO level. Flat timing of the ECO layout passes (+0.095 ns
   setup, +0.075 ns hold), and the ECO top's hand-off views pass their pin
   and timing checks.
 
