@@ -449,17 +449,60 @@ def main():
 
     # A cone that reaches a new register is built whole. A strict cone reuses
     # routed nets by structure only, after a signature match proved wrong.
-    def implement(net, strict=False):
+    # Where each new register will stand: the centre of its group's anchors.
+    def group_centre(group):
+        anchors = [inst for inst in old.insts if matches(inst, group["beside"])]
+        if not anchors:
+            raise SystemExit(f"eco: group {group['name']} has no anchors")
+        offset = group.get("offset_um", [0, 0])
+        return (sum(old.position(inst)[0] for inst in anchors) / len(anchors) + offset[0] * old.units,
+                sum(old.position(inst)[1] for inst in anchors) / len(anchors) + offset[1] * old.units)
+
+    leaf_target = {}
+    for group in settings["group"]:
+        centre = group_centre(group)
+        for inst in new_leaves:
+            if matches(inst, group["registers"]):
+                leaf_target[inst] = centre
+
+    # A routed net is reused where one with the same function is driven
+    # within reuse_within_um of the register that the cone feeds. A farther
+    # one would cross the die for each such net, so its gate is added again
+    # beside the register, down to nets that are driven by registers, ports
+    # or nearby gates. Nets that only routed registers or ports drive are
+    # always reused.
+    reuse_within = settings["placement"].get("reuse_within_um", 0) * old.units
+
+    def near(wanted, target):
+        if target is None or not reuse_within:
+            return True
+        for candidate in old_by_hash[wanted]:
+            driver = old.driver.get(candidate)
+            if driver is None:
+                continue
+            if driver[0] == "PORT":
+                return True
+            point = old.position(driver[0])
+            if abs(point[0] - target[0]) + abs(point[1] - target[1]) <= reuse_within:
+                return True
+        return False
+
+    rebuilt_far = set()
+
+    def implement(net, strict=False, target=None):
         if net in reused or net in leaf_nets:
             return
         if hasher.keys[new_hash(net)][0] == "const":
             return
+        driver = new.driver.get(net)
         if not reaches_new(net):
             wanted = ("structure", new_hash(net)) if strict else new_key(net)
             if wanted in old_by_hash:
-                reused[net] = wanted
-                return
-        driver = new.driver.get(net)
+                gate_driven = driver is not None and driver[0] != "PORT" and is_gate(new, driver[0])
+                if not gate_driven or near(wanted, target):
+                    reused[net] = wanted
+                    return
+                rebuilt_far.add(net)
         if driver is None:
             raise SystemExit(f"eco: new net {net} has no driver")
         inst, pin = driver
@@ -475,14 +518,16 @@ def main():
         added[inst] = {}
         kind = kinds[new.insts[inst]["master"]]
         for name in kind.inputs:
-            implement(new.pins[inst][name], strict)
+            implement(new.pins[inst][name], strict, target)
 
     for inst, pin, net in sorted(changed, key=lambda item: item[0] not in strict_points):
-        implement(net, inst in strict_points)
+        target = leaf_target.get(inst) or (old.position(inst) if inst in old.insts else None)
+        implement(net, inst in strict_points, target)
     for inst in new_leaves:
         for pin, net in new.pins[inst].items():
             if new.driver.get(net) != (inst, pin):
-                implement(net)
+                implement(net, target=leaf_target.get(inst))
+    summary.append(f"routed nets driven too far away, rebuilt: {len(rebuilt_far)}")
     scan_enable = new.ports["scan_en"][0]
     implement(scan_enable)
 
@@ -503,8 +548,7 @@ def main():
         anchors = [inst for inst in old.insts if matches(inst, group["beside"])]
         if not members or not anchors:
             raise SystemExit(f"eco: group {group['name']} has {len(members)} registers and {len(anchors)} anchors")
-        centre_x = sum(old.position(inst)[0] for inst in anchors) / len(anchors)
-        centre_y = sum(old.position(inst)[1] for inst in anchors) / len(anchors)
+        centre_x, centre_y = group_centre(group)
         columns = max(1, int(math.sqrt(len(members))))
         pitch_x = group.get("pitch_um", [12, 8])[0] * old.units
         pitch_y = group.get("pitch_um", [12, 8])[1] * old.units
@@ -565,18 +609,71 @@ def main():
                     neighbours[gate].append(("cell", other))
                 elif other in old.insts:
                     neighbours[gate].append(("fixed", old.position(other)))
+    # A gate whose outputs reach only the registers of one group, through
+    # added gates, stays within that group's area: a routed net that feeds
+    # such a cone then crosses to the group once, on its own wire, rather
+    # than through a string of added gates that are spread along the way.
+    # Likewise a gate whose outputs reach only one routed cell (the new terms
+    # ORed into a routed register's input) stays beside that cell, so that
+    # the routed path into it keeps its length. Gates that feed several
+    # routed cells or ports are left free.
+    sinks_memo = {}
+
+    def sinks(gate):
+        if gate in sinks_memo:
+            return sinks_memo[gate]
+        sinks_memo[gate] = set()
+        found = set()
+        output = kinds[new.insts[gate]["master"]].output
+        for load, pin in new.loads.get(new.pins[gate][output], []):
+            if load in added:
+                found |= sinks(load)
+            elif load in group_of:
+                found.add(group_of[load])
+            elif load in old.insts:
+                found.add("cell " + load)
+            else:
+                found.add(None)
+        sinks_memo[gate] = found
+        return found
+
+    group_box = {}
+    margin = 20 * old.units
+    for name in set(group_of.values()):
+        points = [position[inst] for inst, owner in group_of.items() if owner == name]
+        group_box[name] = (min(p[0] for p in points) - margin, min(p[1] for p in points) - margin,
+                           max(p[0] for p in points) + margin, max(p[1] for p in points) + margin)
+    beside_cell = 15 * old.units
+    confined = {}
+    for gate in added:
+        owners = sinks(gate)
+        if len(owners) == 1 and None not in owners:
+            owner = next(iter(owners))
+            if owner.startswith("cell "):
+                x, y = old.position(owner[5:])
+                confined[gate] = (x - beside_cell, y - beside_cell, x + beside_cell, y + beside_cell)
+            else:
+                confined[gate] = group_box[owner]
+    summary.append(f"gates confined to their group's area or beside their one routed cell: {len(confined)} of {len(added)}")
+
+    def settle(gate, point):
+        if gate in confined:
+            x0, y0, x1, y1 = confined[gate]
+            point = (min(max(point[0], x0), x1), min(max(point[1], y0), y1))
+        position[gate] = point
+
     for gate in added:
         fixed = [item[1] for item in neighbours[gate] if item[0] == "fixed"]
         cells = [position[item[1]] for item in neighbours[gate] if item[0] == "cell" and item[1] in position]
         points = fixed + cells or [next(iter(position.values()))]
-        position[gate] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        settle(gate, (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
     for _ in range(60):
         for gate in added:
             points = []
             for kind_, item in neighbours[gate]:
                 points.append(item if kind_ == "fixed" else position[item])
             if points:
-                position[gate] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                settle(gate, (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
 
     # Cells that settled over a macro or its keep-out go to the nearest edge
     # of that area, where the rows are.
@@ -599,8 +696,8 @@ def main():
 
     # ROUTED NETS TO REUSE
     # Each load takes the routed net of the hash whose driver is nearest, with
-    # fewer than eight loads where there is one. Clock and scan enable nets
-    # follow the same rule.
+    # fewer than eight loads, the patch's own included, where there is one
+    # near enough. Clock and scan enable nets follow the same rule.
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -614,8 +711,11 @@ def main():
             # since every port must meet a buffer before any logic.
             at_port = driver[0] == "PORT"
             where = old.position(driver[0]) if not at_port else point
-            full = len(old.loads.get(candidate, [])) >= 8 and avoid_full
-            score = (at_port, full, distance(where, point))
+            # Loads that this patch has given a net count too; a net with
+            # room is preferred only within reuse_within_um.
+            full = len(old.loads.get(candidate, [])) + gained[candidate] >= 8 and avoid_full
+            far = bool(reuse_within) and distance(where, point) > reuse_within
+            score = (at_port, full or far, distance(where, point))
             if best is None or score < best[0]:
                 best = (score, candidate)
         return best[1]
@@ -655,11 +755,35 @@ def main():
     tie_loads = defaultdict(list)
     lost = defaultdict(int)
 
+    # Routed tie cells with room for more loads, by value. A constant pin
+    # takes the nearest within tie_within_um, so that the ECO adds a tie
+    # cell only where none stands near.
+    old_ties = {1: [], 0: []}
+    for inst, record in old.insts.items():
+        if record["master"] in ("sg13g2_tiehi", "sg13g2_tielo"):
+            value = 1 if record["master"] == "sg13g2_tiehi" else 0
+            tie_net = old.pins[inst]["L_HI" if value else "L_LO"]
+            old_ties[value].append((old.position(inst), tie_net))
+    tie_within = settings["placement"].get("tie_within_um", 0) * old.units
+    ties_reused = 0
+
     def connect(owner, pin, reference, point):
+        nonlocal ties_reused
         kind_, value = reference
         if kind_ == "const":
-            tie_loads[value].append((owner, pin, point))
-            return
+            best = None
+            for where, tie_net in old_ties[value]:
+                used = len(old.loads.get(tie_net, [])) + gained[tie_net]
+                gap = abs(where[0] - point[0]) + abs(where[1] - point[1])
+                if used < 8 and gap <= tie_within and (best is None or gap < best[0]):
+                    best = (gap, tie_net)
+            if best is None:
+                tie_loads[value].append((owner, pin, point))
+                return
+            gained[best[1]] += 1
+            ties_reused += 1
+            value = best[1]
+            kind_ = "old"
         lines.append(f"eco_connect {{{owner}}} {pin} {{{value if kind_ == 'old' else net_name(value)}}}")
 
     for net in new_nets:
@@ -764,6 +888,8 @@ def main():
             lines.append(f"eco_disconnect {{{inst}}} {pin}")
         connect(inst, pin, reference, point)
         summary.append(f"rewired {inst}/{pin}: was {before}")
+
+    summary.append(f"constant pins on routed ties: {ties_reused}")
 
     # Ties, one for up to eight nearby pins
     for value, loads in tie_loads.items():

@@ -255,15 +255,173 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 global_route -start_incremental
+
+# CROSSING NETS
+# A routed driver keeps its size, so where its net gains added loads farther
+# than eco_crossing_um away (the sweep's energy from the accumulator, about
+# 2 mm, and the sweep count's decode, about 500 um), those loads are driven
+# through one buffer beside it, which carries the whole length within the
+# kit's slew limit. repair_design then cuts a wire only where that buffer
+# cannot carry it.
+set eco_crossing_um 400
+set eco_crossing_cell sg13g2_buf_8
+set crossing_buffers 0
+foreach name [lsort [dict keys $::eco_touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![dict exists $::eco_start [[$driver getInst] getName]]} {
+        continue
+    }
+    set origin [$driver getAvgXY]
+    set far {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+        if {![$iterm isInputSignal] || [dict exists $::eco_start [$load getName]]} {
+            continue
+        }
+        set point [$iterm getAvgXY]
+        set gap [expr {(abs([lindex $point 1] - [lindex $origin 1]) + abs([lindex $point 2] - [lindex $origin 2])) / double($dbu)}]
+        if {$gap > $eco_crossing_um} {
+            lappend far [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    # A net that the buffer would take over the fanout limit is left to
+    # repair_design.
+    if {[llength $far] > 0 && $loads - [llength $far] + 1 <= 8} {
+        set cell [insert_buffer -buffer_cell $eco_crossing_cell -load_pins $far \
+            -location [list [expr {[lindex $origin 1] / double($dbu)}] [expr {[lindex $origin 2] / double($dbu)}]] \
+            -buffer_name eco_crossing -net_name eco_crossing]
+        # The routed net now ends at the buffer beside its driver: it is held,
+        # so that repair_design buffers the long net after the buffer rather
+        # than the routed driver's own loads.
+        $net setDoNotTouch 1
+        lappend held_nets $net
+        if {$crossing_buffers < 3} {
+            if {[catch {$cell getName} cell_name]} {
+                set cell_name [get_full_name $cell]
+            }
+            set placed [[$block findInst $cell_name] getLocation]
+            puts "ECO: crossing buffer $cell_name at [expr {[lindex $placed 0] / double($dbu)}] [expr {[lindex $placed 1] / double($dbu)}] for a driver at [expr {[lindex $origin 1] / double($dbu)}] [expr {[lindex $origin 2] / double($dbu)}]"
+        }
+        incr crossing_buffers
+    }
+}
+puts "ECO: $crossing_buffers crossing buffers"
+
+# FANOUT OF ROUTED DRIVERS
+# Where a routed driver has no other copy of its signal to share, its net
+# can end with more loads than the kit's fanout limit of eight. Its added
+# loads then go behind one buffer at their centre, and the routed loads stay
+# as they were.
+set fanout_buffers 0
+foreach name [lsort [dict keys $::eco_touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
+        continue
+    }
+    set driver ""
+    set loads 0
+    set added {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+            set load [$iterm getInst]
+            if {![dict exists $::eco_start [$load getName]]} {
+                lappend added [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+                set point [$iterm getAvgXY]
+                set sum_x [expr {$sum_x + [lindex $point 1]}]
+                set sum_y [expr {$sum_y + [lindex $point 2]}]
+            }
+        }
+    }
+    if {$driver eq "" || ![dict exists $::eco_start [[$driver getInst] getName]]} {
+        continue
+    }
+    if {$loads > 8 && [llength $added] > 1} {
+        set count [llength $added]
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $added \
+            -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+            -buffer_name eco_fanout -net_name eco_fanout
+        $net setDoNotTouch 1
+        lappend held_nets $net
+        incr fanout_buffers
+    }
+}
+puts "ECO: $fanout_buffers buffers for the fanout of routed drivers"
+
+# PARASITICS AND MARGINS
+# The repair reads wires estimated from the placement. On the first layouts
+# of this ECO, the estimate from the incremental global routes read the
+# added paths up to 0.9 ns kinder than sign-off's extraction, and the
+# placement's estimate within 0.13 ns of it on all but a few paths, which it
+# read worse (runs/nse_top_eco.rst). Sizing aims at eco_size_margin, since a
+# resized added cell adds nothing; buffers and rebuilt logic only where
+# sizing leaves a path under eco_buffer_margin.
+set eco_size_margin 0.35
+set eco_buffer_margin 0.15
+estimate_parasitics -placement
+
+# Every other touched net of a routed driver is held as the patch left it
+# where the paths through its driver have eco_hold_above of slack or more:
+# repair_design would otherwise rebuild the buffering of the routed loads
+# too (the reset tree, whose paths have over 3 ns in func, and in shift mode
+# get test_mode's direct path from core_rst_n). Nets on paths with less are
+# left to repair, which may buffer the added loads apart from the routed
+# ones. The limits of all touched nets are reported after repair.
+set eco_hold_above 1.0
+set routed_driver_nets {}
+set routed_driver_free {}
+foreach name [lsort [dict keys $::eco_touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [dict exists $::eco_start [[$iterm getInst] getName]]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slack [get_property $pin slack_max]
+            if {$slack ne "INF" && $slack < $eco_hold_above} {
+                lappend routed_driver_free $name
+            } else {
+                $net setDoNotTouch 1
+                lappend held_nets $net
+                lappend routed_driver_nets $name
+            }
+        }
+    }
+}
+puts "ECO: [llength $routed_driver_nets] touched nets of routed drivers held,\
+    [llength $routed_driver_free] left to repair"
+
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $eco_size_margin -skip_buffering -skip_gate_cloning -skip_remap -verbose
+repair_timing -setup -setup_margin $eco_buffer_margin -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Shift mode, where test_mode passes the reset pins to the reset logic, and
 # for the hold of the chains through the new registers
 set ::env(SIGNOFF_MODE) shift
 read_sdc $::env(TOP_SDC)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3
+repair_timing -setup -setup_margin $eco_size_margin -skip_buffering -skip_gate_cloning -skip_remap -verbose
+repair_timing -setup -setup_margin $eco_buffer_margin -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
