@@ -4,9 +4,10 @@ Release 1.1 ECO of the routed top
 Release 1.1 adds the sweep-energy registers to release 1.0's routed top as a
 functional ECO. The start is release 1.0's ``5_route.odb`` of the top, built
 from this checkout by ``make top-final``. The figures below are from
-``make eco-final THREADS=8`` and ``signoff run signoff/nse_top_eco.toml
---only slack,electrical,frozen,goals`` on the files of the commit that adds
-this record.
+``make eco-route eco-final THREADS=8`` and ``signoff run
+signoff/nse_top_eco.toml --only parasitics,slack,electrical,frozen`` on the
+files of commit ``59e68c0``; the whole sign-off run of release 1.1 is in
+``release_1.1.rst``.
 
 How the patch is found
 ----------------------
@@ -26,7 +27,13 @@ from text dumps of both netlists.
   signatures of 65,536 random patterns, and by structure (through buffers,
   inverter pairs, sizes and swapped symmetric pins) where a signature shows
   too few ones or zeros to tell functions apart.
-- Routed gates left without loads are removed (27).
+- A routed net is reused only where a copy of it is driven within 600 um
+  of the register group that its cone feeds; farther, its gate is added
+  again beside the group (43 nets, mostly inverted accumulator bits and
+  the compare's terms). Constant pins join routed tie cells with room
+  within 60 um (41 pins), and a net with room counts the loads that the
+  patch gives it.
+- Routed gates left without loads are removed (11).
 - The patched connectivity is written before any placement and proved equal
   to the patched synthesis. A point that differs was matched by a signature
   that random patterns could not tell apart, so the next round rebuilds it
@@ -39,8 +46,9 @@ patch let synthesis merge the new read data into the response multiplexer
 and the new decode into the APB transfer control; the patch then rebuilt
 866 gates and removed 462. With release 1.0's response word and transfer
 terms kept as nets (``(* keep *)``) and the new terms ORed after them, it
-adds 558 gates (with the flops, ties, clock gates and clock buffers, 738
-cells) and removes 27. The new compare was first built as a 32-stage
+added 558 gates (with the flops, ties, clock gates and clock buffers, 738
+cells) and removed 27; with the rules above it adds 601 gates, 776 cells in
+all, and removes 11. The new compare was first built as a 32-stage
 ripple, which missed the period by 10.5 ns once placed; a bound of 3.0 ns on
 it for the ECO's synthesis (``flow/constraints/nse_top_eco.sdc``) took its
 depth from 34 to 13 gates.
@@ -49,38 +57,92 @@ The ECO round
 -------------
 
 ``flow/nse_top/eco.tcl`` clears fill in 10 um bins round every added cell,
-applies the patch, places the new registers in two groups (the running
-record beside the energy accumulator, the published values beside the
-response register) and their logic at the mean of its neighbours, and
-legalizes with every start cell locked. The two clock gates take their clock
-from the tree nets of the accumulator's and the response register's own
-gates (one and two loads before), and their registers hang on 22 buffers in
-clusters of eight. The new scan flops join chain 18 at the links nearest
-each group, which grows from 2,217 to 2,355 flops.
+applies the patch and legalizes with every start cell locked.
 
-Repair then runs with every start cell and untouched net held by dont_touch
-and every start cell and fill cell locked, then incremental global routing,
-detailed routing, antenna repair and fill. Setup is repaired in both modes,
-since in shift mode ``test_mode`` passes the reset pins to the new APB
-decode, and hold in both.
+- Registers: the published values (69 flops) sit by the register file's
+  response data, which reads them, and the running record (69 flops) 150 um
+  below them in the same channel between the SRAM columns
+  (``flow/nse_top/eco_groups.toml``). Only the 32 bits of the sweep's energy
+  then cross the die from the accumulator, about 2.2 mm.
+- Gates settle at the mean of their neighbours; a gate whose outputs reach
+  only one group's registers stays in that group's area, and one whose
+  outputs reach only one routed cell (the new terms ORed into the response
+  register) stays within 15 um of it: 463 of the 601 gates.
+- Clock: the two clock gates take their clock from the tree nets of the
+  eigenvalue list's gate and of the response register's gate, and their
+  registers hang on 22 buffers in clusters of eight. The new scan flops join
+  chain 18 at the links nearest each group, which grows from 2,217 to 2,355
+  flops.
+
+Repair then runs with every start cell locked and dont_touch:
+
+- A routed net whose added loads lie over 400 um from its driver drives them
+  through one ``buf_8`` beside the driver (71 nets: the accumulator bits, the
+  sweep count's decode and the APB decode terms), and a routed net that the
+  patch takes over the fanout limit keeps its routed loads and drives the
+  added ones through one buffer (2 nets).
+- Every other touched net of a routed driver is held where the paths
+  through the driver have 1 ns of slack or more (194 nets, the reset tree
+  among them); 43 are left to repair.
+- The repair reads placement estimates: sizing aims at 0.35 ns of setup
+  slack, buffers and rebuilt logic at 0.15 ns, in func and then in shift
+  mode, and hold at the flow's 0.15 ns.
+- Then incremental global and detailed routing of the touched nets, antenna
+  repair and fill.
 
 =============================== ============ ============
 Figure                          Before       After
 =============================== ============ ============
-Worst setup, global route (ns)  -4.50        +0.79
-Worst hold, global route (ns)   +0.14        +0.14
-Cells added                     738 (patch)  1,330
+Worst setup, global route (ns)  -0.90        +0.51
+Worst hold, global route (ns)   +0.14        +0.12
+Cells added                     776 (patch)  871
 Start cells moved               0            0
-Detailed-route violations       812          0
-Antenna violations              0            0
+Detailed-route violations       1,090        0
+Antenna violations              18 (global)  0
 =============================== ============ ============
 
-Sign-off's timing on the result (``--only slack,electrical``) passes in both
-modes at the three corners: setup +0.089 ns, hold +0.094 ns, and slew,
-capacitance, fanout and port buffers clean.
+Sign-off's check on the result passes: setup +0.093 ns and hold +0.090 ns
+over both modes and three corners (the worst setup is release 1.0's tile
+output path; the worst ECO endpoint is ``resp_rdata[5]`` at +0.191 ns),
+electrical (slew, capacitance, fanout, port buffers) and frozen.
 
-What failed on the way
-----------------------
+How the repair was brought under the goals
+------------------------------------------
+
+The first layout that passed sign-off's timing (commit ``30d05d4``) added
+1,330 cells and rerouted 2,098 nets, against goals of 900 and 1,500. Each
+change below was judged on the ECO round's cell count and then on sign-off's
+slack, electrical and frozen checks of the result.
+
+- Record group beside the accumulator, published values by the register
+  file: 69 nets crossed 2.3 mm between the groups, and the mean placement
+  strung the compare and the publish gates along the way. Moving the
+  record by the register file and confining each group's cone to its area
+  took the cells from 1,330 to 1,245; rebuilding the far reused nets beside
+  the group, to 1,119.
+- The remaining repair was mostly repair_design on the 32 accumulator nets
+  (two to four buffers each) and setup repair to the flow's 0.6 ns margin.
+  One ``buf_8`` beside each routed driver, sizing before buffering and a
+  0.3 ns buffer margin on global-route estimates gave 925; holding the
+  touched routed nets, so that repair_design no longer rebuilt the reset
+  tree (which then needed 40 buffers of shift-mode repair), gave 883 and
+  1,481 nets rerouted, with both goals met.
+- That layout failed sign-off's setup by 0.384 ns on 35 record endpoints:
+  a held routed ``nand4_1`` of the sweep count's decode drove 107 fF to
+  the record group, which the global-route estimate in the ECO round had
+  read as fast. Against sign-off's extraction of that layout, the
+  global-route estimate read the added paths up to 0.9 ns kinder, and the
+  placement estimate within 0.13 ns on all but a few paths, which it read
+  worse. The repair now reads placement estimates, holds only nets on paths
+  with 1 ns of slack, and buffers added loads from 400 um instead of 600:
+  one step with a 0.35 ns hold threshold failed by 0.318 ns on
+  ``resp_rdata[5]``, where the new OR stood 150 um from the register, and
+  one with the 1 ns threshold by 0.231 ns on the record; keeping the OR
+  beside its register and the crossing buffers from 400 um closed both
+  (this record).
+
+Other failures on the way
+-------------------------
 
 - The first ECO round tapped the port net of ``core_clk`` for both new
   clock gates, because the nearest net of the clock's tree was taken, and
@@ -96,78 +158,22 @@ What failed on the way
   from ``core_rst_n`` to ``pslverr``, which the ECO round had not repaired.
 - Repair moved 474 start and fill cells to make room for its buffers, 18 of
   them logic cells (frozen placement failed). Start cells and fill are now
-  locked during repair, which took the cells added from 1,275 to 1,330.
+  locked during repair.
+- An APB address buffer ended with nine loads (the patch's four added to
+  its five), which sign-off's fanout check failed; such nets now keep the
+  added loads behind one buffer.
 
 Frozen check and goals
 ----------------------
 
 ::
 
-    OPEN  frozen   4 of 5 items passed
-          fail placement: 11 changes: _21715_ (removed), _41217_ (removed), ...
-    fail cells_added: 1330 (at most 900)
-    fail nets_rerouted: 2098 (at most 1500)
-    cells_moved: 0 (at most 0)
+    PASS  frozen   6 of 6 items passed
+    cells_added 871, cells_removed 11, cells_resized 0, cells_moved 0,
+    nets_rerouted 1467
 
 Pins, pin order, outline and ports are unchanged, and no start cell is moved
 or resized. The 11 placement changes are the gates removed as dead logic,
-which the configuration now lists under ``except`` with their reason. The
-fill cells that were taken out are not counted. Two goals are missed and
-stand in ``signoff/pending``:
-
-- Cells added: the patch adds 738 cells and repair 592 more, mostly buffers
-  on the 69 nets that cross between the two register groups (about 2.3 mm),
-  on the compare and on the rebuilt APB decode.
-- Nets rerouted: the repair buffers split the long nets, and the router
-  moves neighbours of the touched nets.
-
-Own checks on the ECO layout
-----------------------------
-
-On ``build/eco/final/nse_top.v`` with the tile's signed-off netlist:
-
-- the four-state reset check passes on the patched RTL and on the netlist;
-- the scan check shifts through all 20 chains, chain 18 at 2,355 flops. With
-  the chain's length given as 2,354 it fails: ``scan chain 18: FAIL, 2354
-  flops expected, the pattern comes out after 2355``.
-
-Sign-off checks of the ECO level
---------------------------------
-
-``signoff run signoff/nse_top_eco.toml --only lock,design,bench,equiv,rtl,
-structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,
-corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,
-levels,goals`` on the same layout passed 24 checks and left goals open::
-
-    PASS  equiv        6 of 6 items passed
-    PASS  rtl          7 of 7 items passed
-    PASS  frozen       6 of 6 items passed
-    PASS  slack        45 of 45 items passed
-    PASS  routing      5 of 5 items passed
-    OPEN  goals        4 of 6 items passed
-    figures: power_mw=119.93 setup_slack_ns=0.088623 hold_slack_ns=0.094419
-    SIGNOFF PARTIAL nse_top_eco (not signed off): 24 passed; open: goals;
-      not run: coverage, mutants, gatesim, size, drc, lvs, rebuilt, faults, record
-
-A second part, ``--only size,lvs,gatesim,coverage,mutants``, passed all
-five: LVS 12 of 12 items (19 minutes), gate-level simulation 22 of 22,
-mutants and coverage. A third part, ``--only drc`` from a scratch copy of the configuration with
-``[decks] extra_rules = false``, passed in about 21 minutes; sign-off notes
-that the kit's extra rules and density were not checked then. DRC with the
-extra rules, as the configuration asks, ``rebuilt``, ``faults`` and
-``record`` have not run on the ECO level.
-
-Flat timing of the tile's and the ECO top's signed-off netlists and
-parasitics (``make flat-timing`` with the ECO's files) passes: setup
-+0.095 ns and hold +0.174 ns at the slow corner, setup +1.693 ns and hold
-+0.075 ns at the fast one, CORDIC A +0.464 ns and B +0.379 ns in each of the
-four tiles, as in release 1.0. The hand-off views of the ECO top
-(``make views-eco``) pass the pin check (274 ports) and the timing check
-(6 mode and corner cases, 34 port groups, every one within 0.020 ns).
-
-Not run yet
------------
-
-A whole sign-off run of the ECO level with ``--record``, and with it the
-kit's DRC with its extra rules, and the release record. The checks of the
-last paragraph ran as parts, not as one whole run.
+which the configuration lists under ``except`` with their reason. The fill
+cells that were taken out are not counted. Both size goals are met:
+871 cells added (at most 900) and 1,467 nets rerouted (at most 1,500).
