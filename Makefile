@@ -6,7 +6,7 @@ TOP_DESIGN := design.json
 
 export TMPDIR ?= /tmp
 
-.PHONY: all model cases cases-check bench bench-tile bench-top bench-eco eco-source signoff-eco signoff-release-1.0 own-checks-tile own-checks-eco mutants early early-tile early-top \
+.PHONY: eco-picture all model cases cases-check bench bench-tile bench-top bench-eco eco-source signoff-eco signoff-release-1.0 own-checks-tile own-checks-eco mutants early early-tile early-top \
         ci signoff signoff-tile signoff-top own-checks help
 
 all: help
@@ -80,6 +80,17 @@ bench-eco: $(ECO_SOURCE)/applied
 	signoff run signoff/nse_top_eco.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench-eco
 
 -include tools/eco.mk
+
+# The register-file channel of the ECO top, with the cells that the ECO added
+# in red (runs/nse_top_eco.png), drawn with KLayout's Python module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ECO_PICTURE := $(ECO_WORK)/nse_top_eco.png
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL)/nse_top.gds scripts/eco_picture.py
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO_FINAL)/nse_top.def $(ECO_REPORTS)/eco_cells.txt $@ \
+		900 1050 1600 2250 $(filter-out %tech.lef,$(TOP_LEFS))
 
 # EARLY SIGN-OFF
 early: early-tile early-top

@@ -1,0 +1,81 @@
+"""Picture of the ECO: the placed cells of a DEF as boxes, the cells that
+the ECO added in red, the SRAMs and tiles outlined, over an area of the die.
+
+Usage: eco_picture.py DEF CELLS.txt OUT.png X0 Y0 X1 Y1 [LEF ...]
+CELLS.txt lists the added cells, one name first on each line (the ECO
+round's eco_cells.txt). Cell sizes come from the LEFs' SIZE statements.
+"""
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def main():
+    def_path, cells_path, out_path = sys.argv[1:4]
+    x0, y0, x1, y1 = (float(value) for value in sys.argv[4:8])
+    sizes = {}
+    for lef in sys.argv[8:]:
+        macro = None
+        for line in open(lef):
+            fields = line.split()
+            if len(fields) >= 2 and fields[0] == "MACRO":
+                macro = fields[1]
+            elif macro and len(fields) >= 4 and fields[0] == "SIZE":
+                sizes[macro] = (float(fields[1]), float(fields[3]))
+    if not sizes:
+        raise SystemExit("eco_picture: no SIZE in the LEFs")
+    added = {line.split()[0] for line in open(cells_path) if line.strip()}
+    if not added:
+        raise SystemExit("eco_picture: no added cells listed")
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("TOP")
+    layers = {name: layout.layer(index, 0) for index, name in enumerate(["cell", "added", "macro"], 1)}
+    units = 1000
+    text = open(def_path).read()
+    units_match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if units_match:
+        units = int(units_match.group(1))
+    body = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+    pattern = re.compile(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
+    found = drawn = 0
+    for name, master, x, y, orient in pattern.findall(body):
+        found += 1
+        if master not in sizes or "FILL" in master.upper() or "fill" in master or "decap" in master:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = int(x) / units, int(y) / units
+        if left > x1 or left + width < x0 or bottom > y1 or bottom + height < y0:
+            continue
+        kind = "added" if name.replace("\\", "") in added or name in added else (
+            "macro" if width > 50 or height > 50 else "cell")
+        top.shapes(layers[kind]).insert(db.DBox(left, bottom, left + width, bottom + height))
+        drawn += 1
+    if not found:
+        raise SystemExit("eco_picture: no placed component in the DEF")
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    index = view.add_layout(layout, False) if hasattr(view, "add_layout") else view.show_layout(layout, False)
+    view.max_hier()
+    for kind, colour in (("cell", 0xc8c8c8), ("added", 0xd00000), ("macro", 0x3060c0)):
+        props = lay.LayerPropertiesNode()
+        props.source = f"{layout.get_info(layers[kind]).layer}/0@1"
+        props.fill_color = colour
+        props.frame_color = colour
+        props.dither_pattern = 0 if kind != "macro" else 1
+        view.insert_layer(view.end_layers(), props)
+    view.zoom_box(db.DBox(x0, y0, x1, y1))
+    width_px = 1000
+    height_px = int(width_px * (y1 - y0) / (x1 - x0))
+    view.save_image(out_path, width_px, height_px)
+    print(f"eco_picture: {drawn} cells drawn, {len(added)} listed as added, {out_path}")
+
+
+main()
