@@ -464,11 +464,11 @@ RV-9      passed: top bench core_reset
 RV-10     passed: model schedule estimate
 DR-21     passed: patched top bench runs workload and telemetry; scan
           check through chain 18 (2,355 flops); the ECO level's sign-off
-          clocks and electrical checks, run in parts, not in one whole run
+          clocks and electrical checks in the whole run of release 1.1
 DR-22     passed: patched top bench run threshold
 DR-23     passed: patched top bench run telemetry
 DR-24     passed: ``make eco-patch`` proved the patched connectivity
           equal in round 3; the ECO level's sign-off equiv and rtl
-          checks, run in parts, not in one whole run
+          checks in the whole run of release 1.1
 RR-5      passed: ``make views-check`` on release 1.0's layouts
 ========= ================================================================

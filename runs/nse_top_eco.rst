@@ -177,3 +177,28 @@ or resized. The 11 placement changes are the gates removed as dead logic,
 which the configuration lists under ``except`` with their reason. The fill
 cells that were taken out are not counted. Both size goals are met:
 871 cells added (at most 900) and 1,467 nets rerouted (at most 1,500).
+
+Sign-off and own checks of the ECO level
+----------------------------------------
+
+In the clean clone of commit ``e331c40`` (``runs/release_1.1.rst``), the ECO
+round gave the same layout, 871 cells added. The whole run with
+``--record`` passed 31 checks, DRC with the kit's extra rules among them
+(102 minutes), and wrote the level's 17 figures to ``runs/signoff.csv``
+(excerpt in ``nse_top_eco_signoff.txt``):
+
+- slack: setup +0.093 ns, hold +0.090 ns over both modes and three corners;
+- frozen: pins, pin order, outline, ports and placement unchanged but for the
+  11 removed gates; cells_added 871, cells_moved 0, nets_rerouted 1,467;
+- goals: all six pass; power 119.8 mW, static IR drop 1.27 mV;
+- equiv and rtl against the resynthesized patched RTL, LVS, gate-level
+  simulation, coverage and mutants (26 of 30, 17 of 20 control) pass.
+
+The own checks on the same layout pass: the four-state reset check on the
+patched RTL and on the ECO netlist; the scan check through all 20 chains,
+chain 18 at 2,355 flops; and flat timing of the tile's and the ECO top's
+signed-off netlists and parasitics, setup +0.099 ns and hold +0.174 ns at
+the slow corner, setup +1.693 ns and hold +0.074 ns at the fast one, CORDIC
+A +0.464 ns and B +0.379 ns in each of the four tiles. The ECO top's
+hand-off views (``make views-eco``) pass the pin check (274 ports) and the
+timing check (6 mode and corner cases, 34 port groups, within 0.020 ns).

@@ -25,3 +25,4 @@ nse_top_views,top,signoff,0.093,,0.088,18,0,,8f88d0a,top on the tile's views fro
 nse_tile_signoff,tile,signoff,0.297,0.000,0.056,0,0,299539,8f88d0a,make signoff in a clean clone: whole run --record SIGNOFF PASS (28 passed)
 nse_top_signoff,top,signoff,0.093,0.000,0.088,13,0,807850,8f88d0a,make signoff in a clean clone: whole run --record SIGNOFF PASS (30 passed); flat +0.099/+0.082
 nse_top_eco,top,signoff,0.089,0.000,0.094,,0,828010,30d05d4,release 1.1 ECO of 1.0's routed top: 24 checks pass in parts (drc lvs gatesim mutants not in them); goals cells_added 1330 and nets_rerouted 2098 missed; flat +0.095/+0.075
+nse_top_eco_signoff,top,signoff,0.093,0.000,0.090,,0,822981,e331c40,release 1.1: make signoff in a clean clone: whole run --record SIGNOFF PASS (31 passed); 871 cells added; 1467 nets rerouted; flat +0.099/+0.074

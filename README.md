@@ -15,94 +15,61 @@ file.
 *The routed top, 3458.88 x 2305.80 um: four tiles along the south edge, three
 SRAM stacks above them (`runs/nse_top_congestion.rst`).*
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `8f88d0a`. `make signoff` from a clean clone of it
-gave SIGNOFF PASS at both levels in whole runs with `--record`, the own
-checks passed on the same layouts, `make views` built every hand-off view,
-and `signoff run --release` passed at both levels (`runs/release_1.0.rst`).
-
-## Release 1.1, in progress
+Release 1.1 is commit `e331c40`. `make signoff` from a clean clone of it
+rebuilt release 1.0's levels, applied the ECO and gave SIGNOFF PASS at the
+tile and at the ECO top in whole runs with `--record` (the kit's extra DRC
+rules in), the own checks passed on the same layouts, the hand-off views of
+both levels were built and checked, and `signoff run --release` passed at
+both levels (`runs/release_1.1.rst`).
 
 Release 1.1 adds the sweep-energy registers LAST_ENERGY (0x02C) and
 MIN_ENERGY (0x030) and the RESULT fields MIN_SWEEP and CONVERGED (the
-interface, Registers). It is made as a functional ECO of release 1.0's
-routed top; the tile does not change. `rtl/`, `tb/` and the flow of release
-1.0 are unchanged, so `make top-final` still builds release 1.0. The RTL and
-bench changes are the patch `eco/release_1.1.patch`, which `make eco-source`
-applies to a copy in `build/eco/src`.
+interface, Registers). It is a functional ECO of release 1.0's routed top;
+the tile does not change. `rtl/`, `tb/` and the flow of release 1.0 are
+unchanged, and the RTL and bench changes are the patch
+`eco/release_1.1.patch`, which `make eco-source` applies to a copy in
+`build/eco/src`. The ECO adds 871 cells (at most 900) and reroutes 1,467
+nets (at most 1,500), moves no start cell, and joins its 138 scan flops to
+chain 18, now 2,355 flops (`runs/nse_top_eco.rst`).
 
-What has been run, on the files of commit `30d05d4`:
+![Register-file channel of the ECO top](runs/nse_top_eco.png)
 
-- `make bench-eco`: the patched bench passes its 11 runs on the patched RTL
-  (25 s), and fails every run on release 1.0's RTL. `make bench-top` still
-  passes on release 1.0. A mutant run of the patched bench caught 26 of 30.
-- `make cases-check` and `make model`: the model gives the new figures bit
-  for bit, and every release 1.0 case file is unchanged.
-- `make eco-patch`: the checker's difference of the routed netlist and the
-  patched synthesis gives 82 differing points, all in the APB register file,
-  plus the 32 response-data bits that read the new registers. The patch was
-  proved equal to the patched synthesis before layout in round 3.
-- `make eco-final`: 738 cells added by the patch, 1,330 after repair of the
-  ECO's own cells and nets, 11 dead gates removed, no start cell moved,
-  detailed routing with no violation and no antenna violation. The 138 new
-  scan flops join chain 18, which grows from 2,217 to 2,355 flops
-  (`runs/nse_top_eco.rst`).
-- `signoff run signoff/nse_top_eco.toml --only slack,electrical,frozen,goals`:
-  slack passes in both modes at every corner (setup +0.089 ns, hold
-  +0.094 ns), electrical passes; pins, pin order, outline and ports are
-  unchanged and no start cell moved; cells_added 1,330 (at most 900) and
-  nets_rerouted 2,098 (at most 1,500) are missed and stand in
-  `signoff/pending`.
-- The own reset check (patched RTL and ECO netlist) and scan check (20
-  chains, chain 18 at 2,355) pass on the ECO layout.
-- `signoff run signoff/nse_top_eco.toml --only` with every check but
-  coverage, mutants, gatesim, size, drc, lvs, rebuilt, faults and record:
-  24 checks pass (equiv, rtl, frozen, slack, routing, power 119.9 mW among
-  them), goals stay open; a second part passes size, LVS, gatesim,
-  coverage and mutants, and DRC passes without the kit's extra rules (a
-  scratch copy of the configuration); DRC with the extra rules has not run
-  on the ECO level. Flat timing of the ECO layout passes (+0.095 ns
-  setup, +0.075 ns hold), and the ECO top's hand-off views pass their pin
-  and timing checks.
+*The channel between the SRAM columns of the ECO top, 900 to 1600 um by
+1050 to 2250 um, with the cells that the ECO added in red: the published
+values above, the running record below (`make eco-picture`).*
 
-Open for release 1.1 (not signed off):
-
-- A whole sign-off run of the ECO level with `--record`, with the kit's DRC
-  and its extra rules, has not been run, nor the release record; the checks
-  above ran as parts.
-- The goals cells_added and nets_rerouted of the ECO level are missed (see
-  `signoff/pending`).
-- CI applies the patch and runs the patched bench (`make bench-eco`); it
-  passed from a clean clone of `cce8b7d` in 10 min 49 s.
-
-`make signoff` now targets release 1.1 (the tile and the ECO top);
-`make signoff-release-1.0` signs off release 1.0's own top.
+Release 1.0 is commit `8f88d0a` (`runs/release_1.0.rst`). It is still
+built from this checkout: `make top-final` lays out its top, and
+`make signoff-release-1.0` signs it off.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of commit `8f88d0a` (`make signoff`
-in a clean clone, `runs/release_1.0.rst`), bench figures from those runs'
-bench checks, and flat timing from the own checks on the same layouts.
+Figures are from the whole sign-off runs of `make signoff` in a clean clone
+of release 1.1, commit `e331c40` (`runs/release_1.1.rst`): the tile and the
+ECO top. Bench figures come from those runs' bench checks, flat timing from
+the own checks on the same layouts.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup, top, all modes and corners | 7.5 ns | +0.093 ns slack | top sign-off |
-| hold, top | 0 | +0.088 ns slack | top sign-off |
-| setup, flat over both levels | 7.5 ns | +0.099 (hold +0.082) ns slack | own checks, flat timing |
+| core_clk setup, top, all modes and corners | 7.5 ns | +0.093 ns slack | ECO top sign-off |
+| hold, top | 0 | +0.090 ns slack | ECO top sign-off |
+| setup, flat over both levels | 7.5 ns | +0.099 (hold +0.074) ns slack | own checks, flat timing |
 | core_clk setup / hold, tile | 7.5 ns / 0 | +0.297 / +0.056 ns | tile sign-off |
 | angle-solver loops, flat, each of four instances (A / B) | one cycle, no exception | +0.464 / +0.379 ns in every instance | own checks, flat timing |
 | angle-solve latency, scaled to 16 micro-rotations | 20 cycles | 18.3 (16 cycles at 14) | tile sign-off, bench |
-| full update (8 sweeps, rank 4, 128 beams) | 36,000 cycles | 32,160 | top sign-off, bench (workload) |
-| east port latency | 4 cycles | 4 | top sign-off, bench (workload) |
+| full update (8 sweeps, rank 4, 128 beams) | 36,000 cycles | 32,160 | ECO top sign-off, bench (workload) |
+| east port latency | 4 cycles | 4 | ECO top sign-off, bench (workload) |
 | tile size (planned size; the size check allows 1.5 times) | 34,000 cells | 20,227 cells | tile sign-off |
-| top's own size (planned size) | 26,000 cells | 26,957 cells | top sign-off |
-| die area, tile / top | 506,000 / 7,990,000 um2 | 505,009 / 7,975,487 um2 | sign-off goals |
+| top's own size (planned size) | 26,000 cells | 27,631 cells (26,957 in release 1.0) | ECO top sign-off |
+| die area, tile / top | 506,000 / 7,990,000 um2 | 505,009 / 7,975,486 um2 | sign-off goals |
 | static IR drop, tile / top | 1% / 2% | 0.415 mV (0.03%) / 1.27 mV (0.11%) | sign-off ir |
+| ECO: cells added / start cells moved / nets rerouted | 900 / 0 / 1,500 (goals) | 871 / 0 / 1,467 | ECO top sign-off, frozen and goals |
 | DRC (with the kit's extra rules), LVS, antennas | clean | clean at both levels | sign-off |
-| power, top with four tiles | | 119.5 mW | top sign-off, power |
-| global route overflow after the clock tree, top | none | 13 tracks on 12 gcell edges | `runs/nse_top_congestion.rst` |
-| scan chains | full scan | 20 chains, all shifted through | own checks |
+| power, top with four tiles | | 119.8 mW | ECO top sign-off, power |
+| global route overflow after the clock tree, top | none | 13 tracks on 12 gcell edges (release 1.0) | `runs/nse_top_congestion.rst` |
+| scan chains | full scan | 20 chains, all shifted through (chain 18 at 2,355) | own checks |
 | mutants caught, tile / top | per the limits | pass / 26 of 30 (26 needed), 17 of 20 control | sign-off mutants |
 
 ## RTL freeze
@@ -117,12 +84,18 @@ report, a review finding or a failing test, written in its commit message.
 
 Closed:
 
-- Both levels signed off: SIGNOFF PASS in whole runs with `--record` on the
-  layouts that `make signoff` builds from a clean clone of `8f88d0a`, with
-  the kit's extra DRC rules; `signoff/pending` is empty.
+- Release 1.1's levels signed off: SIGNOFF PASS in whole runs with
+  `--record` on the layouts that `make signoff` builds from a clean clone of
+  `e331c40` (the tile, 28 checks; the ECO top, 31 checks), with the kit's
+  extra DRC rules, and `--release` runs of both; `signoff/pending` is empty.
+  The ECO top's [frozen] check (placement, pins, pin order, outline, ports)
+  and its goals on cells added, cells moved and nets rerouted pass, and its
+  equiv and rtl checks prove the final netlist against the resynthesized
+  patched RTL.
 - Own checks on those layouts: flat timing with the loop slack of all four
   tiles, scan shift through all 20 chains, four-state reset.
-- Hand-off views of both levels in one folder a level (`make views`), with
+- Hand-off views of both levels in one folder a level (`make views`, and
+  `make views-eco` for release 1.1's top, whose pin and timing checks pass), with
   standalone SDCs by mode and corner that time exactly as the flow's
   constraints, corner parasitics, and models within 2.1% of the period of
   flat timing (`make views-check`, `doc/integration.rst`,
@@ -133,6 +106,11 @@ Closed:
 
 Open:
 
+- The ECO's margins to its goals are thin: 871 cells added of 900 and
+  1,467 nets rerouted of 1,500. The ECO round's settings (crossing buffers
+  from 400 um, nets held on paths with 1 ns of slack, repair on placement
+  estimates to 0.35 and 0.15 ns) were found on this layout
+  (`runs/nse_top_eco.rst`) and are not known to serve another ECO.
 - The top's setup margin is thin: +0.093 ns at sign-off, +0.099 ns flat,
   on paths from a tile output across the top to the vector feeder. The
   tile's output ports drive up to 155 fF of wire inside the tile.
@@ -161,17 +139,18 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the committed vectors against the model, runs the model's float
 check, the lock, design and bench checks of both levels and of release
-1.1's patched bench, coverage and mutants of both levels, the tile's flow through global placement with its checks and
-equivalence, the tile to GDS and views, the top through placement with its
-checks and equivalence, and the early sign-off of both levels. From a clean clone of
-commit `cce8b7d` with an empty `HOME`, `.ci/run` passed in 10 min 49 s on
-eight threads, while a sign-off run of the ECO level shared the machine.
+1.1's patched bench, coverage and mutants of both levels, the tile's flow
+through global placement with its checks and equivalence, the tile to GDS
+and views, the top through placement with its checks and equivalence, and
+the early sign-off of both levels. From a clean clone of commit `779b31f`
+with an empty `HOME`, `.ci/run` passed in 10 min 54 s on eight threads,
+while the whole sign-off of release 1.1 shared the machine.
 
 `make signoff` rebuilds release 1.0's levels from a clean checkout to GDS,
 applies the ECO, runs the whole sign-off of the released levels (the tile
 and the ECO top) with `--record`, then the own checks and the hand-off
-views; for release 1.0 it took 115 minutes on eight threads, most of it in
-the top's DRC decks, and it has not yet been run for release 1.1.
+views; for release 1.1 it took 124 minutes on eight threads, 102 of them in
+the ECO top's DRC decks (`runs/release_1.1.rst`).
 `make signoff-release-1.0` signs off release 1.0's own top as before. `make views-check` compares the
 views. `make help` lists the other targets.
 
