@@ -75,7 +75,10 @@ define handoff_views
 	$(STEP_END)
 endef
 
-views: views-tile views-top
+# Both releases: release 1.0's levels in build/handoff, release 1.1's top in
+# build/handoff/release_1.1 (views-eco in tools/eco.mk), whose ECO views are
+# written first where the ECO layout has none yet.
+views: views-tile views-top views-eco
 
 views-tile:
 	$(call handoff_views,nse_tile)
