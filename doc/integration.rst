@@ -16,7 +16,7 @@ checkout). ``make views-check`` then times the written SDCs against the
 flow's and compares the views with each other. The last run is in the run
 record Hand-off views. Nothing in these folders is committed.
 
-Release 1.1 changes only the top. ``make views-eco`` writes its views into
+Release 1.1 changes only the top. ``make views`` (or ``make views-eco`` alone) writes its views into
 ``build/handoff/release_1.1/nse_top``, with the same files as release 1.0's
 folder, and the tile's folder serves both releases.
 

@@ -94,8 +94,10 @@ Closed:
   patched RTL.
 - Own checks on those layouts: flat timing with the loop slack of all four
   tiles, scan shift through all 20 chains, four-state reset.
-- Hand-off views of both levels in one folder a level (`make views`, and
-  `make views-eco` for release 1.1's top, whose pin and timing checks pass), with
+- Hand-off views of both levels in one folder a level (`make views`, which
+  also writes release 1.1's top into `build/handoff/release_1.1`; its pin
+  and timing checks pass; after `make signoff`, release 1.0's top needs
+  `make top-views` first), with
   standalone SDCs by mode and corner that time exactly as the flow's
   constraints, corner parasitics, and models within 2.1% of the period of
   flat timing (`make views-check`, `doc/integration.rst`,
