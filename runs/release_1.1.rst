@@ -84,4 +84,7 @@ After the release commit
 
 Later commits changed no RTL, patch, constraint or layout setting. They hold
 the records of these runs, the ECO picture and its script (``make
-eco-picture``), and the README.
+eco-picture``), the README, and ``make views``, which now writes release
+1.1's top views too (``views-eco``, as ``make signoff`` did above); in the
+same clone, ``make top-views views`` then wrote all three folders in 3
+minutes.
