@@ -5,7 +5,9 @@ Release 1.1 is commit ``e331c40``: release 1.0's tile, and release 1.0's
 top with the sweep-energy telemetry added as a functional ECO of its routed
 database (``nse_top_eco.rst``). Both released levels were built from a clean
 clone of it and signed off in whole runs, the own checks passed on the same
-layouts, and the hand-off views were built and checked.
+layouts, the hand-off views were built, and the ECO top's passed their pin
+and timing checks (the tile's views check was not rerun; the tile is
+unchanged since release 1.0, whose check passed).
 
 What was run
 ------------

@@ -21,7 +21,8 @@ Release 1.1 is commit `e331c40`. `make signoff` from a clean clone of it
 rebuilt release 1.0's levels, applied the ECO and gave SIGNOFF PASS at the
 tile and at the ECO top in whole runs with `--record` (the kit's extra DRC
 rules in), the own checks passed on the same layouts, the hand-off views of
-both levels were built and checked, and `signoff run --release` passed at
+both levels were built and the ECO top's passed their pin and timing
+checks, and `signoff run --release` passed at
 both levels (`runs/release_1.1.rst`).
 
 Release 1.1 adds the sweep-energy registers LAST_ENERGY (0x02C) and
