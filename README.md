@@ -145,9 +145,10 @@ check, the lock, design and bench checks of both levels and of release
 1.1's patched bench, coverage and mutants of both levels, the tile's flow
 through global placement with its checks and equivalence, the tile to GDS
 and views, the top through placement with its checks and equivalence, and
-the early sign-off of both levels. From a clean clone of commit `779b31f`
-with an empty `HOME`, `.ci/run` passed in 10 min 54 s on eight threads,
-while the whole sign-off of release 1.1 shared the machine.
+the early sign-off of both levels. From a clean clone of commit `1a59315`
+with an empty `HOME`, `.ci/run` passed in 10 min 14 s on eight threads
+(and from `779b31f` in 10 min 54 s, while the whole sign-off of release 1.1
+shared the machine).
 
 `make signoff` rebuilds release 1.0's levels from a clean checkout to GDS,
 applies the ECO, runs the whole sign-off of the released levels (the tile
