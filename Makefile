@@ -60,16 +60,18 @@ mutants:
 	signoff run signoff/nse_tile.toml --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants-tile
 	signoff run signoff/nse_top.toml --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants-top
 
-# RELEASE 1.1 SOURCES
-# Release 1.1 is an ECO of release 1.0's routed top. rtl/ and tb/ stay as
-# released, and the patch is applied to a copy of them under build/eco/src.
-ECO_PATCH := eco/release_1.1.patch
+# ECO SOURCES
+# An ECO of the routed top leaves rtl/ and tb/ as released and applies its
+# patch (ECO_PATCH, given on the command line) to a copy of them under
+# build/eco/src.
+ECO_PATCH ?=
 ECO_SOURCE := $(BUILD_DIR)/eco/src
 STAMP_INPUTS_eco_source = $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/cells/*.v)
 
 eco-source: $(ECO_SOURCE)/applied
 
 $(ECO_SOURCE)/applied: $(STAMP_DIR)/eco_source.sha
+	@test -n "$(ECO_PATCH)" || { echo "eco-source: give the ECO's patch as ECO_PATCH"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb $(ECO_SOURCE)/
@@ -104,7 +106,7 @@ early-top: $(TOP_PLACED_DEF)
 # CI
 # The top's synthesis reads the tile's routed views and GDS, so CI takes the
 # tile to GDS (about two minutes) before it places the top.
-ci: cases-check model bench bench-eco mutants tile-ci tile-final tile-views-final top-ci early
+ci: cases-check model bench mutants tile-ci tile-final tile-views-final top-ci early
 
 # SIGN-OFF
 # Release 1.1: release 1.0's levels from their sources to GDS, the ECO of the

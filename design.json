@@ -35,6 +35,7 @@
     "rtl/nse_upload.sv",
     "rtl/nse_vector_feeder.sv",
     "rtl/nse_weight_port.sv",
+    "rtl/nse_energy_record.sv",
     "rtl/nse_top.sv"
   ],
   "inc": [],
@@ -83,7 +84,8 @@
       "+test=core_reset +seed=5",
       "+test=apb_reset +seed=6",
       "+test=both_resets +seed=7",
-      "+test=bist +seed=8"
+      "+test=bist +seed=8",
+      "+test=telemetry +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

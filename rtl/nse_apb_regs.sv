@@ -52,6 +52,10 @@ module nse_apb_regs
   logic        hit_max_rank;
   logic        hit_result;
   logic        hit_bist_result;
+  logic        hit_last_energy;
+  logic        hit_min_energy;
+  logic        hit_energy_result;
+  logic        launch_energy;
   logic        hit_eigenvalue;
   logic        hit_matrix;
   logic        hit_vector;
@@ -103,6 +107,8 @@ module nse_apb_regs
   assign hit_max_rank    = (word == 14'h008);
   assign hit_result      = (word == 14'h009);
   assign hit_bist_result = (word == 14'h00A);
+  assign hit_last_energy = (word == 14'h00B);
+  assign hit_min_energy  = (word == 14'h00C);
   assign hit_eigenvalue  = (word[13:4] == 10'h001);
   assign hit_matrix      = (paddr[15:10] == 6'b000100);
   assign hit_vector      = (paddr[15:10] == 6'b001000);
@@ -114,6 +120,7 @@ module nse_apb_regs
                    | hit_eigenvalue | hit_matrix | hit_vector | hit_weight;
   assign read_only = hit_id | hit_status | hit_result | hit_bist_result
                    | hit_eigenvalue | hit_vector | hit_weight;
+  assign hit_energy_result = hit_last_energy | hit_min_energy;
 
   assign several_commands = (pwdata[0] & pwdata[1]) | (pwdata[0] & pwdata[2]) | (pwdata[1] & pwdata[2]);
 
@@ -144,8 +151,13 @@ module nse_apb_regs
   // A transfer starts on psel alone, so a setup phase that falls in the last
   // cycle of a reset is still answered.
   assign access      = psel & ~pready & ~waiting;
-  assign launch      = access & hit_core & ~decode_error;
-  assign answer_now  = access & ~launch;
+
+  // LAST_ENERGY and MIN_ENERGY are outside the decode of the core's own
+  // window, which would answer them with an error. A read of them while the
+  // core is up goes to the core instead.
+  assign launch_energy = access & hit_energy_result & ~pwrite & ~core_down;
+  assign launch        = (access & hit_core & ~decode_error) | launch_energy;
+  assign answer_now    = access & ~launch;
   assign local_write = answer_now & pwrite & ~decode_error;
   assign finish      = waiting & (core_down | ack_pulse);
   assign respond     = answer_now | finish;

@@ -31,6 +31,10 @@ module nse_core_regs (
   input  logic [15:0][15:0]    result_eigenvalue,
   input  logic [15:0][3:0]     result_slot,
   input  logic                 result_copy,
+  input  logic [31:0]          result_last_energy,
+  input  logic [31:0]          result_min_energy,
+  input  logic [3:0]           result_min_sweep,
+  input  logic                 result_converged,
 
   // UPLOAD
   output logic                 arm,
@@ -106,6 +110,7 @@ module nse_core_regs (
   logic        answer_err;
   logic [31:0] answer_rdata;
   logic [31:0] register_rdata;
+  logic [31:0] energy_rdata;
   logic [31:0] status_word;
 
   // REQUEST
@@ -235,6 +240,22 @@ module nse_core_regs (
     end
   end
 
+  // The energy registers and the new RESULT fields read as words of their
+  // own, ORed into the response, where every other read gives 0 in their place.
+  always_comb begin
+    energy_rdata = 32'd0;
+    if (state == DECODE && !is_window && !is_control && !addr[4]) begin
+      if (addr[3:0] == 4'd9) begin
+        energy_rdata[11:8] = result_min_sweep;
+        energy_rdata[12]   = result_converged;
+      end else if (addr[3:0] == 4'd11) begin
+        energy_rdata = result_last_energy;
+      end else if (addr[3:0] == 4'd12) begin
+        energy_rdata = result_min_energy;
+      end
+    end
+  end
+
   // REQUEST SEQUENCE
   always_comb begin
     answer       = 1'b0;
@@ -317,7 +338,7 @@ module nse_core_regs (
   );
 
   always_ff @(posedge answer_clk) begin
-    resp_rdata <= answer_err ? 32'd0 : answer_rdata;
+    resp_rdata <= (answer_err ? 32'd0 : answer_rdata) | energy_rdata;
     resp_err   <= answer_err;
   end
 

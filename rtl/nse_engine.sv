@@ -21,6 +21,10 @@ module nse_engine
   output logic [15:0][15:0]    result_eigenvalue, // sorted, entry 0 largest
   output logic [15:0][3:0]     result_slot,
   output logic                 result_copy,      // V copy that holds the result (0 = X)
+  output logic [31:0]          result_last_energy,
+  output logic [31:0]          result_min_energy,
+  output logic [3:0]           result_min_sweep,
+  output logic                 result_converged,
 
   // TILES
   output logic [3:0]           tile_pivot_valid,
@@ -82,6 +86,10 @@ module nse_engine
   logic                eigen_enable;
   logic                energy_clear;
   logic                energy_below;
+  logic [31:0]         energy_sum;
+  logic                energy_compare;
+  logic [2:0]          compare_sweep;
+  logic                result_load;
   logic                vector_idle;
   logic                sort_done;
   logic                projection_start;
@@ -126,6 +134,9 @@ module nse_engine
     .result_sweeps        (result_sweeps),
     .result_steps         (result_steps),
     .result_copy          (result_copy),
+    .result_load          (result_load),
+    .energy_compare       (energy_compare),
+    .compare_sweep        (compare_sweep),
     .shift                (shift),
     .energy_threshold     (energy_threshold),
     .eigen_threshold      (eigen_threshold),
@@ -152,6 +163,23 @@ module nse_engine
     .rank                 (result_rank),
     .projection_start     (projection_start),
     .projection_done      (projection_done)
+  );
+
+  // SWEEP ENERGY RECORD
+  nse_energy_record u_energy_record (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .start         (start),
+    .compare       (energy_compare),
+    .compare_sweep (compare_sweep),
+    .energy        (energy_sum),
+    .below         (energy_below),
+    .result_load   (result_load),
+    .last_energy   (result_last_energy),
+    .min_energy    (result_min_energy),
+    .min_sweep     (result_min_sweep),
+    .converged     (result_converged)
   );
 
   // MATRIX FEEDER
@@ -280,6 +308,7 @@ module nse_engine
     .energy_element   (energy_element),
     .energy_threshold (energy_threshold),
     .energy_below     (energy_below),
+    .energy_sum       (energy_sum),
     .eb_read          (projection_read),
     .eb_bank          (projection_bank),
     .eb_addr          (projection_addr),

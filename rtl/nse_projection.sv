@@ -19,6 +19,7 @@ module nse_projection
   input  logic [31:0]          energy_element,
   input  logic [31:0]          energy_threshold,
   output logic                 energy_below,
+  output logic [31:0]          energy_sum,       // units of 2^-24, truncated
 
   // EIGENVECTOR READS
   output logic                 eb_read,
@@ -418,6 +419,9 @@ module nse_projection
   end
 
   assign energy_below = $unsigned(accumulator_re) < {1'b0, energy_threshold, 6'd0};
+
+  // A sweep's energy is below 2^38, so bit 38 is clear whenever it is compared.
+  assign energy_sum = accumulator_re[37:6];
 
   // ROUNDING
   function automatic logic [15:0] round_part(input logic signed [38:0] value, input logic alpha_scale);

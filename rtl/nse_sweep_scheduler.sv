@@ -17,6 +17,9 @@ module nse_sweep_scheduler
   output logic [3:0]  result_sweeps,
   output logic [15:0] result_steps,
   output logic        result_copy,
+  output logic        result_load,      // results are loaded at the next edge
+  output logic        energy_compare,   // the stop compare of a sweep
+  output logic [2:0]  compare_sweep,    // that sweep, 0 to 7
 
   // CONFIGURATION OF THE RUNNING UPDATE
   output logic [2:0]  shift,
@@ -116,6 +119,9 @@ module nse_sweep_scheduler
   end
 
   assign new_sweep_step_last = new_sweep_step == 4'(STEPS_PER_SWEEP - 1);
+
+  assign energy_compare = begin_step && new_sweep_step_last;
+  assign compare_sweep  = new_sweep;
 
   // STATE MACHINE
   always_ff @(posedge clk) begin
@@ -274,7 +280,6 @@ module nse_sweep_scheduler
 
   // RESULTS
   logic result_clock;
-  logic result_load;
 
   assign result_load = state == STEP && cycle == 8'(STEP_LAST) && last_step;
 

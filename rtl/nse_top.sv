@@ -81,6 +81,10 @@ module nse_top
   logic [15:0][15:0] result_eigenvalue;
   logic [15:0][3:0]  result_slot;
   logic              result_copy;
+  logic [31:0]       result_last_energy;
+  logic [31:0]       result_min_energy;
+  logic [3:0]        result_min_sweep;
+  logic              result_converged;
 
   logic [3:0]        tile_pivot_valid;
   logic [3:0]        tile_pivot_pair;
@@ -251,6 +255,10 @@ module nse_top
     .result_eigenvalue  (result_eigenvalue),
     .result_slot        (result_slot),
     .result_copy        (result_copy),
+    .result_last_energy (result_last_energy),
+    .result_min_energy  (result_min_energy),
+    .result_min_sweep   (result_min_sweep),
+    .result_converged   (result_converged),
     .arm                (arm),
     .armed              (armed),
     .upload_finished    (upload_finished),
@@ -371,6 +379,10 @@ module nse_top
     .result_eigenvalue    (result_eigenvalue),
     .result_slot          (result_slot),
     .result_copy          (result_copy),
+    .result_last_energy   (result_last_energy),
+    .result_min_energy    (result_min_energy),
+    .result_min_sweep     (result_min_sweep),
+    .result_converged     (result_converged),
     .tile_pivot_valid     (tile_pivot_valid),
     .tile_pivot_pair      (tile_pivot_pair),
     .tile_pivot_parity    (tile_pivot_parity),
