@@ -1,6 +1,8 @@
-# RELEASE 1.1 ECO
+# ECO OF THE ROUTED TOP
 # The patched RTL is synthesized as the top was, and its new and changed
-# registers' cones are joined to release 1.0's routed database on the router.
+# registers' cones are joined to the top's routed database on the router.
+# Release 1.1 was made so (commit e331c40); the next ECO is to use the
+# spare cells.
 # The ECO works in the flow variant eco of the top's flow folder, so that the
 # stock final stages write its report and GDS.
 ECO_WORK := $(BUILD_DIR)/eco
@@ -12,12 +14,11 @@ ECO_NETLIST := $(ECO_SYNTH)/nse_top.v
 .PHONY: eco-synth
 
 # SYNTHESIS
-# The same script as release 1.0's top, on the tile views that release 1.0
-# was built on, with release 1.0's constraints and a bound on the new compare
-# (flow/constraints/nse_top_eco.sdc).
+# The same script and constraints as the top, on the tile views that the
+# routed top was built on.
 eco-synth: $(ECO_NETLIST)
 
-ECO_SYNTH_SDC := flow/constraints/nse_top_eco.sdc
+ECO_SYNTH_SDC := $(TOP_SDC)
 
 $(ECO_NETLIST): $(ECO_SOURCE)/applied $(TOP_SDC) $(ECO_SYNTH_SDC) tools/synth.tcl $(TOP_NETLIST)
 	$(call synthesize,nse_top,$(ECO_RTL),$(ECO_SYNTH_SDC),nse_tile,$(TOP_MACRO_LIBS),core_rst_n apb_rst_n,$(ECO_SYNTH))
