@@ -23,6 +23,14 @@ output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The functional outputs are driven within 0.8 ns of the mean clock arrival,
+# as the top's paths from the tile outputs to the feeders need.
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 6.475]
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

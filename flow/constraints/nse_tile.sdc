@@ -65,3 +65,12 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
+
+# The top carries the tile's results across the die to the vector feeder, so
+# each functional output must leave the tile within 0.8 ns of the mean clock
+# arrival: 7.5 - 0.225 - 0.8 = 6.475 ns outside. This keeps the output
+# registers beside their pins, where a long wire inside the tile would slow
+# the register itself.
+if {$mode ne "shift"} {
+    set_output_delay {*}$outside -max 6.475 [get_ports out_*]
+}
