@@ -9,6 +9,7 @@ set mode $::env(SIGNOFF_MODE)
 
 read_liberty $::env([string toupper $corner]_LIB_FILES)
 read_db $::env(RESULTS_DIR)/$stage.odb
+set ::env(RC_CORNER) $corner
 source $::env(PLATFORM_DIR)/setRC.tcl
 switch -glob $stage {
     4_* { estimate_parasitics -placement }
