@@ -11,6 +11,7 @@ EQCHECK_BUDGET_S ?= 900
 KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 STDCELL_SLOW_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_TYP_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STDCELL_FAST_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TECH_LEF := $(KIT_DIR)/lef/sg13g2_tech.lef
 
 SELF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -52,6 +53,35 @@ extract_corners = mkdir -p $(4) && \
 	HANDOFF_DIR=$(abspath $(4)) $(OPENROAD_OPEN) -no_splash -no_init -threads $(THREADS) -exit scripts/handoff_extract.tcl \
 	> $(4)/extract.log 2>&1 || { tail -20 $(4)/extract.log; exit 1; }
 
+# FLOW PLATFORM
+# The flow reads the platform through links, with setRC.tcl replaced by one
+# line that sources flow/set_rc.tcl, so that every stage estimates wires at
+# each corner as sign-off extracts them.
+FLOW_PLATFORM := $(abspath $(BUILD_DIR))/platform/ihp-sg13g2
+
+$(FLOW_PLATFORM)/setRC.tcl: flow/set_rc.tcl
+	rm -rf $(FLOW_PLATFORM)
+	mkdir -p $(FLOW_PLATFORM)
+	for entry in $(KIT_DIR)/*; do ln -s $$entry $(FLOW_PLATFORM)/; done
+	rm $(FLOW_PLATFORM)/setRC.tcl
+	echo "source $(abspath flow/set_rc.tcl)" > $@
+
+# FINAL TIMING
+# $(call final_timing,NAME,DEF,LEFS,SLOW_LIBS,FAST_LIBS,SDC,FOLDER) times the
+# final layout in each mode at the slow and fast corner, one session each, on
+# the corner parasitics of extract_corners in FOLDER/parasitics, and writes
+# FOLDER/summary.txt. It runs in the open OpenROAD, whose timer reads port
+# budgets against a reference pin as sign-off's does: laypnr takes the pin's
+# early latency at the slow corner, about 0.2 ns short on the top's east port.
+final_timing = rm -f $(7)/summary.txt; \
+	for mode in func shift; do for corner in slow fast; do \
+	env SIGNOFF_MODE=$$mode FINAL_CORNER=$$corner FINAL_DEF=$(abspath $(2)) FINAL_LEFS="$(3)" \
+	FINAL_LIBS_slow="$(4)" FINAL_LIBS_fast="$(5)" FINAL_SDC=$(abspath $(6)) FINAL_DIR=$(abspath $(7)) \
+	FINAL_SPEF=$(abspath $(7))/parasitics/$(1)_$$corner.spef FINAL_SUMMARY=$(abspath $(7))/summary.txt \
+	$(OPENROAD_OPEN) -no_splash -no_init -threads $(THREADS) -exit flow/final_timing.tcl \
+	> $(7)/final_$${mode}_$$corner.log 2>&1 || { tail -20 $(7)/final_$${mode}_$$corner.log; exit 1; }; \
+	done; done; cat $(7)/summary.txt
+
 # CONTENT STAMPS
 # A stage depends on the stamp of its own source files. The stamp is
 # rewritten only when their content changes, so a checkout or a touch redoes
@@ -91,7 +121,7 @@ TILE_EQCHECK := $(TILE_WORK)/eqcheck
 # SIGNOFF_MODE empty, which gives the SDC's own mode for the flow.
 TILE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(abspath $(TILE_WORK)) FLOW_VARIANT=base \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) \
+	PLATFORM_DIR=$(FLOW_PLATFORM) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) \
 	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 TILE_FLOW = env SIGNOFF_MODE= $(TILE_MAKE)
 
@@ -101,14 +131,14 @@ tile_run = env SIGNOFF_MODE=$(1) $(TILE_MAKE) run OPENROAD_EXE=$(or $(4),$(PNR_E
 	RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) > $(TILE_WORK)/$(3).log 2>&1 \
 	|| { tail -40 $(TILE_WORK)/$(3).log; exit 1; }
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-views \
+.PHONY: tile-synth tile-floorplan tile-final-timing tile-global-place tile-place tile-timing tile-views \
 	tile-cts tile-global-route tile-route tile-final tile-views-final tile-picture \
 	tile-check-flow tile-check-floorplan tile-eqcheck tile-ci
 
 tile-synth: $(TILE_NETLIST)
 
 STAMP_INPUTS_tile-synth = $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
-STAMP_INPUTS_tile-floorplan = $(TILE_CONFIG) $(TILE_FLOORPLAN_HOOKS)
+STAMP_INPUTS_tile-floorplan = $(TILE_CONFIG) $(TILE_FLOORPLAN_HOOKS) flow/set_rc.tcl
 STAMP_INPUTS_tile-place = $(TILE_PLACE_HOOKS)
 STAMP_INPUTS_tile-cts = flow/nse_tile/cts.tcl
 STAMP_INPUTS_tile-global-route = flow/nse_tile/global_route.tcl
@@ -125,7 +155,7 @@ $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
 
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(STAMP_DIR)/tile-floorplan.sha
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(STAMP_DIR)/tile-floorplan.sha | $(FLOW_PLATFORM)/setRC.tcl
 	$(STEP_START); \
 	$(TILE_FLOW) do-1_synth do-floorplan > $(TILE_WORK)/floorplan.log 2>&1 \
 	|| { tail -40 $(TILE_WORK)/floorplan.log; exit 1; }; \
@@ -237,6 +267,18 @@ $(TILE_FINAL_VIEWS)/nse_tile.lef: $(TILE_RESULTS)/6_final.odb $(STAMP_DIR)/tile-
 	done; \
 	ls -l $(TILE_FINAL_VIEWS); \
 	$(STEP_END)
+
+# FINAL TIMING
+# The corner parasitics come from the open OpenROAD, which scales the
+# extracted capacitance per corner as sign-off does; laypnr has no adjust_rc.
+TILE_FINAL_TIMING := $(TILE_WORK)/final_timing
+
+tile-final-timing: $(TILE_FINAL_TIMING)/summary.txt
+
+$(TILE_FINAL_TIMING)/summary.txt: $(TILE_RESULTS)/6_final.odb flow/final_timing.tcl scripts/handoff_extract.tcl
+	$(call extract_corners,$(TILE_RESULTS)/6_final.def,$(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef,nse_tile,$(TILE_FINAL_TIMING)/parasitics)
+	$(call final_timing,nse_tile,$(TILE_RESULTS)/6_final.def,$(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef,\
+		$(STDCELL_SLOW_LIB),$(STDCELL_FAST_LIB),$(TILE_SDC),$(TILE_FINAL_TIMING))
 
 # PICTURE
 # Drawn by the open OpenROAD from the DEF, since laypnr draws none.

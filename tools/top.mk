@@ -7,7 +7,7 @@ TOP_FLOW_WORK := $(BUILD_DIR)/top_flow
 TOP_CONFIG := $(abspath flow/nse_top/config.mk)
 TOP_SDC := flow/constraints/nse_top.sdc
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/nse_top/,floorplan.tcl macros.tcl tapcell.tcl pdn.tcl) \
-	flow/nse_tile/scan_replace.tcl
+	flow/nse_tile/scan_replace.tcl flow/set_rc.tcl
 TOP_PLACE_HOOKS := $(addprefix flow/nse_top/,scan_stitch.tcl pins.tcl sram_registers.tcl place_repair.tcl \
 	report_placed.tcl picture.tcl)
 TOP_ROUTE_HOOKS := $(addprefix flow/nse_top/,route_layers.tcl tile_antennas.tcl shift_repair.tcl global_route.tcl)
@@ -38,7 +38,7 @@ TOP_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
 
 TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_FLOW_WORK)) FLOW_VARIANT=base \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
+	PLATFORM_DIR=$(FLOW_PLATFORM) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
 	TILE_VIEWS=$(TOP_TILE_COPY) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_FLOW = env SIGNOFF_MODE=func $(TOP_MAKE)
@@ -48,7 +48,7 @@ top_script = env SIGNOFF_MODE=$(1) $(TOP_MAKE) run \
 	RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) > $(TOP_WORK)/$(3).log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/$(3).log; exit 1; }
 
-.PHONY: top-synth top-floorplan top-place top-groute top-cts top-route top-final top-timing top-views top-picture \
+.PHONY: top-final-timing top-synth top-floorplan top-place top-groute top-cts top-route top-final top-timing top-views top-picture \
 	top-check-flow top-check-floorplan top-eqcheck top-ci
 
 # SYNTHESIS
@@ -84,7 +84,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 # grid. The pins are placed with the cells.
 top-floorplan: $(TOP_WORK)/floorplan.odb
 
-$(TOP_WORK)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS)
+$(TOP_WORK)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) | $(FLOW_PLATFORM)/setRC.tcl
 	$(STEP_START); \
 	$(TOP_FLOW) do-1_synth do-floorplan > $(TOP_WORK)/floorplan.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/floorplan.log; exit 1; }; \
@@ -177,6 +177,19 @@ top-timing: $(TOP_FINAL)/nse_top.gds flow/nse_top/report_final.tcl
 	$(call top_script,shift,flow/nse_top/report_final.tcl,report_final_shift)
 	cat $(TOP_REPORTS)/final_func_summary.txt $(TOP_REPORTS)/final_shift_summary.txt
 	cp $(TOP_REPORTS)/final_func.rpt $(TOP_REPORTS)/final_shift.rpt $(TOP_REPORTS)/final_*_summary.txt $(TOP_WORK)/
+
+# FINAL TIMING AT SIGN-OFF'S RC
+# Each mode at the slow and fast corner, one session each, on the corner
+# parasitics that the open OpenROAD extracts and scales as sign-off does.
+TOP_FINAL_TIMING := $(TOP_WORK)/final_timing
+
+top-final-timing: $(TOP_FINAL_TIMING)/summary.txt
+
+$(TOP_FINAL_TIMING)/summary.txt: $(TOP_FINAL)/nse_top.gds flow/final_timing.tcl scripts/handoff_extract.tcl
+	$(call extract_corners,$(TOP_FINAL)/nse_top.def,$(TOP_LEFS),nse_top,$(TOP_FINAL_TIMING)/parasitics)
+	$(call final_timing,nse_top,$(TOP_FINAL)/nse_top.def,$(TOP_LEFS),\
+		$(call top_view_libs,slow_1p08V_125C,slow_1p08V_125C,slow),\
+		$(call top_view_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast),$(TOP_SDC),$(TOP_FINAL_TIMING))
 
 # HAND-OFF VIEWS
 # LEF and a Liberty timing model a corner from the final layout, each corner
