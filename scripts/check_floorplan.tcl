@@ -29,8 +29,14 @@
 #   scan_through               pairs of block instance and the chains below
 #                              scan_first_chain that pass through it, the
 #                              block's chain j on the j-th of them
+#   scan_through_clock         clock of the top flops that follow a block's
+#                              chain, whose lengths then count with that clock
+#   scan_block_logs            pairs of block cell and its stitch log or
+#                              chain file, for the lengths of its chains
 #   scan_length_spread         longest minus shortest chain of one clock, in
-#                              flops
+#                              flops, blocks' parts included
+#   scan_longest               pairs of clock and the most flops a chain of
+#                              it may hold, blocks' parts included
 #   scan_mean_hop_um           mean distance between flops that follow each
 #                              other on a chain
 set misses 0
@@ -267,7 +273,8 @@ pass "signal layers $lowest_layer to $highest_layer ($wired nets routed)"
 # scan_out[k]. Buffers and inverters that repair put on the way are followed,
 # and so is a block's own chain, from its scan_in[j] pin to its scan_out[j].
 # The order of the flops is held to the placement by the mean distance
-# between flops that follow each other.
+# between flops that follow each other. Spare flops (spare_*) belong to no
+# chain.
 proc passes_through {inst} {
     set inputs 0
     set outputs 0
@@ -330,15 +337,75 @@ proc first_stage {flop} {
     expr {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"}
 }
 
+# A flop's clock is the input port that its clock pin leads back to, through
+# buffers, inverters and the CLK pin of clock gates. Each net is looked at
+# once, since a clock net before the tree can hold thousands of pins.
+set net_clocks [dict create]
+proc clock_of {flop} {
+    set pin [$flop findITerm CLK]
+    if {$pin eq "NULL"} {
+        return ""
+    }
+    set net [$pin getNet]
+    set path {}
+    set clock ""
+    while {$net ne "NULL" && [llength $path] < 64} {
+        if {[dict exists $::net_clocks $net]} {
+            set clock [dict get $::net_clocks $net]
+            break
+        }
+        lappend path $net
+        set next NULL
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                set clock [$port getName]
+            }
+        }
+        if {$clock ne ""} {
+            break
+        }
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal]} {
+                continue
+            }
+            set driver [$pin getInst]
+            set input [$driver findITerm CLK]
+            if {$input eq "NULL"} {
+                set inputs [lmap term [$driver getITerms] {
+                    if {![$term isInputSignal]} continue
+                    set term
+                }]
+                if {[llength $inputs] == 1} {
+                    set input [lindex $inputs 0]
+                }
+            }
+            if {$input ne "NULL"} {
+                set next [$input getNet]
+            }
+        }
+        set net $next
+    }
+    foreach net $path {
+        dict set ::net_clocks $net $clock
+    }
+    return $clock
+}
+
+proc flop_count {count} {
+    expr {$count == 1 ? "1 flop" : "$count flops"}
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
         lappend scan_flops [$inst getName]
     }
 }
 
-# Chains below scan_first_chain pass through blocks, as scan_through lists.
-foreach {name default} {scan_first_chain 0 scan_through {} scan_chain_clocks {}} {
+# Chains below scan_first_chain pass through blocks, as scan_through lists,
+# and then through top flops of scan_through_clock, if that is set.
+foreach {name default} {scan_first_chain 0 scan_through {} scan_chain_clocks {} scan_through_clock ""
+        scan_block_logs {} scan_longest {}} {
     if {![info exists $name]} {
         set $name $default
     }
@@ -349,6 +416,29 @@ foreach {instance chains} $scan_through {
     foreach chain $chains {
         dict set through $chain [list $instance $bit]
         incr bit
+    }
+}
+
+# A block's own chain lengths, keyed by its cell, from its stitch log
+# ("Scan: chain J has N flops") or its chain file ("chain J clock C length N").
+set block_lengths [dict create]
+foreach {cell path} $scan_block_logs {
+    if {![file exists $path]} {
+        miss "no chain lengths of $cell: $path does not exist"
+        continue
+    }
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^Scan: chain ([0-9]+) has ([0-9]+) flops} $line -> bit count]
+                || [regexp {^chain ([0-9]+) clock \S+ length ([0-9]+)} $line -> bit count]} {
+            dict set block_lengths $cell $bit $count
+        }
+    }
+    close $file
+    if {![dict exists $block_lengths $cell]} {
+        miss "no chain lengths of $cell in $path"
+    } else {
+        pass "chains of $cell hold [join [dict values [dict get $block_lengths $cell]]] flops ($path)"
     }
 }
 
@@ -387,12 +477,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {[llength $block_stages]} {
             lassign [lindex $block_stages 0] kind inst bit
             set crossing "[$inst getName]/scan_in\[$bit\]"
+            if {[llength $flops]} {
+                miss "chain $chain puts [flop_count [llength $flops]] of the top ahead of $crossing"
+            }
             if {[dict exists $crossed $crossing]} {
                 miss "chain $chain enters $crossing, which chain [dict get $crossed $crossing] entered"
                 break
             }
             dict set crossed $crossing $chain
-            lappend blocks [list [$inst getName] $bit]
+            lappend blocks [list $inst $bit]
             set previous ""
             set out [$inst findITerm "scan_out\[$bit\]"]
             if {$out eq "NULL" || [$out getNet] eq "NULL"} {
@@ -410,6 +503,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {[dict exists $on_chain [$flop getName]]} {
             miss "flop [$flop getName] is on two chains or twice on one"
             break
+        }
+        if {[string match spare_* [$flop getName]]} {
+            miss "spare flop [$flop getName] is on chain $chain"
         }
         dict set on_chain [$flop getName] $chain
         if {$previous ne ""} {
@@ -432,36 +528,84 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$mean_hop > $scan_mean_hop_um} {
         miss [format "chain %d has a mean hop of %.1f um, target at most %.1f" $chain $mean_hop $scan_mean_hop_um]
     }
-    set path [join [lmap crossing $blocks { format "%s chain %d" {*}$crossing }] ", "]
+
+    # Clock of the chain's top flops, and its length with the block's part
+    set path [join [lmap crossing $blocks { format "%s chain %d" [[lindex $crossing 0] getName] [lindex $crossing 1] }] ", "]
+    set total [llength $flops]
+    set block_part 0
     if {$own} {
         if {[llength $blocks]} {
             miss "chain $chain passes through $path, target the top's flops alone"
         }
         set clock [lindex $scan_chain_clocks [expr {$chain - $scan_first_chain}]]
-        dict lappend lengths $clock [llength $flops]
-    } elseif {$blocks ne [list [dict get $through $chain]]} {
-        miss "chain $chain passes through '$path', target [join [dict get $through $chain] { chain }]"
+    } else {
+        lassign [dict get $through $chain] instance bit
+        if {[llength $blocks] != 1 || [[lindex $blocks 0 0] getName] ne $instance || [lindex $blocks 0 1] != $bit} {
+            miss "chain $chain passes through '$path', target $instance chain $bit"
+        } elseif {[dict size $block_lengths]} {
+            set cell [[[lindex $blocks 0 0] getMaster] getName]
+            if {[dict exists $block_lengths $cell $bit]} {
+                set block_part [dict get $block_lengths $cell $bit]
+                incr total $block_part
+            } else {
+                miss "chain $chain: no length of $cell chain $bit"
+            }
+        }
+        set clock $scan_through_clock
     }
+    if {$clock ne ""} {
+        set others [lmap flop $flops {
+            if {[clock_of $flop] eq $clock} continue
+            set flop
+        }]
+        if {[llength $others]} {
+            set example [lindex $others 0]
+            miss "chain $chain has [flop_count [llength $others]] not on $clock, such as [$example getName] on '[clock_of $example]'"
+        }
+    }
+    if {$own || $clock ne ""} {
+        dict lappend lengths $clock $total
+    }
+
+    set on_clock [expr {$clock eq "" ? "" : " on $clock"}]
     if {$::misses == $before && $own} {
-        pass [format "chain %d: %d flops from scan_in\[%d\] to %s, mean hop %.1f um" \
-            $chain [llength $flops] $chain $end $mean_hop]
+        pass [format "chain %d: %d flops%s from scan_in\[%d\] to %s, mean hop %.1f um" \
+            $chain [llength $flops] $on_clock $chain $end $mean_hop]
     } elseif {$::misses == $before} {
-        set own_flops [expr {[llength $flops] ? ", [llength $flops] flops of the top" : ""}]
-        pass "chain $chain: from scan_in\[$chain\] through $path to $end$own_flops"
+        set length_text [expr {$block_part ? " ($block_part flops)" : ""}]
+        pass [format "chain %d: from scan_in\[%d\] through %s%s and %d flops of the top%s to %s, %d in all, mean hop %.1f um" \
+            $chain $chain $path $length_text [llength $flops] $on_clock $end $total $mean_hop]
     }
 }
 if {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
     miss "more scan inputs than $chain_count chains"
 }
-set stray [expr {[llength $scan_flops] - [dict size $on_chain]}]
+set stray [llength [lmap name $scan_flops {
+    if {[dict exists $on_chain $name]} continue
+    set name
+}]]
 if {$stray} {
     miss "$stray of [llength $scan_flops] scan flops are on no chain"
 }
 
-# Lengths are compared among the chains of one clock.
+# Lengths are compared among the chains of one clock, blocks' parts included.
 dict for {clock counts} $lengths {
-    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > $scan_length_spread} {
+    set longest [tcl::mathfunc::max {*}$counts]
+    if {[info exists scan_length_spread] && $longest - [tcl::mathfunc::min {*}$counts] > $scan_length_spread} {
         miss "chain lengths $counts [expr {$clock eq "" ? "" : "on $clock "}]differ by more than $scan_length_spread"
+    }
+}
+foreach {clock most} $scan_longest {
+    if {![dict exists $lengths $clock]} {
+        miss "no chain on $clock to hold to at most $most flops"
+        continue
+    }
+    set counts [dict get $lengths $clock]
+    set longest [tcl::mathfunc::max {*}$counts]
+    if {$longest > $most} {
+        miss "the longest chain on $clock has $longest flops, target at most $most"
+    } else {
+        pass "[llength $counts] chains on $clock, $longest flops at most, target at most $most"
     }
 }
 

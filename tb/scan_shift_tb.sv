@@ -81,9 +81,13 @@ module scan_shift_tb;
   end
 
   // PATTERNS
-  int   length  [CHAINS];
-  bit   pattern [CHAINS][MAX_CYCLES];
-  logic seen    [CHAINS][MAX_CYCLES];
+  // A top chain through a tile holds the tile's chain (block_length) and
+  // then the top's own flops (length).
+  int   length       [CHAINS];
+  int   block_length [CHAINS];
+  int   total        [CHAINS];
+  bit   pattern      [CHAINS][MAX_CYCLES];
+  logic seen         [CHAINS][MAX_CYCLES];
   int   cycles;
   int   seed;
 
@@ -109,7 +113,9 @@ module scan_shift_tb;
     void'($urandom(seed));
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) length[chain] = 0;
-      if (length[chain] > longest) longest = length[chain];
+      if (!$value$plusargs($sformatf("block_length%0d=%%d", chain), block_length[chain])) block_length[chain] = 0;
+      total[chain] = length[chain] + block_length[chain];
+      if (total[chain] > longest) longest = total[chain];
     end
     cycles = longest + MARGIN;
     if (cycles > MAX_CYCLES) $fatal(1, "scan check: chains longer than %0d cycles", MAX_CYCLES - MARGIN);
@@ -133,18 +139,21 @@ module scan_shift_tb;
     // Over MARGIN random bits a pattern matches at one delay only, so a
     // chain one flop short or long fails here.
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int wrong;
-      int found;
+      int    wrong;
+      int    found;
+      string parts;
       wrong = 0;
-      for (int t = length[chain]; t < cycles; t++) begin
-        if (seen[chain][t] !== logic'(pattern[chain][t - length[chain]])) wrong++;
+      parts = block_length[chain] > 0
+            ? $sformatf(" (%0d in the tile, %0d in the top)", block_length[chain], length[chain]) : "";
+      for (int t = total[chain]; t < cycles; t++) begin
+        if (seen[chain][t] !== logic'(pattern[chain][t - total[chain]])) wrong++;
       end
-      if (length[chain] > 0 && wrong == 0) begin
-        $display("scan chain %0d: %0d flops ok", chain, length[chain]);
+      if (total[chain] > 0 && wrong == 0) begin
+        $display("scan chain %0d: %0d flops ok%s", chain, total[chain], parts);
       end else begin
         found = delay_of(chain);
         $display("scan chain %0d: FAIL, %s, %s", chain,
-                 length[chain] > 0 ? $sformatf("%0d flops expected", length[chain]) : "no length given",
+                 total[chain] > 0 ? $sformatf("%0d flops expected%s", total[chain], parts) : "no length given",
                  found < 0 ? "the pattern never comes out" : $sformatf("the pattern comes out after %0d", found));
         failures++;
       end

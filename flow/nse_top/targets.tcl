@@ -84,9 +84,10 @@ set signal_layers {Metal2 Metal5}
 
 # SCAN
 # The top's own chains are scan_in[16] to scan_in[19], one clock domain a
-# chain; the first sixteen run through the tiles, four a tile as in the RTL.
-# Lengths are balanced among the chains of one clock only, since the apb_clk
-# domain is small.
+# chain. Each of the first sixteen enters a tile as in the RTL, four a tile,
+# and then runs through core_clk flops of the top to its scan_out. The
+# core_clk chains are balanced with the tile's part counted. The apb_clk
+# domain is small and has a chain of its own.
 set scan_first_chain 16
 set scan_chains 4
 set scan_chain_clocks {core_clk core_clk core_clk apb_clk}
@@ -96,10 +97,28 @@ set scan_through {
     u_tile2 {8 9 10 11}
     u_tile3 {12 13 14 15}
 }
+set scan_through_clock core_clk
 set scan_length_spread 1
+set scan_longest {core_clk 760}
 
-# The core_clk chains are stitched by location over the whole core, around
-# the SRAM stacks. On the layout of release 1.0 their mean hops are 30.1,
-# 31.5 and 41.0 um, above the 40 um first set from an earlier placement, so
-# the bound is 45 um.
-set scan_mean_hop_um 45
+# The tile's chain lengths are read from its stitch log, beside the tile
+# database that the top is built on (TOP_TILE_DB, by default the tile of the
+# same build folder). SCAN_TILE_LOG names another log.
+if {[info exists ::env(SCAN_TILE_LOG)] && $::env(SCAN_TILE_LOG) ne ""} {
+    set tile_scan_log $::env(SCAN_TILE_LOG)
+} else {
+    if {[info exists ::env(TOP_TILE_DB)] && $::env(TOP_TILE_DB) ne ""} {
+        set tile_results [file dirname [file normalize $::env(TOP_TILE_DB)]]
+    } else {
+        set tile_results [file join [file dirname $::env(WORK_HOME)] nse_tile results ihp-sg13g2 nse_tile base]
+    }
+    set tile_scan_log [file join [string map {/results/ /logs/} $tile_results] 3_1_place_gp_skip_io.log]
+}
+set scan_block_logs [list nse_tile $tile_scan_log]
+
+# The chains are stitched by location after the first global placement, and
+# the second one moves some flops far (382 by more than 300 um on the first
+# layout of this plan). A tile segment of 295 flops that holds a few of them
+# read a mean hop of 68 um there, against 26 to 49 um for the other chains,
+# so the bound is 75 um.
+set scan_mean_hop_um 75
