@@ -21,34 +21,65 @@ for netlist in "$@"; do
 done
 
 # CHAIN LENGTHS
-# The stitch step logs each chain as "Scan: chain K has N flops, from
-# scan_in[P] ...", and lengths are keyed by P. The top passes scan_in[4t+k]
-# straight to scan_in[k] of u_tile<t>, so those chains take the tile's lengths.
-chains() {
-    if [ ! -f "$1" ]; then
-        echo "scan check: no stitch log $1" >&2
-        return
-    fi
-    sed -n 's/^Scan: chain [0-9]* has \([0-9]*\) flops, from scan_in\[\([0-9]*\)\].*/\2 \1/p' "$1"
-}
+# The stitch steps log each chain as "Scan: chain K has N flops, from
+# scan_in[P] ...". At the top, a chain through a tile goes on with ", M in
+# u_tileT chain J and S in the top": the tile's chain J, whose length comes
+# from the tile's own log and must be M, then S flops of the top. A top chain
+# below 16 without such a line passes straight through u_tile<P/4> as its
+# chain P%4, as in the RTL.
+declare -A tile_length own_length block_length
+while read -r line; do
+    [[ $line =~ ^Scan:\ chain\ ([0-9]+)\ has\ ([0-9]+)\ flops,\ from\ scan_in\[([0-9]+)\] ]] \
+        || fail "unparsed line in ${SCAN_TILE_LOG:-}: $line"
+    tile_length[${BASH_REMATCH[3]}]=${BASH_REMATCH[2]}
+done < <(grep '^Scan: chain ' "${SCAN_TILE_LOG:-/nonexistent}" 2>/dev/null)
+[ ${#tile_length[@]} -gt 0 ] || fail "no chain lengths in the tile's stitch log '${SCAN_TILE_LOG:-}'"
+
+if [ "$level" = nse_top ]; then
+    while read -r line; do
+        [[ $line =~ ^Scan:\ chain\ ([0-9]+)\ has\ ([0-9]+)\ flops,\ from\ scan_in\[([0-9]+)\] ]] \
+            || fail "unparsed line in ${SCAN_TOP_LOG:-}: $line"
+        bit=${BASH_REMATCH[3]}
+        total=${BASH_REMATCH[2]}
+        if [[ $line =~ ,\ ([0-9]+)\ in\ u_tile[0-9]+\ chain\ ([0-9]+)\ and\ ([0-9]+)\ in\ the\ top ]]; then
+            part=${BASH_REMATCH[1]}
+            chain=${BASH_REMATCH[2]}
+            segment=${BASH_REMATCH[3]}
+            [ -n "${tile_length[$chain]:-}" ] || fail "chain $bit runs through tile chain $chain, which the tile's log does not give"
+            [ "${tile_length[$chain]}" -eq "$part" ] \
+                || fail "chain $bit was stitched on a tile chain of $part flops, the tile's log gives ${tile_length[$chain]}"
+            [ $((part + segment)) -eq "$total" ] || fail "chain $bit: $part and $segment flops do not make $total"
+            block_length[$bit]=$part
+            own_length[$bit]=$segment
+        else
+            own_length[$bit]=$total
+        fi
+    done < <(grep '^Scan: chain ' "${SCAN_TOP_LOG:-/nonexistent}" 2>/dev/null)
+    [ ${#own_length[@]} -gt 0 ] || fail "no chain lengths in the top's stitch log '${SCAN_TOP_LOG:-}'"
+    for tile in 0 1 2 3; do
+        for chain in "${!tile_length[@]}"; do
+            bit=$((4 * tile + chain))
+            [ -n "${block_length[$bit]:-}" ] && continue
+            [ -z "${own_length[$bit]:-}" ] || fail "chain $bit has no tile part in ${SCAN_TOP_LOG}"
+            block_length[$bit]=${tile_length[$chain]}
+            own_length[$bit]=0
+        done
+    done
+else
+    for chain in "${!tile_length[@]}"; do
+        own_length[$chain]=${tile_length[$chain]}
+    done
+fi
 
 lengths=()
+for bit in "${!own_length[@]}"; do
+    lengths+=("+length$bit=${own_length[$bit]}")
+done
+for bit in "${!block_length[@]}"; do
+    lengths+=("+block_length$bit=${block_length[$bit]}")
+done
 defines=()
-while read -r bit count; do
-    if [ "$level" = nse_top ]; then
-        for tile in 0 1 2 3; do
-            lengths+=("+length$((4 * tile + bit))=$count")
-        done
-    else
-        lengths+=("+length$bit=$count")
-    fi
-done < <(chains "${SCAN_TILE_LOG:-}")
-if [ "$level" = nse_top ]; then
-    defines=(-DSCAN_TOP)
-    while read -r bit count; do
-        lengths+=("+length$bit=$count")
-    done < <(chains "${SCAN_TOP_LOG:-}")
-fi
+[ "$level" = nse_top ] && defines=(-DSCAN_TOP)
 
 # SHIFT
 timeout 1800 "$sim" sim -nospecify -DFUNCTIONAL "${defines[@]}" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
