@@ -21,6 +21,8 @@ help:
 	@echo "make early        early sign-off of both levels"
 	@echo "make ci           everything CI runs"
 	@echo "make signoff      release 1.1 from a clean checkout: both levels to GDS, the ECO, the full sign-off"
+	@echo "make release-1.0  release 1.0's own make signoff, in a work tree of 8f88d0a under build/releases"
+	@echo "make release-1.1  release 1.1's own make signoff, in a work tree of e331c40 under build/releases"
 
 include tools/flow.mk
 include tools/top.mk
@@ -148,3 +150,33 @@ own-checks:
 	$(MAKE) scan-check LEVEL=nse_tile CHECK_LAYOUT=signoff
 	$(MAKE) scan-check LEVEL=nse_top CHECK_LAYOUT=signoff
 	$(MAKE) flat-timing CHECK_LAYOUT=signoff
+
+# EARLIER RELEASES
+# Each release is built and signed off by its own Makefile, in a git work tree
+# of its commit. A work tree that is already there is reused only if it is
+# checked out at that commit, and it is not cleaned, so make redoes there only
+# what is out of date.
+RELEASES_DIR := $(BUILD_DIR)/releases
+RELEASE_COMMIT_1.0 := 8f88d0a
+RELEASE_COMMIT_1.1 := e331c40
+
+.PHONY: release-1.0 release-1.1
+
+release-1.0 release-1.1: release-%:
+	@commit=$$(git rev-parse --verify --quiet $(RELEASE_COMMIT_$*)^{commit}) \
+		|| { echo "release-$*: commit $(RELEASE_COMMIT_$*) is not in this repository"; exit 1; }; \
+	tree=$(RELEASES_DIR)/$*; \
+	if [ ! -e $$tree ]; then \
+		echo "git worktree add --detach $$tree $(RELEASE_COMMIT_$*)"; \
+		git worktree add --detach $$tree $$commit || exit 1; \
+	else \
+		top=$$(git -C $$tree rev-parse --show-toplevel 2>/dev/null); \
+		head=$$(git -C $$tree rev-parse --verify --quiet HEAD 2>/dev/null); \
+		if [ "$$top" != "$$(cd $$tree && pwd -P)" ]; then \
+			echo "release-$*: $$tree exists and is not a git work tree; move it aside"; exit 1; \
+		elif [ "$$head" != "$$commit" ]; then \
+			echo "release-$*: $$tree is a work tree at $$(git rev-parse --short $$head), not at $(RELEASE_COMMIT_$*); move it aside"; exit 1; \
+		fi; \
+		echo "release-$*: reusing the work tree $$tree at $(RELEASE_COMMIT_$*)"; \
+	fi
+	$(MAKE) -C $(RELEASES_DIR)/$* signoff THREADS=$(THREADS)
