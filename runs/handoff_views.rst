@@ -88,12 +88,13 @@ Results
 
 Each level, mode and corner is timed on the hand-off DEF and SPEF, one
 corner a session, once with the flow's SDC and once with the hand-off SDC.
-The check compares the worst setup and hold slack of the whole design and of
-every port group (see Port groups below), and each figure must agree within
-20 ps. The table gives the slack with the flow's SDC in ns, and the largest
-difference from the hand-off SDC in the row. It is the func mode of the
-generated ``build/handoff/work/slack_table.rst``, whose shift rows agree to
-0.0 ps as well.
+The check compares the worst setup and hold slack of the whole design and
+the slack of every port (see Port groups and Port by port below), and each
+figure must agree within 20 ps. The table gives the worst slack of each group
+with the flow's SDC in ns, and the largest difference from the hand-off SDC
+in the row. It is the func mode of the generated
+``build/handoff/work/slack_table.rst``, whose shift rows agree to 0.0 ps as
+well.
 
 ======== ===== ========== === ======== ========== ======= ======= ========= ====== ====== =========
 Level    Mode  Group      Dir Clock    Setup slow typ     fast    Hold slow typ    fast   Diff (ps)
@@ -215,6 +216,69 @@ worst slack of each port group  ``out_*`` +3.038 / +2.538,              failed
                                 ``scan_*`` out +3.503 / +3.003
 =============================== ======================================= ========
 
+Port by port
+~~~~~~~~~~~~
+
+The check by group still compared only the worst port of each group, so a
+budget changed on a port that does not bind its group went unseen. The
+timing session now prints the setup and hold slack of every port by mode,
+corner and budget clock, together with the port's group, and the comparison
+holds each of these figures to the same 20 ps. A port or a figure that only
+one SDC reports fails as before. Faults are printed once for each group,
+clock and check, with the number of ports that fail and the worst of them.
+The table by group is kept, with the largest difference of any port in the
+group, and a second table lists the largest port differences. The run takes
+as long as before, because each port was already searched alone.
+
+We ran the new check on release 1.1's tile, built by ``make release-1.1``
+in ``build/releases/1.1`` (commit ``e331c40``). The views were written into
+a build folder of their own from that work tree's layout, views and SDC,
+since the main line's tile SDC has changed since release 1.1::
+
+    R=build/releases/1.1
+    V="BUILD_DIR=build/views-1.1 HANDOFF_CHECK_LEVELS=nse_tile THREADS=4 \
+       TILE_RESULTS=$PWD/$R/build/nse_tile/results/ihp-sg13g2/nse_tile/base \
+       TILE_FINAL_VIEWS=$R/build/nse_tile/views_final TILE_SDC=$R/flow/constraints/nse_tile.sdc"
+    make views-tile $V
+    make views-check-pins views-check-timing $V
+
+The views took about 10 s and both checks passed in 6 s, with the same table by
+group as above::
+
+    PINS PASS nse_tile: 213 ports (142 in, 71 out) agree in the LEF and the slow, typ, fast Liberty
+    HANDOFF TIMING PASS: 6 mode and corner cases, 212 ports, 2520 port figures within 0.020 ns, largest difference 0.0 ps
+
+For the bad input we raised the output budget of ``out_pair_valid`` alone
+from 3.0 to 3.2 ns in a copy of the func slow SDC. The port has +3.305 ns of
+setup slack there, against +3.038 ns at ``out_pair_xq[26]``, the worst of
+``out_*``, so the raised port still does not bind its group::
+
+    H=build/views-1.1/handoff
+    mkdir -p $H/work/bad_sdc/nse_tile
+    cp $H/nse_tile/nse_tile_*_*.sdc $H/work/bad_sdc/nse_tile/
+    F=$H/work/bad_sdc/nse_tile/nse_tile_func_slow.sdc
+    grep -o '^set_output_delay 3\.000000 .* -max -add_delay -reference_pin \[get_pins {[^}]*}\]' $F \
+        | sed 's/^set_output_delay 3\.000000/set_output_delay 3.200000/; s/$/ [get_ports {out_pair_valid}]/' >> $F
+    make views-check-timing $V HANDOFF_CHECK_SDC_DIR=$H/work/bad_sdc
+
+The check by group, run on the same files with the scripts of the previous
+commit, passed with ``out_*`` at +3.038 ns for both SDCs. The new check
+failed in 5 s, and its table of differences held that one figure::
+
+    HANDOFF TIMING FAIL nse_tile func slow out_* out core_clk setup: 1 of 67 ports more than 0.020 ns apart, worst out_pair_valid: flow's +3.305, hand-off +3.105, 0.200 ns apart
+
+=============================== ======================================= ========
+Check on the raised port copy   Compared at func slow (flow / hand-off) Result
+=============================== ======================================= ========
+worst slack of each port group  ``out_*`` +3.038 / +3.038               passed
+slack of each port              ``out_pair_valid`` +3.305 / +3.105      failed
+=============================== ======================================= ========
+
+Slack files edited by hand also failed, with a port dropped with one SDC, a
+hold figure dropped with one SDC, a port under another clock and a line cut
+short. The top was not run with the new check, and ``views-check-model`` was
+not run on these views.
+
 Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -263,6 +327,9 @@ Checks seen to fail
   the input budget raised from 3.0 to 3.5 ns failed by 0.500 ns. With the
   output budget raised by 0.5 ns instead, the check by port group failed on
   both output groups (see Port groups).
+- Timing, port by port: release 1.1's tile with the output budget of
+  ``out_pair_valid`` alone raised by 0.2 ns failed by 0.200 ns on that port,
+  where the check by group passed (see Port by port).
 - Timing: with ``scan_*`` left out of the tile's groups, the session stopped
   (``port scan_in[0] is in no group of HANDOFF_PORT_GROUPS``). Slack files
   edited by hand, with a line cut short, a group dropped with one SDC, a
@@ -284,10 +351,9 @@ Not compared
   the top's folder.
 - Liberty at the typical and fast corners was not compared with flat timing,
   and no hold arcs were compared.
-- Within a group only the worst port is compared, so a budget changed on
-  one port that does not bind its group is not seen.
+- The check port by port has run on the tile only. The top was last
+  compared by group, on release 1.1's ECO top.
 - The crossings of the top's SDC were checked only through the whole
-  design's worst slack, and the resets through their group, not path by
-  path.
+  design's worst slack, and the resets by port, not path by path.
 - The slow and fast SPEF follow sign-off's scaling by construction; only
   the typical one was compared with sign-off's file.

@@ -83,17 +83,18 @@ foreach pattern $patterns {
     }
 }
 
-# WORST SLACK BY GROUP
+# SLACK BY PORT
 # Each port is searched alone, and a path is filed under the clock of the
 # port's own budget: the launch clock at an input, the capture clock at an
-# output.
+# output. The group is printed with each port for the summary by group.
 foreach pattern $patterns {
     foreach direction {in out} {
         if {![dict exists $members $pattern,$direction]} {
             continue
         }
-        set worst {}
         foreach port [dict get $members $pattern,$direction] {
+            set port_name [get_full_name $port]
+            set worst {}
             foreach side {max min} {
                 if {$direction eq "in"} {
                     set paths [find_timing_paths -from $port -path_delay $side]
@@ -104,27 +105,26 @@ foreach pattern $patterns {
                     set clock [get_property $path [expr {$direction eq "in" ? "startpoint_clock" : "endpoint_clock"}]]
                     set clock_name [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
                     set slack [get_property $path slack]
-                    if {![dict exists $worst $clock_name $side] || $slack < [lindex [dict get $worst $clock_name $side] 0]} {
-                        dict set worst $clock_name $side [list $slack [get_full_name $port]]
+                    if {![dict exists $worst $clock_name $side] || $slack < [dict get $worst $clock_name $side]} {
+                        dict set worst $clock_name $side $slack
                     }
                 }
             }
-        }
-        if {![dict size $worst]} {
-            puts "PORT $name $mode $corner $label $pattern $direction - setup none - hold none -"
-            continue
-        }
-        foreach clock_name [lsort [dict keys $worst]] {
-            set figures {}
-            foreach side {max min} {
-                if {[dict exists $worst $clock_name $side]} {
-                    lassign [dict get $worst $clock_name $side] slack port_name
-                    lappend figures [format %.4f $slack] $port_name
-                } else {
-                    lappend figures none -
-                }
+            if {![dict size $worst]} {
+                puts "PORT $name $mode $corner $label $pattern $direction $port_name - setup none hold none"
+                continue
             }
-            puts "PORT $name $mode $corner $label $pattern $direction $clock_name setup [lindex $figures 0] [lindex $figures 1] hold [lindex $figures 2] [lindex $figures 3]"
+            foreach clock_name [lsort [dict keys $worst]] {
+                set figures {}
+                foreach side {max min} {
+                    if {[dict exists $worst $clock_name $side]} {
+                        lappend figures [format %.4f [dict get $worst $clock_name $side]]
+                    } else {
+                        lappend figures none
+                    }
+                }
+                puts "PORT $name $mode $corner $label $pattern $direction $port_name $clock_name setup [lindex $figures 0] hold [lindex $figures 1]"
+            }
         }
     }
 }
