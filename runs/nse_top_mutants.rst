@@ -72,9 +72,76 @@ control     of the single-operation elements  its BIST port, and window, beam an
                                               port is blocked, and the engine takes MB4's
                                               data at a fixed latency after its own
                                               requests.
-95 in the   tile 1's rotator ``out_valid``    Not traced; 17 of the control set's 20 are
-control     inverted                          caught, against 14 needed.
+95 in the   tile 1's rotator ``out_valid``    It changes no port of the top. Tile 1 keeps
+control     inverted                          its last pair one cycle longer, in a cycle
+                                              that no feeder reads (see Mutant 95).
 =========== ================================= =============================================
+
+Mutant 95
+---------
+
+In ``nse_rotator`` the register ``out_valid`` follows ``theta_gain_valid``
+by one cycle (``rtl/nse_rotator.sv``, line 270). ``out_xp`` and ``out_xq``
+are clocked through ``u_output_gate``, enabled by ``theta_gain_valid |
+out_valid``, so the gate stays open for one cycle after the last pair of a
+burst and the outputs are cleared in that cycle. In the mutants' netlist
+this enable is the only reader of tile 1's ``out_valid``. The tile port
+``out_pair_valid`` (``tile_out_valid[1]`` at the top) is read only by the
+two assertions of ``nse_matrix_feeder.sv`` (lines 671 and 675), and sign-off
+builds its mutants without assertions.
+
+With the mutant the gate is closed in the cycle after a burst and open in
+every idle cycle, so tile 1 holds its last pair for one more cycle and then
+clears.
+
+============================================ ============================== ===============================
+Signal                                       Design                         Mutant 95
+============================================ ============================== ===============================
+``u_tile1.u_rotator.out_valid``              high while a pair leaves       inverted at its reader
+``u_tile1.u_rotator.u_output_gate`` enable   open for pairs and for one     open for pairs and in every idle
+                                             cycle after a burst            cycle but the one after a burst
+``u_tile1.u_rotator.out_xp``, ``out_xq``     zero in every cycle without a  last pair held one more cycle
+                                             pair
+every port of ``nse_top``                                                   unchanged
+============================================ ============================== ===============================
+
+``out_xp`` and ``out_xq`` drive the tile ports ``out_pair_xp`` and
+``out_pair_xq``.
+
+No run of the top bench can see it:
+
+- The bench sees only the top's ports and may not reach inside ``dut``.
+- The feeders read tile outputs only in the cycles that the matrix feeder's
+  delay line (``out_kind``) marks. Rows and columns are taken while
+  ``out_kind`` is ``KIND_ROW`` or ``KIND_COLUMN``, the cycles in which all
+  four tiles return a pair. In the vector passes tiles 1 and 3 are fed in
+  odd slots only, and the vector feeder reads tile 1 only on those
+  arrivals. The cycle that tile 1 holds is none of these.
+- The condition that would show it, a tile returning a pair while
+  ``out_kind`` is ``KIND_NONE``, is checked only by an assertion.
+- Sign-off replaces a mutant that a proof shows to change no output, but
+  the proof for 95 on the whole top does not finish within its limit, so it
+  stays a survivor.
+
+In the mutants check of the release 1.1 ECO top, run in a work tree of
+``e331c40`` by ``make release-1.1``, every run passed with mutant 95 on and
+its proof log was empty::
+
+    PASS  mutants      2 of 2 items passed, 483 s
+            note: survivor 95 (control): build/eco/src/rtl/nse_rotator.sv:270: u_tile1.u_rotator.out_valid inverted
+
+The tile bench already has the check that shows this change. Its
+``check_outputs`` task, called on every clock while a run judges the
+outputs, fails when ``out_pair_xp`` or ``out_pair_xq`` is not zero while no
+pair is due
+(``tb/nse_tile_tb.sv``). At the top no port changes, so a test can catch
+mutant 95 only through a register that the bench can read. The test we
+plan is a top run that completes an update and then reads, over APB, a
+sticky flag of the matrix feeder's two checks (a pair returned with no pair
+due, or a row or column pair missing), which must read clear. With the
+mutant the flag would set in the first idle cycle after reset. The flag is
+a design change and the top bench is locked for this release, so the flag
+and the test are to be added after release 1.2.
 
 Not done: a BIST duration in the specification, which would let the bench
 catch mutant 104, and a fault hook in the bank wrapper for the fail path,
