@@ -33,6 +33,8 @@ module nse_sram_256x64 (
   logic [63:0] dout;
   logic        request_clk;
   logic        bist_clk;
+  logic        read_pending;                // the macro reads at this cycle's start
+  logic        read_clk;
 
   // REQUEST REGISTERS
   always_ff @(posedge clk) begin
@@ -44,6 +46,7 @@ module nse_sram_256x64 (
       bist_men  <= 1'b0;
       bist_wen  <= 1'b0;
       bist_ren  <= 1'b0;
+      read_pending <= 1'b0;
     end else begin
       men       <= req;
       wen       <= req & write;
@@ -52,6 +55,7 @@ module nse_sram_256x64 (
       bist_men  <= bist_req;
       bist_wen  <= bist_req & bist_write;
       bist_ren  <= bist_req & ~bist_write;
+      read_pending <= ren | bist_ren;
     end
   end
 
@@ -101,9 +105,17 @@ module nse_sram_256x64 (
   );
 
   // READ DATA
-  // These flops share the macro's clock branch: the macro's slow-corner
-  // clock-to-output leaves them about a nanosecond.
-  always_ff @(posedge clk) begin
+  // The macro's output changes only on a read, so these flops are clocked
+  // only in the cycle after one and hold the same value otherwise. The
+  // macro's slow-corner clock-to-output leaves them about a nanosecond.
+  nse_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata <= dout;
   end
 
