@@ -119,8 +119,11 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # domains (and, in test mode, the registers directly). Each gets a zero input
 # delay on its own clock only so that every input is constrained; the bound
 # below replaces the setup check, like that of the crossings, and there is no
-# hold check.
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$apb_outside 0.0 [get_ports apb_rst_n]
+# hold check. The delay is given at the ideal clock edge, not against the
+# mean arrival: a reference pin would add the tree's latency (2.6 ns) to a
+# bound that is meant to leave clock latency out, and in shift mode the
+# reset tree to every register would then have 4.9 ns of the 7.5.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock apb_clk 0.0 [get_ports apb_rst_n]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
