@@ -27,4 +27,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 set file [open $::env(FINAL_SUMMARY) a]
 puts $file [format "%s setup_%s_ns %.3f" $mode $corner [expr {[sta::worst_slack_cmd max] * 1e9}]]
 puts $file [format "%s hold_%s_ns %.3f" $mode $corner [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+# SRAM INPUTS
+# Worst hold slack into any SRAM pin, which keeps its own margin.
+set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+if {[llength $srams]} {
+    set paths [find_timing_paths -path_delay min -to [get_pins -of_objects $srams -filter "direction == input"]]
+    puts $file [format "%s sram_hold_%s_ns %.3f" $mode $corner [get_property [lindex $paths 0] slack]]
+}
 close $file

@@ -12,7 +12,7 @@ class ParseError(Exception):
 
 
 KEYS = {"setup_slow_ns": ("setup", "slow"), "hold_fast_ns": ("hold", "fast")}
-UNCHECKED = {"hold_slow_ns", "setup_fast_ns"}   # read, but not held to a limit
+UNCHECKED = {"hold_slow_ns", "setup_fast_ns", "sram_hold_slow_ns", "sram_hold_fast_ns"}   # read, but not held to a limit
 
 
 # FLOW SUMMARY

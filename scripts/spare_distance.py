@@ -223,8 +223,12 @@ def main():
                 failures.append(f"cluster {cluster} has no {kind}")
 
     # Tied inputs, open outputs
+    # A cluster's own tie cells drive its spares, so only the gates and flops
+    # must leave their outputs open.
     for cells in clusters.values():
         for name in cells:
+            if re.search(r"_tie(hi|lo)$", components[name][0]):
+                continue
             for pin, info in masters[components[name][0]]["pins"].items():
                 if info["use"] in ("POWER", "GROUND"):
                     continue

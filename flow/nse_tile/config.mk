@@ -35,6 +35,13 @@ export IO_PLACER_V = Metal4
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+# Tie cells are shared up to the kit's fanout of eight within 60 um. Spare
+# clusters for metal-only changes: at least 10, and more until every logic
+# cell and every free row has one within 400 um (Manhattan).
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
+export TIE_SHARE_DISTANCE_UM = 60
+export SPARE_CLUSTERS = 10
+export SPARE_DISTANCE_UM = 400
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree's leaves too.

@@ -59,7 +59,13 @@ export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.30
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/sram_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
+# Tie cells are shared up to the kit's fanout of eight within 60 um. Spare
+# clusters for metal-only changes: at least 28, and more until every logic
+# cell and every free row has one within 400 um (Manhattan).
+export TIE_SHARE_DISTANCE_UM = 60
+export SPARE_CLUSTERS = 28
+export SPARE_DISTANCE_UM = 400
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 # CLOCK TREE
@@ -70,14 +76,16 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
-# Hold into the SRAMs needs a margin of 0.1 ns after the tree. With the
-# request registers beside the macro pins the routed top kept none of it at
-# the slow corner, so the repair aims at 0.15.
+# Hold into the SRAMs needs 0.1 ns in hand after the tree. With the request
+# registers beside the macro pins the routed top kept none of it at a margin
+# of 0.1, so the repair aims at 0.15 until a routed run shows every SRAM
+# input at +0.1 ns with less. The SRAM clock taps (cts.tcl) aim at it too.
 export HOLD_SLACK_MARGIN = 0.15
-# Sign-off times the slow corner with maximum RC, which read the routed top
-# up to 0.49 ns worse than the flow's own extraction did, on paths whose
-# small drivers carry long wires (runs/nse_top_congestion.rst).
-export SETUP_SLACK_MARGIN = 0.6
+# Setup is repaired to CTS_SETUP_SLACK_MARGIN on the placement's estimates
+# after the tree and to SETUP_SLACK_MARGIN on the global routes; both are
+# derived in the specification (Timing margins).
+export SETUP_SLACK_MARGIN = 0.2
+export CTS_SETUP_SLACK_MARGIN = -0.3
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

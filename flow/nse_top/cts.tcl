@@ -4,23 +4,33 @@
 # tree is switched off (SKIP_CTS_REPAIR_TIMING) and runs here instead.
 set ::clock_tree_built 1
 
+# SRAM CLOCK TAPS
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(TOP_SDC)
+source [file join [file dirname [info script]] sram_clock.tcl]
+
 # SHIFT MODE
 # The flow repairs func mode only. In shift mode test_mode passes the reset
-# pins straight to the reset tree, which is repaired for setup first. No cell
-# is made smaller, no buffer removed and no logic rebuilt: against the 40 ns
-# shift clock the repair would otherwise give back the sizes and the logic
-# that func needs. Hold stays with func mode, which times the chains' scan
-# inputs as well.
+# pins straight to the reset tree, which is repaired for setup first, by
+# sizing alone: no cell is made smaller, no buffer added or removed and no
+# logic rebuilt, since against the 40 ns shift clock the repair would
+# otherwise give back the sizes and logic that func needs, and buffering here
+# added about 2,600 buffers to paths that sizing alone took to +0.8 ns. Hold
+# stays with func mode, which times the chains' scan inputs as well.
 set ::env(SIGNOFF_MODE) shift
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_size_down -skip_buffer_removal -skip_pin_swap \
-    -skip_gate_cloning -verbose
+    -skip_gate_cloning -skip_buffering -verbose
 
 # FUNC MODE
+# The placement's estimates read the worst paths about 0.4 ns below their
+# routed slack after this repair, so it aims at CTS_SETUP_SLACK_MARGIN; the
+# global-route repair keeps the full margin.
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

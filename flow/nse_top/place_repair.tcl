@@ -47,12 +47,9 @@ foreach macro [[ord::get_db_block] getInsts] {
 utl::info FLW 14 "Locked $locked read-capture flops beside their SRAM pins."
 
 # SETUP REPAIR
-# The stock placement stage repairs slew, capacitance and fanout only. Setup
-# is repaired here on the legal placement, and the new and resized cells are
-# legalized again.
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
-detailed_placement
-optimize_mirroring
-utl::info FLW 13 "Placement violations after setup repair [check_placement -verbose]."
+# None here. Repair on the placement's ideal clocks rebuilt and buffered the
+# long paths from the tiles to the SRAM request registers for slack that the
+# tree gives them anyway: without it the routed top kept +0.44 ns of setup
+# and 6,800 um2 less of repair buffers. Setup is repaired after the tree
+# (cts.tcl) and on the global routes.
 estimate_parasitics -placement

@@ -1,0 +1,7 @@
+# AFTER GLOBAL PLACEMENT
+# SRAM request and capture flops beside their pins, shared tie cells and the
+# spare cell clusters.
+set hook_dir [file dirname [info script]]
+source [file join $hook_dir sram_registers.tcl]
+source [file join $hook_dir .. common share_ties.tcl]
+source [file join $hook_dir .. common spare_cells.tcl]
