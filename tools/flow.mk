@@ -68,19 +68,24 @@ $(FLOW_PLATFORM)/setRC.tcl: flow/set_rc.tcl
 
 # FINAL TIMING
 # $(call final_timing,NAME,DEF,LEFS,SLOW_LIBS,FAST_LIBS,SDC,FOLDER) times the
-# final layout in each mode at the slow and fast corner, one session each, on
+# final layout in each mode at the slow and fast corner, one session each side by side, on
 # the corner parasitics of extract_corners in FOLDER/parasitics, and writes
 # FOLDER/summary.txt. It runs in the open OpenROAD, whose timer reads port
 # budgets against a reference pin as sign-off's does: laypnr takes the pin's
 # early latency at the slow corner, about 0.2 ns short on the top's east port.
-final_timing = rm -f $(7)/summary.txt; \
+final_timing = rm -f $(7)/summary*.txt; \
 	for mode in func shift; do for corner in slow fast; do \
 	env SIGNOFF_MODE=$$mode FINAL_CORNER=$$corner FINAL_DEF=$(abspath $(2)) FINAL_LEFS="$(3)" \
 	FINAL_LIBS_slow="$(4)" FINAL_LIBS_fast="$(5)" FINAL_SDC=$(abspath $(6)) FINAL_DIR=$(abspath $(7)) \
-	FINAL_SPEF=$(abspath $(7))/parasitics/$(1)_$$corner.spef FINAL_SUMMARY=$(abspath $(7))/summary.txt \
-	$(OPENROAD_OPEN) -no_splash -no_init -threads $(THREADS) -exit flow/final_timing.tcl \
-	> $(7)/final_$${mode}_$$corner.log 2>&1 || { tail -20 $(7)/final_$${mode}_$$corner.log; exit 1; }; \
-	done; done; cat $(7)/summary.txt
+	FINAL_SPEF=$(abspath $(7))/parasitics/$(1)_$$corner.spef FINAL_SUMMARY=$(abspath $(7))/summary_$${mode}_$$corner.txt \
+	$(OPENROAD_OPEN) -no_splash -no_init -threads 2 -exit flow/final_timing.tcl \
+	> $(7)/final_$${mode}_$$corner.log 2>&1 & \
+	done; done; \
+	for session in $$(jobs -p); do wait $$session || failed=1; done; \
+	test -z "$$failed" || { tail -5 $(7)/final_*.log; exit 1; }; \
+	cat $(7)/summary_func_slow.txt $(7)/summary_func_fast.txt $(7)/summary_shift_slow.txt \
+		$(7)/summary_shift_fast.txt > $(7)/summary.txt; \
+	cat $(7)/summary.txt
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its own source files. The stamp is
@@ -105,7 +110,8 @@ TILE_WORK := $(BUILD_DIR)/nse_tile
 TILE_CONFIG := $(abspath flow/nse_tile/config.mk)
 TILE_SDC := flow/constraints/nse_tile.sdc
 TILE_FLOORPLAN_HOOKS := $(addprefix flow/nse_tile/,floorplan.tcl scan_replace.tcl pdn.tcl make_tracks.tcl)
-TILE_PLACE_HOOKS := $(addprefix flow/nse_tile/,pins.tcl scan_stitch.tcl)
+TILE_PLACE_HOOKS := $(addprefix flow/nse_tile/,pins.tcl scan_stitch.tcl global_place.tcl) \
+	flow/common/share_ties.tcl flow/common/spare_cells.tcl
 TILE_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/nse_tile.json 2>/dev/null)
 TILE_SYNTH := $(TILE_WORK)/synth
 TILE_NETLIST := $(TILE_SYNTH)/nse_tile.v
