@@ -6,7 +6,7 @@ TOP_DESIGN := design.json
 
 export TMPDIR ?= /tmp
 
-.PHONY: eco-picture all model cases cases-check bench bench-tile bench-top bench-eco eco-source signoff-eco signoff-release-1.0 own-checks-tile own-checks-eco mutants early early-tile early-top \
+.PHONY: eco-picture all model cases cases-check bench bench-tile bench-top bench-eco eco-source release-checks mutants early early-tile early-top \
         ci signoff signoff-tile signoff-top own-checks help
 
 all: help
@@ -20,7 +20,7 @@ help:
 	@echo "make top-place    top flow through placement"
 	@echo "make early        early sign-off of both levels"
 	@echo "make ci           everything CI runs"
-	@echo "make signoff      release 1.1 from a clean checkout: both levels to GDS, the ECO, the full sign-off"
+	@echo "make signoff      both levels from a clean checkout to GDS, their whole sign-off, own checks and views"
 	@echo "make release-1.0  release 1.0's own make signoff, in a work tree of 8f88d0a under build/releases"
 	@echo "make release-1.1  release 1.1's own make signoff, in a work tree of e331c40 under build/releases"
 
@@ -111,37 +111,37 @@ early-top: $(TOP_PLACED_DEF)
 ci: cases-check model bench mutants tile-ci tile-final tile-views-final top-ci early
 
 # SIGN-OFF
-# Release 1.1: release 1.0's levels from their sources to GDS, the ECO of the
-# top, the whole sign-off run of each released level (the tile and the ECO
-# top), one at a time, then our own checks on the routed layouts and the
-# hand-off views. signoff-release-1.0 signs off release 1.0's own top.
-signoff: signoff-tile signoff-eco own-checks-tile own-checks-eco views-tile views-eco
+# Both levels from their sources to GDS, the whole sign-off run of each, one
+# at a time, then our own checks on the routed layouts and the hand-off
+# views. Releases 1.0 and 1.1 are signed off by make release-1.0 and
+# release-1.1 (below).
+signoff: signoff-tile signoff-top own-checks release-checks views-tile views-top
 
-signoff-tile: tile-final tile-views-final
+signoff-tile: tile-final tile-views-final tile-final-timing
 	signoff run signoff/nse_tile.toml --record
 
-signoff-eco: signoff-tile top-final eco-final
-	signoff run signoff/nse_top_eco.toml --record
-
-signoff-release-1.0: signoff-tile signoff-top own-checks views
-
-signoff-top: signoff-tile top-final top-views
+signoff-top: signoff-tile top-final top-views top-final-timing
 	signoff run signoff/nse_top.toml --record
 
-ECO_SIGNOFF := $(BUILD_DIR)/signoff/nse_top_eco
+# RELEASE 1.2 CHECKS
+# The flow's final timing against sign-off's on the same layouts, the spare
+# clusters, and the area and power by cell class, on the layouts and power of
+# the whole sign-off runs.
+LEFS_KIT := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
 
-own-checks-tile:
-	$(MAKE) reset-check-netlist RESET_TILE_NETLIST=$(BUILD_DIR)/signoff/nse_tile/layout/final.v \
-		RESET_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v
-	$(MAKE) scan-check LEVEL=nse_tile CHECK_LAYOUT=signoff
-
-own-checks-eco:
-	$(MAKE) reset-check RESET_CHECK_RTL_DIR=$(ECO_SOURCE)/rtl
-	$(MAKE) scan-check LEVEL=nse_top CHECK_LAYOUT=signoff TOP_CHECK_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
-		SCAN_TOP_LOG=$(ECO_WORK)/patch/chains.txt
-	$(MAKE) flat-timing CHECK_LAYOUT=signoff TOP_CHECK_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
-		TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-		TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+release-checks:
+	$(PYTHON) scripts/correlation.py $(TILE_FINAL_TIMING)/summary.txt $(SIGNOFF_DIR)/nse_tile/report.json
+	$(PYTHON) scripts/correlation.py $(TOP_FINAL_TIMING)/summary.txt $(SIGNOFF_DIR)/nse_top/report.json
+	$(PYTHON) scripts/spare_distance.py $(TILE_RESULTS)/6_final.def $(addprefix --lef ,$(LEFS_KIT)) \
+		--min-cells 150 --min-clusters 10 --max-distance-um 400 --cluster-cells 15 17
+	$(PYTHON) scripts/spare_distance.py $(TOP_FINAL)/nse_top.def $(addprefix --lef ,$(TOP_LEFS)) \
+		--min-cells 400 --min-clusters 28 --max-distance-um 400 --cluster-cells 15 17
+	$(PYTHON) scripts/cell_classes.py $(TILE_RESULTS)/6_final.def $(addprefix --lef ,$(LEFS_KIT)) \
+		--power $(SIGNOFF_DIR)/nse_tile/power/instances.tsv --csv $(BUILD_DIR)/cell_classes.csv
+	$(PYTHON) scripts/cell_classes.py $(TOP_FINAL)/nse_top.def $(addprefix --lef ,$(TOP_LEFS)) \
+		--power $(SIGNOFF_DIR)/nse_top/power/instances.tsv \
+		--block-report nse_tile=$(SIGNOFF_DIR)/nse_tile/report.json --csv $(BUILD_DIR)/cell_classes.csv --append
 
 own-checks:
 	$(MAKE) reset-check

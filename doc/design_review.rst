@@ -399,6 +399,80 @@ does not change for them, except the last, which is a check of ours.
      - ``make views-check``, seen to fail on a raised output budget of the
        tile, which does not bind (``runs/handoff_views.rst``).
 
+Release 1.2
+-----------
+
+The plan for release 1.2, an all-layer respin of both levels for area and
+power with release 1.1's function, was reviewed against the requirements in
+one pass, by reading and arithmetic on the run records and the kit's
+Liberty. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-25
+     - Metal5 straps in the top core run the same way as the Metal1 rails, so
+       they feed nothing that the TopMetal1 via stacks do not. Through the
+       374 um strip between the tiles and the SRAM stacks (about 780 Metal5
+       tracks) each strap takes about six tracks, and seven of release 1.1's
+       13 overflowing edges lie there, one or two tracks short.
+     - high
+     - No Metal5 straps in the top core. The SRAM grids and the tiles carry
+       the grid's Metal5 level; the specification gives the reason with the
+       IR figure. One global route with core straps records their cost.
+     - Global route after the clock tree with no overflow; sign-off grid
+       and ir; the recorded global route with core straps.
+   * - DR-26
+     - A buffer moved to each tile output pin leaves the 155 fF wire on the
+       output register (sdfrbp_1), whose clock to output goes from about
+       1.12 to 1.37 ns at the slow corner; the top's worst path (tile output
+       to the vector feeder, +0.093 ns) falls to about -0.15 ns while the
+       tile's own flow sees about 2.9 ns of slack on its outputs.
+     - high
+     - The tile's output budget is set from the top's need: every
+       functional output within 0.8 ns of the mean clock arrival at the slow
+       corner (output delay 6.475 ns), which keeps the output registers by
+       their pins.
+     - Tile sign-off slack with the new output budget; top sign-off slack
+       and flat timing on the tile-output paths.
+   * - DR-27
+     - The 0.15 ns hold margin serves the SRAM inputs, which need 0.1 ns
+       after the clock tree. A margin derived from the flow-to-sign-off gap
+       (0.05 ns or less) leaves them 0.05 to 0.08 ns negative and sign-off's
+       hold check fails. The area estimate had also counted the hold
+       buffers.
+     - medium
+     - The hold margin stays at 0.15 ns until a routed run shows every SRAM
+       input at +0.1 ns with less; hold buffers are reduced only at their
+       cause. The area target is set at 775,000 um2 without them.
+     - Sign-off hold at both corners; a run record of the SRAM input hold
+       slack.
+   * - DR-28
+     - Top flops stitched ahead of a tile's scan_in make that tile input a
+       functional flop's output where the RTL has a free port; equivalence
+       compares macro inputs in functional mode, so equiv and rtl fail on up
+       to 16 pins.
+     - medium
+     - Each tile chain is followed by its top segment: tile scan_out, then
+       the top's flops, then scan_out[k].
+     - Sign-off equiv and rtl at the top; the CI scan check holds the order;
+       scan shift through all 20 chains.
+   * - DR-29
+     - 1% of release 1.1's 47,022 placed top cells is 470, not 300, and one
+       cluster covers at most 0.32 mm2 within 400 um of routed distance, so
+       the top's logic needs about 27 clusters, not 20.
+     - low
+     - About 450 top spare cells in about 28 clusters of 15 to 17, within
+       400 um of routed distance of every logic cell.
+     - The spare-cell check (count, mix, spacing) and sign-off structure,
+       equiv and LVS with the spares in.
+
 Results
 -------
 

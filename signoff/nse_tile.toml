@@ -6,6 +6,16 @@ synth = "build/nse_tile/synth/nse_tile.v"
 def = "build/nse_tile/results/ihp-sg13g2/nse_tile/base/6_final.def"
 gds = "build/nse_tile/results/ihp-sg13g2/nse_tile/base/6_final.gds"
 
+# Release 1.2 goals, set before its first run: the tile keeps release 1.1's
+# cell area and power with its spare cells and tighter output budget in.
+[[goal]]
+figure = "cell_area_um2"
+max = 299539
+
+[[goal]]
+figure = "power_mw"
+max = 17.36
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/nse_tile.sdc"]

@@ -7,6 +7,18 @@ synth = "build/nse_top/synth/nse_top.v"
 def = "build/nse_top/final/nse_top.def"
 gds = "build/nse_top/final/nse_top.gds"
 
+# Release 1.2 goals, set before its first run: the respin recovers cell area
+# from the repair, tie and hold buffers (release 1.1: 822,981 um2, spare cells
+# now included), and power from the clock network and the repair buffers
+# (release 1.1: 119.8 mW with the four tiles, on the bench's workload).
+[[goal]]
+figure = "cell_area_um2"
+max = 775000
+
+[[goal]]
+figure = "power_mw"
+max = 116.0
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/nse_top.sdc"]
