@@ -50,11 +50,24 @@ foreach line [split $sdc_messages "\n"] {
     }
 }
 
+# The spare flops (spare_*) have their clock pin tied, so they are the only
+# unclocked registers allowed.
 with_output_to_variable setup_messages { check_setup -verbose }
+set setup_lines {}
+set spare_clocks 0
 foreach line [split [string trim $setup_messages] "\n"] {
-    if {[string trim $line] ne ""} {
-        failure "$mode: $line"
+    if {[regexp {^\s+spare_\S+/CLK$} $line]} {
+        incr spare_clocks
+    } elseif {[string trim $line] ne ""} {
+        lappend setup_lines $line
     }
+}
+foreach line $setup_lines {
+    if {[regexp {There are ([0-9]+) unclocked register/latch pins} $line -> count] && $count == $spare_clocks} {
+        puts "ok   $mode: $count unclocked register pins, all of spare flops"
+        continue
+    }
+    failure "$mode: $line"
 }
 if {!$failures} {
     puts "ok   $mode: constraints read without warnings, check_setup clean"
