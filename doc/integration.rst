@@ -16,9 +16,8 @@ checkout). ``make views-check`` then times the written SDCs against the
 flow's and compares the views with each other. The last run is in the run
 record Hand-off views. Nothing in these folders is committed.
 
-Release 1.1 changes only the top. ``make views`` (or ``make views-eco`` alone) writes its views into
-``build/handoff/release_1.1/nse_top``, with the same files as release 1.0's
-folder, and the tile's folder serves both releases.
+Release 1.2 lays out both levels again, so both folders are new. Release
+1.1's views are rebuilt by ``make release-1.1``, in its own work tree.
 
 ======================= ====================================== =============================================
 View                    File                                   Note
@@ -37,6 +36,30 @@ SDC by mode and corner  ``NAME_MODE_CORNER.sdc``; the mode's   standalone; budge
 The top's GDS contains the four tiles and the 20 SRAM macros as references
 to their own cells. The SRAMs are the kit's ``RM_IHPSG13_1P_64x64_c2_bm_bist``
 and ``RM_IHPSG13_1P_256x64_c2_bm_bist``; their GDS comes from the kit.
+
+What release 1.2 changes
+------------------------
+
+Release 1.2 has release 1.1's function and register map, and the same
+outlines, pins, pin order, ports, macro places and tile places, so the LEF
+abstracts of both levels keep their shape. What changes for integration:
+
+- The tile's Liberty views are new. Its functional outputs now leave within
+  0.8 ns of its mean clock arrival at the slow corner, so the top's paths
+  from the tiles to the feeders start earlier.
+- The scan chains hold other flops: the top's core_clk flops follow the tile
+  chains (see Test below), and a pattern is about 692 shifts long in place
+  of 2,355.
+- Spare cells: clusters of 16 cells named ``spare_<cluster>_*`` (two scan
+  flops with their clock tied, seven gates, a mux and four tie cells), 10 in
+  each tile and 34 at the top, so that a metal-only change finds one within
+  400 um of any logic cell. Their outputs are open; a change must clear
+  their dont_touch before it joins them.
+- The SRAM wrappers clock their read-data registers only after a read, with
+  20 more clock gates and flops, and each SRAM's clock pin hangs higher in
+  the tree than its capture flops.
+- The top's reset ports take their zero input delay at the ideal clock
+  edge; the bound of 7.5 ns on them is unchanged.
 
 Placing the engine
 ------------------
@@ -104,23 +127,22 @@ Test
 
 Scan has 20 chains, one clock domain a chain. Shift at 25 MHz with
 ``scan_en`` and ``test_mode`` at 1; in functional mode both must be 0.
-The lengths below are counted in the routed netlists, where every chain was
-shifted through by the own scan check.
+Chain k below 16 runs through chain k mod 4 of tile k div 4 and then
+through a segment of the top's flops. The lengths are counted in the routed
+netlists, where every chain was shifted through by the own scan check.
 
-====================== ========= ============== =================
-Chains                 Clock     Flops          Path
-====================== ========= ============== =================
-``scan_in[4t+3:4t]``   core_clk  395, 395,      through tile t
-                                 395, 396
-``scan_in[16]``        core_clk  2,216          top
-``scan_in[17]``        core_clk  2,217          top
-``scan_in[18]``        core_clk  2,217          top (2,355 in
-                                                release 1.1)
-``scan_in[19]``        apb_clk   219            top
-====================== ========= ============== =================
+====================== ========= ================== =================
+Chains                 Clock     Flops              Path
+====================== ========= ================== =================
+``scan_in[4t+3:4t]``   core_clk  395 or 396 in the  through tile t,
+                                 tile and about 296 then the top
+                                 in the top
+``scan_in[18:16]``     core_clk  about 692 each     top
+``scan_in[19]``        apb_clk   219                top
+====================== ========= ================== =================
 
-Release 1.1 adds its 138 new scan flops to chain 18, which sets the top's
-shift time then: 2,355 shifts a pattern, about 94 us at 25 MHz.
+The longest chain sets the shift time: about 692 shifts a pattern, 28 us at
+25 MHz (2,355 and 94 us in release 1.1).
 
 BIST: a rising edge of ``bist_start`` while the engine is idle and no window
 access is pending, or the BIST command, runs March C- on all 20 banks;

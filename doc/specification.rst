@@ -557,15 +557,36 @@ The top is a rectangle of about 1.5:1, long side east-west, at 52%::
 - Power: straps on TopMetal1 and TopMetal2 over the core. Each SRAM has its
   own Metal5 grid across its Metal4 supply stripes, which cover only parts of
   the 64x64 macro's height. The tiles' Metal5 pins are joined from TopMetal1.
-  The core has no Metal5 straps of its own, because they would run along the
-  channels, whose ends need every horizontal track. The
+  The core has no Metal5 straps of its own. Metal5 runs the same way as the
+  Metal1 rails, which the TopMetal1 via stacks already feed, and straps
+  would take 3.1% of Metal5 where the global route is short of tracks
+  (measured in ``runs/nse_top_respin.rst``); the top's drop was 1.27 mV of
+  its 24 mV share in release 1.1. The
   static IR drop limit of 3% (36 mV) per rail is shared out as 2% at the top
   and 1% in the tile, since their drops add.
 - core_clk is one tree from the north edge. It balances the SRAM clock pins,
   the top's flops and the tiles' clock pins against the tile's own insertion
-  delay, taken from its timing view. Each SRAM and its capture flops share
-  their clock path as far down the tree as possible, because the macro's
-  5.3 ns clock-to-output leaves about 1.1 ns for the capture.
+  delay, taken from its timing view. Each SRAM's clock pin is then moved up
+  the tree to the first net of the same polarity whose earlier edge covers
+  the hold that its inputs ask (0.31 to 0.39 ns at the fast corner), with
+  the hold margin. The read path gains that time, since the macro's 5.3 ns
+  clock-to-output leaves about 1.1 ns for the capture, and the write path,
+  with about 5 ns to spare, loses it.
+- Each SRAM wrapper clocks its read-data registers through a clock gate
+  only in the cycle after a read (functional or BIST), because the macro's
+  output changes only on a read. Sign-off's per-instance power of release
+  1.1 put 7.37 mW of the top's own 50.39 mW in these registers.
+- The tile's functional outputs leave within 0.8 ns of its mean clock
+  arrival at the slow corner (an output delay of 6.475 ns), because the top
+  carries them across the die to the feeders and a long wire inside the tile
+  would slow the output register itself.
+- Spare cells for metal-only changes: clusters of 16 (two scan flops, a
+  NAND2, NOR2, AND2, two inverters, two buffers, an AOI21, an OAI21 and a
+  MUX2, with four tie cells that they share) named ``spare_<cluster>_*``, at
+  least 10 in the tile and 28 at the top, and more until every logic cell
+  and every free row has a cluster within 400 um (Manhattan). Their flops'
+  clock pins are tied, so they are the only unclocked registers.
+- Tie cells are shared up to the kit's fanout of eight within 60 um.
 
 Outline
 ~~~~~~~
@@ -599,13 +620,38 @@ allowance of 1.5 times. The top came out at twice its estimate because the
 SRAMs' capture and hold registers, the window logic and the holding
 registers of the APB crossing were not in the first count.
 
+Timing margins
+~~~~~~~~~~~~~~
+
+The flow estimates and extracts wires as sign-off does: the kit's nominal
+extraction with every capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one, Metal1 included. On the same routed top the flow's
+final worst setup and hold then equal sign-off's. The margins cover what is
+left, the gap between each repair's estimate and the routed slack:
+
+- Setup on the global routes: the estimate lay from 0.175 ns above to
+  0.113 ns below the routed slack over five runs, so the repair aims at
+  0.2 ns.
+- Setup after the tree, on the placement's estimates: these read the worst
+  paths 0.3 to 0.4 ns below the routed slack, so the repair aims at -0.3 ns
+  and the global-route repair does the rest.
+- Hold: 0.15 ns at both levels' SRAM inputs, which need 0.1 ns in hand after
+  the tree; with 0.05 ns the routed top kept +0.046 ns at the worst SRAM
+  input, so the margin stays. The tile, which has no SRAM, repairs hold to
+  0.05 ns.
+
 Scan and BIST
 -------------
 
 Full scan, one clock domain a chain. Each tile has four chains on
-``scan_in[4t+3:4t]``. The top has three ``core_clk`` chains on
-``scan_in[18:16]`` and one ``apb_clk`` chain on ``scan_in[19]``. No chain ends
-on the first stage of a synchronizer.
+``scan_in[4t+3:4t]`` of its own. At the top, chain k (k below 16) runs from
+``scan_in[k]`` through chain k mod 4 of tile k div 4, then through a segment
+of the top's ``core_clk`` flops, to ``scan_out[k]``; a top flop never
+precedes a tile's scan input, whose function the equivalence check compares.
+Three top chains of ``core_clk`` flops run on ``scan_in[18:16]`` and one of
+``apb_clk`` flops on ``scan_in[19]``. The 19 ``core_clk`` chains are balanced
+to within a flop (about 692 each, at most 760). No chain ends on the first
+stage of a synchronizer, and the spare flops are on no chain.
 
 BIST runs a March C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0),
 with 0 and 1 meaning words of all zeros and all ones, on every bank through its BIST

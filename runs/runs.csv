@@ -26,3 +26,13 @@ nse_tile_signoff,tile,signoff,0.297,0.000,0.056,0,0,299539,8f88d0a,make signoff 
 nse_top_signoff,top,signoff,0.093,0.000,0.088,13,0,807850,8f88d0a,make signoff in a clean clone: whole run --record SIGNOFF PASS (30 passed); flat +0.099/+0.082
 nse_top_eco,top,signoff,0.089,0.000,0.094,,0,828010,30d05d4,release 1.1 ECO of 1.0's routed top: 24 checks pass in parts (drc lvs gatesim mutants not in them); goals cells_added 1330 and nets_rerouted 2098 missed; flat +0.095/+0.075
 nse_top_eco_signoff,top,signoff,0.093,0.000,0.090,,0,822981,e331c40,release 1.1: make signoff in a clean clone: whole run --record SIGNOFF PASS (31 passed); 871 cells added; 1467 nets rerouted; flat +0.099/+0.074
+nse_top_respin,top,final,0.709,0.000,0.065,,,828285,d39eb20,release 1.2 run 2: sign-off's RC and chains joined to the tiles; sign-off slack 0.709/0.065 equal to the flow's final timing in the open timer
+nse_top_respin,top,final,0.658,0.000,0.104,,,827630,d39eb20,setup margin 0.25
+nse_top_respin,top,final,0.438,0.000,0.047,16,,820853,b70eac6,P1: no setup repair on the placement
+nse_top_respin,top,final,0.675,0.000,0.056,18,,813357,b70eac6,R1: P1 and SRAM clock taps
+nse_top_respin,top,final,0.929,0.000,0.049,16,,793310,b70eac6,R2: shared ties (1237) and 33 spare clusters
+nse_top_respin,top,final,0.747,0.000,0.046,19,,800328,7a83d20,R3: read-data gating and reset input delay at the ideal edge
+nse_top_respin,top,final,0.748,0.000,0.080,18,,795658,7a83d20,R5: shift repair by sizing; tree margin 0
+nse_top_respin,top,final,0.440,0.000,0.093,15,,786668,7a83d20,R6: tree margin -0.3 and route margin 0.2 (released settings)
+nse_top_respin,top,final,0.513,0.000,0.046,22,,781586,7a83d20,R8: hold margin 0.05; worst SRAM input +0.046 at fast; not taken
+nse_top_grid,top,global_route,,,,25,,,7a83d20,Metal5 core straps as blockages (R3 settings): 25 tracks on 21 edges against 19 on 16; Metal5 capacity -3.1%
