@@ -22,6 +22,7 @@
     "rtl/nse_projection.sv",
     "rtl/nse_read_select.sv",
     "rtl/nse_reset_sync.sv",
+    "rtl/nse_test_mux.sv",
     "rtl/nse_rotator.sv",
     "rtl/nse_round.sv",
     "rtl/nse_shift_select.sv",

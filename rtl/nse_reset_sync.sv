@@ -39,8 +39,32 @@ module nse_reset_sync (
   end
 
   // TEST BYPASS
-  assign rst_n             = test_mode ? local_rst_n : rst_q;
-  assign link_rst_n        = test_mode ? (local_rst_n & remote_rst_n) : link_q;
-  assign remote_sync_rst_n = test_mode ? remote_rst_n : remote_sync;
+  // Each select is one kit cell, so that synthesis cannot fold a reset pin
+  // into the functional reset logic (for example as the consensus term
+  // rst_q & local_rst_n of the mux), where test_mode no longer blocks it.
+  logic both_pins_n;
+
+  assign both_pins_n = local_rst_n & remote_rst_n;
+
+  nse_test_mux u_rst_mux (
+    .test_mode  (test_mode),
+    .test_value (local_rst_n),
+    .func_value (rst_q),
+    .selected   (rst_n)
+  );
+
+  nse_test_mux u_link_mux (
+    .test_mode  (test_mode),
+    .test_value (both_pins_n),
+    .func_value (link_q),
+    .selected   (link_rst_n)
+  );
+
+  nse_test_mux u_remote_mux (
+    .test_mode  (test_mode),
+    .test_value (remote_rst_n),
+    .func_value (remote_sync),
+    .selected   (remote_sync_rst_n)
+  );
 
 endmodule

@@ -1,0 +1,11 @@
+// Simulation model of the kit's two-input multiplexer.
+module sg13g2_mux2_1 (
+  output X,
+  input  A0,
+  input  A1,
+  input  S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
