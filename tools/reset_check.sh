@@ -28,7 +28,7 @@ files=(-DFUNCTIONAL "$srams/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$srams/RM_IHPSG13
        "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 if [ "$source" = rtl ]; then
     [ -f "$rtl/nse_pkg.sv" ] || fail "no $rtl/nse_pkg.sv"
-    files+=(tb/cells/sg13g2_slgcp_1.v "$rtl/nse_pkg.sv")
+    files+=(tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_mux2_1.v "$rtl/nse_pkg.sv")
     files+=($(ls "$rtl"/*.sv | grep -v '/nse_pkg\.sv$'))
 else
     [ $# -gt 0 ] || fail "no netlist given"

@@ -71,6 +71,13 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# TEST SELECTS
+# nse_test_mux instantiates the reset bypass selects, which must stay whole.
+set test_selects [get_cells -hierarchical -filter "is_hierarchical == false && ref_name == sg13g2_mux2_1"]
+if {[llength $test_selects]} {
+    set_dont_touch $test_selects
+}
+
 # BUILD
 synthesize -effort [setting SYNTH_EFFORT medium] -stages [setting SYNTH_STAGES]
 
