@@ -545,4 +545,25 @@ DR-24     passed: ``make eco-patch`` proved the patched connectivity
           equal in round 3; the ECO level's sign-off equiv and rtl
           checks in the whole run of release 1.1
 RR-5      passed: ``make views-check`` on release 1.0's layouts
+DR-25     passed in part: the top has no Metal5 core straps and its grid
+          and ir checks pass in release 1.2's whole run; the recorded
+          global route with straps drawn as blockages took 3.1% of Metal5
+          and raised the overflow from 19 to 25 tracks
+          (``runs/nse_top_respin.rst``); open: the global route after the
+          tree keeps 15 tracks on 10 edges, listed in ``signoff/pending``
+DR-26     passed: the tile's func output budget of 6.475 ns holds in its
+          whole sign-off run (+0.238 ns); the top's slack and flat timing
+          in ``runs/release_1.2.rst``
+DR-27     passed: the hold margin stays at 0.15 ns; with 0.05 ns the
+          routed top kept +0.046 ns at its worst SRAM input (run R8); the
+          hold buffers were cut at their cause by the SRAM clock taps
+DR-28     passed: the CI floorplan check holds each tile chain's top
+          segment after the tile and failed on a top flop ahead of a tile;
+          equivalence of the placed top passes; the top's sign-off equiv
+          and rtl and the scan shift through all 20 chains are in
+          ``runs/release_1.2.rst``
+DR-29     passed: 34 top clusters (544 cells) and 10 tile clusters (160),
+          every logic cell within 389 and 214 um of a cluster
+          (``make release-checks``); the sign-off structure, equiv and lvs
+          checks pass with them in
 ========= ================================================================

@@ -24,6 +24,18 @@ registers of the 20 SRAM wrappers, which were clocked every cycle.
 Correlation
 -----------
 
+On the released top, the flow's final timing with the old method (the
+nominal extraction, unscaled) and with sign-off's RC:
+
+===================================== ============ ============
+Final timing of the released top      setup, slow  hold, fast
+===================================== ============ ============
+nominal RC, as the flow had it        +0.716       +0.079
+sign-off's RC (the flow now)          +0.391       +0.062
+===================================== ============ ============
+
+Sign-off's own figures on the same layout are in ``release_1.2.rst``.
+
 The flow's estimates and extraction took the kit's nominal RC, with Metal1
 at almost no capacitance in the estimates, while sign-off scales the nominal
 extraction's capacitance by 1.12 at the slow corner and 0.88 at the fast
@@ -106,9 +118,15 @@ R6     R5, tree margin -0.3, route margin 0.2           786,668    +0.440  +0.09
 R8     R6, hold margin 0.05                             781,586    +0.513  +0.046  22
 R10    R6, a site of padding on every cell              793,791    +0.609  +0.042  28
 R11    R8, SRAM hold as clock uncertainty               793,272    +0.493  -0.012  18
+1.2    R6's settings, reset selects kept (released)     774,845    +0.391  +0.062  15
 ====== ================================================ ========== ======= ======= ========
 
-R6's settings were released. R8 would have kept 5,100 um2 more but broke the
+R6's settings were released. The release row is the top of ``make
+signoff`` in a clean clone of the release commit, after the reset bypass
+selects became kept cells (sign-off's crossings check had failed on the
+consensus term that synthesis had built into them). Its synthesis also
+gave a netlist that needed fewer hold buffers: 1,695 (17,384 um2) against
+2,436 in R3, on 832 scan inputs, 213 data inputs and about 270 SRAM inputs. R8 would have kept 5,100 um2 more but broke the
 SRAM inputs' hold need, and R11, which put that need into the constraints
 as extra hold uncertainty on the SRAM clock pins, was repaired worse by the
 router and missed hold.
@@ -133,9 +151,10 @@ What each change did:
   the delay at the ideal edge, sizing alone took that path to +0.8 ns (R5).
 - Read-data gating (R3): see Power below.
 
-The remaining 11,254 um2 over the goal lies mostly in hold buffers on scan
-inputs (1,074 endpoints in R3): with a 0.15 ns hold margin every scan hop
-between flops of equal clock arrival needs one.
+Until the release run, the area over the goal lay mostly in hold buffers
+on scan inputs (1,074 endpoints in R3): with a 0.15 ns hold margin every
+scan hop between flops of equal clock arrival needs one. The released top
+meets the goal by 155 um2, so the margin is thin.
 
 Power
 -----
