@@ -71,8 +71,8 @@ Placing the engine
 - Power: connect VDD and VSS to the top's TopMetal2 straps (32 pin shapes a
   net). The engine's static drop is budgeted at 2% in the top and 1% in the
   tiles, 3% (36 mV) in all, measured from those straps; the chip grid's
-  drop comes on top of it. Sign-off, fed ideally at those pins, read 0.415 mV
-  in the tile and 1.27 mV in the top (release run).
+  drop comes on top of it. Sign-off, fed ideally at those pins, read 0.66 mV
+  in the tile and 0.80 mV in the top (release 1.2 run).
 - Keep-outs: route nothing over the engine below TopMetal2. The engine uses
   Metal1 to Metal5 for signals and Metal5 to TopMetal2 for its grid, and the
   tiles close Metal1 to Metal5 over their whole area.
@@ -103,8 +103,8 @@ Antennas at the tile's edge
 
 The tile's LEF carries no antenna areas for its pins. The top therefore puts
 an ``sg13g2_antennanp`` diode beside each tile input that a top cell drives
-and beside each gate that a tile output drives, 1,057 in all, before global
-routing. Anyone who places the tile elsewhere must do the same, or add the
+and beside each gate that a tile output drives, 1,226 in release 1.2, before
+global routing. Anyone who places the tile elsewhere must do the same, or add the
 pins' gate and diffusion areas to a copy of the LEF and let the router's
 antenna repair use them.
 
