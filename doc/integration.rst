@@ -88,15 +88,15 @@ slow corner, func mode) gives:
 ============ ============ ============
 Instance     CORDIC A     CORDIC B
 ============ ============ ============
-``u_tile0``  +0.464 ns    +0.379 ns
-``u_tile1``  +0.464 ns    +0.379 ns
-``u_tile2``  +0.464 ns    +0.379 ns
-``u_tile3``  +0.464 ns    +0.379 ns
+``u_tile0``  +0.384 ns    +0.443 ns
+``u_tile1``  +0.384 ns    +0.443 ns
+``u_tile2``  +0.384 ns    +0.443 ns
+``u_tile3``  +0.384 ns    +0.443 ns
 ============ ============ ============
 
 The loops lie inside the tile and start and end on the same registers, so
-the top's clock tree does not move them. The run and its commit are in the
-run record Own checks on the routed levels.
+the top's clock tree does not move them. The figures are release 1.2's, from
+the own checks in the run record of release 1.2.
 
 Antennas at the tile's edge
 ---------------------------
