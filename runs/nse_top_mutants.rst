@@ -40,6 +40,12 @@ the command's own rule), with line coverage 99.3% and branch coverage
 Mutants that survive
 --------------------
 
+In release 1.2's whole run of the top (``release_1.2.rst``) 27 of 30 and 17
+of 20 control mutants were caught. The survivors are those below with the
+draw's new numbers: 0, 10 (12 below), 23 (24 below), and 95, 101 and 104 in
+the control set. Mutant 1 no longer survives: its select is now a kept
+cell, and the draw took another mutant in its place.
+
 =========== ================================= =============================================
 Mutant      Change                            Why no bench run sees it
 =========== ================================= =============================================

@@ -36,3 +36,5 @@ nse_top_respin,top,final,0.748,0.000,0.080,18,,795658,7a83d20,R5: shift repair b
 nse_top_respin,top,final,0.440,0.000,0.093,15,,786668,7a83d20,R6: tree margin -0.3 and route margin 0.2 (released settings)
 nse_top_respin,top,final,0.513,0.000,0.046,22,,781586,7a83d20,R8: hold margin 0.05; worst SRAM input +0.046 at fast; not taken
 nse_top_grid,top,global_route,,,,25,,,7a83d20,Metal5 core straps as blockages (R3 settings): 25 tracks on 21 edges against 19 on 16; Metal5 capacity -3.1%
+nse_tile_signoff,tile,signoff,0.238,0.000,0.044,,0,296315,f361a8a,release 1.2: make signoff in a clean clone: whole run --record SIGNOFF PASS (28 passed); 17.00 mW
+nse_top_signoff,top,signoff,0.391,0.000,0.062,15,0,774845,f361a8a,release 1.2: make signoff in a clean clone: whole run --record SIGNOFF PASS (30 passed); 109.29 mW; flat +0.354/+0.062; loops +0.384/+0.443

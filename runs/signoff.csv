@@ -2,35 +2,35 @@ name,figure,value
 nse_tile,angle_latency_scaled,18.2857
 nse_tile,bench_angle_latency_cycles,16
 nse_tile,bench_micro_rotations,14
-nse_tile,cell_area_um2,299539
+nse_tile,cell_area_um2,296315
 nse_tile,core_area_um2,494068
 nse_tile,die_area_um2,505009
 nse_tile,excepted_endpoints,0
 nse_tile,exceptions,2
-nse_tile,hold_slack_ns,0.055865
+nse_tile,hold_slack_ns,0.044053
 nse_tile,period_ns,7.5
-nse_tile,power_mw,17.3566
-nse_tile,setup_slack_ns,0.297346
-nse_tile,synth_cells,20227
+nse_tile,power_mw,16.9972
+nse_tile,setup_slack_ns,0.238425
+nse_tile,synth_cells,19727
 nse_tile,timed_endpoints,6964
-nse_tile,wire_length_um,590102
-nse_top,bench_sustained_from_ns,358748
-nse_top,bench_sustained_to_ns,662918
+nse_tile,wire_length_um,564267
+nse_top,bench_sustained_from_ns,359070
+nse_top,bench_sustained_to_ns,663540
 nse_top,bench_update_cycles,32160
 nse_top,bench_weight_latency_cycles,4
-nse_top,cell_area_um2,807849
+nse_top,cell_area_um2,774845
 nse_top,core_area_um2,7.72745e+06
 nse_top,die_area_um2,7.97549e+06
-nse_top,excepted_endpoints,2536
+nse_top,excepted_endpoints,2712
 nse_top,exceptions,8
-nse_top,hold_slack_ns,0.088044
+nse_top,hold_slack_ns,0.062348
 nse_top,max_delays_ns,7.5
 nse_top,period_ns,7.5
-nse_top,power_mw,119.507
-nse_top,setup_slack_ns,0.092588
-nse_top,synth_cells,26957
-nse_top,timed_endpoints,36068
-nse_top,wire_length_um,6.8543e+06
+nse_top,power_mw,109.286
+nse_top,setup_slack_ns,0.391343
+nse_top,synth_cells,27208
+nse_top,timed_endpoints,36742
+nse_top,wire_length_um,6.79764e+06
 nse_top_eco,bench_sustained_from_ns,359070
 nse_top_eco,bench_sustained_to_ns,663540
 nse_top_eco,bench_update_cycles,32160
