@@ -18,8 +18,13 @@ south edge, three SRAM stacks above them (`make top-picture`).*
 ## Releases
 
 Release 1.2 is commit `f361a8a`, an all-layer respin of both levels with
-release 1.1's function, for area and power. `make signoff` from a clean clone gave SIGNOFF PASS for the tile (28 checks) and the top (30 checks, DRC with the kit's extra rules in) with `--record`; the own checks and the hand-off views' checks passed on the same layouts, and the release checks passed but for one spare-cluster distance, 0.4 um over its bound, which `signoff/pending` lists with the global-route overflow. Those two items of the project's own are open
-(`runs/release_1.2.rst`).
+release 1.1's function, for area and power. `make signoff` from a clean
+clone gave SIGNOFF PASS for the tile (28 checks) and the top (30 checks, DRC
+with the kit's extra rules in) with `--record`, and the own checks and the
+hand-off views' checks passed on the same layouts. The release is not signed
+off in full: of the release checks, the top's spare-cluster distance misses
+its bound by 0.4 um, and the top keeps global-route overflow after the tree;
+both stand in `signoff/pending` (`runs/release_1.2.rst`).
 
 Release 1.2 takes release 1.1's sweep-energy registers into the main RTL,
 clocks the SRAM wrappers' read-data registers only after a read, keeps the
@@ -58,7 +63,7 @@ Release 1.1's are from its own record.
 | clock power of the top's own cells | | 12.5 mW of 50.4 | 9.3 mW of 41.3 | top sign-off, power |
 | die area, tile / top | 506,000 / 7,990,000 um2 | 505,009 / 7,975,486 um2 | 505,009 / 7,975,486 um2 | sign-off goals |
 | static IR drop, tile / top | 1% / 2% | 0.415 / 1.27 mV | 0.66 / 0.80 mV | sign-off ir |
-| flow's final slack against sign-off's, same layout (setup / hold) | 0.10 / 0.05 ns | -0.33 ns setup (nominal RC) | 0.000 / 0.000 ns at both levels | release checks |
+| flow's final slack against sign-off's, same layout (setup / hold) | 0.10 / 0.05 ns | flow 0.33 ns above in setup (nominal RC) | 0.000 / 0.000 ns at both levels | release checks |
 | global-route overflow after the tree, top | none | 13 tracks on 12 edges | 15 tracks on 10 edges | flow log, pending |
 | longest core_clk scan chain | 760 flops | 2,355 | 692 | own checks, scan shift |
 | spare cells, top / tile | about 450 in 28 / 200 in 10 clusters | none | 544 in 34 / 160 in 10 | release checks |
