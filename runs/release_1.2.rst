@@ -50,7 +50,15 @@ hand-off views                          both folders built; pin check PASS (213 
 
 ``make -k signoff`` ended with exit 2 on the release checks' spare-cluster
 miss, after running every other target; ``signoff/pending`` lists it.
-``--release`` runs were not made in this session.
+
+Then, in the same clone::
+
+    signoff run signoff/nse_tile.toml --release --out build/signoff/release-tile
+    signoff run signoff/nse_top.toml --release --out build/signoff/release-top
+
+gave SIGNOFF PASS for the tile (29 checks, record compared, about 5 minutes)
+and the top (31 checks, record compared, about 19 minutes; a ``--release``
+run leaves out the kit's extra DRC rules on a level of over 10,000 cells).
 
 Main figures
 ------------
@@ -102,6 +110,5 @@ synthesis keeps (``5e78d84``); the crossings check then passed.
 Not done
 --------
 
-- ``signoff run --release`` at either level.
 - The try of ``make release-1.0``; ``make release-1.1`` was tried as a new
   user through its tile's sign-off (SIGNOFF PASS, 27 checks, in 4 min 24 s).

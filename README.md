@@ -127,8 +127,8 @@ Also open or thin:
 - Three of the top's 30 mutants and three of its 20 control mutants
   survive, each explained in `runs/nse_top_mutants.rst`; 95 is traced there,
   and its test waits for the bench to leave the lock.
-- `signoff run --release` was run at both levels after the release commit
-  (`runs/release_1.2.rst`); `make release-1.0` was not tried.
+- `signoff run --release` passed at both levels in the release clone (29
+  and 31 checks); `make release-1.0` was not tried.
 
 ## Building and testing
 
