@@ -15,6 +15,14 @@ if {[info exists ::env(SPARE_DISTANCE_UM)]} {
     set spare_reach_um $::env(SPARE_DISTANCE_UM)
 }
 set spare_reach [expr {int($spare_reach_um * $dbu)}]
+# A port counts where its buffer will stand, which is placed after this hook
+# and legalized away from the pin: SPARE_PORT_ALLOWANCE_UM holds the ports
+# that much inside the bound (none by default).
+set spare_port_allowance_um 0
+if {[info exists ::env(SPARE_PORT_ALLOWANCE_UM)]} {
+    set spare_port_allowance_um $::env(SPARE_PORT_ALLOWANCE_UM)
+}
+set spare_port_allowance [expr {int($spare_port_allowance_um * $dbu)}]
 
 # CLUSTER
 # Master, count and the inputs tied high; all other inputs are tied low.
@@ -134,6 +142,7 @@ foreach inst [$block getInsts] {
     lappend points [spare_free_spot $x $y $step $blocked $core_box]
 }
 lassign $core_box core_x0 core_y0 core_x1 core_y1
+set port_start [llength $points]
 foreach port [$block getBTerms] {
     if {[$port getSigType] in {POWER GROUND}} continue
     set box [$port getBBox]
@@ -141,6 +150,7 @@ foreach port [$block getBTerms] {
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $core_y0), $core_y1)}]
     lappend points [spare_free_spot $x $y $step $blocked $core_box]
 }
+set port_end [llength $points]
 if {![llength $points]} {
     error "spare_cells.tcl: no placed logic cells"
 }
@@ -253,12 +263,15 @@ for {set added 0} {$added <= 50} {incr added} {
     foreach point $points {
         lassign $point x y
         set distance [tcl::mathfunc::min {*}[lmap centre $centres { expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])} }]]
+        if {$index < $logic_count} {
+            set farthest_logic [expr {max($farthest_logic, $distance)}]
+        }
+        if {$index >= $port_start && $index < $port_end} {
+            set distance [expr {$distance + $spare_port_allowance}]
+        }
         if {$distance > $farthest} {
             set farthest $distance
             set farthest_point $point
-        }
-        if {$index < $logic_count} {
-            set farthest_logic [expr {max($farthest_logic, $distance)}]
         }
         incr index
     }

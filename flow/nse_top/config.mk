@@ -66,6 +66,10 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 export TIE_SHARE_DISTANCE_UM = 60
 export SPARE_CLUSTERS = 28
 export SPARE_DISTANCE_UM = 400
+# The port buffers are placed after the clusters and legalized up to about
+# 10 um from their pins: the scan_in[3] buffer of release 1.2 came to lie
+# 400.4 um from its cluster, whose pin the clusters had covered at 389 um.
+export SPARE_PORT_ALLOWANCE_UM = 10
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 # CLOCK TREE
@@ -74,6 +78,14 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 # CTS_BUF_DISTANCE: the router's tree builder spaces its trunk buffers
 # itself, and at 150 um the tree grew from 17 to 48 levels.
 export CTS_CLUSTER_SIZE = 8
+# Non-default rules (double spacing) on the root's nets only. With them on
+# the upper half of the levels (the builder's default), 764 clock nets took
+# three tracks each, and every vertical gcell edge over capacity after the
+# tree carried one or two of them. Buffers only, as in release 1.2's tree:
+# left free, the builder once built the tree of inverters, and the repair
+# then took 3,856 hold buffers in place of about 2,000. CTS_ARGS replaces
+# the flags that the variables above give, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -apply_ndr root_only -no_inverters
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 # Hold into the SRAMs needs 0.1 ns in hand after the tree. With the request

@@ -26,12 +26,17 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_size_down -s
 # FUNC MODE
 # The placement's estimates read the worst paths about 0.4 ns below their
 # routed slack after this repair, so it aims at CTS_SETUP_SLACK_MARGIN; the
-# global-route repair keeps the full margin.
+# global-route repair keeps the full margin. Hold is left to the global-route
+# repair: the placement's estimates read the SRAM clock pins, which the taps
+# above join to nets higher up the tree, up to 0.35 ns later than global
+# routing does, so a hold repair here padded every data input of eight SRAMs
+# (about 80 each) that the global routes then showed with 0.18 to 0.46 ns of
+# hold slack.
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
