@@ -571,7 +571,10 @@ The top is a rectangle of about 1.5:1, long side east-west, at 52%::
   the hold that its inputs ask (0.31 to 0.39 ns at the fast corner), with
   the hold margin. The read path gains that time, since the macro's 5.3 ns
   clock-to-output leaves about 1.1 ns for the capture, and the write path,
-  with about 5 ns to spare, loses it.
+  with about 5 ns to spare, loses it. The tree is of buffers only, with a
+  non-default rule (double spacing) on its root nets alone: with the rule
+  on the upper half of its levels, 764 clock nets took three routing tracks
+  each where the global route was short of tracks.
 - Each SRAM wrapper clocks its read-data registers through a clock gate
   only in the cycle after a read (functional or BIST), because the macro's
   output changes only on a read. Sign-off's per-instance power of release
@@ -584,7 +587,9 @@ The top is a rectangle of about 1.5:1, long side east-west, at 52%::
   NAND2, NOR2, AND2, two inverters, two buffers, an AOI21, an OAI21 and a
   MUX2, with four tie cells that they share) named ``spare_<cluster>_*``, at
   least 10 in the tile and 28 at the top, and more until every logic cell
-  and every free row has a cluster within 400 um (Manhattan). Their flops'
+  and every free row has a cluster within 400 um (Manhattan). At the top
+  the ports are held 10 um inside that bound, since their buffers are
+  placed after the clusters and legalized away from the pins. Their flops'
   clock pins are tied, so they are the only unclocked registers.
 - Tie cells are shared up to the kit's fanout of eight within 60 um.
 
@@ -638,7 +643,11 @@ left, the gap between each repair's estimate and the routed slack:
 - Hold: 0.15 ns at both levels' SRAM inputs, which need 0.1 ns in hand after
   the tree; with 0.05 ns the routed top kept +0.046 ns at the worst SRAM
   input, so the margin stays. The tile, which has no SRAM, repairs hold to
-  0.05 ns.
+  0.05 ns. The top repairs hold on the global routes only: the placement's
+  estimates read the SRAM clock pins, which the taps join to nets higher up
+  the tree, up to 0.35 ns later than the global routes do, and a hold
+  repair after the tree padded every data input of eight SRAMs that the
+  global routes then showed with 0.18 to 0.46 ns of hold slack.
 
 Scan and BIST
 -------------

@@ -118,7 +118,13 @@ R6     R5, tree margin -0.3, route margin 0.2           786,668    +0.440  +0.09
 R8     R6, hold margin 0.05                             781,586    +0.513  +0.046  22
 R10    R6, a site of padding on every cell              793,791    +0.609  +0.042  28
 R11    R8, SRAM hold as clock uncertainty               793,272    +0.493  -0.012  18
-1.2    R6's settings, reset selects kept (released)     774,845    +0.391  +0.062  15
+1.2a   R6's settings, reset selects kept (first release 774,845    +0.391  +0.062  15
+       run, ``f361a8a``)
+S1     1.2a, tree rules on root nets, spare bound 390   777,523    +0.481  +0.030  5
+S2     1.2a, tree rules on root nets                    770,512    +0.502  +0.077  8
+S3     S2, ports 10 um inside the spare bound           814,334    +0.292  +0.080  8
+S4     S3, tree of buffers only                         781,896    +0.546  +0.079  1
+S5     S4, hold repaired on the global routes only      768,845    +0.606  +0.074  6
 ====== ================================================ ========== ======= ======= ========
 
 R6's settings were released. The release row is the top of ``make
@@ -155,6 +161,44 @@ Until the release run, the area over the goal lay mostly in hold buffers
 on scan inputs (1,074 endpoints in R3): with a 0.15 ns hold margin every
 scan hop between flops of equal clock arrival needs one. The released top
 meets the goal by 155 um2, so the margin is thin.
+
+After the first release run
+---------------------------
+
+The first release run (1.2a) left two items open: 15 tracks of overflow
+after the tree, and a port buffer 400.4 um from its spare cluster. Rows S1
+to S5 were laid out from the same netlist, each to GDS, with the flow's
+final timing (which equals sign-off's on these layouts). Hold buffers,
+which make most of the spread in area, are counted by their loads.
+
+- Tree rules (S2): the global route's congestion report listed the nets on
+  each gcell edge over capacity. On the vertical ones five or six nets
+  used seven to nine tracks, one or two of them clock nets: the tree
+  builder puts a non-default rule (double spacing) on the upper half of
+  the tree's levels, 764 nets, and each took about three tracks. With the
+  rule on the root nets alone the overflow fell to 5 to 8 tracks, each
+  edge one track over, none short of real tracks.
+- Spare bound (S1): a bound of 390 um added a 35th cluster, which moved the
+  placement enough for 470 more hold buffers; the area went over the goal.
+  S3 held only the ports 10 um inside the bound, which is where the miss
+  came from: the port buffers are placed after the clusters.
+- Tree cells (S4): in S3 the builder built the tree of inverters (1,682),
+  and the repair took 3,856 hold buffers. Buffers only (-no_inverters) gave
+  back release 1.2a's kind of tree.
+- Hold repair (S5): of S4's 2,188 hold buffers, 1,709 came from the repair
+  after the tree, 539 of them on SRAM data inputs. On S4's database after
+  the tree, each SRAM's worst input hold read 0.150 to 0.211 ns on the
+  placement's estimates and 0.092 to 0.457 ns on a global route of the
+  same cells: the placement's estimates put the SRAM clock pins, which the
+  taps join to nets higher up the tree, up to 0.35 ns later. The top now
+  repairs only setup after the tree and hold on the global routes, with
+  the same 0.15 ns margin: 1,151 hold buffers (10,665 um2 against 24,369),
+  the worst SRAM input at +0.074 ns routed.
+
+S5's settings were taken for release 1.2. Its overflow lies in one place,
+six edges one track over, in the corridor beside the east end of the
+channel between u_mb2 and u_mb3 (x = 951 to 1,033 um, y = 1,417 to
+1,462 um).
 
 Power
 -----
