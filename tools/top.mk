@@ -54,7 +54,19 @@ top_script = env SIGNOFF_MODE=$(1) $(TOP_MAKE) run \
 # SYNTHESIS
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+# Each stage depends on the content stamp of its sources (tools/flow.mk),
+# and synthesis also on the tile's views, which it copies.
+STAMP_INPUTS_top-synth = $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(addprefix $(TOP_TILE_VIEWS)/,$(TOP_TILE_NAMES))
+STAMP_INPUTS_top-floorplan = $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS)
+STAMP_INPUTS_top-place = $(TOP_PLACE_HOOKS)
+STAMP_INPUTS_top-groute = $(TOP_ROUTE_HOOKS)
+STAMP_INPUTS_top-cts = $(TOP_CTS_HOOKS)
+STAMP_INPUTS_top-route = $(TOP_ROUTE_HOOKS)
+STAMP_INPUTS_top-final-timing = flow/final_timing.tcl scripts/handoff_extract.tcl
+STAMP_INPUTS_top-views = flow/nse_top/views.tcl scripts/handoff_extract.tcl
+STAMP_INPUTS_top-picture = flow/nse_top/picture.tcl
+
+$(TOP_NETLIST): $(STAMP_DIR)/top-synth.sha
 	mkdir -p $(TOP_TILE_COPY)
 	@for name in $(TOP_TILE_NAMES); do \
 		test -f $(TOP_TILE_VIEWS)/$$name || { echo "top: $(TOP_TILE_VIEWS)/$$name is missing; run the tile's views or set TOP_TILE_VIEWS"; exit 1; }; \
@@ -76,15 +88,15 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call copy_if_changed,$(TOP_NETLIST),$(TOP_RESULTS)/1_2_yosys.v)
+	$(call copy_if_changed,$(TOP_SDC),$(TOP_RESULTS)/1_2_yosys.sdc)
 
 # FLOORPLAN
 # Die and core, scan flops, macros with their keep-outs, rows and the power
 # grid. The pins are placed with the cells.
 top-floorplan: $(TOP_WORK)/floorplan.odb
 
-$(TOP_WORK)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) | $(FLOW_PLATFORM)/setRC.tcl
+$(TOP_WORK)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(STAMP_DIR)/top-floorplan.sha | $(FLOW_PLATFORM)/setRC.tcl
 	$(STEP_START); \
 	$(TOP_FLOW) do-1_synth do-floorplan > $(TOP_WORK)/floorplan.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/floorplan.log; exit 1; }; \
@@ -97,7 +109,7 @@ $(TOP_WORK)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_CONFIG) $(TOP_FLOORP
 # the placed timing at the slow corner in func mode and a picture.
 top-place: $(TOP_WORK)/place.odb
 
-$(TOP_WORK)/place.odb: $(TOP_WORK)/floorplan.odb $(TOP_PLACE_HOOKS)
+$(TOP_WORK)/place.odb: $(TOP_WORK)/floorplan.odb $(STAMP_DIR)/top-place.sha
 	$(STEP_START); \
 	$(TOP_FLOW) do-place > $(TOP_WORK)/place.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/place.log; exit 1; }; \
@@ -117,7 +129,7 @@ $(TOP_WORK)/place.odb: $(TOP_WORK)/floorplan.odb $(TOP_PLACE_HOOKS)
 # One global route of the placed top, for the congestion of the SRAM channels.
 top-groute: $(TOP_WORK)/global_route.odb
 
-$(TOP_WORK)/global_route.odb: $(TOP_WORK)/place.odb $(TOP_ROUTE_HOOKS)
+$(TOP_WORK)/global_route.odb: $(TOP_WORK)/place.odb $(STAMP_DIR)/top-groute.sha
 	$(STEP_START); \
 	$(call top_script,func,flow/nse_top/global_route.tcl,global_route); \
 	$(STEP_END)
@@ -130,7 +142,7 @@ $(TOP_WORK)/global_route.odb: $(TOP_WORK)/place.odb $(TOP_ROUTE_HOOKS)
 # The tree, then timing repair on it in POST_CTS_TCL (flow/nse_top/cts.tcl).
 top-cts: $(TOP_WORK)/cts.odb
 
-$(TOP_WORK)/cts.odb: $(TOP_WORK)/place.odb $(TOP_CTS_HOOKS)
+$(TOP_WORK)/cts.odb: $(TOP_WORK)/place.odb $(STAMP_DIR)/top-cts.sha
 	$(STEP_START); \
 	$(TOP_FLOW) do-cts > $(TOP_WORK)/cts.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/cts.log; exit 1; }; \
@@ -143,7 +155,7 @@ $(TOP_WORK)/cts.odb: $(TOP_WORK)/place.odb $(TOP_CTS_HOOKS)
 # antenna repair, fill cells.
 top-route: $(TOP_WORK)/route.odb
 
-$(TOP_WORK)/route.odb: $(TOP_WORK)/cts.odb $(TOP_ROUTE_HOOKS)
+$(TOP_WORK)/route.odb: $(TOP_WORK)/cts.odb $(STAMP_DIR)/top-route.sha
 	$(STEP_START); \
 	$(TOP_FLOW) do-route > $(TOP_WORK)/route.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/route.log; exit 1; }; \
@@ -185,7 +197,7 @@ TOP_FINAL_TIMING := $(TOP_WORK)/final_timing
 
 top-final-timing: $(TOP_FINAL_TIMING)/summary.txt
 
-$(TOP_FINAL_TIMING)/summary.txt: $(TOP_FINAL)/nse_top.gds flow/final_timing.tcl scripts/handoff_extract.tcl
+$(TOP_FINAL_TIMING)/summary.txt: $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/top-final-timing.sha
 	$(call extract_corners,$(TOP_FINAL)/nse_top.def,$(TOP_LEFS),nse_top,$(TOP_FINAL_TIMING)/parasitics)
 	$(call final_timing,nse_top,$(TOP_FINAL)/nse_top.def,$(TOP_LEFS),\
 		$(call top_view_libs,slow_1p08V_125C,slow_1p08V_125C,slow),\
@@ -200,7 +212,7 @@ top_view_libs = $(KIT_DIR)/lib/sg13g2_stdcell_$(1).lib \
 
 top-views: $(TOP_VIEWS)/nse_top.lef
 
-$(TOP_VIEWS)/nse_top.lef: $(TOP_FINAL)/nse_top.gds flow/nse_top/views.tcl scripts/handoff_extract.tcl
+$(TOP_VIEWS)/nse_top.lef: $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/top-views.sha
 	$(STEP_START); \
 	$(call extract_corners,$(TOP_FINAL)/nse_top.def,$(TOP_LEFS),nse_top,$(TOP_VIEWS)/parasitics); \
 	env VIEW_CORNER=slow VIEWS_DIR=$(abspath $(TOP_VIEWS)) VIEW_LIB_FILES="$(call top_view_libs,slow_1p08V_125C,slow_1p08V_125C,slow)" \
@@ -221,7 +233,7 @@ TOP_PICTURE := $(TOP_WORK)/nse_top.png
 
 top-picture: $(TOP_PICTURE)
 
-$(TOP_PICTURE): $(TOP_FINAL)/nse_top.gds flow/nse_top/picture.tcl
+$(TOP_PICTURE): $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/top-picture.sha
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL)/nse_top.def PICTURE_PNG=$(TOP_WORK)/nse_top_full.png \
 	PICTURE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen $(OPENROAD_OPEN) -exit -no_splash -threads 1 \
 	flow/nse_top/picture.tcl > $(TOP_WORK)/picture_final.log 2>&1 || { tail -20 $(TOP_WORK)/picture_final.log; exit 1; }
