@@ -3,8 +3,9 @@
 # its Liberty model alone in a wrapper. Both get the flow's derates, as the
 # level that reads a model applies its own: the timer derates the model's
 # clock-to-output arcs, which the model leaves underated, and not its setup
-# arcs, which already hold them. The top's model was written with its input
-# drivers, so only the flat design is given those.
+# arcs, which already hold them. Both levels' views are written without
+# input drivers; where HANDOFF_MODEL_DRIVERS is set, both designs get the same
+# driver on every input, as a reader of the model gives its pins.
 set kind $::env(HANDOFF_MODEL_KIND)
 foreach library $::env(HANDOFF_LIBS) {
     read_liberty $library
@@ -23,7 +24,7 @@ foreach {clock period} $::env(HANDOFF_MODEL_CLOCKS) {
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_load 0.020 [all_outputs]
-if {$kind eq "flat" && $::env(HANDOFF_MODEL_DRIVERS)} {
+if {$::env(HANDOFF_MODEL_DRIVERS)} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_timing_derate -early 0.95 -cell_delay -net_delay

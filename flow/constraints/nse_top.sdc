@@ -56,10 +56,15 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set apb_scan_inputs [get_ports {scan_in[19]}]
 set apb_scan_outputs [get_ports {scan_out[19]}]
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk apb_clk core_rst_n apb_rst_n}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {scan_en test_mode scan_in[*]}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $core_inputs
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $apb_inputs
+# The top's views are written without the input drivers (SDC_NO_DRIVERS), as
+# the tile's are: the timing model leaves a data input's driver out of its
+# arcs, while the reader drives the pin's capacitance with its own.
+if {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {core_clk apb_clk core_rst_n apb_rst_n}]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {scan_en test_mode scan_in[*]}]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $core_inputs
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X $apb_inputs
+}
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
