@@ -141,9 +141,10 @@ views-check-pins:
 
 # MODEL CHECK
 # A few port paths of each level, timed through its slow Liberty model and
-# flat from the hand-off netlists and slow parasitics. The tile's model was
-# written without input drivers and the top's with them, so the flat design
-# gets the same. The error is given as a share of the clock period.
+# flat from the hand-off netlists and slow parasitics. Both models are
+# written without input drivers; the top's check gives both designs the
+# same driver on every input, as a reader of its model does, and the tile's
+# gives neither one. The error is given as a share of the clock period.
 HANDOFF_MODEL_TOLERANCE ?= 3.0
 HANDOFF_MODEL_CLOCKS_nse_tile := core_clk 7.5
 HANDOFF_MODEL_CLOCKS_nse_top := core_clk 7.5 apb_clk 20.0
@@ -174,7 +175,7 @@ views-check-model:
 	rm -f $(HANDOFF_WORK)/model_$(level).txt; \
 	$(PYTHON) scripts/handoff_model.py wrapper $(HANDOFF_DIR)/$(level)/$(level).v $(level) \
 		$(HANDOFF_WORK)/model_$(level).v || exit 1; \
-	$(call handoff_model,$(level),model,$(HANDOFF_DIR)/$(level)/$(level)_slow.lib,$(HANDOFF_WORK)/model_$(level).v,$(level)_model); \
+	$(call handoff_model,$(level),model,$(STDCELL_SLOW_LIB) $(HANDOFF_DIR)/$(level)/$(level)_slow.lib,$(HANDOFF_WORK)/model_$(level).v,$(level)_model); \
 	$(call handoff_model,$(level),flat,$(FLAT_LIBS_slow),$(HANDOFF_MODEL_NETLISTS_$(level)),$(level)); \
 	$(PYTHON) scripts/handoff_model.py compare $(HANDOFF_WORK)/model_$(level).txt --tolerance $(HANDOFF_MODEL_TOLERANCE) \
 		--table $(HANDOFF_WORK)/model_$(level)_table.rst || status=1;) \
