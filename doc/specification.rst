@@ -646,8 +646,8 @@ left, the gap between each repair's estimate and the routed slack:
   0.05 ns. The top repairs hold on the global routes only: the placement's
   estimates read the SRAM clock pins, which the taps join to nets higher up
   the tree, up to 0.35 ns later than the global routes do, and a hold
-  repair after the tree padded every data input of eight SRAMs that the
-  global routes then showed with 0.18 to 0.46 ns of hold slack.
+  repair after the tree padded nearly every data input of eight SRAMs, six
+  of which then read 0.18 to 0.46 ns of hold slack on the global routes.
 
 Scan and BIST
 -------------

@@ -29,9 +29,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_size_down -s
 # global-route repair keeps the full margin. Hold is left to the global-route
 # repair: the placement's estimates read the SRAM clock pins, which the taps
 # above join to nets higher up the tree, up to 0.35 ns later than global
-# routing does, so a hold repair here padded every data input of eight SRAMs
-# (about 80 each) that the global routes then showed with 0.18 to 0.46 ns of
-# hold slack.
+# routing does, so a hold repair here padded nearly every data input of
+# eight SRAMs (about 80 each), six of which then read 0.18 to 0.46 ns of hold
+# slack on the global routes.
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
