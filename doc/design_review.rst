@@ -502,7 +502,10 @@ DR-10     open, reduced: channels widened to 130 to 200 um took the
           reserves on Metal3 to Metal5 then took it to 3, and the global
           route after the clock tree from 428 to 13 tracks on 12 gcell
           edges, one or two an edge, none inside an SRAM channel; detailed
-          routing has no violation (``runs/nse_top_congestion.rst``)
+          routing has no violation (``runs/nse_top_congestion.rst``); in
+          release 1.2, with the tree's spacing rules on its root nets only,
+          6 tracks on 6 edges, all beside the east end of the channel
+          between u_mb2 and u_mb3 (``runs/nse_top_respin.rst``)
 DR-11     passed: tile bench vectors with full-scale pivots
 DR-12     passed: top bench rank_cap; workload beams with alpha up to 5.09
 DR-13     passed: top bench apb_reset
@@ -550,20 +553,27 @@ DR-25     passed in part: the top has no Metal5 core straps and its grid
           global route with straps drawn as blockages took 3.1% of Metal5
           and raised the overflow from 19 to 25 tracks
           (``runs/nse_top_respin.rst``); open: the global route after the
-          tree keeps 15 tracks on 10 edges, listed in ``signoff/pending``
+          tree keeps 6 tracks on 6 edges, one track each (15 on 10 before
+          the tree's spacing rules were kept to its root nets), listed in
+          ``signoff/pending``
 DR-26     passed: the tile's func output budget of 6.475 ns holds in its
           whole sign-off run (+0.238 ns); the top's slack and flat timing
           in ``runs/release_1.2.rst``
 DR-27     passed: the hold margin stays at 0.15 ns; with 0.05 ns the
           routed top kept +0.046 ns at its worst SRAM input (run R8); the
-          hold buffers were cut at their cause by the SRAM clock taps
+          hold buffers were cut at their cause by the SRAM clock taps and
+          by repairing hold on the global routes only, whose estimates
+          read the tapped SRAM clocks as routing does (run S5: 1,151 hold
+          buffers, the worst SRAM input +0.074 ns in the release run)
 DR-28     passed: the CI floorplan check holds each tile chain's top
           segment after the tile and failed on a top flop ahead of a tile;
           equivalence of the placed top passes; the top's sign-off equiv
           and rtl and the scan shift through all 20 chains are in
           ``runs/release_1.2.rst``
-DR-29     passed: 34 top clusters (544 cells) and 10 tile clusters (160),
-          every logic cell within 389 and 214 um of a cluster
-          (``make release-checks``); the sign-off structure, equiv and lvs
-          checks pass with them in
+DR-29     passed: 35 top clusters (560 cells) and 10 tile clusters (160),
+          every logic cell within 385 and 211 um of a cluster
+          (``make release-checks`` in the release run; the first release
+          run had 34 clusters and a port buffer at 400.4 um, since the port
+          buffers are placed after the clusters); the sign-off structure,
+          equiv and lvs checks pass with them in
 ========= ================================================================

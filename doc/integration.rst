@@ -52,7 +52,7 @@ abstracts of both levels keep their shape. What changes for integration:
   of 2,355.
 - Spare cells: clusters of 16 cells named ``spare_<cluster>_*`` (two scan
   flops with their clock tied, seven gates, a mux and four tie cells), 10 in
-  each tile and 34 at the top, so that a metal-only change finds one within
+  each tile and 35 at the top, so that a metal-only change finds one within
   400 um of any logic cell. Their outputs are open; a change must clear
   their dont_touch before it joins them.
 - The SRAM wrappers clock their read-data registers only after a read, with
@@ -60,6 +60,12 @@ abstracts of both levels keep their shape. What changes for integration:
   the tree than its capture flops.
 - The top's reset ports take their zero input delay at the ideal clock
   edge; the bound of 7.5 ns on them is unchanged.
+- Both levels' Liberty views are written without input drivers: give their
+  inputs, the clock ports included, the chip's own drivers. An input's arcs
+  start at its pin, whose capacitance includes the wire to the first cell
+  (0.22 pF at ``bist_start``), so a driver adds its delay into that load.
+  Earlier releases' top views were written with drivers, which left a data
+  input's driver out but put the clock port's into every arc.
 
 Placing the engine
 ------------------
@@ -72,7 +78,7 @@ Placing the engine
   net). The engine's static drop is budgeted at 2% in the top and 1% in the
   tiles, 3% (36 mV) in all, measured from those straps; the chip grid's
   drop comes on top of it. Sign-off, fed ideally at those pins, read 0.66 mV
-  in the tile and 0.80 mV in the top (release 1.2 run).
+  in the tile and 0.96 mV in the top (release 1.2 run).
 - Keep-outs: route nothing over the engine below TopMetal2. The engine uses
   Metal1 to Metal5 for signals and Metal5 to TopMetal2 for its grid, and the
   tiles close Metal1 to Metal5 over their whole area.

@@ -1,4 +1,4 @@
-# written by: scripts/cell_classes.py build/nse_tile/results/ihp-sg13g2/nse_tile/base/6_final.def --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --power build/signoff/nse_tile/power/instances.tsv --csv runs/cell_classes_release_1.2.csv
+# written by: scripts/cell_classes.py build/nse_tile/results/ihp-sg13g2/nse_tile/base/6_final.def --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --power build/signoff/nse_tile/power/instances.tsv --csv build/cell_classes.csv
 level,class,count,area_um2,area_pct,power_mw,power_pct
 nse_tile,scan flop,1581,100477.8,33.9,7.961,46.8
 nse_tile,logic,17259,171801.9,58.0,6.101,35.9
@@ -16,23 +16,22 @@ nse_tile,antenna diode,57,310.3,0.1,0.000,0.0
 nse_tile,spare,160,2558.3,0.9,0.000,0.0
 nse_tile,fill,22015,,,0.000,0.0
 nse_tile,total,21382,296315.1,100.0,16.997,100.0
-# written by: scripts/cell_classes.py build/nse_top/final/nse_top.def --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --lef build/nse_top/tile_views/nse_tile.lef --power build/signoff/nse_top/power/instances.tsv --block-report nse_tile=build/signoff/nse_tile/report.json --csv runs/cell_classes_release_1.2.csv --append
-nse_top,scan flop,7027,446723.4,57.7,15.371,14.1
-nse_top,logic,18682,177718.7,22.9,4.537,4.2
-nse_top,repair rebuffer,4351,33463.0,4.3,2.395,2.2
-nse_top,repair load_slew,2926,24920.8,3.2,1.693,1.5
-nse_top,repair max_cap,310,2870.4,0.4,0.497,0.5
-nse_top,repair remap,751,7208.6,0.9,0.153,0.1
-nse_top,repair fanout,511,4093.3,0.5,0.163,0.1
-nse_top,repair wire,1,9.1,0.0,0.000,0.0
-nse_top,hold buffer,1695,17383.8,2.2,0.174,0.2
-nse_top,port buffer,254,2026.7,0.3,0.257,0.2
+# written by: scripts/cell_classes.py build/nse_top/final/nse_top.def --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --lef build/nse_top/tile_views/nse_tile.lef --power build/signoff/nse_top/power/instances.tsv --block-report nse_tile=build/signoff/nse_tile/report.json --csv build/cell_classes.csv --append
+nse_top,scan flop,7027,446748.8,58.1,15.327,14.1
+nse_top,logic,18645,177439.2,23.1,4.426,4.1
+nse_top,repair rebuffer,4342,33408.5,4.3,2.282,2.1
+nse_top,repair load_slew,2890,24668.6,3.2,1.708,1.6
+nse_top,repair max_cap,308,2895.8,0.4,0.500,0.5
+nse_top,repair remap,771,7313.8,1.0,0.167,0.2
+nse_top,repair fanout,583,4673.9,0.6,0.192,0.2
+nse_top,hold buffer,1151,10665.0,1.4,0.091,0.1
+nse_top,port buffer,264,2242.6,0.3,0.276,0.3
 nse_top,tie,1254,9101.0,1.2,0.000,0.0
-nse_top,clock buffer,1618,29505.8,3.8,8.923,8.2
-nse_top,clock gate,125,3855.6,0.5,0.354,0.3
-nse_top,antenna diode,1335,7266.7,0.9,0.000,0.0
-nse_top,spare,544,8698.2,1.1,0.000,0.0
-nse_top,sram,20,,,6.778,6.2
-nse_top,block,4,,,67.989,62.2
-nse_top,fill,249639,,,0.000,0.0
-nse_top,total,41384,774845.0,100.0,109.286,100.0
+nse_top,clock buffer,1585,29665.4,3.9,8.830,8.1
+nse_top,clock gate,125,3855.6,0.5,0.356,0.3
+nse_top,antenna diode,1325,7212.2,0.9,0.000,0.0
+nse_top,spare,560,8954.1,1.2,0.000,0.0
+nse_top,sram,20,,,6.776,6.2
+nse_top,block,4,,,67.989,62.4
+nse_top,fill,248372,,,0.000,0.0
+nse_top,total,40830,768844.7,100.0,108.919,100.0

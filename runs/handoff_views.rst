@@ -357,3 +357,44 @@ Not compared
   design's worst slack, and the resets by port, not path by path.
 - The slow and fast SPEF follow sign-off's scaling by construction; only
   the typical one was compared with sign-off's file.
+
+Release 1.2: the top's input drivers
+------------------------------------
+
+On release 1.2's layout (commit ``86c5c92``) ``views-check-model`` failed at
+the top's ``bist_start``: the model's setup time read -0.114 ns against
++0.180 ns flat, 3.9% of the period. The top's model was written from an SDC
+with ``sg13g2_buf_4`` drivers on every input and compared without a driver,
+while the flat design got one. The timing model leaves a data input's
+driver out of its arcs: ``bist_start``'s pin carries 0.22 pF of wire to its
+first buffer, and the driver's delay into it, 0.314 ns, stood only on the
+flat side. The clock port's driver, which the model does count into every
+arc, made the clock-to-output arcs read up to 0.054 ns low in the same
+way. This is also where the untraced 0.11 ns of the first model check
+(Models against flat timing) came from.
+
+The top's views are now written without drivers, as the tile's are, and
+the check gives both designs the same driver on every input, as a reader of
+the model gives its pins (``38e12ab``). On the same layout, and identically
+in the release run of ``eebd9f0`` (``release_1.2.rst``):
+
+============== ======== ========= ========== ========== ==========
+Port           Clock    Flat (ns) Model (ns) Error (ns) Of period
+============== ======== ========= ========== ========== ==========
+up_valid       core_clk -0.128    -0.113     +0.016     +0.2%
+up_data[0]     core_clk -1.287    -1.260     +0.027     +0.4%
+bf_req_beam[0] core_clk -1.402    -1.377     +0.025     +0.3%
+bist_start     core_clk 0.180     0.217      +0.037     +0.5%
+up_ready       core_clk 4.193     4.196      +0.003     +0.0%
+bf_wt_data[0]  core_clk 3.424     3.428      +0.004     +0.0%
+bist_done      core_clk 4.358     4.361      +0.003     +0.0%
+apb_psel       apb_clk  2.075     2.073      -0.002     -0.0%
+apb_pwdata[0]  apb_clk  2.858     2.855      -0.003     -0.0%
+apb_paddr[2]   apb_clk  3.129     3.130      +0.001     +0.0%
+apb_prdata[0]  apb_clk  1.692     1.700      +0.008     +0.0%
+irq            apb_clk  1.735     1.743      +0.008     +0.0%
+============== ======== ========= ========== ========== ==========
+
+Every error is now at most 0.5% of the period, and on the setup side the
+model reads a little more than flat timing. The tile's check, whose views
+and flat design both have no driver, is unchanged (within 1 ps).

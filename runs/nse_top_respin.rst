@@ -125,10 +125,11 @@ S2     1.2a, tree rules on root nets                    770,512    +0.502  +0.07
 S3     S2, ports 10 um inside the spare bound           814,334    +0.292  +0.080  8
 S4     S3, tree of buffers only                         781,896    +0.546  +0.079  1
 S5     S4, hold repaired on the global routes only      768,845    +0.606  +0.074  6
+1.2    S5's settings (released, ``eebd9f0``)            768,845    +0.606  +0.074  6
 ====== ================================================ ========== ======= ======= ========
 
-R6's settings were released. The release row is the top of ``make
-signoff`` in a clean clone of the release commit, after the reset bypass
+R6's settings were released first (1.2a). That row is the top of ``make
+signoff`` in a clean clone of its commit, after the reset bypass
 selects became kept cells (sign-off's crossings check had failed on the
 consensus term that synthesis had built into them). Its synthesis also
 gave a netlist that needed fewer hold buffers: 1,695 (17,384 um2) against
@@ -195,7 +196,8 @@ which make most of the spread in area, are counted by their loads.
   the same 0.15 ns margin: 1,151 hold buffers (10,665 um2 against 24,369),
   the worst SRAM input at +0.074 ns routed.
 
-S5's settings were taken for release 1.2. Its overflow lies in one place,
+S5's settings were taken for release 1.2, whose ``make signoff`` in a clean
+clone gave the same layout (row 1.2). Its overflow lies in one place,
 six edges one track over, in the corridor beside the east end of the
 channel between u_mb2 and u_mb3 (x = 951 to 1,033 um, y = 1,417 to
 1,462 um).
@@ -205,16 +207,18 @@ Power
 
 Sign-off's power of the top's own cells on the workload (typical corner):
 
-=================================== ============= ==============
-Class                               release 1.1   release 1.2
-=================================== ============= ==============
-top's own cells and SRAMs           50.39 mW      41.71 mW
-clock power of the top              12.50 mW      see release_1.2.rst
-tile (each of four)                 17.36 mW      17.10 mW
-=================================== ============= ==============
+=================================== ============= ============= =============
+Class                               release 1.1   R6, first     release 1.2
+=================================== ============= ============= =============
+top's own cells and SRAMs           50.39 mW      41.71 mW      40.93 mW
+clock power of the top              12.50 mW                    9.19 mW
+tile (each of four)                 17.36 mW      17.10 mW      17.00 mW
+=================================== ============= ============= =============
 
-The 1.2 figures are from ``signoff run --only placement,power`` on the first
-layout with R6's settings; ``release_1.2.rst`` has the released figures.
+The R6 figures are from ``signoff run --only placement,power`` on the first
+layout with R6's settings, the release figures from the whole sign-off runs
+of the release (``release_1.2.rst``); the clock power is sign-off's
+``clock_power_mw``.
 
 Grid: Metal5 straps in the core
 -------------------------------
@@ -245,7 +249,24 @@ The global route after the tree keeps 15 to 23 tracks of overflow on 12 to
 567 um, y = 730 to 850 um). Lower reserves on Metal2 and Metal3 (0.45 and
 0.25: 15 tracks), a site of padding on every cell (R10: 28) and up to 100
 congestion iterations (16) did not clear it. Detailed routing is clean.
-The item stays open in ``signoff/pending``.
+
+The congestion report of the first release run named, for each edge over
+capacity, the nets that cross it: on the vertical edges five or six nets
+took seven to nine tracks, and one or two of them were clock nets under the
+tree builder's spacing rule, about three tracks each. With the rule on the
+root nets only (S2 on), the overflow after the tree fell to between 1 and 8
+tracks, each edge one track over and none short of real tracks; the
+release has 6 tracks on 6 edges, all in the corridor beside the east end of
+the channel between u_mb2 and u_mb3; the named nets there include read data
+of u_mb2 to u_mb5. Four of those edges lie on the columns where the
+TopMetal1 straps (x = 978.8 and 1,016.5 um) drop via stacks to every
+Metal1 rail, whose landing pads take about nine of the 21 vertical tracks
+of a gcell edge (capacity 12). A try after the release with the stacks held
+to two columns of cuts (``add_pdn_connect -max_columns 2``, run F1) left 5
+tracks on 5 edges, moved to the tiles' north edge and to u_mb2's corner, and
+its hold came out at +0.005 ns; it was not taken. The overflow stays at a
+few single tracks whose places move from layout to layout. The item stays
+open in ``signoff/pending``.
 
 Not done
 --------
@@ -253,5 +274,7 @@ Not done
 - Re-stitching the chains after the last global placement, which would cut
   the mean hop of chain 15 (91 um) and some scan hold buffers.
 - A tree built for power beyond the clock taps: the -max_skew and
-  -no_inverters trials cut the tree's power estimate by up to 13% but added
-  hold buffers (V3), and were not taken.
+  -no_inverters trials with release 1.2a's settings cut the tree's power
+  estimate by up to 13% but added hold buffers (V3), and were not taken.
+  The released tree is of buffers only, as the builder had chosen for 1.2a,
+  and its clock power is 9.19 mW against 9.28 mW.

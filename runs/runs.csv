@@ -38,3 +38,11 @@ nse_top_respin,top,final,0.513,0.000,0.046,22,,781586,7a83d20,R8: hold margin 0.
 nse_top_grid,top,global_route,,,,25,,,7a83d20,Metal5 core straps as blockages (R3 settings): 25 tracks on 21 edges against 19 on 16; Metal5 capacity -3.1%
 nse_tile_signoff,tile,signoff,0.238,0.000,0.044,,0,296315,f361a8a,release 1.2: make signoff in a clean clone: whole run --record SIGNOFF PASS (28 passed); 17.00 mW
 nse_top_signoff,top,signoff,0.391,0.000,0.062,15,0,774845,f361a8a,release 1.2: make signoff in a clean clone: whole run --record SIGNOFF PASS (30 passed); 109.29 mW; flat +0.354/+0.062; loops +0.384/+0.443
+nse_top_respin,top,final,0.481,0.000,0.030,5,0,777523,c4fd7ce,S1: tree rules on root nets and spare bound 390 um; 35 clusters; 1856 hold buffers; not taken
+nse_top_respin,top,final,0.502,0.000,0.077,8,0,770512,c4fd7ce,S2: tree rules on root nets; port buffer 400.4 um from its cluster; not taken
+nse_top_respin,top,final,0.292,0.000,0.080,8,0,814334,c4fd7ce,S3: S2 and ports 10 um inside the spare bound; tree of inverters; 3856 hold buffers; not taken
+nse_top_respin,top,final,0.546,0.000,0.079,1,0,781896,c4fd7ce,S4: S3 and a tree of buffers only; 2188 hold buffers (1709 after the tree); not taken
+nse_top_respin,top,final,0.606,0.000,0.074,6,0,768845,308b8d1,S5: S4 and hold repaired on the global routes only; 1151 hold buffers; taken
+nse_tile_signoff,tile,signoff,0.238,0.000,0.044,,0,296315,eebd9f0,release 1.2: make signoff in a clean clone: whole run --record SIGNOFF PASS (28 passed); 17.00 mW; layout as at f361a8a
+nse_top_signoff,top,signoff,0.606,0.000,0.074,6,0,768845,eebd9f0,release 1.2: make signoff in a clean clone: whole run --record SIGNOFF PASS (30 passed); 108.92 mW; flat +0.354/+0.073; loops +0.384/+0.443
+nse_top_respin,top,final,0.562,0.000,0.005,5,0,769160,b0bbc87,F1: core via stacks Metal1 to TopMetal1 at most two cut columns; overflow moved to the tiles' north edge; hold +0.005; not taken

@@ -18,19 +18,19 @@ nse_top,bench_sustained_from_ns,359070
 nse_top,bench_sustained_to_ns,663540
 nse_top,bench_update_cycles,32160
 nse_top,bench_weight_latency_cycles,4
-nse_top,cell_area_um2,774845
+nse_top,cell_area_um2,768845
 nse_top,core_area_um2,7.72745e+06
 nse_top,die_area_um2,7.97549e+06
 nse_top,excepted_endpoints,2712
 nse_top,exceptions,8
-nse_top,hold_slack_ns,0.062348
+nse_top,hold_slack_ns,0.07436
 nse_top,max_delays_ns,7.5
 nse_top,period_ns,7.5
-nse_top,power_mw,109.286
-nse_top,setup_slack_ns,0.391343
+nse_top,power_mw,108.919
+nse_top,setup_slack_ns,0.606281
 nse_top,synth_cells,27208
 nse_top,timed_endpoints,36742
-nse_top,wire_length_um,6.79764e+06
+nse_top,wire_length_um,6.82404e+06
 nse_top_eco,bench_sustained_from_ns,359070
 nse_top_eco,bench_sustained_to_ns,663540
 nse_top_eco,bench_update_cycles,32160

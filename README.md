@@ -17,21 +17,24 @@ south edge, three SRAM stacks above them (`make top-picture`).*
 
 ## Releases
 
-Release 1.2 is commit `f361a8a`, an all-layer respin of both levels with
+Release 1.2 is commit `eebd9f0`, an all-layer respin of both levels with
 release 1.1's function, for area and power. `make signoff` from a clean
 clone gave SIGNOFF PASS for the tile (28 checks) and the top (30 checks, DRC
-with the kit's extra rules in) with `--record`, and the own checks and the
-hand-off views' checks passed on the same layouts. The release is not signed
-off in full: of the release checks, the top's spare-cluster distance misses
-its bound by 0.4 um, and the top keeps global-route overflow after the tree;
-both stand in `signoff/pending` (`runs/release_1.2.rst`).
+with the kit's extra rules in) with `--record`; the own checks, the release
+checks and the hand-off views' checks passed on the same layouts, and
+`signoff run --release` passed at both levels (29 and 31 checks). One
+target of the release is not met: the top keeps 6 tracks of global-route
+overflow after the tree, listed in `signoff/pending` (`runs/release_1.2.rst`).
 
 Release 1.2 takes release 1.1's sweep-energy registers into the main RTL,
 clocks the SRAM wrappers' read-data registers only after a read, keeps the
 reset bypass selects as kit cells, and lays both levels out again: the
 flow's estimates and extraction at sign-off's RC, the tile's outputs within
 0.8 ns of its clock, the top's flops on the tile chains, shared tie cells,
-spare cell clusters, and the SRAM clock pins taken up the tree. The outlines,
+spare cell clusters, the SRAM clock pins taken up the tree, a tree of
+buffers with spacing rules on its root nets only, and hold repaired on the
+global routes. Both levels' timing views are written without input
+drivers. The outlines,
 pins, ports, macro and tile places and the register map are release 1.1's.
 
 Release 1.1 is commit `e331c40` (`runs/release_1.1.rst`) and release 1.0
@@ -42,32 +45,32 @@ run its own `make signoff` there.
 ## Targets and results
 
 Figures of release 1.2 are from `make signoff` in a clean clone of the
-release commit `f361a8a` (`runs/release_1.2.rst`): the whole sign-off runs
+release commit `eebd9f0` (`runs/release_1.2.rst`): the whole sign-off runs
 of both levels, the own checks on the same layouts, and the release checks.
 Release 1.1's are from its own record.
 
 | Target (the specification's) | Limit | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|
-| core_clk setup / hold, top, all modes and corners | 7.5 ns / 0 | +0.093 / +0.090 ns | +0.391 / +0.062 ns | top sign-off |
+| core_clk setup / hold, top, all modes and corners | 7.5 ns / 0 | +0.093 / +0.090 ns | +0.606 / +0.074 ns | top sign-off |
 | core_clk setup / hold, tile | 7.5 ns / 0 | +0.297 / +0.056 ns | +0.238 / +0.044 ns | tile sign-off |
-| setup / hold, flat over both levels | 7.5 ns / 0 | +0.099 / +0.074 ns | +0.354 / +0.062 ns | own checks, flat timing |
+| setup / hold, flat over both levels | 7.5 ns / 0 | +0.099 / +0.074 ns | +0.354 / +0.073 ns | own checks, flat timing |
 | angle-solver loops, flat, each of four instances (A / B) | one cycle, no exception | +0.464 / +0.379 ns | +0.384 / +0.443 ns in every instance | own checks, flat timing |
 | tile outputs from the tile's mean clock arrival, slow corner | 0.8 ns (output delay 6.475 ns) | not held (3.0 ns budget) | met, +0.238 ns worst of the tile | tile sign-off |
 | angle-solve latency, scaled to 16 micro-rotations | 20 cycles | 18.3 | 18.3 (16 cycles at 14) | tile sign-off, bench |
 | full update (8 sweeps, rank 4, 128 beams) | 36,000 cycles | 32,160 | 32,160 | top sign-off, bench (workload) |
 | east port latency | 4 cycles | 4 | 4 | top sign-off, bench (workload) |
-| cell area, top (spare cells in) | 775,000 um2 (goal) | 822,981 um2 | 774,845 um2 | top sign-off, goals |
+| cell area, top (spare cells in) | 775,000 um2 (goal) | 822,981 um2 | 768,845 um2 | top sign-off, goals |
 | cell area, tile (spare cells in) | 299,539 um2 (goal) | 299,539 um2 | 296,315 um2 | tile sign-off, goals |
-| power, top with four tiles, workload | 116.0 mW (goal) | 119.8 mW | 109.3 mW | top sign-off, goals |
+| power, top with four tiles, workload | 116.0 mW (goal) | 119.8 mW | 108.9 mW | top sign-off, goals |
 | power, tile | 17.36 mW (goal) | 17.36 mW | 17.00 mW | tile sign-off, goals |
-| clock power of the top's own cells | | 12.5 mW of 50.4 | 9.3 mW of 41.3 | top sign-off, power |
+| clock power of the top's own cells | | 12.5 mW of 50.4 | 9.2 mW of 40.9 | top sign-off, power |
 | die area, tile / top | 506,000 / 7,990,000 um2 | 505,009 / 7,975,486 um2 | 505,009 / 7,975,486 um2 | sign-off goals |
-| static IR drop, tile / top | 1% / 2% | 0.415 / 1.27 mV | 0.66 / 0.80 mV | sign-off ir |
+| static IR drop, tile / top | 1% / 2% | 0.415 / 1.27 mV | 0.66 / 0.96 mV | sign-off ir |
 | flow's final slack against sign-off's, same layout (setup / hold) | 0.10 / 0.05 ns | flow 0.33 ns above in setup (nominal RC) | 0.000 / 0.000 ns at both levels | release checks |
-| global-route overflow after the tree, top | none | 13 tracks on 12 edges | 15 tracks on 10 edges | flow log, pending |
+| global-route overflow after the tree, top | none | 13 tracks on 12 edges | 6 tracks on 6 edges (miss) | flow log, pending |
 | longest core_clk scan chain | 760 flops | 2,355 | 692 | own checks, scan shift |
-| spare cells, top / tile | about 450 in 28 / 200 in 10 clusters | none | 544 in 34 / 160 in 10 | release checks |
-| farthest logic cell from a spare cluster, top / tile | 400 um | | 400.4 (miss) / 211 um | release checks |
+| spare cells, top / tile | about 450 in 28 / 200 in 10 clusters | none | 560 in 35 / 160 in 10 | release checks |
+| farthest logic cell from a spare cluster, top / tile | 400 um | | 385 / 211 um | release checks |
 | tie cells, top | shared to fanout 8 | 3,353 | 1,254 | cell classes |
 | DRC (with the kit's extra rules), LVS, antennas | clean | clean | clean at both levels | sign-off |
 | mutants caught, top | 26 of 30, 14 of 20 control | 26, 17 | 27, 17 | sign-off mutants |
@@ -88,37 +91,45 @@ its commit message.
 Closed:
 
 - Both levels signed off: SIGNOFF PASS in whole runs with `--record` on the
-  layouts that `make signoff` builds from a clean clone of `f361a8a` (the
+  layouts that `make signoff` builds from a clean clone of `eebd9f0` (the
   tile, 28 checks; the top, 30 checks, DRC with the kit's extra rules), with
   the release's area and power goals in the configurations and met:
-  774,845 um2 against 775,000 at the top and 109.3 mW against 116.0.
+  768,845 um2 against 775,000 at the top and 108.9 mW against 116.0; then
+  `signoff run --release` at both levels (29 and 31 checks).
 - Own checks on those layouts: reset on RTL and netlists, scan shift through
   all 20 chains (longest 692 flops), flat timing with the loop slack of all
   four tiles.
-- Correlation: the flow's final timing equals sign-off's on the same layouts
-  (`scripts/correlation.py`); it had read 0.33 ns optimistic in setup with
-  the nominal RC.
+- Release checks: correlation (the flow's final timing equals sign-off's on
+  the same layouts; it had read 0.33 ns optimistic in setup with the
+  nominal RC), spare clusters within 400 um of every logic cell at both
+  levels (385 um at the top, where the first release run had 400.4), and
+  area and power by cell class.
 - The hand-off views of both levels, with their pin, port-by-port timing and
-  model checks (`make views`, `make views-check`).
-- CI passed from a clean clone of `9ba9b8a` with an empty `HOME` in 10 min
-  1 s, while the sign-off shared the machine.
+  model checks (`make views`, `make views-check`). The top's model check
+  failed on one candidate (3.9% of the period at `bist_start`); the cause,
+  views written with input drivers, is mended (`runs/handoff_views.rst`).
+- CI: @CI@
 
-Open (`signoff/pending`, the project's own rows):
+Open (`signoff/pending`, the project's own row):
 
-- Global-route overflow after the tree: 15 tracks on 10 gcell edges, one to
-  three tracks each at SRAM pin edges and the north-west corner of tile 0
-  (release 1.1: 13). Detailed routing is clean (`runs/nse_top_respin.rst`).
-- The top's farthest logic cell (a port buffer) lies 400.4 um from a spare
-  cluster, against 400.
+- Global-route overflow after the tree: 6 tracks on 6 gcell edges, one
+  track each and none short of real tracks, all beside the east end of the
+  channel between u_mb2 and u_mb3 (release 1.1: 13; the first release run:
+  15). Lower reserves, cell padding and more congestion iterations did not
+  clear it; spacing rules on the tree's root nets only took it from 15 to
+  6. Detailed routing is clean (`runs/nse_top_respin.rst`).
 
 Also open or thin:
 
-- The top's area meets its goal by 155 um2.
 - Tie cells: 1,254 at the top. The plan's figure of about 420 took one load
   a tie; the 8,893 tied loads allow no fewer than 1,112 at a fanout of eight.
-- The tree was not rebuilt for power beyond the SRAM clock taps; the clock
-  buffers' power fell from 12.21 to 8.92 mW, mostly with the read-data
-  gating.
+- The tree was not rebuilt for power beyond the SRAM clock taps and the
+  spacing rules; the clock buffers' power fell from 12.21 to 8.83 mW, mostly
+  with the read-data gating.
+- The hold buffers, and with them the top's area, vary by up to 2,700
+  buffers between layouts of one netlist whose settings differ a little
+  (runs S1 to S5 in `runs/nse_top_respin.rst`); the release keeps 6,155 um2
+  under the area goal.
 - The chains are stitched after the first global placement, so chain 15's
   mean hop is 91 um; stitching after the last placement is the fix.
 - The ECO stage is kept for the next ECO, which is to be metal-only on the
@@ -127,8 +138,7 @@ Also open or thin:
 - Three of the top's 30 mutants and three of its 20 control mutants
   survive, each explained in `runs/nse_top_mutants.rst`; 95 is traced there,
   and its test waits for the bench to leave the lock.
-- `signoff run --release` passed at both levels in the release clone (29
-  and 31 checks); `make release-1.0` was not tried.
+- `make release-1.0` was not tried.
 
 ## Building and testing
 
