@@ -108,7 +108,8 @@ Closed:
   model checks (`make views`, `make views-check`). The top's model check
   failed on one candidate (3.9% of the period at `bist_start`); the cause,
   views written with input drivers, is mended (`runs/handoff_views.rst`).
-- CI: @CI@
+- CI passed from a clean clone of `ff59879` with an empty `HOME` in 6 min
+  27 s.
 
 Open (`signoff/pending`, the project's own row):
 
@@ -151,7 +152,7 @@ check, the lock, design and bench checks of both levels, coverage and
 mutants of both levels, the tile's flow through global placement with its
 checks and equivalence, the tile to GDS and views, the top through placement
 with its checks and equivalence, and the early sign-off of both levels.
-From a clean clone of `9ba9b8a` with an empty `HOME`, `.ci/run` passed in 10 min 1 s on eight threads, while the whole sign-off shared the machine.
+From a clean clone of `ff59879` with an empty `HOME`, `.ci/run` passed in 6 min 27 s on eight threads.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 whole sign-off of each with `--record`, then the own checks, the release
