@@ -161,6 +161,11 @@ The results are rounded and saturated to Q1.15, ``sat16(rne(x, 2))``. The
 first rotation gives the real parts of x_p' (from a) and x_q' (from u); the
 second gives the imaginary parts.
 
+The tile presents the rotated pair on ``out_pair_xp`` and ``out_pair_xq`` in
+the cycle in which ``out_pair_valid`` is high. From reset on, both ports are
+zero in every cycle in which ``out_pair_valid`` is low, which includes the
+cycle after a burst and every idle cycle.
+
 The phase CORDIC therefore uses A's directions inverted, and the theta
 CORDICs use B's directions as they are. No intermediate value leaves its
 range for Q1.15 inputs: the phase CORDIC peaks at sqrt(2) K = 2.33 and the
