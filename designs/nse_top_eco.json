@@ -22,6 +22,7 @@
     "build/eco/src/rtl/nse_projection.sv",
     "build/eco/src/rtl/nse_read_select.sv",
     "build/eco/src/rtl/nse_reset_sync.sv",
+    "build/eco/src/rtl/nse_test_mux.sv",
     "build/eco/src/rtl/nse_rotator.sv",
     "build/eco/src/rtl/nse_round.sv",
     "build/eco/src/rtl/nse_shift_select.sv",
@@ -85,7 +86,8 @@
       "+test=apb_reset +seed=6",
       "+test=both_resets +seed=7",
       "+test=bist +seed=8",
-      "+test=telemetry +seed=9"
+      "+test=telemetry +seed=9",
+      "+test=sweep_limit +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -93,10 +93,11 @@ longer armed and the upload-complete flag is set.
 Registers
 ---------
 
-All registers are 32 bits. Reserved bits read 0 and ignore writes. Registers
-marked core live in the core domain: an access to them, and to every window,
-waits for a request and acknowledge handshake with ``apb_pready`` held low,
-and returns ``apb_pslverr`` while the core is in reset.
+All registers are 32 bits. Reserved bits read 0 and ignore writes, and
+software writes them as 0. Registers marked core live in the core domain: an
+access to them, and to every window, waits for a request and acknowledge
+handshake with ``apb_pready`` held low, and returns ``apb_pslverr`` while the
+core is in reset.
 
 ======= ===================== ====== ======= ==========================================
 Offset  Name                  Access Domain  Contents
@@ -104,7 +105,8 @@ Offset  Name                  Access Domain  Contents
 0x000   ID                    RO     apb     0x4E534501
 0x004   CONTROL               WO     core    bit 0 START, bit 1 ARM_UPLOAD, bit 2 BIST
 0x008   STATUS                RO     core    see below
-0x00C   IRQ_STATUS            RW1C   apb     bit 0 UPDATE_DONE, bit 1 UPLOAD_DONE, bit 2 BIST_DONE
+0x00C   IRQ_STATUS            RW1C   apb     bit 0 UPDATE_DONE, bit 1 UPLOAD_DONE, bit 2
+                                             BIST_DONE, bit 3 SWEEP_LIMIT (release 1.3)
 0x010   IRQ_ENABLE            RW     apb     same bits, reset 0
 0x014   SHIFT                 RW     apb     bits 2:0, 0 to 5, reset 5
 0x018   ENERGY_THRESHOLD      RW     apb     bits 31:0, units 2^-24, reset 0
@@ -156,6 +158,18 @@ BIST_RESULT count MB0-MB7 as 0-7, EB0-EB3 as 8-11 and WB0-WB7 as 12-19.
 its IRQ_STATUS bit two to four ``apb_clk`` cycles after the core raises it,
 and ``irq`` follows one cycle later.
 
+Release 1.3 adds SWEEP_LIMIT. An update that ends with CONVERGED clear, having
+stopped because its eighth sweep ended, sets SWEEP_LIMIT at the same
+``apb_clk`` edge as UPDATE_DONE. A converged update sets UPDATE_DONE alone.
+SWEEP_LIMIT is enabled, cleared and reset like the other three bits.
+
+Releases 1.0 to 1.2 read bit 3 of IRQ_STATUS and IRQ_ENABLE as 0 and ignore
+writes to it. Software tells the releases apart by writing 1 to IRQ_ENABLE
+bit 3 and reading it back. A driver of an earlier release that writes all
+ones to IRQ_ENABLE enables SWEEP_LIMIT on release 1.3. After an update that
+runs its eight sweeps, ``irq`` then stays high until the driver clears bit 3
+of IRQ_STATUS.
+
 Error responses
 ~~~~~~~~~~~~~~~
 
@@ -199,6 +213,13 @@ BIST pin and BIST command in one cycle           one BIST run
 BIST while an upload is armed                    runs; the upload is disarmed
 IRQ_STATUS write-1-to-clear at the edge where    the event wins: the bit stays set
 the event sets that bit
+``core_rst_n`` while an update's event crosses   UPDATE_DONE and SWEEP_LIMIT both set or
+to the APB domain                                neither, and never SWEEP_LIMIT for a
+                                                 converged update
+``apb_rst_n`` alone                              IRQ_STATUS and IRQ_ENABLE cleared, bit 3
+                                                 included
+``core_rst_n`` alone after an update has set     both bits kept
+UPDATE_DONE and SWEEP_LIMIT
 Swap at the edge that takes a beam request       order free: that request reads either set
 Core reset during a window write                 order free: the element is written or not;
                                                  pslverr in both cases
@@ -217,8 +238,8 @@ the two-flop synchronizer of each reset in its own domain and in the other.
 upload-complete flag, both weight-set valid bits and the active-set pointer
 (set 0), and makes core register and window accesses return pslverr. It
 leaves SRAM contents as they are, so the loaded matrix survives. An APB
-access waiting for the core completes with pslverr. Events in flight are lost
-and no event is raised.
+access waiting for the core completes with pslverr. An event already crossing
+to the APB domain may still be taken, and no new event is raised.
 
 ``apb_rst_n`` alone returns the APB registers (IRQ_STATUS, IRQ_ENABLE, SHIFT,
 the thresholds, MAX_RANK) to their reset values and lets a running update or

@@ -350,6 +350,22 @@ Sweep Energy (2^-30) Shifted
 With T = 0 it reads LAST_ENERGY 200 (12,831 >> 6), MIN_ENERGY 153 and
 MIN_SWEEP 5, with CONVERGED clear. Firmware then programs T just above 153.
 
+Sweep-limit interrupt
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds the interrupt SWEEP_LIMIT, IRQ_STATUS bit 3 with its enable
+in IRQ_ENABLE bit 3. An update that ends with CONVERGED clear sets it together
+with UPDATE_DONE, and the Melilot-NSE interface (Registers) gives its rules.
+
+The APB side does not read the published CONVERGED, because the core reset
+clears it while the update's event may still be on its way. The core keeps a
+copy, ``update_converged`` in ``nse_core_regs``. It is a ``core_clk`` register
+without reset, loaded from the published CONVERGED in the cycle in which the
+update event toggles and held otherwise. The APB side reads it only in the
+cycle of the update synchronizer's pulse, more than two ``apb_clk`` cycles
+after the load, so the pulse qualifies the crossing. A core reset during the
+crossing therefore leaves both bits set or neither.
+
 Memories
 --------
 
