@@ -1,9 +1,11 @@
-"""Picture of the ECO: the placed cells of a DEF as boxes, the cells that
-the ECO added in red, the SRAMs and tiles outlined, over an area of the die.
+"""Picture of the ECO: the placed cells of a DEF as boxes, the spare cells
+that the ECO used in red, the SRAMs and tiles outlined, over an area of the
+die.
 
 Usage: eco_picture.py DEF CELLS.txt OUT.png X0 Y0 X1 Y1 [LEF ...]
-CELLS.txt lists the added cells, one name first on each line (the ECO
-round's eco_cells.txt). Cell sizes come from the LEFs' SIZE statements.
+CELLS.txt lists the used cells, one name in the second column of each line
+(the connection stage's spares_used.txt). Cell sizes come from the LEFs'
+SIZE statements.
 """
 import re
 import sys
@@ -26,9 +28,9 @@ def main():
                 sizes[macro] = (float(fields[1]), float(fields[3]))
     if not sizes:
         raise SystemExit("eco_picture: no SIZE in the LEFs")
-    added = {line.split()[0] for line in open(cells_path) if line.strip()}
+    added = {line.split()[1] for line in open(cells_path) if len(line.split()) > 1}
     if not added:
-        raise SystemExit("eco_picture: no added cells listed")
+        raise SystemExit("eco_picture: no used cells listed")
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -75,7 +77,7 @@ def main():
     width_px = 1000
     height_px = int(width_px * (y1 - y0) / (x1 - x0))
     view.save_image(out_path, width_px, height_px)
-    print(f"eco_picture: {drawn} cells drawn, {len(added)} listed as added, {out_path}")
+    print(f"eco_picture: {drawn} cells drawn, {len(added)} listed as used, {out_path}")
 
 
 main()

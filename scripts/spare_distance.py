@@ -147,6 +147,8 @@ def main():
     parser.add_argument("--min-clusters", type=int, default=1)
     parser.add_argument("--max-distance-um", type=float)
     parser.add_argument("--cluster-cells", type=int, nargs=2, default=[15, 20], metavar=("LEAST", "MOST"))
+    parser.add_argument("--used", help="spare cells that an ECO used, by name in the second column")
+    parser.add_argument("--table", help="file for the table of spares used and left by cluster")
     args = parser.parse_args()
 
     try:
@@ -160,6 +162,20 @@ def main():
         print(f"spare_distance: masters in no LEF file: {' '.join(missing[:10])}", file=sys.stderr)
         return 1
     failures = []
+    used = set()
+    if args.used:
+        try:
+            for line in open(args.used):
+                words = line.split()
+                if len(words) < 2 or not words[1].startswith("spare_"):
+                    raise ParseError(f"{args.used}: unparsed line: {line.strip()}")
+                used.add(words[1])
+        except (OSError, ParseError) as error:
+            print(f"spare_distance: {error}", file=sys.stderr)
+            return 1
+        unknown = sorted(used - set(components))
+        if unknown:
+            failures.append(f"used spares not in the DEF: {' '.join(unknown)}")
 
     def centre(name):
         master, x, y, orient = components[name]
@@ -224,10 +240,21 @@ def main():
 
     # Tied inputs, open outputs
     # A cluster's own tie cells drive its spares, so only the gates and flops
-    # must leave their outputs open.
+    # must leave their outputs open. A used spare must have left a tie.
     for cells in clusters.values():
         for name in cells:
             if re.search(r"_tie(hi|lo)$", components[name][0]):
+                continue
+            if name in used:
+                tied = [pin for pin, info in masters[components[name][0]]["pins"].items()
+                        if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND")
+                        and drivers[pin_net.get((name, pin))]
+                        and all(re.search(r"_tie(hi|lo)$", components[driver][0])
+                                for driver in drivers[pin_net.get((name, pin))])]
+                inputs = [pin for pin, info in masters[components[name][0]]["pins"].items()
+                          if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND")]
+                if len(tied) == len(inputs):
+                    failures.append(f"{name} is listed as used, but every input is still tied")
                 continue
             for pin, info in masters[components[name][0]]["pins"].items():
                 if info["use"] in ("POWER", "GROUND"):
@@ -263,6 +290,41 @@ def main():
                             f"at most {args.max_distance_um:g} allowed")
     elif args.max_distance_um is not None:
         failures.append("no cluster or no logic cell, so the distance can't be measured")
+
+    # After an ECO: spares used and left, and the reach of the clusters that
+    # still hold a cell of every kind.
+    if args.used:
+        full = {}
+        rows = []
+        for cluster, cells in sorted(clusters.items()):
+            logic_cells = [name for name in cells if not re.search(r"_tie(hi|lo)$", components[name][0])]
+            taken = [name for name in logic_cells if name in used]
+            left = Counter(kind_of(components[name][0]) for name in logic_cells if name not in used)
+            whole = all(left[kind] for kind, _ in KINDS)
+            if whole:
+                full[cluster] = centres[cluster]
+            rows.append((cluster, len(taken), len(logic_cells) - len(taken), "yes" if whole else "no",
+                         " ".join(name[len(f"spare_{cluster}_"):] for name in taken)))
+            if taken:
+                print(f"cluster {cluster}: {len(taken)} used ({rows[-1][4]}), "
+                      f"{len(logic_cells) - len(taken)} left, full set {rows[-1][3]}")
+        print(f"spares used: {sum(row[1] for row in rows)} in {sum(1 for row in rows if row[1])} clusters; "
+              f"{len(full)} of {len(clusters)} clusters still hold a full set")
+        if full and logic:
+            farthest, distance = None, -1.0
+            for name in logic:
+                x, y = centre(name)
+                nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in full.values())
+                if nearest > distance:
+                    farthest, distance = name, nearest
+            print(f"largest distance to a cluster with a full set: {distance:.1f} um, from {farthest}")
+        else:
+            failures.append("no cluster with a full set, or no logic cell")
+        if args.table:
+            with open(args.table, "w") as table:
+                table.write(f"{'cluster':8} {'used':>5} {'left':>5} {'full set':>9}  used cells\n")
+                for row in rows:
+                    table.write(f"{row[0]:8} {row[1]:5d} {row[2]:5d} {row[3]:>9}  {row[4]}\n")
 
     for failure in failures:
         print(f"FAIL {failure}")

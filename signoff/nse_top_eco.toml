@@ -2,40 +2,55 @@ include = "signoff/nse_top.limits.toml"
 design = "designs/nse_top_eco.json"
 patience = 4
 
+# Release 1.3 is a metal-only ECO of release 1.2's routed top: the patched
+# RTL's synthesis for the equivalence check, and the ECO's layout.
 [files]
 synth = "build/eco/synth/nse_top.v"
 def = "build/eco/final/nse_top.def"
 gds = "build/eco/final/nse_top.gds"
 
-# Release 1.1 is an ECO of release 1.0's routed top, whose cells and pins
-# stay where they are.
-[frozen]
-start = "build/nse_top/final/nse_top.def"
-keep = ["placement", "pins", "pin_order", "outline", "ports"]
-# The routed gates that the rebuilt cones left without loads, which the ECO
-# removes (build/eco/patch/summary.txt lists them).
-except = ["_21715_", "_41217_", "_41601_", "_41602_", "_41603_", "rebuffer16452", "rebuffer18040",
-          "rebuffer18045", "rebuffer18046", "rebuffer19591", "rebuffer21257"]
-reason = "a functional ECO on release 1.0's routed database: cells are added and rewired, no start cell moves, and the listed gates are removed as dead logic of the rebuilt cones"
+# Release 1.2's goals, which the ECO keeps.
+[[goal]]
+figure = "cell_area_um2"
+max = 775000
 
-# Goals from the planned size of the change, set before its first run:
-# about 140 flops, a 32-bit comparator, two clock gates with their buffers,
-# and the read-data and decode changes, 600 to 900 cells in all.
+[[goal]]
+figure = "power_mw"
+max = 116.0
+
+# Goals of the ECO, set from the patch before its first run. It uses spare
+# cells and metal only.
 [[goal]]
 figure = "cells_added"
-max = 900
+max = 0
 
-# The ECO places new cells only in free sites or in place of fill.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# One net for each added cell (up to 900), up to 300 existing nets that gain
-# or lose a pin (the accumulator bits, the clock and scan taps, the inputs of
-# the replaced cones), and 300 for neighbours that the router moves.
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The connection stage changes 47 nets: 18 new ones, 14 that gain a branch
+# and 15 that lose a pin (the spares' tie nets, two chain links, the split
+# clock leaf and the two D inputs that the patch takes over). Three more
+# allow for tie nets that a different mapping would leave.
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 50
+
+[frozen]
+start = "build/nse_top/final/nse_top.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_13_sdfrbp_0", "spare_13_sdfrbp_1", "spare_16_sdfrbp_0", "spare_13_buf_0",
+          "u_apb_regs.irq_status[1]$_DFF_PN0_"]
+reason = "a metal-only ECO on release 1.2's routed top: the three spare flops that it uses are new sinks of the clock tree, and the spare buffer that splits the full leaf of IRQ_STATUS is a new tree cell, which drives the new flops and the one sink that it takes from the leaf"
 
 [[mode]]
 name = "func"
@@ -151,5 +166,83 @@ reason = "held in the APB domain from the request toggle on; the core samples th
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_core_regs.update_converged"]
+reason = "loaded in the core domain where the update event toggles and held until the next update ends; the APB side reads it only in the cycle of the update synchronizer's pulse"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_core_regs.resp_rdata", "u_core_regs.resp_err"]
 reason = "held in the core domain from the acknowledge toggle on; the APB side samples them when the synchronized acknowledge arrives"
+
+# Mutants of the new bits, each planted in the patched copy of the RTL.
+[[fault]]
+patch = "tests/faults/copy_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/copy_enable_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/copy_enable_stuck_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/copy_enable_stuck_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/copy_value_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/copy_value_sweeps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/enable_bit3_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/enable_read_without_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/enable_write_without_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/irq_without_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_bit3_event_loses.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_bit3_never_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_bit3_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_read_without_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sweep_converged_term_stuck_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sweep_event_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sweep_event_stuck_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sweep_pulse_term_stuck_high.patch"
+fails = "bench"
