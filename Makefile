@@ -120,7 +120,7 @@ ci: cases-check model bench mutants bench-eco tile-ci tile-final tile-views-fina
 # own checks on the routed layouts and the hand-off views of release 1.3.
 # Release 1.2's top is signed off by make release-1.2, and the earlier
 # releases by their own targets (below).
-signoff: signoff-tile signoff-eco own-checks release-checks views-release-1.3 views-check-release-1.3
+signoff: signoff-tile signoff-eco own-checks release-checks eco-checks views-release-1.3 views-check-release-1.3
 
 signoff-tile: tile-final tile-views-final tile-final-timing
 	signoff run signoff/nse_tile.toml --record
@@ -152,6 +152,16 @@ release-checks:
 	$(PYTHON) scripts/cell_classes.py $(ECO_FINAL)/nse_top.def $(addprefix --lef ,$(TOP_LEFS)) \
 		--power $(SIGNOFF_DIR)/nse_top_eco/power/instances.tsv \
 		--block-report nse_tile=$(SIGNOFF_DIR)/nse_tile/report.json --csv $(BUILD_DIR)/cell_classes.csv --append
+
+# ECO CHECKS
+# The masks that the ECO revised, from a layer-by-layer comparison of its GDS
+# with release 1.2's (only Metal1 to Metal4 and Via1 to Via3 may differ), and
+# its abstract against release 1.2's, pin by pin.
+eco-checks: $(ECO_FINAL)/nse_top.gds $(TOP_VIEWS)/nse_top.lef $(ECO_VIEWS)/nse_top.lef
+	$(KLAYOUT_PYTHON) scripts/mask_compare.py $(TOP_FINAL)/nse_top.gds $(ECO_FINAL)/nse_top.gds \
+		--map $(KIT_DIR)/sg13g2.map --revisable Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 \
+		--out $(ECO_WORK)/masks.txt
+	$(PYTHON) scripts/lef_compare.py $(TOP_VIEWS)/nse_top.lef $(ECO_VIEWS)/nse_top.lef
 
 # OWN CHECKS
 # On the tile and the ECO top as sign-off read them: the reset check on the
@@ -190,7 +200,7 @@ RELEASE_COMMIT_1.0 := 8f88d0a
 RELEASE_COMMIT_1.1 := e331c40
 RELEASE_COMMIT_1.2 := eebd9f0
 
-.PHONY: release-1.0 release-1.1 release-1.2 views-release-1.3 views-check-release-1.3 signoff-eco
+.PHONY: release-1.0 release-1.1 release-1.2 views-release-1.3 views-check-release-1.3 signoff-eco eco-checks
 
 release-1.0 release-1.1 release-1.2: release-%:
 	@commit=$$(git rev-parse --verify --quiet $(RELEASE_COMMIT_$*)^{commit}) \

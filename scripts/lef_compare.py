@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Compare two abstract LEF files of one macro, pin by pin.
+
+Each PIN block and the OBS block is compared as text, in any order of the
+pins; the macro's other statements (class, origin, size, symmetry, site) as
+well. Comment lines are skipped. Prints each difference and a verdict.
+"""
+import argparse
+import sys
+
+
+def blocks(path):
+    """The macro's statements, PIN blocks by name and the OBS block."""
+    macro = None
+    statements = []
+    pins = {}
+    obs = []
+    current = None
+    name = None
+    for line in open(path):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        words = text.split()
+        if words[0] == "MACRO":
+            if macro is not None:
+                raise SystemExit(f"lef_compare: {path} holds more than one macro")
+            macro = words[1]
+            continue
+        if macro is None:
+            continue
+        if words[0] == "PIN" and current is None:
+            name = words[1]
+            current = pins.setdefault(name, [])
+            continue
+        if words[0] == "OBS" and current is None:
+            current = obs
+            continue
+        if current is not None:
+            if words[:2] == ["END", name] or (current is obs and words == ["END"]):
+                current = None
+                name = None
+                continue
+            current.append(text)
+            continue
+        if words[:2] == ["END", macro]:
+            break
+        statements.append(text)
+    if macro is None:
+        raise SystemExit(f"lef_compare: no MACRO in {path}")
+    if not pins:
+        raise SystemExit(f"lef_compare: no PIN in {path}")
+    return macro, statements, pins, obs
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("old")
+    parser.add_argument("new")
+    args = parser.parse_args()
+    old_macro, old_statements, old_pins, old_obs = blocks(args.old)
+    new_macro, new_statements, new_pins, new_obs = blocks(args.new)
+    differences = []
+    if old_macro != new_macro:
+        differences.append(f"macro {old_macro} is {new_macro}")
+    if old_statements != new_statements:
+        differences.append("the macro's statements differ")
+    for name in sorted(set(old_pins) | set(new_pins)):
+        if name not in new_pins:
+            differences.append(f"pin {name} is missing")
+        elif name not in old_pins:
+            differences.append(f"pin {name} is new")
+        elif old_pins[name] != new_pins[name]:
+            differences.append(f"pin {name} differs")
+    if old_obs != new_obs:
+        differences.append(f"OBS differs ({len(old_obs)} and {len(new_obs)} lines)")
+    print(f"lef_compare: {old_macro}, {len(old_pins)} and {len(new_pins)} pins, "
+          f"{len(old_obs)} and {len(new_obs)} OBS lines")
+    for difference in differences:
+        print(f"FAIL {difference}")
+    print("lef: " + ("FAIL" if differences else "PASS"))
+    return 1 if differences else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
