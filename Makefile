@@ -89,8 +89,8 @@ bench-eco: $(ECO_SOURCE)/applied
 -include tools/eco.mk
 
 # The ECO top between the register files and the scheduler, with the spare
-# cells that the ECO used in red (runs/nse_top_eco.png), drawn with KLayout's
-# Python module.
+# cells that the ECO used in red and its new wiring in orange
+# (runs/release_1.3_eco.png), drawn with KLayout's Python module.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ECO_PICTURE := $(ECO_WORK)/nse_top_eco.png
 
@@ -98,7 +98,7 @@ eco-picture: $(ECO_PICTURE)
 
 $(ECO_PICTURE): $(ECO_FINAL)/nse_top.gds scripts/eco_picture.py
 	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO_FINAL)/nse_top.def $(ECO_CONNECT)/spares_used.txt $@ \
-		760 1560 1520 2260 $(filter-out %tech.lef,$(TOP_LEFS))
+		760 1560 1520 2260 $(filter-out %tech.lef,$(TOP_LEFS)) --wires $(ECO_ROUTE)/new_wiring.def
 
 # EARLY SIGN-OFF
 early: early-tile early-top

@@ -473,6 +473,91 @@ Liberty. The plan was then fixed as below.
      - The spare-cell check (count, mix, spacing) and sign-off structure,
        equiv and LVS with the spares in.
 
+Release 1.3
+-----------
+
+The plan for release 1.3, the SWEEP_LIMIT interrupt as a metal-only ECO of
+release 1.2's routed top on its spare cells, was reviewed in one pass by
+working its cases through release 1.2's RTL, its final DEF and the kit's
+Liberty. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-30
+     - The flag's copy, loaded at the result load from the sweep flag, goes
+       into a cluster beside the energy record's sweep logic, about 3 mm
+       from the APB register file. Its output net is about 0.55 pF on
+       Metal3 (0.61 pF at sign-off's 1.12), against 0.3 pF for the spare
+       flop's Q and a buf_1 and 0.6 pF for a buf_2, and with Metal5 and
+       every other net held it must cross the feeder strip on Metal3 alone.
+     - high
+     - The copy is loaded from the published CONVERGED at the edge where
+       the update's event toggles, in the cluster nearest its inputs and
+       the register files; the placement is confirmed from release 1.2's
+       DEF first.
+     - Sign-off capacitance, slew and timing on the ECO top; the ECO record
+       gives the copy's cluster and its net lengths.
+   * - DR-31
+     - The new bits reset by the link reset: a core reset after an update
+       that stopped at the sweep limit clears SWEEP_LIMIT and leaves
+       UPDATE_DONE set.
+     - medium
+     - Both bits are reset by the reset of IRQ_STATUS and IRQ_ENABLE bits 0
+       to 2, never by the link reset.
+     - Top bench: a core reset alone after a sweep-limit update, both bits
+       read.
+   * - DR-32
+     - A spare flop clocked from a gated apb_clk leaf (the read-data gate's)
+       clocks only on an APB response and misses the event pulse. A spare
+       buffer added as a leaf breaks the clock_tree keep. A branch of 300
+       to 400 um adds 55 to 75 fF and delays every sink of that leaf.
+     - medium
+     - The APB bits take the ungated leaf of IRQ_STATUS bits 0 to 2, the
+       copy an ungated core_clk leaf; an added buffer is listed under the
+       frozen exceptions; every path of a chosen leaf is timed.
+     - Top bench event tests on the ECO netlist; sign-off frozen and
+       timing.
+   * - DR-33
+     - Copying whole fan-in cones puts the APB decode and the response
+       multiplexer (dozens of gates) into the patch. A read-data term gated
+       by the write strobe alone returns resp_rdata[3] OR SWEEP_LIMIT when
+       a core wait ends with paddr at 0x00C, where the RTL returns
+       resp_rdata[3], so equivalence fails.
+     - medium
+     - A difference patch whose terms are gated by the RTL's own conditions
+       for bits 0 to 2 (write strobe, read select, end of a core wait).
+     - Sign-off equiv and rtl on the ECO top.
+   * - DR-34
+     - The spare script set dont_touch on the spares, their ties and tie
+       nets, which stops every connection change on them.
+     - low
+     - The ECO clears dont_touch on the used spares and the tie nets they
+       leave, and sets it again on the rest.
+     - The ECO stage's log; sign-off structure and LVS.
+   * - DR-35
+     - "Every release 1.2 target still met" holds no overflow after the
+       tree, which release 1.2 missed and the plan keeps open.
+     - low
+     - Every target that release 1.2 met is still met, and its open items
+       stay as listed.
+     - The README table and the pending list of release 1.3.
+   * - DR-36
+     - Reserved bits ignore writes, so an earlier driver may write all ones
+       to IRQ_ENABLE. On release 1.3 that enables SWEEP_LIMIT, and a handler
+       that clears only the bits it knows leaves irq high.
+     - low
+     - Reserved bits are to be written as 0; the interface and the
+       integration notes name the case.
+     - Top bench: an all-ones write to IRQ_ENABLE, then a sweep-limit
+       update.
+
 Results
 -------
 
@@ -576,4 +661,28 @@ DR-29     passed: 35 top clusters (560 cells) and 10 tile clusters (160),
           run had 34 clusters and a port buffer at 400.4 um, since the port
           buffers are placed after the clusters); the sign-off structure,
           equiv and lvs checks pass with them in
+DR-30     passed: release 1.2's DEF put the published flag 416 um south
+          of the toggle, beside the scheduler's done flop, so the copy
+          went to cluster 16 beside both inputs; its output to the APB
+          logic is 702 um on Metal3 and Metal4, and the ECO top's
+          electrical, slack and crossings checks pass in the whole run of
+          release 1.3 (``runs/release_1.3_eco.rst``)
+DR-31     passed: patched top bench run sweep_limit (core reset alone
+          after a sweep-limit update keeps both bits; planted fault
+          copy_core_reset fails it)
+DR-32     passed: the APB bits on the IRQ_STATUS leaf, split by
+          ``spare_13_buf_0``, the copy on the toggle's leaf; frozen (the
+          buffer, the new flops and the moved sink listed), slack, clocks
+          and gatesim (the bench on the ECO netlist) pass in the whole run
+          of release 1.3
+DR-33     passed: equiv proved the ECO top equal to the patched RTL's
+          synthesis, and rtl matched it to the RTL (137 of 27,353 points
+          on random cycles, the projection's accumulators), in the whole
+          run of release 1.3
+DR-34     passed: the connection stage's log; structure, routing and LVS
+          in the whole run of release 1.3
+DR-35     passed: the README's release 1.3 column and
+          ``signoff/pending``, whose overflow row is release 1.2's
+DR-36     passed: patched top bench run sweep_limit (all-ones IRQ_ENABLE,
+          then a sweep-limit update; irq high until bit 3 is cleared)
 ========= ================================================================

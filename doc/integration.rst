@@ -16,8 +16,12 @@ checkout). ``make views-check`` then times the written SDCs against the
 flow's and compares the views with each other. The last run is in the run
 record Hand-off views. Nothing in these folders is committed.
 
-Release 1.2 lays out both levels again, so both folders are new. Release
-1.1's views are rebuilt by ``make release-1.1``, in its own work tree.
+Release 1.3 is a metal-only change of release 1.2's top, and ``make
+signoff`` writes its folder, ``build/handoff/release_1.3``, with the tile's
+release 1.2 views beside the new top (``make views-release-1.3`` and
+``make views-check-release-1.3``). Release 1.2's own folders are rebuilt by
+``make release-1.2``, and release 1.1's by ``make release-1.1``, each in its
+own work tree.
 
 ======================= ====================================== =============================================
 View                    File                                   Note
@@ -66,6 +70,46 @@ abstracts of both levels keep their shape. What changes for integration:
   (0.22 pF at ``bist_start``), so a driver adds its delay into that load.
   Earlier releases' top views were written with drivers, which left a data
   input's driver out but put the clock port's into every arc.
+
+What release 1.3 changes
+------------------------
+
+Release 1.3 adds the SWEEP_LIMIT interrupt, IRQ_STATUS bit 3 and IRQ_ENABLE
+bit 3, set with UPDATE_DONE by an update that ends at its eighth sweep
+without converging (the Melilot-NSE interface, Registers). It is made on
+release 1.2's routed top with spare cells and metal alone.
+
+- Releases 1.0 to 1.2 read bit 3 of both registers as 0 and ignore writes
+  to it. Software tells release 1.3 by writing 1 to IRQ_ENABLE bit 3 and
+  reading it back. Reserved bits are to be written as 0: a driver of an
+  earlier release that writes all ones to IRQ_ENABLE enables SWEEP_LIMIT
+  here, and ``irq`` then stays high after an eight-sweep update until it
+  clears IRQ_STATUS bit 3.
+- Revised masks: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4.
+  Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base
+  layer are release 1.2's, by a layer-by-layer comparison of the two GDS
+  files and by sign-off's frozen check.
+- Spare cells used: 18 of the top's 560, in clusters 10, 13, 16 and 17
+  around the register files; the tile's spares are all free. 31 of the 35
+  top clusters still hold a cell of every kind, and the farthest logic cell
+  lies 814 um from one of them (a change beside the APB register file
+  reaches farther than before).
+- Scan chains: chain 19 (apb_clk) has 221 flops, with the two new bits
+  ahead of ``u_apb_regs.max_rank[1]``, and chain 18 has 693, with the copy
+  of CONVERGED ahead of ``u_read_select.select[12]``. A pattern is 693
+  shifts long.
+- Clock: the two new APB flops and ``u_apb_regs.irq_status[1]`` hang on a
+  spare buffer that splits the IRQ_STATUS leaf, and the copy on the update
+  toggle's leaf. Sign-off's slack is release 1.2's (+0.606 ns setup, +0.074
+  ns hold at the worst corners).
+- Views: the top's LEF has release 1.2's pins and obstructions (only the
+  order of the pins in the file differs), and its pins lie where they were.
+  Its Liberty, netlist, SPEF and SDCs are new. The tile's views are release
+  1.2's.
+
+Nothing else changes: the ports, the register offsets and the other bits,
+the ID register, RESULT, every cycle count, the outlines, the tile and the
+places of every cell.
 
 Placing the engine
 ------------------

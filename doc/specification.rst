@@ -611,8 +611,38 @@ The top is a rectangle of about 1.5:1, long side east-west, at 52%::
   and every free row has a cluster within 400 um (Manhattan). At the top
   the ports are held 10 um inside that bound, since their buffers are
   placed after the clusters and legalized away from the pins. Their flops'
-  clock pins are tied, so they are the only unclocked registers.
+  clock pins are tied, so they are the only unclocked registers. Release
+  1.3 uses 18 of the top's spares (see Metal-only change below).
 - Tie cells are shared up to the kit's fanout of eight within 60 um.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 is made on release 1.2's routed top without a change of the base
+layers, since those would cost a full mask set. Its RTL change is a patch on
+release 1.2's RTL, which make applies to a copy; main's RTL and flow stay
+release 1.2's, so that make rebuilds the ECO's start.
+
+- The layout takes a difference patch, not rebuilt cones: the three new
+  registers and 14 gates that add their terms to release 1.2's nets. Each
+  term is gated by the nets that release 1.2 uses for IRQ_STATUS bits 0 to
+  2 (the write strobes, the read selects and the local-read term that
+  excludes the end of a core wait), so that the patched layout is
+  equivalent to the patched RTL.
+- The gates that serve one register go to the nearest cluster that holds
+  them all; a NAND2 may take an OAI21 or AOI21 with its third input on its
+  tie, and an inverter a NAND2 or NOR2 with joined inputs. The change clears
+  dont_touch only on the spares and tie nets it uses.
+- A new flop takes an ungated leaf: the leaf of IRQ_STATUS for the APB bits
+  and the update toggle's for the copy. A leaf that would pass eight sinks
+  is split by a spare buffer, which takes the new flops and the leaf's
+  nearest sinks. Each new flop joins the nearest chain of its clock.
+- The changed nets are routed on Metal1 to Metal4 while every other net's
+  wiring is held; a net that only gains pins keeps its wiring, and its new
+  branch ends on one of its own wire segments. Via4 and the layers above
+  stay release 1.2's.
+- Hold on new paths would be repaired with spare buffers and inverter
+  pairs; release 1.3 needs none (+0.074 ns, release 1.2's worst path).
 
 Outline
 ~~~~~~~
@@ -681,7 +711,9 @@ precedes a tile's scan input, whose function the equivalence check compares.
 Three top chains of ``core_clk`` flops run on ``scan_in[18:16]`` and one of
 ``apb_clk`` flops on ``scan_in[19]``. The 19 ``core_clk`` chains are balanced
 to within a flop (about 692 each, at most 760). No chain ends on the first
-stage of a synchronizer, and the spare flops are on no chain.
+stage of a synchronizer, and the spare flops are on no chain until a change
+uses them: release 1.3 puts two on chain 19 (221 flops) and one on chain 18
+(693).
 
 BIST runs a March C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0),
 with 0 and 1 meaning words of all zeros and all ones, on every bank through its BIST

@@ -46,3 +46,5 @@ nse_top_respin,top,final,0.606,0.000,0.074,6,0,768845,308b8d1,S5: S4 and hold re
 nse_tile_signoff,tile,signoff,0.238,0.000,0.044,,0,296315,eebd9f0,release 1.2: make signoff in a clean clone: whole run --record SIGNOFF PASS (28 passed); 17.00 mW; layout as at f361a8a
 nse_top_signoff,top,signoff,0.606,0.000,0.074,6,0,768845,eebd9f0,release 1.2: make signoff in a clean clone: whole run --record SIGNOFF PASS (30 passed); 108.92 mW; flat +0.354/+0.073; loops +0.384/+0.443
 nse_top_respin,top,final,0.562,0.000,0.005,5,0,769160,b0bbc87,F1: core via stacks Metal1 to TopMetal1 at most two cut columns; overflow moved to the tiles' north edge; hold +0.005; not taken
+nse_top_eco_first,top_eco,route,,,,,42,768845,,release 1.3 ECO (scripts before 2f66b20): branches ended on the tapped nets' old pins; 42 violations in the router's check of the spliced layout; RCX-0577 in the final report; 4 antenna faults on long Metal3 branches
+nse_top_eco,top_eco,final,0.606,0.000,0.074,,0,768845,04fd9f6,release 1.3 ECO: branches end on wire segments; 0 violations; partial sign-off runs: timing; frozen (48 nets rerouted; no cell added; Via4 and above unchanged); equiv; routing; antenna

@@ -31,20 +31,20 @@ nse_top,setup_slack_ns,0.606281
 nse_top,synth_cells,27208
 nse_top,timed_endpoints,36742
 nse_top,wire_length_um,6.82404e+06
-nse_top_eco,bench_sustained_from_ns,359070
-nse_top_eco,bench_sustained_to_ns,663540
+nse_top_eco,bench_sustained_from_ns,359228
+nse_top_eco,bench_sustained_to_ns,663878
 nse_top_eco,bench_update_cycles,32160
 nse_top_eco,bench_weight_latency_cycles,4
-nse_top_eco,cell_area_um2,822981
+nse_top_eco,cell_area_um2,768845
 nse_top_eco,core_area_um2,7.72745e+06
 nse_top_eco,die_area_um2,7.97549e+06
-nse_top_eco,excepted_endpoints,2680
+nse_top_eco,excepted_endpoints,2726
 nse_top_eco,exceptions,8
-nse_top_eco,hold_slack_ns,0.090231
+nse_top_eco,hold_slack_ns,0.074308
 nse_top_eco,max_delays_ns,7.5
 nse_top_eco,period_ns,7.5
-nse_top_eco,power_mw,119.815
-nse_top_eco,setup_slack_ns,0.092748
-nse_top_eco,synth_cells,27631
-nse_top_eco,timed_endpoints,36626
-nse_top_eco,wire_length_um,7.0421e+06
+nse_top_eco,power_mw,108.92
+nse_top_eco,setup_slack_ns,0.606281
+nse_top_eco,synth_cells,27234
+nse_top_eco,timed_endpoints,36758
+nse_top_eco,wire_length_um,6.82934e+06

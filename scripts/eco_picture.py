@@ -2,10 +2,11 @@
 that the ECO used in red, the SRAMs and tiles outlined, over an area of the
 die.
 
-Usage: eco_picture.py DEF CELLS.txt OUT.png X0 Y0 X1 Y1 [LEF ...]
+Usage: eco_picture.py DEF CELLS.txt OUT.png X0 Y0 X1 Y1 [LEF ...] [--wires DEF]
 CELLS.txt lists the used cells, one name in the second column of each line
 (the connection stage's spares_used.txt). Cell sizes come from the LEFs'
-SIZE statements.
+SIZE statements. --wires draws the routed paths of a DEF's nets (the
+router's new wiring) in orange.
 """
 import re
 import sys
@@ -15,10 +16,16 @@ import klayout.lay as lay
 
 
 def main():
-    def_path, cells_path, out_path = sys.argv[1:4]
-    x0, y0, x1, y1 = (float(value) for value in sys.argv[4:8])
+    arguments = sys.argv[1:]
+    wires_path = None
+    if "--wires" in arguments:
+        position = arguments.index("--wires")
+        wires_path = arguments[position + 1]
+        del arguments[position:position + 2]
+    def_path, cells_path, out_path = arguments[0:3]
+    x0, y0, x1, y1 = (float(value) for value in arguments[3:7])
     sizes = {}
-    for lef in sys.argv[8:]:
+    for lef in arguments[7:]:
         macro = None
         for line in open(lef):
             fields = line.split()
@@ -35,7 +42,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("TOP")
-    layers = {name: layout.layer(index, 0) for index, name in enumerate(["cell", "added", "macro"], 1)}
+    layers = {name: layout.layer(index, 0) for index, name in enumerate(["cell", "added", "macro", "wire"], 1)}
     units = 1000
     text = open(def_path).read()
     units_match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -60,13 +67,25 @@ def main():
         drawn += 1
     if not found:
         raise SystemExit("eco_picture: no placed component in the DEF")
+    paths = 0
+    if wires_path:
+        wires = open(wires_path).read()
+        nets = wires[wires.index("\nNETS "):wires.index("END NETS")]
+        for ax, ay, bx, by in re.findall(r"Metal\d \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", nets):
+            bx = ax if bx == "*" else bx
+            by = ay if by == "*" else by
+            points = [db.DPoint(int(ax) / units, int(ay) / units), db.DPoint(int(bx) / units, int(by) / units)]
+            top.shapes(layers["wire"]).insert(db.DPath(points, 1.5))
+            paths += 1
+        if not paths:
+            raise SystemExit(f"eco_picture: no routed path in {wires_path}")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     index = view.add_layout(layout, False) if hasattr(view, "add_layout") else view.show_layout(layout, False)
     view.max_hier()
-    for kind, colour in (("cell", 0xc8c8c8), ("added", 0xd00000), ("macro", 0x3060c0)):
+    for kind, colour in (("cell", 0xc8c8c8), ("wire", 0xff9000), ("added", 0xd00000), ("macro", 0x3060c0)):
         props = lay.LayerPropertiesNode()
         props.source = f"{layout.get_info(layers[kind]).layer}/0@1"
         props.fill_color = colour
@@ -77,7 +96,7 @@ def main():
     width_px = 1000
     height_px = int(width_px * (y1 - y0) / (x1 - x0))
     view.save_image(out_path, width_px, height_px)
-    print(f"eco_picture: {drawn} cells drawn, {len(added)} listed as used, {out_path}")
+    print(f"eco_picture: {drawn} cells drawn, {len(added)} listed as used, {paths} wire paths, {out_path}")
 
 
 main()
