@@ -356,6 +356,12 @@ Sweep-limit interrupt
 Release 1.3 adds the interrupt SWEEP_LIMIT, IRQ_STATUS bit 3 with its enable
 in IRQ_ENABLE bit 3. An update that ends with CONVERGED clear sets it together
 with UPDATE_DONE, and the Melilot-NSE interface (Registers) gives its rules.
+Releases 1.0 to 1.2 read bit 3 of both registers as 0 and ignore writes to
+it, so software tells release 1.3 by writing IRQ_ENABLE bit 3 and reading it
+back. Reserved bits are to be written as 0: a driver of an earlier release
+that writes all ones to IRQ_ENABLE enables SWEEP_LIMIT on release 1.3, and
+irq then stays high after an eight-sweep update until that driver clears
+bit 3.
 
 The APB side does not read the published CONVERGED, because the core reset
 clears it while the update's event may still be on its way. The core keeps a
