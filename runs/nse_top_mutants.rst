@@ -149,6 +149,16 @@ mutant the flag would set in the first idle cycle after reset. The flag is
 a design change and the top bench is locked for this release, so the flag
 and the test are to be added after release 1.2.
 
+After release 1.2 the specification states the rule (zero pair outputs in
+every cycle without a valid pair, from reset on), and the tile bench checks
+it in every judged cycle, the latency runs included, where a latency run
+had left it out. With the change of mutant 95 made by hand in a copy of the
+tile's RTL, all ten tile runs fail, the first at cycle 47 of the latency
+run (``out_pair_xp 7fff7c90 out_pair_xq 64b66c3e while out_pair_valid is
+low``); on the RTL all pass. At the top, mutant 95 stays a survivor of
+release 1.3's mutant run, since that run uses the top's benches only; the
+sticky flag above would be an RTL change for the next all-layer release.
+
 Not done: a BIST duration in the specification, which would let the bench
 catch mutant 104, and a fault hook in the bank wrapper for the fail path,
 which would change the design.

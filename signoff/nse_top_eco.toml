@@ -9,7 +9,8 @@ synth = "build/eco/synth/nse_top.v"
 def = "build/eco/final/nse_top.def"
 gds = "build/eco/final/nse_top.gds"
 
-# Release 1.2's goals, which the ECO keeps.
+# Release 1.2's goals, which the ECO keeps: the same cells, and a few more
+# nets switching.
 [[goal]]
 figure = "cell_area_um2"
 max = 775000
@@ -18,20 +19,23 @@ max = 775000
 figure = "power_mw"
 max = 116.0
 
-# Goals of the ECO, set from the patch before its first run. It uses spare
-# cells and metal only.
+# Goals of the ECO, set from the patch before its first run.
+# No cell added: the patch uses spare cells only.
 [[goal]]
 figure = "cells_added"
 max = 0
 
+# No cell removed: release 1.2's logic stays, and its terms are extended.
 [[goal]]
 figure = "cells_removed"
 max = 0
 
+# No cell moved: a move changes the base layers.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# No cell resized: another size is another base-layer cell.
 [[goal]]
 figure = "cells_resized"
 max = 0
