@@ -679,8 +679,10 @@ DR-33     passed: equiv proved the ECO top equal to the patched RTL's
           synthesis, and rtl matched it to the RTL (137 of 27,353 points
           on random cycles, the projection's accumulators), in the whole
           run of release 1.3
-DR-34     passed: the connection stage's log; structure, routing and LVS
-          in the whole run of release 1.3
+DR-34     passed: the connection stage clears dont_touch on the spares
+          and tie nets it uses and sets it again on the rest
+          (``flow/nse_top/eco_spares.tcl``, read, not logged); structure,
+          routing and LVS pass in the whole run of release 1.3
 DR-35     passed: the README's release 1.3 column and
           ``signoff/pending``, whose overflow row is release 1.2's
 DR-36     passed: patched top bench run sweep_limit (all-ones IRQ_ENABLE,

@@ -71,11 +71,25 @@ copy_next                    spare_16_mux2_0       load of the copy where ``done
 (clock split)                spare_13_buf_0        second buffer of the IRQ_STATUS leaf
 ============================ ===================== =========================================
 
-Cluster 13 holds ten of them; it has one AOI21, OAI21 and MUX2 each, so the
+Cluster 13 holds nine of them; it has one AOI21, OAI21 and MUX2 each, so the
 irq and read-data groups go to the nearest clusters that hold theirs, 10 and
-17, about 300 um away. 18 spare cells are used in 4 clusters; 31 of the 35
-clusters still hold a cell of every kind, and the farthest logic cell lies
-814 um from one of them (``make release-checks``).
+17, about 300 um away. ``make release-checks`` gives the spares used and
+left by cluster (each of the other 31 clusters keeps its 12 gates and flops,
+four tie cells aside):
+
+======= ==== ==== ========== ==========================================
+Cluster Used Left Every kind Used cells
+======= ==== ==== ========== ==========================================
+10      2    10   no         a21oi_0 inv_0
+13      9    3    no         a21oi_0 buf_0 inv_0 mux2_0 nand2_0 nor2_0
+                             o21ai_0 sdfrbp_0 sdfrbp_1
+16      2    10   no         mux2_0 sdfrbp_0
+17      5    7    no         a21oi_0 and2_0 inv_0 inv_1 o21ai_0
+======= ==== ==== ========== ==========================================
+
+31 of the 35 clusters still hold a cell of every kind, and the farthest
+logic cell lies 814 um from one of them (``load_slew11375``, beside the APB
+register file).
 
 Clocks and chains
 -----------------
