@@ -6,6 +6,11 @@ TOP_DESIGN := design.json
 
 export TMPDIR ?= /tmp
 
+# Both levels are built at the 150 MHz grade's period, and the layouts are
+# signed off at it and at the specification's 7.5 ns. The constraints take
+# the functional period from this variable.
+export CORE_PERIOD_NS ?= 6.667
+
 .PHONY: eco-picture all model cases cases-check bench bench-tile bench-top bench-eco eco-source release-checks mutants early early-tile early-top \
         ci signoff signoff-tile signoff-top own-checks help
 

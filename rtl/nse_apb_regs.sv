@@ -34,6 +34,7 @@ module nse_apb_regs
   input  logic [31:0] resp_rdata,
   input  logic        resp_err,
   input  logic        update_done_toggle,
+  input  logic        update_converged,    // read only on the update's pulse
   input  logic        upload_done_toggle,
   input  logic        bist_done_toggle
 );
@@ -75,13 +76,13 @@ module nse_apb_regs
   logic        respond;
   logic        waiting;
   logic        ack_pulse;
-  logic [2:0]  event_pulse;
+  logic [3:0]  event_pulse;
   logic [31:0] local_rdata;
   logic        respond_err;
   logic [31:0] respond_rdata;
 
-  logic [2:0]  irq_status;
-  logic [2:0]  irq_enable;
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_enable;
   logic [2:0]  shift;
   logic [31:0] energy_threshold;
   logic [15:0] eigen_threshold;
@@ -193,10 +194,10 @@ module nse_apb_regs
       local_rdata = ID_VALUE;
     end
     if (hit_irq_status) begin
-      local_rdata[2:0] = irq_status;
+      local_rdata[3:0] = irq_status;
     end
     if (hit_irq_enable) begin
-      local_rdata[2:0] = irq_enable;
+      local_rdata[3:0] = irq_enable;
     end
     if (hit_shift) begin
       local_rdata[2:0] = shift;
@@ -275,7 +276,7 @@ module nse_apb_regs
     if (!rst_n) begin
       shift      <= 3'(SHIFT_RESET);
       max_rank   <= 3'(MAX_RANK);
-      irq_enable <= 3'd0;
+      irq_enable <= 4'd0;
     end else begin
       if (local_write && hit_shift) begin
         shift <= pwdata[2:0];
@@ -284,7 +285,7 @@ module nse_apb_regs
         max_rank <= pwdata[2:0];
       end
       if (local_write && hit_irq_enable) begin
-        irq_enable <= pwdata[2:0];
+        irq_enable <= pwdata[3:0];
       end
     end
   end
@@ -322,13 +323,18 @@ module nse_apb_regs
     .pulse     (event_pulse[2])
   );
 
+  // SWEEP_LIMIT
+  // update_converged comes from the core domain without a synchronizer. It
+  // is loaded with the update's toggle and read only on that toggle's pulse.
+  assign event_pulse[3] = event_pulse[0] & ~update_converged;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_status <= 3'd0;
+      irq_status <= 4'd0;
       irq        <= 1'b0;
     end else begin
       if (local_write && hit_irq_status) begin
-        irq_status <= (irq_status & ~pwdata[2:0]) | event_pulse;
+        irq_status <= (irq_status & ~pwdata[3:0]) | event_pulse;
       end else begin
         irq_status <= irq_status | event_pulse;
       end

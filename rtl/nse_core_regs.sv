@@ -15,6 +15,7 @@ module nse_core_regs (
   output logic [31:0]          resp_rdata,
   output logic                 resp_err,
   output logic                 update_done_toggle,
+  output logic                 update_converged, // CONVERGED of the update that toggled
   output logic                 upload_done_toggle,
   output logic                 bist_done_toggle,
 
@@ -397,6 +398,14 @@ module nse_core_regs (
       if (bist_finished) begin
         bist_done_toggle <= ~bist_done_toggle;
       end
+    end
+  end
+
+  // The copy has no reset. The core reset clears CONVERGED, and the APB side
+  // may still take the update's pulse after that reset.
+  always_ff @(posedge clk) begin
+    if (engine_done) begin
+      update_converged <= result_converged;
     end
   end
 

@@ -67,6 +67,7 @@ module nse_top
   logic [31:0] resp_rdata;
   logic        resp_err;
   logic        update_done_toggle;
+  logic        update_converged;
   logic        upload_done_toggle;
   logic        bist_done_toggle;
 
@@ -225,6 +226,7 @@ module nse_top
     .resp_rdata           (resp_rdata),
     .resp_err             (resp_err),
     .update_done_toggle   (update_done_toggle),
+    .update_converged     (update_converged),
     .upload_done_toggle   (upload_done_toggle),
     .bist_done_toggle     (bist_done_toggle)
   );
@@ -243,6 +245,7 @@ module nse_top
     .resp_rdata         (resp_rdata),
     .resp_err           (resp_err),
     .update_done_toggle (update_done_toggle),
+    .update_converged   (update_converged),
     .upload_done_toggle (upload_done_toggle),
     .bist_done_toggle   (bist_done_toggle),
     .engine_start       (engine_start),

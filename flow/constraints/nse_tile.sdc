@@ -18,10 +18,23 @@ if {$mode ni {func shift flow}} {
 set with_drivers [expr {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))}]
 
 # CORE_CLK
+# The functional period comes from CORE_PERIOD_NS, a Tcl or environment
+# variable: 6.667 ns for the 150 MHz grade, 7.5 ns for the specification's.
+# Sign-off sets it as the mode's variable; the flow builds at 6.667 ns.
+if {[info exists ::CORE_PERIOD_NS]} {
+    set func_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+    set func_period $::env(CORE_PERIOD_NS)
+} else {
+    error "nse_tile.sdc: CORE_PERIOD_NS is not set"
+}
+if {![string is double -strict $func_period] || $func_period <= 0} {
+    error "nse_tile.sdc: CORE_PERIOD_NS is not a period: $func_period"
+}
 if {$mode eq "shift"} {
     set period 40.0
 } else {
-    set period 7.5
+    set period $func_period
 }
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
@@ -55,22 +68,28 @@ if {$with_drivers} {
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# Every port has 40% of the period outside the tile, counted from the mean
-# clock arrival at the registers: 3.0 ns in func, 16 ns in shift.
+# Outside delays in nanoseconds, the same at either grade, counted from the
+# mean clock arrival at the registers: the top's wires and registers around
+# the tile do not get faster with the clock. In shift, 16 ns of the 40 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set budget [expr {0.4 * $period}]
-
-set_input_delay {*}$outside -max $budget $inputs
+if {$mode eq "shift"} {
+    set input_budget 16.0
+    set output_budget 16.0
+} else {
+    set input_budget 3.0
+    set output_budget 3.0
+}
+set_input_delay {*}$outside -max $input_budget $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
-set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -max $output_budget $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
 # The top carries the tile's results across the die to the vector feeder, so
 # each functional output must leave the tile within 0.8 ns of the mean clock
-# arrival: 7.5 - 0.225 - 0.8 = 6.475 ns outside. This keeps the output
-# registers beside their pins, where a long wire inside the tile would slow
-# the register itself.
+# arrival at 6.667 ns: 6.667 - 0.225 - 0.8 = 5.642 ns outside. This keeps
+# the output registers beside their pins, where a long wire inside the tile
+# would slow the register itself.
 if {$mode ne "shift"} {
-    set_output_delay {*}$outside -max 6.475 [get_ports out_*]
+    set_output_delay {*}$outside -max 5.642 [get_ports out_*]
 }

@@ -13,11 +13,26 @@ if {$mode ni {func shift}} {
 }
 
 # CLOCKS
+# core_clk's functional period comes from CORE_PERIOD_NS, a Tcl or
+# environment variable: 6.667 ns for the 150 MHz grade, 7.5 ns for the
+# specification's. Sign-off sets it as the mode's variable; the flow builds
+# at 6.667 ns. Every port budget below is in nanoseconds and does not follow
+# the period.
+if {[info exists ::CORE_PERIOD_NS]} {
+    set func_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+    set func_period $::env(CORE_PERIOD_NS)
+} else {
+    error "nse_top.sdc: CORE_PERIOD_NS is not set"
+}
+if {![string is double -strict $func_period] || $func_period <= 0} {
+    error "nse_top.sdc: CORE_PERIOD_NS is not a period: $func_period"
+}
 if {$mode eq "shift"} {
     set core_period 40.0
     set apb_period 40.0
 } else {
-    set core_period 7.5
+    set core_period $func_period
     set apb_period 20.0
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -91,14 +106,15 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 9.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
-# Scan chains: 16 ns of the 40 ns shift period outside, and in func the same
-# 40% share of each chain's own clock, so that no scan port is left untimed.
+# Scan chains: 16 ns of the 40 ns shift period outside, and in func 3.0 ns
+# on core_clk (40% of the specification's 7.5 ns, kept at either grade) and
+# 8.0 ns on apb_clk (40% of its 20 ns), so that no scan port is left untimed.
 if {$mode eq "shift"} {
     set core_scan_budget 16.0
     set apb_scan_budget 16.0
 } else {
-    set core_scan_budget [expr {0.4 * $core_period}]
-    set apb_scan_budget [expr {0.4 * $apb_period}]
+    set core_scan_budget 3.0
+    set apb_scan_budget 8.0
 }
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
@@ -113,9 +129,9 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_scan_outputs
 # core_clk and apb_clk are asynchronous. Every crossing enters a two-flop
 # synchronizer or a request register that is held until the far side has
 # synchronized its toggle, so only the wire and logic delay is bounded, to one
-# core_clk period, and hold is not checked across.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# core_clk period of the grade, and hold is not checked across.
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
@@ -127,8 +143,9 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # hold check. The delay is given at the ideal clock edge, not against the
 # mean arrival: a reference pin would add the tree's latency (2.6 ns) to a
 # bound that is meant to leave clock latency out, and in shift mode the
-# reset tree to every register would then have 4.9 ns of the 7.5.
+# reset tree to every register would then have about 4 ns of the period.
+# The bound is one core_clk period of the grade.
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock apb_clk 0.0 [get_ports apb_rst_n]
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

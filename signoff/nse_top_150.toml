@@ -1,0 +1,34 @@
+include = ["signoff/nse_top_150.limits.toml", "signoff/nse_top_impl.toml"]
+design = "designs/nse_top_150.json"
+patience = 4
+
+# The top at the 150 MHz grade's 6.667 ns. Goals set before the first whole run of release 1.4.
+# Cell area with the spare cells: release 1.2's 768,845 um2 and 4% for the
+# east port registers at their pins and the faster logic of the 150 MHz grade.
+[[goal]]
+figure = "cell_area_um2"
+max = 800000
+
+# Power on the bench's workload at 6.667 ns with the four tiles: 114.7 mW at 7.5 ns scaled by the frequency (7.5 / 6.667).
+[[goal]]
+figure = "power_mw"
+max = 129.0
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/nse_top.sdc"]
+vars = { CORE_PERIOD_NS = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/nse_top.sdc"]
+vars = { CORE_PERIOD_NS = "6.667" }
+
+# The four tiles, by the views written from the tile's routed layout; their
+# power and verdict come from the tile's whole run at this grade.
+[[macro]]
+name = "nse_tile"
+lef = "build/nse_top/tile_views/nse_tile.lef"
+gds = "build/nse_top/tile_views/nse_tile.gds"
+lib = { slow = "build/nse_top/tile_views/nse_tile_slow.lib", typical = "build/nse_top/tile_views/nse_tile_typ.lib", fast = "build/nse_top/tile_views/nse_tile_fast.lib" }
+report = "build/signoff/nse_tile_150/report.json"

@@ -1,0 +1,189 @@
+# The top's implementation, shared by both grades' configurations (nse_top
+# at the specification's 7.5 ns, nse_top_150 at 6.667 ns): one layout serves
+# both. Included by each; not run on its own.
+
+[files]
+synth = "build/nse_top/synth/nse_top.v"
+def = "build/nse_top/final/nse_top.def"
+gds = "build/nse_top/final/nse_top.gds"
+
+# Ports the specification leaves open: scan ports in func mode get 3.0 ns
+# outside (40% of the specification's core period) at either grade, and in
+# shift mode the functional ports keep their func budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "bf_*"
+modes = ["shift"]
+input_ns = [0.0, 4.875]
+output_ns = [0.0, 4.875]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "up_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "bist_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 9.0]
+load_ff = 20
+
+# Clocks and resets come from the same drivers as the other inputs.
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_4"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Power on the bench's workload, over its sustained update.
+[power]
+workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan chains are swapped in and stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB register file starts a transfer on psel alone and holds whole words only, so it reads neither penable nor the two byte-address bits"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req_toggle", "u_core_regs.ack_toggle", "u_core_regs.bist_done_toggle", "u_core_regs.update_done_toggle", "u_core_regs.upload_done_toggle"]
+reason = "toggles of the register handshake and of the core's events, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_addr", "u_apb_regs.hold_wdata", "u_apb_regs.hold_write", "u_apb_regs.cfg_shift", "u_apb_regs.cfg_energy_threshold", "u_apb_regs.cfg_eigen_threshold", "u_apb_regs.cfg_max_rank"]
+reason = "held in the APB domain from the request toggle on; the core samples them through clock gates that the synchronized request enables, the configuration in the cycle it accepts START"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.update_converged"]
+reason = "loaded in the core domain where the update event toggles and held until the next update ends; the APB side reads it only in the cycle of the update synchronizer's pulse"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.resp_rdata", "u_core_regs.resp_err"]
+reason = "held in the core domain from the acknowledge toggle on; the APB side samples them when the synchronized acknowledge arrives"
+
+# Planted faults of the SWEEP_LIMIT interrupt and the CONVERGED copy, each a
+# patch on the RTL that some bench run must catch.
+[[fault]]
+patch = "tests/faults/copy_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/copy_enable_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/copy_enable_stuck_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/copy_enable_stuck_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/copy_value_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/copy_value_sweeps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/enable_bit3_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/enable_read_without_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/enable_write_without_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/irq_without_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_bit3_event_loses.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_bit3_never_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_bit3_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_read_without_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sweep_converged_term_stuck_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sweep_event_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sweep_event_stuck_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sweep_pulse_term_stuck_high.patch"
+fails = "bench"
