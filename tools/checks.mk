@@ -94,8 +94,10 @@ scan-check: $(SCAN_NETLISTS_$(LEVEL))
 	tools/scan_check.sh $(LEVEL) $(SCAN_NETLISTS_$(LEVEL))
 
 # FLAT TIMING
-# The top's SDC in func mode, one session a corner.
+# The top's SDC in func mode at the period of CORE_PERIOD_NS, one session a
+# corner.
 FLAT_SDC ?= flow/constraints/nse_top.sdc
+FLAT_DIR ?= $(CHECKS_DIR)/flat
 FLAT_LIBS_slow := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(CHECK_SRAMS),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 FLAT_LIBS_fast := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -106,12 +108,13 @@ flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(FLAT_SDC
 	FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_TILE_NETLIST=$(TILE_CHECK_NETLIST) \
 	FLAT_TOP_NETLIST=$(TOP_CHECK_NETLIST) FLAT_TILE_SPEF=$(TILE_SPEF_$(1)) FLAT_TOP_SPEF=$(TOP_SPEF_$(1)) \
 	timeout 1800 $(STA_EXE) -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
-	> $(CHECKS_DIR)/flat/$(1).log 2>&1 || status=1; \
-	grep -h '^FLAT' $(CHECKS_DIR)/flat/$(1).log || tail -20 $(CHECKS_DIR)/flat/$(1).log
+	> $(FLAT_DIR)/$(1).log 2>&1 || status=1; \
+	grep -h '^FLAT' $(FLAT_DIR)/$(1).log || tail -20 $(FLAT_DIR)/$(1).log
 
 flat-timing: $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TILE_SPEF_slow) $(TILE_SPEF_fast) \
 		$(TOP_SPEF_slow) $(TOP_SPEF_fast)
-	mkdir -p $(CHECKS_DIR)/flat
+	mkdir -p $(FLAT_DIR)
+	echo "flat timing at $$CORE_PERIOD_NS ns"; \
 	status=0; \
 	$(call flat_timing,slow); \
 	$(call flat_timing,fast); \

@@ -110,7 +110,7 @@ TILE_WORK := $(BUILD_DIR)/nse_tile
 TILE_CONFIG := $(abspath flow/nse_tile/config.mk)
 TILE_SDC := flow/constraints/nse_tile.sdc
 TILE_FLOORPLAN_HOOKS := $(addprefix flow/nse_tile/,floorplan.tcl scan_replace.tcl pdn.tcl make_tracks.tcl)
-TILE_PLACE_HOOKS := $(addprefix flow/nse_tile/,pins.tcl scan_stitch.tcl global_place.tcl) \
+TILE_PLACE_HOOKS := $(addprefix flow/nse_tile/,scan_stitch.tcl global_place.tcl) flow/common/reference_pins.tcl flow/pins/nse_tile.lef \
 	flow/common/share_ties.tcl flow/common/spare_cells.tcl
 TILE_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/nse_tile.json 2>/dev/null)
 TILE_SYNTH := $(TILE_WORK)/synth

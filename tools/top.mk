@@ -8,8 +8,9 @@ TOP_CONFIG := $(abspath flow/nse_top/config.mk)
 TOP_SDC := flow/constraints/nse_top.sdc
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/nse_top/,floorplan.tcl macros.tcl tapcell.tcl pdn.tcl) \
 	flow/nse_tile/scan_replace.tcl flow/set_rc.tcl
-TOP_PLACE_HOOKS := $(addprefix flow/nse_top/,scan_stitch.tcl pins.tcl sram_registers.tcl place_repair.tcl \
-	report_placed.tcl picture.tcl global_place.tcl) flow/common/share_ties.tcl flow/common/spare_cells.tcl
+TOP_PLACE_HOOKS := $(addprefix flow/nse_top/,scan_stitch.tcl sram_registers.tcl place_repair.tcl \
+	report_placed.tcl picture.tcl global_place.tcl) flow/common/share_ties.tcl flow/common/spare_cells.tcl \
+	flow/common/reference_pins.tcl flow/pins/nse_top.lef
 TOP_ROUTE_HOOKS := $(addprefix flow/nse_top/,route_layers.tcl tile_antennas.tcl shift_repair.tcl global_route.tcl)
 TOP_CTS_HOOKS := flow/nse_top/cts.tcl flow/nse_top/sram_clock.tcl
 TOP_DESIGN ?= designs/nse_top.json

@@ -7,6 +7,9 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LEVELS := nse_tile nse_top
 HANDOFF_MODES := func shift
+# Grades by name and core_clk period: the SDCs of each come from the flow's
+# with CORE_PERIOD_NS set.
+HANDOFF_GRADES := 150:6.667 133:7.5
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_RULES := $(KIT_DIR)/rcx_patterns.rules
 STDCELL_FAST_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -61,24 +64,23 @@ define handoff_views
 	HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
 	$(OPENROAD_OPEN) -no_splash -no_init -threads $(THREADS) -exit scripts/handoff_extract.tcl \
 	> $(HANDOFF_WORK)/$(1)_extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_extract.log; exit 1; }; \
+	for grade in $(HANDOFF_GRADES); do name=$${grade%%:*}; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-		env SIGNOFF_MODE=$$mode HANDOFF_NAME=$(1) HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_DEF=$(HANDOFF_DIR)/$(1)/$(1).def \
-		HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_SDC_CORNER=$$corner \
+		env SIGNOFF_MODE=$$mode CORE_PERIOD_NS=$${grade#*:} HANDOFF_NAME=$(1) HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" \
+		HANDOFF_DEF=$(HANDOFF_DIR)/$(1)/$(1).def HANDOFF_DIR=$(HANDOFF_DIR)/$(1) HANDOFF_SDC_CORNER=$$corner \
 		HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_FLOW_SDC=$(HANDOFF_SDC_$(1)) $(call handoff_libs,$(1)) \
-		HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$${mode}_$$corner.sdc \
+		HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$${name}_$${mode}_$$corner.sdc \
 		$(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
-		> $(HANDOFF_WORK)/$(1)_sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_sdc_$${mode}_$$corner.log; exit 1; }; \
+		> $(HANDOFF_WORK)/$(1)_sdc_$${name}_$${mode}_$$corner.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/$(1)_sdc_$${name}_$${mode}_$$corner.log; exit 1; }; \
 	done; \
-	cp $(HANDOFF_DIR)/$(1)/$(1)_$${mode}_slow.sdc $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc; \
-	done; \
+	cp $(HANDOFF_DIR)/$(1)/$(1)_$${name}_$${mode}_slow.sdc $(HANDOFF_DIR)/$(1)/$(1)_$${name}_$$mode.sdc; \
+	done; done; \
 	ls -l $(HANDOFF_DIR)/$(1); \
 	$(STEP_END)
 endef
 
-# Both releases: release 1.0's levels in build/handoff, release 1.1's top in
-# build/handoff/release_1.1 (views-eco in tools/eco.mk), whose ECO views are
-# written first where the ECO layout has none yet.
-views: views-tile views-top views-eco
+views: views-tile views-top
 
 views-tile:
 	$(call handoff_views,nse_tile)
@@ -107,24 +109,24 @@ HANDOFF_SLACK := $(HANDOFF_WORK)/slack.txt
 HANDOFF_PORT_GROUPS_nse_tile := scan_en test_mode core_rst_n in_* out_* scan_*
 HANDOFF_PORT_GROUPS_nse_top := scan_en test_mode *_rst_n up_* bf_* bist_* apb_p* irq scan_*
 
-# $(call handoff_timing,LEVEL,MODE,CORNER,LABEL,SDC)
-handoff_timing = env SIGNOFF_MODE=$(2) HANDOFF_NAME=$(1) HANDOFF_CORNER=$(3) HANDOFF_LABEL=$(4) \
+# $(call handoff_timing,LEVEL,MODE,CORNER,LABEL,SDC,GRADE,PERIOD)
+handoff_timing = env SIGNOFF_MODE=$(2) CORE_PERIOD_NS=$(7) HANDOFF_GRADE=$(6) HANDOFF_NAME=$(1) HANDOFF_CORNER=$(3) HANDOFF_LABEL=$(4) \
 	HANDOFF_PORT_GROUPS="$(HANDOFF_PORT_GROUPS_$(1))" \
 	HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_DEF=$(HANDOFF_DIR)/$(1)/$(1).def \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef HANDOFF_CHECK_SDC=$(5) \
 	$(call handoff_libs,$(1)) \
 	$(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit scripts/handoff_timing.tcl \
-	> $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3)_$(4).log 2>&1 \
-	|| { tail -20 $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3)_$(4).log; exit 1; }; \
-	grep -E '^(SLACK|PORT) ' $(HANDOFF_WORK)/timing_$(1)_$(2)_$(3)_$(4).log >> $(HANDOFF_SLACK)
+	> $(HANDOFF_WORK)/timing_$(1)_$(6)_$(2)_$(3)_$(4).log 2>&1 \
+	|| { tail -20 $(HANDOFF_WORK)/timing_$(1)_$(6)_$(2)_$(3)_$(4).log; exit 1; }; \
+	grep -E '^(SLACK|PORT) ' $(HANDOFF_WORK)/timing_$(1)_$(6)_$(2)_$(3)_$(4).log >> $(HANDOFF_SLACK)
 
 views-check-timing:
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_SLACK)
 	$(STEP_START); \
-	$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-	$(call handoff_timing,$(level),$(mode),$(corner),handoff,$(HANDOFF_CHECK_SDC_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc); \
-	$(call handoff_timing,$(level),$(mode),$(corner),flow,$(HANDOFF_SDC_$(level)));))) \
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(call handoff_timing,$(level),$(mode),$(corner),handoff,$(HANDOFF_CHECK_SDC_DIR)/$(level)/$(level)_$(firstword $(subst :, ,$(grade)))_$(mode)_$(corner).sdc,$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade)))); \
+	$(call handoff_timing,$(level),$(mode),$(corner),flow,$(HANDOFF_SDC_$(level)),$(firstword $(subst :, ,$(grade))),$(lastword $(subst :, ,$(grade))));)))) \
 	$(STEP_END)
 	$(PYTHON) scripts/handoff_compare.py $(HANDOFF_SLACK) --tolerance $(HANDOFF_TOLERANCE) \
 		$(foreach level,$(HANDOFF_CHECK_LEVELS),--groups '$(level)=$(HANDOFF_PORT_GROUPS_$(level))') \
@@ -146,8 +148,8 @@ views-check-pins:
 # same driver on every input, as a reader of its model does, and the tile's
 # gives neither one. The error is given as a share of the clock period.
 HANDOFF_MODEL_TOLERANCE ?= 3.0
-HANDOFF_MODEL_CLOCKS_nse_tile := core_clk 7.5
-HANDOFF_MODEL_CLOCKS_nse_top := core_clk 7.5 apb_clk 20.0
+HANDOFF_MODEL_CLOCKS_nse_tile := core_clk 6.667
+HANDOFF_MODEL_CLOCKS_nse_top := core_clk 6.667 apb_clk 20.0
 HANDOFF_MODEL_PORTS_nse_tile := core_clk {in_pair_xp[0] in_pair_valid in_pivot_valid out_pair_xp[0] out_pair_valid \
 	out_solve_done}
 HANDOFF_MODEL_PORTS_nse_top := core_clk {up_valid up_data[0] bf_req_beam[0] bist_start up_ready bf_wt_data[0] \
