@@ -86,7 +86,8 @@
       "+test=apb_reset +seed=6",
       "+test=both_resets +seed=7",
       "+test=bist +seed=8",
-      "+test=telemetry +seed=9"
+      "+test=telemetry +seed=9",
+      "+test=sweep_limit +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

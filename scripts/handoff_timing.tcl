@@ -41,6 +41,9 @@ read_sdc $::env(HANDOFF_CHECK_SDC)
 # SLACK
 set name $::env(HANDOFF_NAME)
 set mode $::env(SIGNOFF_MODE)
+if {[info exists ::env(HANDOFF_GRADE)] && $::env(HANDOFF_GRADE) ne ""} {
+    append mode "_$::env(HANDOFF_GRADE)"
+}
 set label $::env(HANDOFF_LABEL)
 puts [format "SLACK %s %s %s %s setup %.4f hold %.4f" $name $mode $corner $label \
     [worst_slack -max] [worst_slack -min]]

@@ -4,6 +4,12 @@
 Each PIN block and the OBS block is compared as text, in any order of the
 pins; the macro's other statements (class, origin, size, symmetry, site) as
 well. Comment lines are skipped. Prints each difference and a verdict.
+
+With --pins, for a layout built again: the pins' order, direction, use and
+shapes and the macro's statements are compared, while the antenna figures
+(which follow the new routing behind each pin) and OBS are only counted.
+--write-pins FILE writes the first file's macro without OBS, as the
+reference that --pins reads.
 """
 import argparse
 import sys
@@ -53,29 +59,72 @@ def blocks(path):
     return macro, statements, pins, obs
 
 
+def write_pins(path, out, source):
+    """The macro of path without its OBS block, with a note of its source."""
+    lines = []
+    skip = False
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            skip = True
+            continue
+        if skip:
+            if words == ["END"]:
+                skip = False
+            continue
+        if line.startswith("#"):
+            continue
+        lines.append(line)
+    with open(out, "w") as handle:
+        handle.write(f"# Pins of {source or path}, written by "
+                     "scripts/lef_compare.py --write-pins (OBS left out).\n")
+        handle.writelines(lines)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("old")
-    parser.add_argument("new")
+    parser.add_argument("new", nargs="?")
+    parser.add_argument("--pins", action="store_true")
+    parser.add_argument("--write-pins", metavar="FILE")
+    parser.add_argument("--source", help="the source named in the written file's first line")
     args = parser.parse_args()
+    if args.write_pins:
+        write_pins(args.old, args.write_pins, args.source)
+        blocks(args.write_pins)
+        return 0
+    if args.new is None:
+        parser.error("give the new LEF")
     old_macro, old_statements, old_pins, old_obs = blocks(args.old)
     new_macro, new_statements, new_pins, new_obs = blocks(args.new)
     differences = []
+    antenna = 0
     if old_macro != new_macro:
         differences.append(f"macro {old_macro} is {new_macro}")
     if old_statements != new_statements:
         differences.append("the macro's statements differ")
+    if args.pins and list(old_pins) != [name for name in new_pins if name in old_pins]:
+        differences.append("the pins' order differs")
     for name in sorted(set(old_pins) | set(new_pins)):
         if name not in new_pins:
             differences.append(f"pin {name} is missing")
         elif name not in old_pins:
             differences.append(f"pin {name} is new")
+        elif args.pins:
+            shape = [[line for line in pin if not line.startswith("ANTENNA")] for pin in (old_pins[name], new_pins[name])]
+            if shape[0] != shape[1]:
+                differences.append(f"pin {name} differs")
+            elif old_pins[name] != new_pins[name]:
+                antenna += 1
         elif old_pins[name] != new_pins[name]:
             differences.append(f"pin {name} differs")
-    if old_obs != new_obs:
+    if not args.pins and old_obs != new_obs:
         differences.append(f"OBS differs ({len(old_obs)} and {len(new_obs)} lines)")
     print(f"lef_compare: {old_macro}, {len(old_pins)} and {len(new_pins)} pins, "
           f"{len(old_obs)} and {len(new_obs)} OBS lines")
+    if args.pins:
+        print(f"lef_compare: order, direction, use and shapes compared; antenna figures differ on "
+              f"{antenna} pins and OBS is not compared")
     for difference in differences:
         print(f"FAIL {difference}")
     print("lef: " + ("FAIL" if differences else "PASS"))

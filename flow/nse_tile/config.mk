@@ -28,9 +28,10 @@ export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_replace.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # PINS
-# The pins lie on the north and south edges, on Metal4, where the top's
+# Release 1.2's pins, on the north and south edges on Metal4, where the top's
 # vertical wires end on them without a via.
-export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/common/reference_pins.tcl
+export PIN_REFERENCE = $(PROJECT_DIR)/flow/pins/nse_tile.lef
 export IO_PLACER_V = Metal4
 
 # PLACEMENT

@@ -47,7 +47,9 @@ export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # PINS
-export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+# Release 1.2's pins, so that the top drops into its place on the die.
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/common/reference_pins.tcl
+export PIN_REFERENCE = $(PROJECT_DIR)/flow/pins/nse_top.lef
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 
