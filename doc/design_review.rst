@@ -558,6 +558,89 @@ Liberty. The plan was then fixed as below.
      - Top bench: an all-ones write to IRQ_ENABLE, then a sweep-limit
        update.
 
+Release 1.4
+-----------
+
+The plan for release 1.4, the 150 MHz speed grade as an all-layer respin of
+both levels with release 1.3's function, the same outlines, pins and macro
+places, was reviewed before the respin. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-37
+     - The top bench starts its updates on a common phase of ``core_clk``
+       and ``apb_clk``. At 6.667 ns three core periods cannot equal one
+       20 ns ``apb_clk`` period in whole picoseconds, so the alignment
+       falls back to the next edge and the phase slips by a few
+       picoseconds a cycle. An update whose cycle count changes, as with
+       one more stage on the path from the tiles to the feeders (about 240
+       cycles), can then move the edges of ``irq`` and fail the
+       sweep_limit run's comparison of its updates, and the bench is
+       locked.
+     - medium
+     - No stage is added at either level. The ports see release 1.3's
+       cycles, and the update count at each period stays release 1.3's
+       (32,160 at 7.5 ns, 32,159 at 6.667 ns). The locked bench passes at
+       6.667 ns on release 1.3's RTL, so it repeats while that behaviour
+       is kept. A run that fails only from the phase is listed with its
+       trace.
+     - The locked top bench, its sweep_limit run included, at 6.667 and
+       7.5 ns on the RTL and on the routed netlists: sign-off's bench and
+       gatesim checks in the whole runs of both grades; the update cycles
+       at each period in the run record of release 1.4.
+   * - DR-38
+     - Port budgets taken as 65% of the period would leave the beamformer
+       4.334 ns outside at 6.667 ns in place of 4.875 ns, although its
+       fan-out to 16 lanes runs on the same wires at either clock. 0.541 ns
+       of the 0.833 ns would then be taken outside the engine, where
+       neither level's sign-off looks.
+     - medium
+     - Every port keeps its outside delay in nanoseconds (east 4.875 ns,
+       west and BIST 3.0 ns, APB 9.0 ns). The engine takes the whole
+       0.833 ns at the east port, 1.792 ns inside, with the east port's
+       registers at their pins. The grade's locked limits carry these
+       budgets.
+     - Sign-off's sdc and slack checks of ``nse_top_150``; the port paths
+       in the run record of release 1.4.
+   * - DR-39
+     - The plan's table of release 1.2's slacks had the loops the wrong
+       way round. Release 1.2 has CORDIC A at +0.384 ns and B at
+       +0.443 ns, so A binds at 6.667 ns (about -0.45 ns), and the traced
+       path of 6.54 ns that the plan quoted was release 1.0's CORDIC B.
+     - low
+     - Table corrected. The loop work is sized on CORDIC A, whose release
+       1.2 path is traced with sign-off's parasitics before the work
+       starts.
+     - Flat timing with each tile's loop slack at 6.667 and 7.5 ns; the
+       trace of CORDIC A's release 1.2 path at 6.667 ns with sign-off's
+       parasitics.
+   * - DR-40
+     - The power goals did not follow the rule the plan gave for them, and
+       the tile was allowed 2.5% more power but 6% more area. A tile at its
+       area goal, with power in proportion, draws about 18.0 mW at
+       133.33 MHz against a goal of 17.8 mW.
+     - low
+     - Goals from release 1.2's measured power, with each level's area
+       allowance as its sizing allowance, scaled by the frequency: the tile
+       18.0 and 20.3 mW, the top with four tiles 114.7 and 129.0 mW. The top
+       of each grade counts its tiles from the tile's run at that grade.
+     - Sign-off's power and goals checks in all four configurations.
+   * - DR-41
+     - The plan kept every cycle count and also let the top add a stage,
+       which contradict each other: one stage on the path from the tiles to
+       the feeders adds about 240 cycles to an update.
+     - low
+     - Resolved with DR-37: no stage at either level. Logic may move across
+       the existing registers where the ports see the same cycles.
+     - As DR-37.
+
 Results
 -------
 
@@ -687,4 +770,19 @@ DR-35     passed: the README's release 1.3 column and
           ``signoff/pending``, whose overflow row is release 1.2's
 DR-36     passed: patched top bench run sweep_limit (all-ones IRQ_ENABLE,
           then a sweep-limit update; irq high until bit 3 is cleared)
+DR-37     open until the release 1.4 runs: the locked top bench, sweep_limit
+          included, at 6.667 and 7.5 ns on the RTL and on both grades'
+          netlists (sign-off bench and gatesim), with the update cycles
+DR-38     open until the release 1.4 runs: sign-off sdc and slack of
+          ``nse_top_150``; on the first layouts at 6.667 ns (``0418708``,
+          before the closure work) the top's final worst setup slack was
+          +0.185 ns, on the east port's input and output registers
+DR-39     open until the release 1.4 runs: flat timing at both periods and
+          the trace of CORDIC A's release 1.2 path; on the first layouts at
+          6.667 ns (``0418708``, before the closure work) the tile's own
+          flow report read +0.398 ns on CORDIC A and +0.369 ns on B, which
+          is not flat timing
+DR-40     open until the release 1.4 runs: sign-off power and goals of
+          ``nse_tile``, ``nse_tile_150``, ``nse_top`` and ``nse_top_150``
+DR-41     open until the release 1.4 runs, with DR-37
 ========= ================================================================

@@ -6,6 +6,12 @@ antenna panel, two in all. The ports, registers and timing are in
 the Melilot-NSE interface; the floorplan and clocking in the Melilot-NSE
 specification, section Floorplan, power and clock.
 
+From release 1.4 one layout of each level serves two speed grades: 150 MHz,
+with ``core_clk`` at 6.667 ns, and 133.33 MHz at the specification's 7.5 ns.
+Both levels are built at 6.667 ns and signed off against the limits of both
+grades. A chip uses the same GDS and abstracts at either grade and times the
+engine with the SDCs of its own grade.
+
 Hand-off views
 --------------
 
@@ -34,8 +40,20 @@ Scan-inserted netlist   ``NAME.v``                             without fill, tap
 SPEF                    ``NAME_slow.spef``, ``_typ``,          maximum C at slow, minimum C at fast, as
                         ``_fast``                              sign-off extracts them
 SDC by mode and corner  ``NAME_MODE_CORNER.sdc``; the mode's   standalone; budgets count from the register
-                        plain file is the slow corner's        that the flow picks at that corner
+                        plain file is the slow corner's; from  that the flow picks at that corner
+                        release 1.4 one set for each grade
 ======================= ====================================== =============================================
+
+Release 1.4 hands off one GDS, LEF, Liberty (slow, typical and fast),
+scan-inserted netlist and SPEF for each level, and SDCs by mode (func and
+shift) and corner for each grade. Only the SDCs differ between the grades.
+They are written from the same constraints with the grade's ``core_clk``
+period, and differ in that period in func mode and in the bound on the
+clock-domain crossings and reset pins, which is one functional ``core_clk``
+period of the grade in both modes. Time the engine in operation with the
+func SDCs of the chip's grade and in scan shift with that grade's shift
+SDCs, and use the other views unchanged at either grade. The run record of
+release 1.4 names the folders and files that were handed off.
 
 The top's GDS contains the four tiles and the 20 SRAM macros as references
 to their own cells. The SRAMs are the kit's ``RM_IHPSG13_1P_64x64_c2_bm_bist``
@@ -111,18 +129,64 @@ Nothing else changes: the ports, the register offsets and the other bits,
 the ID register, RESULT, every cycle count, the outlines, the tile and the
 places of every cell.
 
+What release 1.4 changes
+------------------------
+
+Release 1.4 is an all-layer respin of both levels for the 150 MHz grade,
+with release 1.3's function and register map, bit for bit and cycle for
+cycle at the ports. Nothing changes at the pins: the ports, the outlines,
+the pin places and order and the macro and tile places are release 1.2's,
+and the LEF pins of both levels equal release 1.2's. What changes for
+integration:
+
+- The period. The engine may run ``core_clk`` at 6.667 ns, and every
+  signal port keeps its outside delay in nanoseconds (the Melilot-NSE
+  interface, Port timing). At 6.667 ns the east port leaves 1.792 ns inside
+  the engine, so its registers sit at the pins, and the west and BIST ports
+  leave 3.667 ns.
+- The timing views. Every view of both levels is new, since every layer is.
+  The SDCs come in one set for each grade. The crossings between
+  ``core_clk`` and ``apb_clk`` and the reset pins are bounded to one
+  ``core_clk`` period of the grade, 6.667 ns at 150 MHz. The tile's
+  functional outputs leave within 0.8 ns of its mean clock arrival at
+  6.667 ns (an output delay of 5.642 ns).
+- Software sees nothing new: the register map, SWEEP_LIMIT in bit 3 of
+  IRQ_STATUS and IRQ_ENABLE, RESULT.CONVERGED and every cycle count of the
+  core are release 1.3's. Release 1.3's change is now in the RTL itself, so
+  its spare cells, its split of the IRQ_STATUS clock leaf and its chain
+  positions of the new flops no longer apply.
+- Spare cells are placed again, and every cluster holds every kind of spare
+  cell, with every logic cell within 400 um of one.
+- The scan chains are stitched after the final placement, with at most 760
+  flops a chain. Their lengths are in the run record of release 1.4.
+- Every mask is new.
+
+The power goals on the bench's workload are below. The top's figure
+includes its four tiles, taken from the tile's own run at the same grade.
+
+=========== ========== ===========
+Level       133.33 MHz 150 MHz
+=========== ========== ===========
+tile        18.0 mW    20.3 mW
+top         114.7 mW   129.0 mW
+=========== ========== ===========
+
+The measured power, area and slack of each grade are in the run record of
+release 1.4.
+
 Placing the engine
 ------------------
 
 - Keep the pin edges: APB, irq, clocks and resets north, upload west, weight
-  port east, scan and BIST south. The east port's 4.875 ns outside delay
-  assumes the beamformer's fan-out starts at the east edge. Signal pins are
-  on Metal3 and Metal4.
+  port east, scan and BIST south. The east port's 4.875 ns outside delay,
+  at either grade, assumes the beamformer's fan-out starts at the east
+  edge. Signal pins are on Metal3 and Metal4.
 - Power: connect VDD and VSS to the top's TopMetal2 straps (32 pin shapes a
   net). The engine's static drop is budgeted at 2% in the top and 1% in the
   tiles, 3% (36 mV) in all, measured from those straps; the chip grid's
   drop comes on top of it. Sign-off, fed ideally at those pins, read 0.66 mV
-  in the tile and 0.96 mV in the top (release 1.2 run).
+  in the tile and 0.96 mV in the top in release 1.2's run. Release 1.4's
+  figures, at both grades, are in its run record.
 - Keep-outs: route nothing over the engine below TopMetal2. The engine uses
   Metal1 to Metal5 for signals and Metal5 to TopMetal2 for its grid, and the
   tiles close Metal1 to Metal5 over their whole area.
@@ -131,22 +195,26 @@ Loop timing
 -----------
 
 The angle solver's two CORDIC loops must close in one cycle in every tile
-instance, with no multicycle exception. Flat timing of the routed levels
-(both netlists linked, each tile's slow parasitics read under its instance,
-slow corner, func mode) gives:
+instance, with no multicycle exception, at 6.667 ns as well as at 7.5 ns.
+Flat timing of the routed levels (both netlists linked, each tile's slow
+parasitics read under its instance, slow corner, func mode) gives each
+loop's slack by instance. Release 1.2's figures are from the own checks in
+its run record. Those of release 1.4 are in the flat timing of the run
+record of release 1.4 and are not repeated here.
 
-============ ============ ============
-Instance     CORDIC A     CORDIC B
-============ ============ ============
-``u_tile0``  +0.384 ns    +0.443 ns
-``u_tile1``  +0.384 ns    +0.443 ns
-``u_tile2``  +0.384 ns    +0.443 ns
-``u_tile3``  +0.384 ns    +0.443 ns
-============ ============ ============
+============ ================= ===================== =====================
+Instance     Release 1.2,      Release 1.4,          Release 1.4,
+             7.5 ns, A / B     6.667 ns, A / B       7.5 ns, A / B
+============ ================= ===================== =====================
+``u_tile0``  +0.384 / +0.443   see run record 1.4    see run record 1.4
+``u_tile1``  +0.384 / +0.443   see run record 1.4    see run record 1.4
+``u_tile2``  +0.384 / +0.443   see run record 1.4    see run record 1.4
+``u_tile3``  +0.384 / +0.443   see run record 1.4    see run record 1.4
+============ ================= ===================== =====================
 
-The loops lie inside the tile and start and end on the same registers, so
-the top's clock tree does not move them. The figures are release 1.2's, from
-the own checks in the run record of release 1.2.
+The slacks are in nanoseconds. The loops lie inside the tile and start and
+end on the same registers, so the top's clock tree does not move them, and
+useful skew cannot help them either.
 
 Antennas at the tile's edge
 ---------------------------
@@ -161,14 +229,16 @@ antenna repair use them.
 Clocks and resets
 -----------------
 
-- ``core_clk`` (7.5 ns) and ``apb_clk`` (20 ns) are asynchronous. The chip
-  may skew them freely.
+- ``core_clk`` (6.667 ns at 150 MHz, 7.5 ns at 133.33 MHz) and ``apb_clk``
+  (20 ns) are asynchronous. The chip may skew them freely. The crossings
+  between them and the paths from the reset pins are bounded to one
+  ``core_clk`` period of the grade, without a hold check.
 - Both resets are synchronized inside the engine for assertion as well as
   deassertion, in their own domain and in the other. Both clocks must
   therefore run while a reset is held, and a reset must stay low for at
-  least 100 ns: five ``apb_clk`` and thirteen ``core_clk`` cycles, which
-  covers each two-flop synchronizer in the slower domain with margin. They
-  may be asserted in any order.
+  least 100 ns: five ``apb_clk`` cycles, and thirteen ``core_clk`` cycles
+  at 7.5 ns or fifteen at 6.667 ns, which covers each two-flop synchronizer
+  in the slower domain with margin. They may be asserted in any order.
 - The engine's clock tree starts at the ``core_clk`` pin; its insertion
   delay is in the top's Liberty view.
 
@@ -176,23 +246,22 @@ Test
 ----
 
 Scan has 20 chains, one clock domain a chain. Shift at 25 MHz with
-``scan_en`` and ``test_mode`` at 1; in functional mode both must be 0.
-Chain k below 16 runs through chain k mod 4 of tile k div 4 and then
-through a segment of the top's flops. The lengths are counted in the routed
-netlists, where every chain was shifted through by the own scan check.
+``scan_en`` and ``test_mode`` at 1, at either grade; in functional mode both
+must be 0. Chain k below 16 runs through chain k mod 4 of tile k div 4 and
+then through a segment of the top's flops.
 
-====================== ========= ================== =================
-Chains                 Clock     Flops              Path
-====================== ========= ================== =================
-``scan_in[4t+3:4t]``   core_clk  395 or 396 in the  through tile t,
-                                 tile and about 296 then the top
-                                 in the top
-``scan_in[18:16]``     core_clk  about 692 each     top
-``scan_in[19]``        apb_clk   219                top
-====================== ========= ================== =================
+====================== ========= =====================================
+Chains                 Clock     Path
+====================== ========= =====================================
+``scan_in[4t+3:4t]``   core_clk  through tile t, then the top
+``scan_in[18:16]``     core_clk  top
+``scan_in[19]``        apb_clk   top
+====================== ========= =====================================
 
-The longest chain sets the shift time: about 692 shifts a pattern, 28 us at
-25 MHz (2,355 and 94 us in release 1.1).
+No chain holds more than 760 flops, so a pattern takes at most 760 shifts,
+30.4 us at 25 MHz. The chains of release 1.4 are stitched after the final
+placement, and the lengths counted in its routed netlists, with the mean
+hop, are in the run record of release 1.4.
 
 BIST: a rising edge of ``bist_start`` while the engine is idle and no window
 access is pending, or the BIST command, runs March C- on all 20 banks;
@@ -210,7 +279,10 @@ Firmware
   deeper with every bit of headroom not wasted (see the specification,
   section Accuracy).
 - A full update of eight sweeps and 128 beams at rank 4 takes 32,160 cycles
-  of ``core_clk`` in the top bench's workload run, about 241 us at 7.5 ns.
+  of ``core_clk`` in the top bench's workload run at 7.5 ns, about 241 us,
+  and 32,159 cycles at 6.667 ns, about 214 us. The core's schedule is the
+  same at both grades, and the one cycle comes from the phase of the APB
+  crossing that the count includes.
 
 Release 1.1 register map
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,7 +302,11 @@ What was not checked
   checked beyond those. No bench can make a bank fail.
 - Power and IR drop were computed at the typical corner with the activity of
   the bench's workload run, and static drop only. The tiles enter the top's
-  power with the figure of their own run.
+  power with the figure of their own run at the same grade.
+- The top bench cannot hold one phase between ``core_clk`` and ``apb_clk``
+  at 6.667 ns, because no whole number of picoseconds puts three periods
+  into 20 ns. Its alignment then falls back to the next edge, so the phase
+  of the crossings drifts through a run at that period instead of repeating.
 - The tile enters the top's sign-off as its LEF abstract and Liberty model.
   Only the own flat timing links both levels' netlists and parasitics.
 - The timing models carry the 5% late derate on their setup arcs and not on

@@ -3,7 +3,10 @@ Melilot-NSE interface
 
 This document gives what is seen at the ports and registers of ``nse_top``
 and ``nse_tile``, fully enough to verify the design from it. Formats and the
-algorithm are in the Melilot-NSE specification.
+algorithm are in the Melilot-NSE specification. Release 1.4 has release
+1.3's ports, registers and cycles at both of its speed grades, which differ
+only in the period of ``core_clk`` and so in the time left inside the
+engine at each port.
 
 Top ports
 ---------
@@ -11,7 +14,7 @@ Top ports
 ======================== ===== ===== ========= ===================================
 Port                     Dir   Width Clock     Edge and use
 ======================== ===== ===== ========= ===================================
-core_clk                 in    1               north; engine clock, 7.5 ns
+core_clk                 in    1               north; engine clock, 6.667 or 7.5 ns
 core_rst_n               in    1               north; engine reset, active low
 apb_clk                  in    1               north; register clock, 20 ns
 apb_rst_n                in    1               north; register reset, active low
@@ -45,17 +48,35 @@ In functional mode ``scan_en`` and ``test_mode`` are 0.
 Port timing
 ~~~~~~~~~~~
 
-Budgets count from the mean clock arrival at the registers.
+The engine is signed off at two speed grades on one layout:
 
-========================= ================ ======================================
-Ports                     Outside delay    Note
-========================= ================ ======================================
-bf_*                      4.875 ns in/out  registered at the east edge
-up_*                      3.0 ns in/out    registered at the west edge
-apb_p*, irq               9.0 ns in/out    registered at the north edge
-bist_*                    3.0 ns in/out    registered
-scan_* (shift mode)       16 ns in/out     40 ns period
-========================= ================ ======================================
+=========== ============== ==========================================
+Grade       core_clk       Sign-off configurations
+=========== ============== ==========================================
+150 MHz     6.667 ns       ``nse_tile_150``, ``nse_top_150``
+133.33 MHz  7.5 ns         ``nse_tile``, ``nse_top``
+=========== ============== ==========================================
+
+``apb_clk`` is 20 ns and both clocks are 40 ns in scan shift at either
+grade. Budgets count from the mean clock arrival at the registers. The
+outside delays are the same in nanoseconds at both grades, so the inside
+share, the period less the outside delay, is what changes. The clock
+uncertainty (0.225 ns for setup) comes out of the inside share.
+
+====================== ======== ========== ============= ============= =============================
+Ports                  Clock    Outside    Inside at     Inside at     Note
+                                           6.667 ns      7.5 ns
+====================== ======== ========== ============= ============= =============================
+bf_*                   core_clk 4.875 ns   1.792 ns      2.625 ns      registered at the east pins
+up_*                   core_clk 3.0 ns     3.667 ns      4.5 ns        registered at the west edge
+bist_*                 core_clk 3.0 ns     3.667 ns      4.5 ns        registered
+apb_p*, irq            apb_clk  9.0 ns     11.0 ns       11.0 ns       registered at the north edge
+scan_*[18:0], func     core_clk 3.0 ns     3.667 ns      4.5 ns        timed so that no port is free
+scan_*[19], func       apb_clk  8.0 ns     12.0 ns       12.0 ns       timed so that no port is free
+scan_*, shift          both     16 ns      24 ns         24 ns         40 ns period
+====================== ======== ========== ============= ============= =============================
+
+In shift mode the functional ports keep their func outside delays.
 
 East port
 ~~~~~~~~~
@@ -162,13 +183,14 @@ Release 1.3 adds SWEEP_LIMIT. An update that ends with CONVERGED clear, having
 stopped because its eighth sweep ended, sets SWEEP_LIMIT at the same
 ``apb_clk`` edge as UPDATE_DONE. A converged update sets UPDATE_DONE alone.
 SWEEP_LIMIT is enabled, cleared and reset like the other three bits.
+Release 1.4 keeps the bit and the whole register map of release 1.3.
 
 Releases 1.0 to 1.2 read bit 3 of IRQ_STATUS and IRQ_ENABLE as 0 and ignore
 writes to it. Software tells the releases apart by writing 1 to IRQ_ENABLE
 bit 3 and reading it back. A driver of an earlier release that writes all
-ones to IRQ_ENABLE enables SWEEP_LIMIT on release 1.3. After an update that
-runs its eight sweeps, ``irq`` then stays high until the driver clears bit 3
-of IRQ_STATUS.
+ones to IRQ_ENABLE enables SWEEP_LIMIT on release 1.3 and later. After an
+update that runs its eight sweeps, ``irq`` then stays high until the driver
+clears bit 3 of IRQ_STATUS.
 
 Error responses
 ~~~~~~~~~~~~~~~
@@ -230,8 +252,9 @@ Resets
 ------
 
 Each reset must be held low for at least 100 ns, which is five ``apb_clk``
-cycles and thirteen ``core_clk`` cycles, with both clocks running. That covers
-the two-flop synchronizer of each reset in its own domain and in the other.
+cycles and thirteen ``core_clk`` cycles at 7.5 ns (fifteen at 6.667 ns),
+with both clocks running. That covers the two-flop synchronizer of each
+reset in its own domain and in the other.
 
 ``core_rst_n`` alone aborts an update or BIST, empties every pipeline, drops
 ``up_ready`` and ``bf_wt_valid``, disarms the upload, clears the
@@ -322,3 +345,24 @@ cycle of ``core_clk``; the top holds it far longer.
 
 In the top, tile t takes ``scan_in[4t+3:4t]`` and drives
 ``scan_out[4t+3:4t]``.
+
+Tile port timing
+~~~~~~~~~~~~~~~~
+
+The tile's budgets count from its mean clock arrival and are the same in
+nanoseconds at both grades.
+
+===================================== ====== ========== ============= =============
+Ports                                 Mode   Outside    Inside at     Inside at
+                                                        6.667 ns      7.5 ns
+===================================== ====== ========== ============= =============
+``in_*``, ``core_rst_n``, ``scan_in`` func   3.0 ns     3.667 ns      4.5 ns
+``scan_out``                          func   3.0 ns     3.667 ns      4.5 ns
+``out_*``                             func   5.642 ns   1.025 ns      1.858 ns
+every port                            shift  16 ns      24 ns         24 ns
+===================================== ====== ========== ============= =============
+
+The functional outputs have the short budget because the top carries them
+across the die to the feeders. Less the setup uncertainty, an output must
+leave the tile within 0.8 ns of the clock at 6.667 ns, so the output
+registers are placed beside their pins.

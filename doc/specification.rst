@@ -11,7 +11,13 @@ port.
 The design has two levels on IHP SG13G2. The rotation tile (``nse_tile``) is
 hardened once and placed four times. The top (``nse_top``) holds the 20 SRAMs,
 the control, the feeders and the projection. Everything runs on ``core_clk``
-(7.5 ns) except the APB register file on ``apb_clk`` (20 ns).
+except the APB register file on ``apb_clk`` (20 ns).
+
+Release 1.4 has release 1.3's function and register map, bit for bit and
+cycle for cycle at the ports of both levels. One layout of each level serves
+two speed grades, 150 MHz (``core_clk`` 6.667 ns) and 133.33 MHz (7.5 ns,
+the period of releases 1.0 to 1.3), which differ only in the period (see
+Speed grades).
 
 The ports, registers and the outcome of colliding requests are in
 the Melilot-NSE interface. This document gives the algorithm exactly enough that the
@@ -357,11 +363,11 @@ Release 1.3 adds the interrupt SWEEP_LIMIT, IRQ_STATUS bit 3 with its enable
 in IRQ_ENABLE bit 3. An update that ends with CONVERGED clear sets it together
 with UPDATE_DONE, and the Melilot-NSE interface (Registers) gives its rules.
 Releases 1.0 to 1.2 read bit 3 of both registers as 0 and ignore writes to
-it, so software tells release 1.3 by writing IRQ_ENABLE bit 3 and reading it
-back. Reserved bits are to be written as 0: a driver of an earlier release
-that writes all ones to IRQ_ENABLE enables SWEEP_LIMIT on release 1.3, and
-irq then stays high after an eight-sweep update until that driver clears
-bit 3.
+it, so software tells release 1.3 and later releases by writing IRQ_ENABLE
+bit 3 and reading it back. Reserved bits are to be written as 0: a driver of
+an earlier release that writes all ones to IRQ_ENABLE enables SWEEP_LIMIT on
+release 1.3 or 1.4, and irq then stays high after an eight-sweep update
+until that driver clears bit 3.
 
 The APB side does not read the published CONVERGED, because the core reset
 clears it while the update's event may still be on its way. The core keeps a
@@ -391,7 +397,8 @@ that registers the request beside the macro's pins, ties A_DLY high and
 registers the read data beside the pins. A request presented in cycle c is
 taken by the macro at the end of cycle c+1 and its read data is available in
 cycle c+3. The macro's clock-to-output of 5.3 ns at the slow corner leaves
-about 1.1 ns for the capture flops, so they share the macro's clock branch.
+about 1.1 ns for the capture flops at 7.5 ns and 0.833 ns less at 6.667 ns,
+so they share the macro's clock branch.
 
 Matrix layout
 ~~~~~~~~~~~~~
@@ -480,7 +487,11 @@ full update                     about 33,800  limit 36,000
 =============================== ============= ================================
 
 The bench measures the real figure (``update_cycles``), and the model's
-schedule estimate is kept beside it.
+schedule estimate is kept beside it. The bench counts from the end of the
+START write to the rise of ``irq``, so the count includes the done event's
+crossing into the APB domain. That crossing's phase against ``core_clk``
+depends on the period, and the workload run counts one cycle fewer at
+6.667 ns than at 7.5 ns with the same core schedule.
 
 Weight sets and the ports
 -------------------------
@@ -505,12 +516,14 @@ the set just taken off the port has been read.
 Clocks, resets and modes
 ------------------------
 
-======== ========== ============================================
-Clock    Period     Use
-======== ========== ============================================
-core_clk 7.5 ns     everything except the register file
-apb_clk  20 ns      APB register file, asynchronous to core_clk
-======== ========== ============================================
+======== ================ ============================================
+Clock    Period           Use
+======== ================ ============================================
+core_clk 6.667 or 7.5 ns  everything except the register file
+apb_clk  20 ns            APB register file, asynchronous to core_clk
+======== ================ ============================================
+
+``core_clk``'s period is set by the speed grade.
 
 Both clocks run at 25 MHz (40 ns) in scan shift, with ``scan_en`` and
 ``test_mode`` at 1.
@@ -526,6 +539,36 @@ the logic directly.
 
 Clock gates are ``nse_clock_gate`` (sg13g2_slgcp_1, enable forced by
 ``scan_en``). Synchronizers are ``nse_sync``.
+
+Speed grades
+~~~~~~~~~~~~
+
+Both levels are built at 6.667 ns, and the same layouts are signed off
+against the limits of each grade. The grades share the ``apb_clk`` period,
+the scan shift period, the clock uncertainty (0.225 ns setup, 0.05 ns hold)
+and every port's outside delay in nanoseconds, so a port's inside share is
+the period less its outside delay.
+
+=========== ======== ========================== ================= =================
+Grade       core_clk Sign-off configurations    bf_* inside /     up_*, bist_*
+                                                outside           inside / outside
+=========== ======== ========================== ================= =================
+150 MHz     6.667 ns ``nse_tile_150``,          1.792 / 4.875 ns  3.667 / 3.0 ns
+                     ``nse_top_150``
+133.33 MHz  7.5 ns   ``nse_tile``, ``nse_top``  2.625 / 4.875 ns  4.5 / 3.0 ns
+=========== ======== ========================== ================= =================
+
+The east port keeps 4.875 ns outside at 150 MHz, because the beamformer's
+fan-out to its 16 lanes runs on the same wires at either clock. The engine
+therefore takes the whole 0.833 ns of the shorter period there, and the
+east port's registers are placed at their pins. The west, BIST and APB
+ports keep their outside delays in the same way, since the logic beyond them
+does not speed up with the engine's clock. The Melilot-NSE interface (Port
+timing) gives every port's budget.
+
+No pipeline stage is added at either level, so every latency and cycle
+count of the core holds at both grades. The two loops of the angle solver
+must close in one 6.667 ns cycle in every tile, without exception.
 
 Floorplan, power and clock
 --------------------------
@@ -597,19 +640,21 @@ The top is a rectangle of about 1.5:1, long side east-west, at 52%::
   the tree to the first net of the same polarity whose earlier edge covers
   the hold that its inputs ask (0.31 to 0.39 ns at the fast corner), with
   the hold margin. The read path gains that time, since the macro's 5.3 ns
-  clock-to-output leaves about 1.1 ns for the capture, and the write path,
-  with about 5 ns to spare, loses it. The tree is of buffers only, with a
-  non-default rule (double spacing) on its root nets alone: with the rule
-  on the upper half of its levels, 764 clock nets took three routing tracks
-  each where the global route was short of tracks.
+  clock-to-output leaves little of the period for the capture (see
+  Memories), and the write path, with several nanoseconds to spare, loses
+  it. The tree is of buffers only, with a non-default rule (double
+  spacing) on its root nets alone: with the rule on the upper half of its
+  levels, 764 clock nets took three routing tracks each where the global
+  route was short of tracks.
 - Each SRAM wrapper clocks its read-data registers through a clock gate
   only in the cycle after a read (functional or BIST), because the macro's
   output changes only on a read. Sign-off's per-instance power of release
   1.1 put 7.37 mW of the top's own 50.39 mW in these registers.
 - The tile's functional outputs leave within 0.8 ns of its mean clock
-  arrival at the slow corner (an output delay of 6.475 ns), because the top
-  carries them across the die to the feeders and a long wire inside the tile
-  would slow the output register itself.
+  arrival at the slow corner at 6.667 ns, because the top carries them
+  across the die to the feeders and a long wire inside the tile would slow
+  the output register itself. With the setup uncertainty this is an output
+  delay of 5.642 ns (6.667 - 0.225 - 0.8), which is kept at 7.5 ns.
 - Spare cells for metal-only changes: clusters of 16 (two scan flops, a
   NAND2, NOR2, AND2, two inverters, two buffers, an AOI21, an OAI21 and a
   MUX2, with four tie cells that they share) named ``spare_<cluster>_*``, at
@@ -617,17 +662,20 @@ The top is a rectangle of about 1.5:1, long side east-west, at 52%::
   and every free row has a cluster within 400 um (Manhattan). At the top
   the ports are held 10 um inside that bound, since their buffers are
   placed after the clusters and legalized away from the pins. Their flops'
-  clock pins are tied, so they are the only unclocked registers. Release
-  1.3 uses 18 of the top's spares (see Metal-only change below).
+  clock pins are tied, so they are the only unclocked registers. Every
+  cluster holds every kind of spare cell when it is placed. Release 1.3
+  used 18 of release 1.2's top spares (see Metal-only change below), and
+  release 1.4 places all clusters again.
 - Tie cells are shared up to the kit's fanout of eight within 60 um.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
 Release 1.3 is made on release 1.2's routed top without a change of the base
-layers, since those would cost a full mask set. Its RTL change is a patch on
-release 1.2's RTL, which make applies to a copy; main's RTL and flow stay
-release 1.2's, so that make rebuilds the ECO's start.
+layers, since those would cost a full mask set. Its RTL change was kept as a
+patch on release 1.2's RTL, which make applied to a copy, so that the main
+RTL and flow still rebuilt the ECO's start. Release 1.4 folds the change
+into the main RTL, and release 1.3 is built from its own commit.
 
 - The layout takes a difference patch, not rebuilt cones: the three new
   registers and 14 gates that add their terms to release 1.2's nets. Each
@@ -716,10 +764,10 @@ of the top's ``core_clk`` flops, to ``scan_out[k]``; a top flop never
 precedes a tile's scan input, whose function the equivalence check compares.
 Three top chains of ``core_clk`` flops run on ``scan_in[18:16]`` and one of
 ``apb_clk`` flops on ``scan_in[19]``. The 19 ``core_clk`` chains are balanced
-to within a flop (about 692 each, at most 760). No chain ends on the first
-stage of a synchronizer, and the spare flops are on no chain until a change
-uses them: release 1.3 puts two on chain 19 (221 flops) and one on chain 18
-(693).
+to within a flop and hold at most 760 flops each. The chains are stitched by
+location after the final placement, and the run record of release 1.4
+gives their lengths and mean hop. No chain ends on the first stage of a
+synchronizer, and the spare flops are on no chain until a change uses them.
 
 BIST runs a March C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0),
 with 0 and 1 meaning words of all zeros and all ones, on every bank through its BIST
