@@ -48,3 +48,9 @@ nse_top_signoff,top,signoff,0.606,0.000,0.074,6,0,768845,eebd9f0,release 1.2: ma
 nse_top_respin,top,final,0.562,0.000,0.005,5,0,769160,b0bbc87,F1: core via stacks Metal1 to TopMetal1 at most two cut columns; overflow moved to the tiles' north edge; hold +0.005; not taken
 nse_top_eco_first,top_eco,route,,,,,42,768845,,release 1.3 ECO (scripts before 2f66b20): branches ended on the tapped nets' old pins; 42 violations in the router's check of the spliced layout; RCX-0577 in the final report; 4 antenna faults on long Metal3 branches
 nse_top_eco,top_eco,final,0.606,0.000,0.074,,0,768845,04fd9f6,release 1.3 ECO: branches end on wire segments; 0 violations; partial sign-off runs: timing; frozen (48 nets rerouted; no cell added; Via4 and above unchanged); equiv; routing; antenna
+nse_top_overflow,top,final,0.185,0.000,-0.037,14,,786796,0418708,release 1.4a: first top run at 6.667 ns; 14 tracks on 13 edges after the tree (later global routes 14/21/16/14); tightest area 108%
+nse_top_overflow,top,global_route,,,,497,,,6f8db63,O1: strap_blockages.tcl as PRE_GLOBAL_PLACE_SKIP_IO_TCL; read-select logic moved into the u_mb0-u_mb1 channel; not taken
+nse_top_overflow,top,global_route,,,,458,,,6f8db63,O2: O1 with the columns stopping at the SRAM channels; not taken
+nse_top_overflow,top,final,-0.226,,0.057,7,,774123,6f8db63,O3: strap_blockages.tcl at the end of POST_GLOBAL_PLACE_TCL; later global routes 10/20/13/10; setup lost on tile 2 and 3 to matrix feeder write data; not taken
+nse_top_overflow,top,final,0.099,0.000,0.061,0,0,780190,6f8db63,O4: O3 and no reserve on Metal4 and Metal5; later global routes 3/6/6/9; setup lost on output bf_wt_data[43]; not taken
+nse_top_overflow,top,final,0.152,0.000,0.053,0,0,783015,6f8db63,O5: no reserve on Metal4 and Metal5; later global routes 13/10/4/14; tightest area 109%; taken
