@@ -123,8 +123,8 @@ O3).
 O5 was taken: ``flow/nse_top/route_layers.tcl`` sets the Metal4 and Metal5
 adjustment to 0.0 and leaves Metal2 and Metal3 at 0.50 and 0.30. The strap
 columns lost setup in both runs that had them, so they are not taken. Their
-script stays in ``flow/nse_top/strap_blockages.tcl``, which the flow does not
-source.
+script, ``flow/nse_top/strap_blockages.tcl``, was removed again after
+commit ``27fbbcc``, in which it can be read.
 
 Result
 ------

@@ -4,9 +4,8 @@
 # reserve there only pushed the write-data and crossbar nets between the
 # SRAM stacks down onto Metal2, where they overflowed (runs/nse_top_route.rst).
 # Their reserve is none: 0.05 took a whole track from each gcell edge once
-# rounded down, and the last single tracks over after the tree lay where
-# those layers still had real tracks ("Top level, overflow after the clock
-# tree in release 1.4", Diagnosis).
+# rounded down, and the last tracks over after the tree lay where those
+# layers still had real tracks.
 set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4-Metal5 0.0
