@@ -152,13 +152,42 @@ and 0.3% of the die lies above 100% against 0.1%. Detailed routing was
 clean and no slower. Shift-mode setup lost 0.35 ns, which its 40 ns clock
 covers many times over.
 
+On release 1.2's pins
+---------------------
+
+The runs above placed the top's and the tile's pins with the pin placer.
+Release 1.4 keeps release 1.2's pins (``e08506b``), which moved the
+congestion. Each row below went to GDS with the flow's final timing:
+
+========== ====================================== ======== ============ ======= ======= =========
+Run        Change                                 after    later        setup   hold    area um2
+                                                  tree     routes
+========== ====================================== ======== ============ ======= ======= =========
+P0         release 1.2's pins, reserves 0.50,     6 on 6   6, 9, 6, 6   +0.210  +0.084
+           0.30, 0.05
+P1         P0, no Metal4 and Metal5 reserve       1 on 1   1, 2         +0.289  +0.076
+P2         P1, Metal2 reserve 0.45                0        2, 2, 2, 2   +0.189  +0.069  779,606
+========== ====================================== ======== ============ ======= ======= =========
+
+P1 left one vertical edge (x = 1,090 to 1,096 um, y = 1,455 um), one track
+over a capacity of 13, on the strap column at x = 1,092 um, where a block of
+the read-select multiplexers (a22oi and and4 cells) sits beside the east end
+of u_mb2. The via stacks of the strap leave 12 of the column's 21 vertical
+tracks, and Metal2's reserve of half its tracks then counted the column as
+full with real tracks free. A reserve of 0.45 gives such a column its track
+back, and the global route after the tree ends with no overflow (P2). The
+incremental routes after the repairs end two tracks over, one an edge: at
+tile 0's north-west corner (the matrix feeder's pair inputs) and on the
+strap column at x = 147 um (matrix feeder write data). Detailed routing is
+clean in every row.
+
 Open
 ----
 
-- The incremental global routes after the repairs still end 4 to 14 tracks
-  over, one track an edge apart from the tile-0 corner. The markers sit in
-  the strap columns again, where the repair and hold buffers land. The
-  strap columns removed most of it (O4) but cost setup.
+- The incremental global routes after the repairs still end two tracks
+  over on release 1.2's pins (P2), one an edge, at the tile-0 corner and on
+  a strap column, where the repair and hold buffers land. The strap columns
+  removed most of it in O4 but cost setup.
 - The setup loss of O3 lay on a path whose global-route estimate read
   0.75 ns above the routed slack, and O4's path was not traced back to its
   estimate. Whether the columns cause such losses, or only shuffle which

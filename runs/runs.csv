@@ -54,3 +54,6 @@ nse_top_overflow,top,global_route,,,,458,,,6f8db63,O2: O1 with the columns stopp
 nse_top_overflow,top,final,-0.226,,0.057,7,,774123,6f8db63,O3: strap_blockages.tcl at the end of POST_GLOBAL_PLACE_TCL; later global routes 10/20/13/10; setup lost on tile 2 and 3 to matrix feeder write data; not taken
 nse_top_overflow,top,final,0.099,0.000,0.061,0,0,780190,6f8db63,O4: O3 and no reserve on Metal4 and Metal5; later global routes 3/6/6/9; setup lost on output bf_wt_data[43]; not taken
 nse_top_overflow,top,final,0.152,0.000,0.053,0,0,783015,6f8db63,O5: no reserve on Metal4 and Metal5; later global routes 13/10/4/14; tightest area 109%; taken
+nse_top_overflow,top,final,0.210,0.000,0.084,6,0,,e08506b,P0: release 1.2's pins; reserves 0.50/0.30/0.05; later global routes 6/9/6/6
+nse_top_overflow,top,final,0.289,0.000,0.076,1,0,,2e02c29,P1: P0 and no reserve on Metal4 and Metal5; one edge over on the strap column at x = 1092 um beside the read-select multiplexers; later global routes 1/2
+nse_top_overflow,top,final,0.189,0.000,0.069,0,0,779606,,P2: P1 and Metal2 reserve 0.45; later global routes 2/2/2/2 (tile 0 corner, strap column at x = 147 um); taken
