@@ -769,6 +769,12 @@ location after the final placement, and the run record of release 1.4
 gives their lengths and mean hop. No chain ends on the first stage of a
 synchronizer, and the spare flops are on no chain until a change uses them.
 
+The chains are ordered by flop location. At each level they are stitched
+after the first global placement, for the repair that follows, and
+stitched anew on the detailed placement, which moves flops by up to a few
+hundred microns. The mean hop (Manhattan distance between flops that follow
+each other on a chain) is at most 20 um in the tile and 35 um at the top.
+
 BIST runs a March C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0),
 with 0 and 1 meaning words of all zeros and all ones, on every bank through its BIST
 port, one bank at a time from MB0 to WB7. It reports the first failing bank.

@@ -495,8 +495,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set net [$out getNet]
             continue
         }
+        # The last flop may also drive a functional output, so the chain's
+        # own scan_out is looked for among the ports.
         if {![llength $flop_stages]} {
             set end [lindex $port_stages 0 1]
+            if {[lsearch -exact -index 1 $port_stages "scan_out\[$chain\]"] >= 0} {
+                set end "scan_out\[$chain\]"
+            }
             break
         }
         set flop [lindex $flop_stages 0 1]

@@ -35,7 +35,10 @@ export PIN_REFERENCE = $(PROJECT_DIR)/flow/pins/nse_tile.lef
 export IO_PLACER_V = Metal4
 
 # PLACEMENT
+# The scan chains are stitched after the first global placement, for the
+# repair, and again on the detailed placement.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 # Tie cells are shared up to the kit's fanout of eight within 60 um. Spare
 # clusters for metal-only changes: at least 10, and more until every logic
 # cell and every free row has one within 400 um (Manhattan).

@@ -28,4 +28,6 @@ set signal_layers {Metal2 Metal4}
 # SCAN
 set scan_chains 4
 set scan_length_spread 1
-set scan_mean_hop_um 40
+# Stitched anew on the detailed placement, the chains read 13 to 14 um.
+# Left as stitched after the first global placement, they read 22 to 42 um.
+set scan_mean_hop_um 20

@@ -60,6 +60,8 @@ export IO_PLACER_V = Metal4
 # lengthened the paths from the east tiles to the feeders past the period.
 export PLACE_DENSITY = 0.30
 export GPL_TIMING_DRIVEN = 0
+# The scan chains are stitched after the first global placement, for the
+# repair, and again on the detailed placement (place_repair.tcl).
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 # Tie cells are shared up to the kit's fanout of eight within 60 um. Spare

@@ -1,3 +1,7 @@
+# SCAN CHAINS
+# Stitched anew on the detailed placement.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # CAPTURE FLOPS
 # The read-capture flops were moved to their SRAM pins after global
 # placement. They are locked there, with any buffer between pin and flop, so

@@ -5,7 +5,12 @@
 # apb_clk flops chain 19. No top flop goes ahead of a tile's scan_in: the
 # tile inputs would then be flop outputs where the RTL has free ports, and the
 # equivalence check compares them in functional mode.
+#
+# The hook runs twice: after the first global placement, and again after
+# detailed placement (place_repair.tcl), where the chains of the first run
+# are taken apart and stitched anew on the final flop locations.
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. common scan_chains.tcl]
 set dbu [$block getDbUnitsPerMicron]
 set segment_clock core_clk
 set chain_plan {
@@ -151,9 +156,10 @@ proc wire_length {order} {
 
 # A band is climbed in its western half and descended in its eastern half,
 # so that both ends lie at its south. The stripe height that gives the
-# shortest chain is picked, and the chain is turned so that it does not end
-# on a first synchronizer stage. Returns the wire length and the flops.
-proc band_order {band} {
+# shortest chain is picked, the order is shortened further on the restitch,
+# and the chain is turned so that it does not end on a first synchronizer
+# stage. Returns the wire length and the flops.
+proc band_order {band untangle} {
     if {![llength $band]} {
         return {0 {}}
     }
@@ -171,6 +177,9 @@ proc band_order {band} {
         }
     }
     set order [lmap entry [lindex $best 1] { lindex $entry 0 }]
+    if {$untangle} {
+        set order [scan_untangle $order]
+    }
 
     set end [expr {[llength $order] - 1}]
     while {$end > 0 && [first_stage [lindex $order $end]]} {
@@ -178,18 +187,18 @@ proc band_order {band} {
     }
     set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] \
         [list [lindex $order $end]]]
-    list [lindex $best 0] $order
+    list [expr {[lindex [scan_hops $order] 0] * max(1, [llength $order] - 1) * $dbu}] $order
 }
 
-# The flops follow the start net, and the last of them drives scan_out[bit].
-proc stitch {block start order bit} {
+# The flops follow the start net, and the last of them drives the tail, the
+# port scan_out[bit] or the buffer in front of it.
+proc stitch {start order tail} {
     set previous $start
     foreach flop $order {
         [$flop findITerm SCD] connect $previous
         set previous [output_net $flop]
     }
-    set port [$block findBTerm "scan_out\[$bit\]"]
-    $port connect $previous
+    $tail connect $previous
 }
 
 # The port's old net goes with the cells that only it reads. In the RTL the
@@ -205,10 +214,30 @@ proc release_port {block bit} {
     }
 }
 
+# OLD CHAINS
+# A flop with a connected scan input shows that this is the restitch. The
+# old chains' heads and tails, with the nets and buffers that the repair put
+# there, are kept for the new chains of the same bits.
+set chain_lines {}
+set restitch 0
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm SCD]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL" && ![string match spare_* [$inst getName]]} {
+        set restitch 1
+        break
+    }
+}
+if {$restitch} {
+    set chain_ends [scan_unstitch $block]
+}
+
 # The flops that belong beside the SRAM pins are moved there after every
-# global placement. They go there now too, so that each chain enters and
-# leaves a channel only a few times instead of once for each of those flops.
-source [file join [file dirname [info script]] sram_registers.tcl]
+# global placement. On the first stitch they go there now too, so that each
+# chain enters and leaves a channel only a few times instead of once for
+# each of those flops.
+if {!$restitch} {
+    source [file join [file dirname [info script]] sram_registers.tcl]
+}
 
 # TILE CHAINS
 # The tile's own chain lengths come from its stitch log, beside the tile
@@ -222,7 +251,7 @@ if {[info exists ::env(SCAN_TILE_LOG)] && $::env(SCAN_TILE_LOG) ne ""} {
     } else {
         set tile_results [file join [file dirname $::env(WORK_HOME)] nse_tile results ihp-sg13g2 nse_tile base]
     }
-    set tile_log [file join [string map {/results/ /logs/} $tile_results] 3_1_place_gp_skip_io.log]
+    set tile_log [file join [string map {/results/ /logs/} $tile_results] 3_5_place_dp.log]
 }
 if {![file exists $tile_log]} {
     error "scan_stitch.tcl: no tile stitch log $tile_log; set SCAN_TILE_LOG or TOP_TILE_DB"
@@ -349,29 +378,34 @@ foreach tile $tiles {
         set count [dict get $segments $k]
         set band [lrange $pool 0 [expr {$count - 1}]]
         set pool [lrange $pool $count end]
-        lassign [band_order $band] wire order
+        lassign [band_order $band $restitch] wire order
 
-        # The tile's scan_out[j] gets a net of its own, since the one it
-        # had may carry the port's name.
-        release_port $block $k
-        set out [$tile findITerm "scan_out\[$j\]"]
-        set old [$out getNet]
-        if {$old ne "NULL"} {
-            foreach term [$old getITerms] {
-                if {[$term isInputSignal]} {
-                    error "scan_stitch.tcl: [$tile getName]/scan_out\[$j\] is read by [[$term getInst] getName]"
+        # On the first stitch the tile's scan_out[j] gets a net of its own,
+        # since the one it had may carry the port's name.
+        if {$restitch} {
+            lassign [dict get $chain_ends $k] start tail
+        } else {
+            release_port $block $k
+            set out [$tile findITerm "scan_out\[$j\]"]
+            set old [$out getNet]
+            if {$old ne "NULL"} {
+                foreach term [$old getITerms] {
+                    if {[$term isInputSignal]} {
+                        error "scan_stitch.tcl: [$tile getName]/scan_out\[$j\] is read by [[$term getInst] getName]"
+                    }
                 }
+                $out disconnect
+                odb::dbNet_destroy $old
             }
-            $out disconnect
-            odb::dbNet_destroy $old
+            set start [odb::dbNet_create $block "[$tile getName]_scan_out_$j"]
+            $out connect $start
+            set tail [$block findBTerm "scan_out\[$k\]"]
         }
-        set start [odb::dbNet_create $block "[$tile getName]_scan_out_$j"]
-        $out connect $start
-        stitch $block $start $order $k
+        stitch $start $order $tail
 
         set total [expr {$length + [llength $order]}]
-        puts [format "Scan: chain %d has %d flops, from scan_in\[%d\] to scan_out\[%d\], %s, %d in %s chain %d and %d in the top, %.0f um" \
-            $k $total $k $k $segment_clock $length [$tile getName] $j [llength $order] [expr {$wire / double($dbu)}]]
+        lappend chain_lines [list [format "Scan: chain %d has %d flops, from scan_in\[%d\] to scan_out\[%d\], %s, %d in %s chain %d and %d in the top, %.0f um" \
+            $k $total $k $k $segment_clock $length [$tile getName] $j [llength $order] [expr {$wire / double($dbu)}]] $order]
         lappend lines "chain $k clock $segment_clock length $total block [$tile getName] block_chain $j block_length $length top_length [llength $order]"
         foreach flop $order {
             lappend lines [$flop getName]
@@ -401,19 +435,31 @@ foreach {clock bits} $chain_plan {
         }
         set band [lrange $rest $first [expr {$first + $size - 1}]]
         incr first $size
-        lassign [band_order $band] wire order
+        lassign [band_order $band $restitch] wire order
 
-        release_port $block $bit
-        stitch $block [port_net $block "scan_in\[$bit\]"] $order $bit
+        if {$restitch} {
+            lassign [dict get $chain_ends $bit] start tail
+        } else {
+            release_port $block $bit
+            set start [port_net $block "scan_in\[$bit\]"]
+            set tail [$block findBTerm "scan_out\[$bit\]"]
+        }
+        stitch $start $order $tail
 
-        puts [format "Scan: chain %d has %d flops, from scan_in\[%d\] to scan_out\[%d\], %s, %.0f um" \
-            $bit [llength $order] $bit $bit $clock [expr {$wire / double($dbu)}]]
+        lappend chain_lines [list [format "Scan: chain %d has %d flops, from scan_in\[%d\] to scan_out\[%d\], %s, %.0f um" \
+            $bit [llength $order] $bit $bit $clock [expr {$wire / double($dbu)}]] $order]
         lappend lines "chain $bit clock $clock length [llength $order]"
         foreach flop $order {
             lappend lines [$flop getName]
         }
     }
 }
+
+# Buffers that the repair put on links of the old chains drive nothing now.
+if {$restitch} {
+    scan_repair_links $block
+}
+scan_report $chain_lines
 
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $file [join $lines "\n"]

@@ -112,15 +112,12 @@ if {[info exists ::env(SCAN_TILE_LOG)] && $::env(SCAN_TILE_LOG) ne ""} {
     } else {
         set tile_results [file join [file dirname $::env(WORK_HOME)] nse_tile results ihp-sg13g2 nse_tile base]
     }
-    set tile_scan_log [file join [string map {/results/ /logs/} $tile_results] 3_1_place_gp_skip_io.log]
+    set tile_scan_log [file join [string map {/results/ /logs/} $tile_results] 3_5_place_dp.log]
 }
 set scan_block_logs [list nse_tile $tile_scan_log]
 
-# The chains are stitched by location after the first global placement, and
-# the second one moves some flops far (382 by more than 300 um on the first
-# layout of this plan). A tile segment of 295 flops that holds a few of them
-# read a mean hop of 68 um there, against 26 to 49 um for the other chains.
-# With the shared ties and spare clusters in, chain 15's segment read 91 um,
-# so the bound is 100 um. Stitching after the last global placement would
-# remove the cause.
-set scan_mean_hop_um 100
+# The chains are stitched anew on the detailed placement, where every chain
+# read a mean hop of 18 to 28 um. Left as stitched after the first global
+# placement, chain 15's segment read 66 um on the same placement, because
+# the second global placement moves some flops far.
+set scan_mean_hop_um 35
