@@ -81,10 +81,10 @@ $(PLACED_DIR)/nse_top.v $(PLACED_DIR)/nse_top.spef &: $(TOP_CHECK_DEF) $(TOP_CHE
 
 # SCAN
 # make scan-check LEVEL=nse_tile or LEVEL=nse_top. The chain lengths are
-# read from the logs of the stitch steps.
+# read from the logs of the last stitch, on the detailed placement.
 LEVEL ?= nse_tile
-SCAN_TILE_LOG ?= $(BUILD_DIR)/nse_tile/logs/ihp-sg13g2/nse_tile/base/3_1_place_gp_skip_io.log
-SCAN_TOP_LOG ?= $(BUILD_DIR)/top_flow/logs/ihp-sg13g2/nse_top/base/3_1_place_gp_skip_io.log
+SCAN_TILE_LOG ?= $(BUILD_DIR)/nse_tile/logs/ihp-sg13g2/nse_tile/base/3_5_place_dp.log
+SCAN_TOP_LOG ?= $(BUILD_DIR)/top_flow/logs/ihp-sg13g2/nse_top/base/3_5_place_dp.log
 SCAN_NETLISTS_nse_tile = $(TILE_CHECK_NETLIST)
 SCAN_NETLISTS_nse_top = $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)
 

@@ -111,7 +111,7 @@ TILE_CONFIG := $(abspath flow/nse_tile/config.mk)
 TILE_SDC := flow/constraints/nse_tile.sdc
 TILE_FLOORPLAN_HOOKS := $(addprefix flow/nse_tile/,floorplan.tcl scan_replace.tcl pdn.tcl make_tracks.tcl)
 TILE_PLACE_HOOKS := $(addprefix flow/nse_tile/,scan_stitch.tcl global_place.tcl) flow/common/reference_pins.tcl flow/pins/nse_tile.lef \
-	flow/common/share_ties.tcl flow/common/spare_cells.tcl
+	flow/common/share_ties.tcl flow/common/spare_cells.tcl flow/common/scan_chains.tcl
 TILE_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/nse_tile.json 2>/dev/null)
 TILE_SYNTH := $(TILE_WORK)/synth
 TILE_NETLIST := $(TILE_SYNTH)/nse_tile.v
@@ -183,6 +183,7 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
 	$(STEP_START); \
 	$(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > $(TILE_WORK)/place.log 2>&1 \
 	|| { tail -40 $(TILE_WORK)/place.log; exit 1; }; \
+	grep -h '^Scan:' $(TILE_LOGS)/3_5_place_dp.log; \
 	$(STEP_END)
 
 # DEF is the form in which other programs read the layout.
@@ -307,7 +308,7 @@ tile-check-flow: $(TILE_RESULTS)/3_3_place_gp.odb
 	done; \
 	$(STEP_END)
 
-tile-check-floorplan: $(TILE_RESULTS)/3_3_place_gp.def
+tile-check-floorplan: $(TILE_RESULTS)/3_place.def
 	$(STEP_START); \
 	env CHECK_DESIGN=$< CHECK_TARGETS=$(abspath flow/nse_tile/targets.tcl) \
 	$(call tile_run,func,scripts/check_floorplan.tcl,check_floorplan,$(OPENROAD_OPEN)); \
@@ -317,11 +318,12 @@ tile-check-floorplan: $(TILE_RESULTS)/3_3_place_gp.def
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder with its inputs in in/. The scan outputs leave both
-# designs and scan_en is held at 0.
-tile-eqcheck: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_NETLIST)
+# designs and scan_en is held at 0. The placed netlist is checked, with the
+# chains stitched anew on the detailed placement.
+tile-eqcheck: $(TILE_RESULTS)/3_place.odb $(TILE_NETLIST)
 	$(STEP_START); \
 	rm -rf $(TILE_EQCHECK) && mkdir -p $(TILE_EQCHECK)/in && \
-	EQCHECK_DESIGN=$(TILE_RESULTS)/3_3_place_gp.odb EQCHECK_NETLIST=$(abspath $(TILE_EQCHECK))/in/net.v \
+	EQCHECK_DESIGN=$(TILE_RESULTS)/3_place.odb EQCHECK_NETLIST=$(abspath $(TILE_EQCHECK))/in/net.v \
 	$(PNR_EXE) -exit -no_init tools/eqcheck_netlist.tcl > $(TILE_EQCHECK)/netlist.log 2>&1 \
 	|| { tail -20 $(TILE_EQCHECK)/netlist.log; exit 1; }; \
 	$(SYNTH_EXE) ref --top nse_tile --lib $(STDCELL_SLOW_LIB) --remove-port scan_out \
@@ -352,10 +354,10 @@ tile-eqcheck: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_NETLIST)
 	exit $$status
 
 # CI
-# The flow through global placement, its checks and the equivalence check.
+# The flow through placement, its checks and the equivalence check.
 tile-ci:
 	mkdir -p $(TILE_WORK)
 	rm -f $(TILE_WORK)/steps.log
-	$(SELF_MAKE) tile-synth tile-global-place STEP_LOG=$(abspath $(TILE_WORK))/steps.log
+	$(SELF_MAKE) tile-synth tile-global-place tile-place STEP_LOG=$(abspath $(TILE_WORK))/steps.log
 	$(SELF_MAKE) tile-check-flow tile-check-floorplan tile-eqcheck STEP_LOG=$(abspath $(TILE_WORK))/steps.log
 	cat $(TILE_WORK)/steps.log

@@ -10,7 +10,7 @@ TOP_FLOORPLAN_HOOKS := $(addprefix flow/nse_top/,floorplan.tcl macros.tcl tapcel
 	flow/nse_tile/scan_replace.tcl flow/set_rc.tcl
 TOP_PLACE_HOOKS := $(addprefix flow/nse_top/,scan_stitch.tcl sram_registers.tcl place_repair.tcl \
 	report_placed.tcl picture.tcl global_place.tcl) flow/common/share_ties.tcl flow/common/spare_cells.tcl \
-	flow/common/reference_pins.tcl flow/pins/nse_top.lef
+	flow/common/reference_pins.tcl flow/pins/nse_top.lef flow/common/scan_chains.tcl
 TOP_ROUTE_HOOKS := $(addprefix flow/nse_top/,route_layers.tcl tile_antennas.tcl shift_repair.tcl global_route.tcl)
 TOP_CTS_HOOKS := flow/nse_top/cts.tcl flow/nse_top/sram_clock.tcl
 TOP_DESIGN ?= designs/nse_top.json
@@ -114,7 +114,7 @@ $(TOP_WORK)/place.odb: $(TOP_WORK)/floorplan.odb $(STAMP_DIR)/top-place.sha
 	$(STEP_START); \
 	$(TOP_FLOW) do-place > $(TOP_WORK)/place.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/place.log; exit 1; }; \
-	grep -h '^Scan:' $(TOP_LOGS)/3_1_place_gp_skip_io.log; \
+	grep -h '^Scan:' $(TOP_LOGS)/3_1_place_gp_skip_io.log $(TOP_LOGS)/3_5_place_dp.log; \
 	$(STEP_END)
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_WORK)/scan_chains.txt
 	$(call top_script,func,flow/nse_top/report_placed.tcl,report_placed)
