@@ -11,7 +11,8 @@ TOP_FLOORPLAN_HOOKS := $(addprefix flow/nse_top/,floorplan.tcl macros.tcl tapcel
 TOP_PLACE_HOOKS := $(addprefix flow/nse_top/,scan_stitch.tcl sram_registers.tcl place_repair.tcl \
 	report_placed.tcl picture.tcl global_place.tcl) flow/common/share_ties.tcl flow/common/spare_cells.tcl \
 	flow/common/reference_pins.tcl flow/pins/nse_top.lef flow/common/scan_chains.tcl
-TOP_ROUTE_HOOKS := $(addprefix flow/nse_top/,route_layers.tcl tile_antennas.tcl shift_repair.tcl global_route.tcl)
+TOP_ROUTE_HOOKS := $(addprefix flow/nse_top/,route_layers.tcl layer_adjustments.tcl tile_antennas.tcl shift_repair.tcl \
+	global_route.tcl)
 TOP_CTS_HOOKS := flow/nse_top/cts.tcl flow/nse_top/sram_clock.tcl
 TOP_DESIGN ?= designs/nse_top.json
 TOP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null)
@@ -165,6 +166,36 @@ $(TOP_WORK)/route.odb: $(TOP_WORK)/cts.odb $(STAMP_DIR)/top-route.sha
 	$(STEP_END)
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# POST-ROUTE REPAIR
+# The last setup and hold misses are repaired on the routed database, timed
+# on the parasitics that the open OpenROAD extracts at sign-off's corners.
+# The nets that change are routed again and the rows filled, and the result
+# takes the place of the flow's 5_route.odb for the final stages.
+TOP_ECO := $(TOP_WORK)/eco
+TOP_ECO_SETUP_MARGIN ?= 0.2
+TOP_ECO_HOLD_MARGIN ?= 0.05
+STAMP_INPUTS_top-eco = flow/nse_top/eco_repair.tcl flow/nse_top/layer_adjustments.tcl scripts/handoff_extract.tcl
+
+.PHONY: top-eco
+
+top-eco: $(TOP_WORK)/route_eco.odb
+
+$(TOP_WORK)/route_eco.odb: $(TOP_WORK)/route.odb $(STAMP_DIR)/top-eco.sha
+	$(STEP_START); \
+	mkdir -p $(TOP_ECO); \
+	ODB_FILE=$(abspath $(TOP_WORK)/route.odb) DEF_FILE=$(abspath $(TOP_ECO))/route.def \
+	$(PNR_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(TOP_ECO)/route_def.log 2>&1 \
+	|| { tail -20 $(TOP_ECO)/route_def.log; exit 1; }; \
+	$(call extract_corners,$(TOP_ECO)/route.def,$(TOP_LEFS),nse_top,$(TOP_ECO)/parasitics); \
+	env ECO_INPUT=$(abspath $(TOP_WORK)/route.odb) ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	ECO_SPEF_slow=$(abspath $(TOP_ECO))/parasitics/nse_top_slow.spef \
+	ECO_SPEF_fast=$(abspath $(TOP_ECO))/parasitics/nse_top_fast.spef \
+	ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	$(call top_script,func,flow/nse_top/eco_repair.tcl,eco_repair); \
+	grep -h '^ECO\|Number of violations\|ANT-0002' $(TOP_WORK)/eco_repair.log | tail -8; \
+	$(STEP_END)
+	cp $(TOP_RESULTS)/5_route.odb $@
+
 # FINAL
 # The final database and DEF (written before extraction), the flow's report,
 # and the GDS with the SRAMs' and tiles' GDS merged in.
@@ -172,7 +203,7 @@ TOP_FINAL := $(TOP_WORK)/final
 
 top-final: $(TOP_FINAL)/nse_top.gds
 
-$(TOP_FINAL)/nse_top.gds: $(TOP_WORK)/route.odb
+$(TOP_FINAL)/nse_top.gds: $(TOP_WORK)/route_eco.odb
 	$(STEP_START); \
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(TOP_WORK)/final.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/final.log; exit 1; }; \
