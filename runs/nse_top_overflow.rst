@@ -181,6 +181,34 @@ tile 0's north-west corner (the matrix feeder's pair inputs) and on the
 strap column at x = 147 um (matrix feeder write data). Detailed routing is
 clean in every row.
 
+After the scan restitch
+----------------------
+
+With the chains stitched again on the detailed placement (``adbdab1``) the
+placement moved once more, and the global route after the tree on P2's
+settings kept one track on one horizontal edge (x = 2,255 um, y = 1,518 um,
+beside a strap column, two clock nets and projection operands among its
+nets). Two more attempts, each judged at the global route after the tree:
+
+========== ============================================== ======== ============
+Run        Change                                         after    later
+                                                          tree     routes
+========== ============================================== ======== ============
+P3         P2 on the restitched placement                 1 on 1   1, 3, 1, 1
+P4         P3, Metal3 reserve 0.25                        1 on 1   1, 6, 3, 4
+P5         P3, no Metal2 reserve in the 91 strap columns  10 on 9  9, 13, 11, 10
+           (region adjustments)
+========== ============================================== ======== ============
+
+P4 moved the edge to a vertical one on the strap column at x = 2,377 um
+(weight-bank read data), so the horizontal reserve was not its cause. P5
+gave each strap column its Metal2 reserve back as a region adjustment; the
+router's total capacity fell by 111,000 tracks instead of rising, and the
+overflow grew tenfold, so the region adjustment does not do here what its
+name says. Neither was taken, and the top keeps P3's settings with one track
+over after the tree. Every edge that went over in P0 to P5 lay on a strap
+column or at tile 0's north-west corner, and each had real tracks free.
+
 Open
 ----
 

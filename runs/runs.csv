@@ -59,3 +59,6 @@ nse_top_overflow,top,final,0.289,0.000,0.076,1,0,,2e02c29,P1: P0 and no reserve 
 nse_top_overflow,top,final,0.189,0.000,0.069,0,0,779606,,P2: P1 and Metal2 reserve 0.45; later global routes 2/2/2/2 (tile 0 corner, strap column at x = 147 um); taken
 scan_restitch,tile,final,0.200,0.000,0.053,0,0,316304,16878ca,chains stitched again on the detailed placement: mean hop 13.4 to 14.2 um (21.7 to 41.5 as stitched after global placement); no hold buffer on scan links; 0418708 gave +0.186/+0.054
 scan_restitch,top,final,0.320,0.000,0.034,15,0,4150274,16878ca,top segments 17.8 to 27.8 um mean hop (24.9 to 66.1); 546 hold buffers on scan links (559); setup +0.026 and -0.066 with other chain orders; 0418708 gave +0.185/-0.037 and 14 tracks of overflow
+nse_top_overflow,top,final,0.034,0.000,-0.003,1,0,,5e0a58c,P3: P2 on the placement with chains stitched after detailed placement; one horizontal edge at x = 2255 um; before the post-route repair
+nse_top_overflow,top,route,,,,1,0,,5e0a58c,P4: P3 and Metal3 reserve 0.25; the edge moved to the strap column at x = 2377 um; not taken
+nse_top_overflow,top,route,,,,10,0,,5e0a58c,P5: P3 and region adjustments without a Metal2 reserve on the 91 strap columns; capacity fell by 111000 tracks; not taken
