@@ -145,7 +145,7 @@ shift setup, slow                +1.503        +1.151
 cell area                        786,796       783,015
 ================================ ============= =============
 
-O5 was built again from commit ``6f8db63`` with the same figures. The
+O5 was built again from commit ``27fbbcc`` with the same figures. The
 tightest area is the router's own share of what detailed routing can fill.
 The removed reserve shows there: its worst gcells read 109% against 108%,
 and 0.3% of the die lies above 100% against 0.1%. Detailed routing was

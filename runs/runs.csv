@@ -49,16 +49,16 @@ nse_top_respin,top,final,0.562,0.000,0.005,5,0,769160,b0bbc87,F1: core via stack
 nse_top_eco_first,top_eco,route,,,,,42,768845,,release 1.3 ECO (scripts before 2f66b20): branches ended on the tapped nets' old pins; 42 violations in the router's check of the spliced layout; RCX-0577 in the final report; 4 antenna faults on long Metal3 branches
 nse_top_eco,top_eco,final,0.606,0.000,0.074,,0,768845,04fd9f6,release 1.3 ECO: branches end on wire segments; 0 violations; partial sign-off runs: timing; frozen (48 nets rerouted; no cell added; Via4 and above unchanged); equiv; routing; antenna
 nse_top_overflow,top,final,0.185,0.000,-0.037,14,,786796,0418708,release 1.4a: first top run at 6.667 ns; 14 tracks on 13 edges after the tree (later global routes 14/21/16/14); tightest area 108%
-nse_top_overflow,top,global_route,,,,497,,,6f8db63,O1: strap_blockages.tcl as PRE_GLOBAL_PLACE_SKIP_IO_TCL; read-select logic moved into the u_mb0-u_mb1 channel; not taken
-nse_top_overflow,top,global_route,,,,458,,,6f8db63,O2: O1 with the columns stopping at the SRAM channels; not taken
-nse_top_overflow,top,final,-0.226,,0.057,7,,774123,6f8db63,O3: strap_blockages.tcl at the end of POST_GLOBAL_PLACE_TCL; later global routes 10/20/13/10; setup lost on tile 2 and 3 to matrix feeder write data; not taken
-nse_top_overflow,top,final,0.099,0.000,0.061,0,0,780190,6f8db63,O4: O3 and no reserve on Metal4 and Metal5; later global routes 3/6/6/9; setup lost on output bf_wt_data[43]; not taken
-nse_top_overflow,top,final,0.152,0.000,0.053,0,0,783015,6f8db63,O5: no reserve on Metal4 and Metal5; later global routes 13/10/4/14; tightest area 109%; taken
+nse_top_overflow,top,global_route,,,,497,,,27fbbcc,O1: strap_blockages.tcl as PRE_GLOBAL_PLACE_SKIP_IO_TCL; read-select logic moved into the u_mb0-u_mb1 channel; not taken
+nse_top_overflow,top,global_route,,,,458,,,27fbbcc,O2: O1 with the columns stopping at the SRAM channels; not taken
+nse_top_overflow,top,final,-0.226,,0.057,7,,774123,27fbbcc,O3: strap_blockages.tcl at the end of POST_GLOBAL_PLACE_TCL; later global routes 10/20/13/10; setup lost on tile 2 and 3 to matrix feeder write data; not taken
+nse_top_overflow,top,final,0.099,0.000,0.061,0,0,780190,27fbbcc,O4: O3 and no reserve on Metal4 and Metal5; later global routes 3/6/6/9; setup lost on output bf_wt_data[43]; not taken
+nse_top_overflow,top,final,0.152,0.000,0.053,0,0,783015,27fbbcc,O5: no reserve on Metal4 and Metal5; later global routes 13/10/4/14; tightest area 109%; taken
 nse_top_overflow,top,final,0.210,0.000,0.084,6,0,,e08506b,P0: release 1.2's pins; reserves 0.50/0.30/0.05; later global routes 6/9/6/6
 nse_top_overflow,top,final,0.289,0.000,0.076,1,0,,2e02c29,P1: P0 and no reserve on Metal4 and Metal5; one edge over on the strap column at x = 1092 um beside the read-select multiplexers; later global routes 1/2
 nse_top_overflow,top,final,0.189,0.000,0.069,0,0,779606,,P2: P1 and Metal2 reserve 0.45; later global routes 2/2/2/2 (tile 0 corner, strap column at x = 147 um); taken
-scan_restitch,tile,final,0.200,0.000,0.053,0,0,316304,16878ca,chains stitched again on the detailed placement: mean hop 13.4 to 14.2 um (21.7 to 41.5 as stitched after global placement); no hold buffer on scan links; 0418708 gave +0.186/+0.054
-scan_restitch,top,final,0.320,0.000,0.034,15,0,4150274,16878ca,top segments 17.8 to 27.8 um mean hop (24.9 to 66.1); 546 hold buffers on scan links (559); setup +0.026 and -0.066 with other chain orders; 0418708 gave +0.185/-0.037 and 14 tracks of overflow
+scan_restitch,tile,final,0.200,0.000,0.053,0,0,316304,0d88bec,chains stitched again on the detailed placement: mean hop 13.4 to 14.2 um (21.7 to 41.5 as stitched after global placement); no hold buffer on scan links; 0418708 gave +0.186/+0.054
+scan_restitch,top,final,0.320,0.000,0.034,15,0,4150274,0d88bec,top segments 17.8 to 27.8 um mean hop (24.9 to 66.1); 546 hold buffers on scan links (559); setup +0.026 and -0.066 with other chain orders; 0418708 gave +0.185/-0.037 and 14 tracks of overflow
 nse_top_overflow,top,final,0.034,0.000,-0.003,1,0,,5e0a58c,P3: P2 on the placement with chains stitched after detailed placement; one horizontal edge at x = 2255 um; before the post-route repair
 nse_top_overflow,top,route,,,,1,0,,5e0a58c,P4: P3 and Metal3 reserve 0.25; the edge moved to the strap column at x = 2377 um; not taken
 nse_top_overflow,top,route,,,,10,0,,5e0a58c,P5: P3 and region adjustments without a Metal2 reserve on the 91 strap columns; capacity fell by 111000 tracks; not taken

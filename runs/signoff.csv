@@ -14,6 +14,21 @@ nse_tile,setup_slack_ns,0.238425
 nse_tile,synth_cells,19727
 nse_tile,timed_endpoints,6964
 nse_tile,wire_length_um,564267
+nse_tile_150,angle_latency_scaled,18.2857
+nse_tile_150,bench_angle_latency_cycles,16
+nse_tile_150,bench_micro_rotations,14
+nse_tile_150,cell_area_um2,311977
+nse_tile_150,core_area_um2,494068
+nse_tile_150,die_area_um2,505009
+nse_tile_150,excepted_endpoints,0
+nse_tile_150,exceptions,2
+nse_tile_150,hold_slack_ns,0.055884
+nse_tile_150,period_ns,6.667
+nse_tile_150,power_mw,19.8093
+nse_tile_150,setup_slack_ns,0.217499
+nse_tile_150,synth_cells,21080
+nse_tile_150,timed_endpoints,6964
+nse_tile_150,wire_length_um,602170
 nse_top,bench_sustained_from_ns,359070
 nse_top,bench_sustained_to_ns,663540
 nse_top,bench_update_cycles,32160
