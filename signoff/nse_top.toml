@@ -14,6 +14,12 @@ max = 800000
 figure = "power_mw"
 max = 114.7
 
+# The layout's GDS is the one that nse_top_150's whole run checks with the
+# kit's extra rules; this run checks it with the main rules, as a release run
+# does.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/nse_top.sdc"]
