@@ -5,10 +5,12 @@ Ground control loads a 16x16 Hermitian steering matrix; the engine finds its
 dominant eigenvectors by cyclic Jacobi (eight disjoint pairs a step, at most
 eight sweeps) and projects 128 beams of 16 complex weights onto their
 orthogonal complement, which the beamformer reads at the east port. It is
-built on IHP SG13G2 at 7.5 ns in two levels: a rotation tile (`nse_tile`),
-hardened once and placed four times, and the top (`nse_top`) with 20 SRAMs,
-the sweep scheduler, the feeders, the projection unit and the APB register
-file.
+built on IHP SG13G2 in two levels: a rotation tile (`nse_tile`), hardened
+once and placed four times, and the top (`nse_top`) with 20 SRAMs, the sweep
+scheduler, the feeders, the projection unit and the APB register file.
+Release 1.4 lays out both levels at a core_clk of 6.667 ns, and the same
+layouts are signed off at the 150 MHz grade and at the specification's
+7.5 ns.
 
 ![Routed top level](runs/nse_top.png)
 
@@ -167,19 +169,22 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the committed vectors against the model, runs the model's float
-check, the lock, design and bench checks of both levels, coverage and
-mutants of both levels, the lock, design, bench and mutants checks of the
-ECO's patched copy, the tile's flow through global placement with its
-checks and equivalence, the tile to GDS and views, the top through placement
-with its checks and equivalence, and the early sign-off of both levels.
-From a clean clone of `900743d` with an empty `HOME`, `.ci/run` passed in 13 min 55 s on eight threads.
+check, the lock, design and bench checks of both levels at both grades,
+coverage and mutants of both levels, the tile's flow through placement with
+its checks and equivalence, the tile to GDS and views, the top through
+placement with its checks and equivalence, and the early sign-off of both
+levels.
 
-`make signoff` builds the tile, release 1.2's top and the ECO top from a
-clean checkout to GDS, runs the whole sign-off of the tile and of the ECO
-top with `--record`, then the own checks, the release checks (flow-to-sign-off
-correlation, spare report, area and power by class), the ECO checks (masks,
-abstract) and the hand-off views of release 1.3 with their checks.
-`make help` lists the other targets.
+`make signoff` builds both levels from a clean checkout to GDS at 6.667 ns,
+runs the whole sign-off of the tile and the top against the 150 MHz grade's
+limits (`nse_tile_150`, `nse_top_150`) and then against the specification's
+(`nse_tile`, `nse_top`) with `--record`, then the own checks at both
+periods, the release checks (flow-to-sign-off correlation, spare report,
+area and power by class), the abstract check against release 1.2's pins,
+the hand-off views of release 1.4 with their checks, and last
+`signoff run --release` on all four configurations. `make release-1.3`
+rebuilds release 1.3 in a work tree of its commit. `make help` lists the
+other targets.
 
 The project needs:
 
