@@ -17,17 +17,14 @@ Hand-off views
 
 ``make views`` writes every view of a level into one folder,
 ``build/handoff/nse_tile`` and ``build/handoff/nse_top``, from the final
-layout that the flow left (``make signoff`` builds it from a clean
-checkout). ``make views-check`` then times the written SDCs against the
-flow's and compares the views with each other. The last run is in the run
-record Hand-off views. Nothing in these folders is committed.
+layout that the flow left, and ``make signoff`` writes release 1.4's into
+``build/handoff/release_1.4`` from a clean checkout. ``make views-check``
+then times the written SDCs against the flow's and compares the views with
+each other. Nothing in these folders is committed.
 
-Release 1.3 is a metal-only change of release 1.2's top, and ``make
-signoff`` writes its folder, ``build/handoff/release_1.3``, with the tile's
-release 1.2 views beside the new top (``make views-release-1.3`` and
-``make views-check-release-1.3``). Release 1.2's own folders are rebuilt by
-``make release-1.2``, and release 1.1's by ``make release-1.1``, each in its
-own work tree.
+Release 1.3's folder (release 1.2's tile beside the ECO top) is rebuilt by
+``make release-1.3``, release 1.2's by ``make release-1.2`` and release
+1.1's by ``make release-1.1``, each in its own work tree.
 
 ======================= ====================================== =============================================
 View                    File                                   Note
@@ -39,9 +36,9 @@ Liberty                 ``NAME_slow.lib``, ``_typ``, ``_fast``  one corner a ses
 Scan-inserted netlist   ``NAME.v``                             without fill, taps and decap
 SPEF                    ``NAME_slow.spef``, ``_typ``,          maximum C at slow, minimum C at fast, as
                         ``_fast``                              sign-off extracts them
-SDC by mode and corner  ``NAME_MODE_CORNER.sdc``; the mode's   standalone; budgets count from the register
-                        plain file is the slow corner's; from  that the flow picks at that corner
-                        release 1.4 one set for each grade
+SDC by mode and corner  ``NAME_GRADE_MODE_CORNER.sdc`` with    standalone; budgets count from the register
+                        GRADE 150 or 133; ``NAME_GRADE_MODE``  that the flow picks at that corner
+                        is the slow corner's
 ======================= ====================================== =============================================
 
 Release 1.4 hands off one GDS, LEF, Liberty (slow, typical and fast),
@@ -52,8 +49,7 @@ period, and differ in that period in func mode and in the bound on the
 clock-domain crossings and reset pins, which is one functional ``core_clk``
 period of the grade in both modes. Time the engine in operation with the
 func SDCs of the chip's grade and in scan shift with that grade's shift
-SDCs, and use the other views unchanged at either grade. The run record of
-release 1.4 names the folders and files that were handed off.
+SDCs, and use the other views unchanged at either grade.
 
 The top's GDS contains the four tiles and the 20 SRAM macros as references
 to their own cells. The SRAMs are the kit's ``RM_IHPSG13_1P_64x64_c2_bm_bist``
