@@ -770,19 +770,22 @@ DR-35     passed: the README's release 1.3 column and
           ``signoff/pending``, whose overflow row is release 1.2's
 DR-36     passed: patched top bench run sweep_limit (all-ones IRQ_ENABLE,
           then a sweep-limit update; irq high until bit 3 is cleared)
-DR-37     open until the release 1.4 runs: the locked top bench, sweep_limit
-          included, at 6.667 and 7.5 ns on the RTL and on both grades'
-          netlists (sign-off bench and gatesim), with the update cycles
-DR-38     open until the release 1.4 runs: sign-off sdc and slack of
-          ``nse_top_150``; on the first layouts at 6.667 ns (``0418708``,
-          before the closure work) the top's final worst setup slack was
-          +0.185 ns, on the east port's input and output registers
-DR-39     open until the release 1.4 runs: flat timing at both periods and
-          the trace of CORDIC A's release 1.2 path; on the first layouts at
-          6.667 ns (``0418708``, before the closure work) the tile's own
-          flow report read +0.398 ns on CORDIC A and +0.369 ns on B, which
-          is not flat timing
-DR-40     open until the release 1.4 runs: sign-off power and goals of
-          ``nse_tile``, ``nse_tile_150``, ``nse_top`` and ``nse_top_150``
-DR-41     open until the release 1.4 runs, with DR-37
+DR-37     passed: the locked top bench, sweep_limit included, passes at
+          6.667 ns and 7.5 ns on the RTL (bench) and on the routed
+          netlists (gatesim) in the whole runs of ``nse_top_150`` and
+          ``nse_top``, with 32,159 and 32,160 update cycles; no run failed
+          from the clock phase
+DR-38     passed: sdc and slack of ``nse_top_150`` in its whole run; the
+          east inputs keep +0.098 ns (``bf_req_beam[3]``, whose hold delay
+          cell takes 0.615 ns of the 1.792 ns), the east outputs about
+          +0.5 ns, with the port registers at their pins
+DR-39     passed: release 1.2's CORDIC A path traced at 6.667 ns on its
+          sign-off parasitics, -0.449 ns (6.535 ns of data); flat timing of
+          release 1.4, A / B +0.268 / +0.308 ns at 6.667 ns and
+          +1.101 / +1.141 ns at 7.5 ns in every tile
+DR-40     passed: power on the workload against the goals, tile 19.81 mW
+          (20.3) and 17.61 mW (18.0), top with four tiles 126.29 mW (129.0)
+          and 112.42 mW (114.7), each top counting its tiles at its own
+          grade's tile run
+DR-41     passed, with DR-37: no stage added, update cycles as release 1.3
 ========= ================================================================

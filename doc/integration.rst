@@ -153,8 +153,8 @@ integration:
   positions of the new flops no longer apply.
 - Spare cells are placed again, and every cluster holds every kind of spare
   cell, with every logic cell within 400 um of one.
-- The scan chains are stitched after the final placement, with at most 760
-  flops a chain. Their lengths are in the run record of release 1.4.
+- The scan chains are stitched after the detailed placement, with at most
+  760 flops a chain (692 at most, see Test).
 - Every mask is new.
 
 The power goals on the bench's workload are below. The top's figure
@@ -167,8 +167,9 @@ tile        18.0 mW    20.3 mW
 top         114.7 mW   129.0 mW
 =========== ========== ===========
 
-The measured power, area and slack of each grade are in the run record of
-release 1.4.
+Release 1.4 measured 17.61 and 19.81 mW in the tile and 112.4 and
+126.3 mW in the top, at 133.33 and 150 MHz. The setup and hold slack of each
+grade are in the run record of release 1.4.
 
 Placing the engine
 ------------------
@@ -180,9 +181,9 @@ Placing the engine
 - Power: connect VDD and VSS to the top's TopMetal2 straps (32 pin shapes a
   net). The engine's static drop is budgeted at 2% in the top and 1% in the
   tiles, 3% (36 mV) in all, measured from those straps; the chip grid's
-  drop comes on top of it. Sign-off, fed ideally at those pins, read 0.66 mV
-  in the tile and 0.96 mV in the top in release 1.2's run. Release 1.4's
-  figures, at both grades, are in its run record.
+  drop comes on top of it. Sign-off, fed ideally at those pins, read
+  0.70 mV in the tile and 1.06 mV in the top at 150 MHz in release 1.4
+  (0.63 and 0.94 mV at 133.33 MHz).
 - Keep-outs: route nothing over the engine below TopMetal2. The engine uses
   Metal1 to Metal5 for signals and Metal5 to TopMetal2 for its grid, and the
   tiles close Metal1 to Metal5 over their whole area.
@@ -195,17 +196,16 @@ instance, with no multicycle exception, at 6.667 ns as well as at 7.5 ns.
 Flat timing of the routed levels (both netlists linked, each tile's slow
 parasitics read under its instance, slow corner, func mode) gives each
 loop's slack by instance. Release 1.2's figures are from the own checks in
-its run record. Those of release 1.4 are in the flat timing of the run
-record of release 1.4 and are not repeated here.
+its run record, those of release 1.4 from the own checks of its run record.
 
 ============ ================= ===================== =====================
 Instance     Release 1.2,      Release 1.4,          Release 1.4,
              7.5 ns, A / B     6.667 ns, A / B       7.5 ns, A / B
 ============ ================= ===================== =====================
-``u_tile0``  +0.384 / +0.443   see run record 1.4    see run record 1.4
-``u_tile1``  +0.384 / +0.443   see run record 1.4    see run record 1.4
-``u_tile2``  +0.384 / +0.443   see run record 1.4    see run record 1.4
-``u_tile3``  +0.384 / +0.443   see run record 1.4    see run record 1.4
+``u_tile0``  +0.384 / +0.443   +0.268 / +0.308       +1.101 / +1.141
+``u_tile1``  +0.384 / +0.443   +0.268 / +0.308       +1.101 / +1.141
+``u_tile2``  +0.384 / +0.443   +0.268 / +0.308       +1.101 / +1.141
+``u_tile3``  +0.384 / +0.443   +0.268 / +0.308       +1.101 / +1.141
 ============ ================= ===================== =====================
 
 The slacks are in nanoseconds. The loops lie inside the tile and start and
@@ -255,9 +255,11 @@ Chains                 Clock     Path
 ====================== ========= =====================================
 
 No chain holds more than 760 flops, so a pattern takes at most 760 shifts,
-30.4 us at 25 MHz. The chains of release 1.4 are stitched after the final
-placement, and the lengths counted in its routed netlists, with the mean
-hop, are in the run record of release 1.4.
+30.4 us at 25 MHz. In release 1.4 chains 0 to 15 hold 691 or 692 flops (395
+or 396 in the tile, the rest in the top), chains 16 to 18 hold 692 and chain
+19 holds 221, as counted by the shift simulation of the routed netlists.
+They are stitched after the detailed placement, with a mean hop of 14.0
+to 14.6 um in the tile and 17.7 to 28.9 um in the top's segments.
 
 BIST: a rising edge of ``bist_start`` while the engine is idle and no window
 access is pending, or the BIST command, runs March C- on all 20 banks;

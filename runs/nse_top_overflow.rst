@@ -182,7 +182,7 @@ strap column at x = 147 um (matrix feeder write data). Detailed routing is
 clean in every row.
 
 After the scan restitch
-----------------------
+-----------------------
 
 With the chains stitched again on the detailed placement (``adbdab1``) the
 placement moved once more, and the global route after the tree on P2's

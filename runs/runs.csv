@@ -62,3 +62,7 @@ scan_restitch,top,final,0.320,0.000,0.034,15,0,4150274,0d88bec,top segments 17.8
 nse_top_overflow,top,final,0.034,0.000,-0.003,1,0,,5e0a58c,P3: P2 on the placement with chains stitched after detailed placement; one horizontal edge at x = 2255 um; before the post-route repair
 nse_top_overflow,top,route,,,,1,0,,5e0a58c,P4: P3 and Metal3 reserve 0.25; the edge moved to the strap column at x = 2377 um; not taken
 nse_top_overflow,top,route,,,,10,0,,5e0a58c,P5: P3 and region adjustments without a Metal2 reserve on the 91 strap columns; capacity fell by 111000 tracks; not taken
+nse_tile_signoff,tile,signoff,0.217,0.000,0.056,,0,311977,edab3a4,release 1.4 nse_tile_150 (6.667 ns): make signoff in a clean clone: whole run --record SIGNOFF PASS (28 passed); 19.81 mW
+nse_top_signoff,top,signoff,0.098,0.000,0.102,1,0,787232,edab3a4,release 1.4 nse_top_150 (6.667 ns): whole run --record SIGNOFF PASS (31 passed); 126.29 mW; flat +0.106/+0.077; loops +0.268/+0.308
+nse_tile_signoff,tile,signoff,1.050,0.000,0.056,,0,311977,edab3a4,release 1.4 nse_tile (7.5 ns) on the same layout: whole run --record SIGNOFF PASS (28 passed); 17.61 mW
+nse_top_signoff,top,signoff,0.931,0.000,0.102,1,0,787232,edab3a4,release 1.4 nse_top (7.5 ns) on the same layout: whole run --record SIGNOFF PASS (31 passed, main DRC rules); 112.42 mW; flat +0.939/+0.077; loops +1.101/+1.141

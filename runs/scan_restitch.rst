@@ -151,5 +151,11 @@ Checks
   ``bf_wt_data[48]``, which the check read as a wrong end, so it now looks
   for the chain's own ``scan_out`` among those ports.
 
-Not checked: sign-off, the flat timing across both levels, and the ECO flow
-of release 1.3, which reads the new log but was not run.
+The runs above placed the pins with the pin placer, before both levels took
+release 1.2's pins. On release 1.4's layouts (``make signoff`` in a clean
+clone, ``runs/release_1.4.rst``) the restitched chains have a mean hop of
+14.0 to 14.6 um in the tile (longest hop 102.5 to 172.1 um) and 17.7 to
+28.9 um in the top's segments (longest 141.1 to 921.5 um, the latter on
+the apb_clk chain 19), with the same lengths. Sign-off, the shift through
+every chain and flat timing passed there. Release 1.3's ECO flow, which
+read the chain log, has left the main build.

@@ -2,18 +2,18 @@ name,figure,value
 nse_tile,angle_latency_scaled,18.2857
 nse_tile,bench_angle_latency_cycles,16
 nse_tile,bench_micro_rotations,14
-nse_tile,cell_area_um2,296315
+nse_tile,cell_area_um2,311977
 nse_tile,core_area_um2,494068
 nse_tile,die_area_um2,505009
 nse_tile,excepted_endpoints,0
 nse_tile,exceptions,2
-nse_tile,hold_slack_ns,0.044053
+nse_tile,hold_slack_ns,0.055884
 nse_tile,period_ns,7.5
-nse_tile,power_mw,16.9972
-nse_tile,setup_slack_ns,0.238425
-nse_tile,synth_cells,19727
+nse_tile,power_mw,17.6122
+nse_tile,setup_slack_ns,1.0505
+nse_tile,synth_cells,21080
 nse_tile,timed_endpoints,6964
-nse_tile,wire_length_um,564267
+nse_tile,wire_length_um,602170
 nse_tile_150,angle_latency_scaled,18.2857
 nse_tile_150,bench_angle_latency_cycles,16
 nse_tile_150,bench_micro_rotations,14
@@ -29,23 +29,40 @@ nse_tile_150,setup_slack_ns,0.217499
 nse_tile_150,synth_cells,21080
 nse_tile_150,timed_endpoints,6964
 nse_tile_150,wire_length_um,602170
-nse_top,bench_sustained_from_ns,359070
-nse_top,bench_sustained_to_ns,663540
+nse_top,bench_sustained_from_ns,359228
+nse_top,bench_sustained_to_ns,663878
 nse_top,bench_update_cycles,32160
 nse_top,bench_weight_latency_cycles,4
-nse_top,cell_area_um2,768845
+nse_top,cell_area_um2,787232
 nse_top,core_area_um2,7.72745e+06
 nse_top,die_area_um2,7.97549e+06
-nse_top,excepted_endpoints,2712
+nse_top,excepted_endpoints,2730
 nse_top,exceptions,8
-nse_top,hold_slack_ns,0.07436
+nse_top,hold_slack_ns,0.101554
 nse_top,max_delays_ns,7.5
 nse_top,period_ns,7.5
-nse_top,power_mw,108.919
-nse_top,setup_slack_ns,0.606281
-nse_top,synth_cells,27208
-nse_top,timed_endpoints,36742
-nse_top,wire_length_um,6.82404e+06
+nse_top,power_mw,112.422
+nse_top,setup_slack_ns,0.931249
+nse_top,synth_cells,27416
+nse_top,timed_endpoints,36758
+nse_top,wire_length_um,6.97083e+06
+nse_top_150,bench_sustained_from_ns,320517
+nse_top_150,bench_sustained_to_ns,592438
+nse_top_150,bench_update_cycles,32159
+nse_top_150,bench_weight_latency_cycles,4
+nse_top_150,cell_area_um2,787232
+nse_top_150,core_area_um2,7.72745e+06
+nse_top_150,die_area_um2,7.97549e+06
+nse_top_150,excepted_endpoints,2730
+nse_top_150,exceptions,8
+nse_top_150,hold_slack_ns,0.101554
+nse_top_150,max_delays_ns,6.667
+nse_top_150,period_ns,6.667
+nse_top_150,power_mw,126.295
+nse_top_150,setup_slack_ns,0.098249
+nse_top_150,synth_cells,27416
+nse_top_150,timed_endpoints,36758
+nse_top_150,wire_length_um,6.97083e+06
 nse_top_eco,bench_sustained_from_ns,359228
 nse_top_eco,bench_sustained_to_ns,663878
 nse_top_eco,bench_update_cycles,32160
