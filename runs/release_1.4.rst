@@ -122,6 +122,12 @@ views of release 1.4            both folders written, with SDC by mode and corne
                                 (6 and 12 port paths within 3.0% of 6.667 ns)
 =============================== ==========================================================
 
+The abstract check's pin comparison was seen to fail: on the first tile
+layout of release 1.4 (``0418708``) the pin placer had put 204 of the 215
+pins elsewhere (``in_pair_parity`` at x = 179.9 um against release 1.2's
+531.26 um), which is why both levels now place release 1.2's pins from
+``flow/pins`` (``e08506b``).
+
 The outlines, the macro and tile places and orientations are those of the
 configuration files and equal release 1.2's (the top's component places of
 the 20 SRAMs and four tiles compared with release 1.3's final DEF).
