@@ -139,7 +139,7 @@ tile_run = env SIGNOFF_MODE=$(1) $(TILE_MAKE) run OPENROAD_EXE=$(or $(4),$(PNR_E
 
 .PHONY: tile-synth tile-floorplan tile-final-timing tile-global-place tile-place tile-timing tile-views \
 	tile-cts tile-global-route tile-route tile-final tile-views-final tile-picture \
-	tile-check-flow tile-check-floorplan tile-eqcheck tile-ci
+	tile-check-flow tile-check-floorplan tile-equivalence tile-ci
 
 tile-synth: $(TILE_NETLIST)
 
@@ -320,7 +320,7 @@ tile-check-floorplan: $(TILE_RESULTS)/3_place.def
 # runs in the real folder with its inputs in in/. The scan outputs leave both
 # designs and scan_en is held at 0. The placed netlist is checked, with the
 # chains stitched anew on the detailed placement.
-tile-eqcheck: $(TILE_RESULTS)/3_place.odb $(TILE_NETLIST)
+tile-equivalence: $(TILE_RESULTS)/3_place.odb $(TILE_NETLIST)
 	$(STEP_START); \
 	rm -rf $(TILE_EQCHECK) && mkdir -p $(TILE_EQCHECK)/in && \
 	EQCHECK_DESIGN=$(TILE_RESULTS)/3_place.odb EQCHECK_NETLIST=$(abspath $(TILE_EQCHECK))/in/net.v \
@@ -359,5 +359,5 @@ tile-ci:
 	mkdir -p $(TILE_WORK)
 	rm -f $(TILE_WORK)/steps.log
 	$(SELF_MAKE) tile-synth tile-global-place tile-place STEP_LOG=$(abspath $(TILE_WORK))/steps.log
-	$(SELF_MAKE) tile-check-flow tile-check-floorplan tile-eqcheck STEP_LOG=$(abspath $(TILE_WORK))/steps.log
+	$(SELF_MAKE) tile-check-flow tile-check-floorplan tile-equivalence STEP_LOG=$(abspath $(TILE_WORK))/steps.log
 	cat $(TILE_WORK)/steps.log

@@ -51,7 +51,7 @@ top_script = env SIGNOFF_MODE=$(1) $(TOP_MAKE) run \
 	|| { tail -40 $(TOP_WORK)/$(3).log; exit 1; }
 
 .PHONY: top-final-timing top-synth top-floorplan top-place top-groute top-cts top-route top-final top-timing top-views top-picture \
-	top-check-flow top-check-floorplan top-eqcheck top-ci
+	top-check-flow top-check-floorplan top-equivalence top-ci
 
 # SYNTHESIS
 top-synth: $(TOP_NETLIST)
@@ -300,7 +300,7 @@ top-check-floorplan: $(TOP_PLACED_DEF) $(TOP_TARGETS)
 	exit $$status
 
 # EQUIVALENCE
-# The placed netlist against the RTL, as in tile-eqcheck. The tiles are black
+# The placed netlist against the RTL, as in tile-equivalence. The tiles are black
 # boxes and the SRAMs cells of their Liberty files, both compared at their
 # pins. Both clocks are listed and control_rule is off, so glitches and the
 # crossings between the clocks go unchecked here. The synthesis stages name
@@ -309,7 +309,7 @@ top-check-floorplan: $(TOP_PLACED_DEF) $(TOP_TARGETS)
 TOP_EQCHECK := $(TOP_WORK)/eqcheck
 TOP_SRAM_LIBS := $(foreach sram,$(TOP_SRAMS),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 
-top-eqcheck: $(TOP_WORK)/place.odb $(TOP_NETLIST)
+top-equivalence: $(TOP_WORK)/place.odb $(TOP_NETLIST)
 	$(STEP_START); \
 	rm -rf $(TOP_EQCHECK) && mkdir -p $(TOP_EQCHECK)/in && \
 	EQCHECK_DESIGN=$(abspath $(TOP_WORK)/place.odb) EQCHECK_NETLIST=$(abspath $(TOP_EQCHECK))/in/net.v \
@@ -352,5 +352,5 @@ top-ci:
 	mkdir -p $(TOP_WORK)
 	rm -f $(TOP_WORK)/steps.log
 	$(SELF_MAKE) top-place STEP_LOG=$(abspath $(TOP_WORK))/steps.log
-	$(SELF_MAKE) top-check-flow top-check-floorplan top-eqcheck STEP_LOG=$(abspath $(TOP_WORK))/steps.log
+	$(SELF_MAKE) top-check-flow top-check-floorplan top-equivalence STEP_LOG=$(abspath $(TOP_WORK))/steps.log
 	cat $(TOP_WORK)/steps.log
