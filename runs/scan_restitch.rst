@@ -134,7 +134,7 @@ be counted on as margin.
 Checks
 ------
 
-- Equivalence on the placed netlists (``make tile-eqcheck top-eqcheck``):
+- Equivalence on the placed netlists (``make tile-equivalence top-equivalence``):
   EQUIVALENT at both levels. A first version moved the chain's end at the last
   flop's output pin, and so took a buffer that also fed functional logic away
   from its flop. The tile's check on the placed netlist failed on it, which the
