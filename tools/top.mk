@@ -2,21 +2,40 @@
 # Synthesis of nse_top with the tiles and SRAMs as black boxes, then the stock
 # flow with our hooks in flow/nse_top, on the router. The flow works in
 # TOP_FLOW_WORK; the results of each stage are copied to TOP_WORK.
-TOP_WORK := $(BUILD_DIR)/nse_top
-TOP_FLOW_WORK := $(BUILD_DIR)/top_flow
-TOP_CONFIG := $(abspath flow/nse_top/config.mk)
+#
+# TOP_LAYOUT picks the layout of the one netlist: nse_top, the main top, or
+# nse_top_wide, the compact derivative, whose settings in flow/nse_top_wide
+# take the main top's hooks where the same rule applies. Each layout has its
+# own work folders and stamps; synthesis and the tiles' views are shared.
+TOP_LAYOUT ?= nse_top
+TOP_LAYOUT_DIR := flow/$(TOP_LAYOUT)
+TOP_CONFIG := $(abspath $(TOP_LAYOUT_DIR)/config.mk)
 TOP_SDC := flow/constraints/nse_top.sdc
-TOP_FLOORPLAN_HOOKS := $(addprefix flow/nse_top/,floorplan.tcl macros.tcl tapcell.tcl pdn.tcl) \
+TOP_FLOORPLAN_HOOKS := $(addprefix flow/nse_top/,floorplan.tcl macros.tcl macro_keepouts.tcl tapcell.tcl pdn.tcl) \
 	flow/nse_tile/scan_replace.tcl flow/set_rc.tcl
 TOP_PLACE_HOOKS := $(addprefix flow/nse_top/,scan_stitch.tcl sram_registers.tcl place_repair.tcl \
 	report_placed.tcl picture.tcl global_place.tcl) flow/common/share_ties.tcl flow/common/spare_cells.tcl \
-	flow/common/reference_pins.tcl flow/pins/nse_top.lef flow/common/scan_chains.tcl
+	flow/common/scan_chains.tcl
 TOP_ROUTE_HOOKS := $(addprefix flow/nse_top/,route_layers.tcl layer_adjustments.tcl tile_antennas.tcl shift_repair.tcl \
 	global_route.tcl)
 TOP_CTS_HOOKS := flow/nse_top/cts.tcl flow/nse_top/sram_clock.tcl
+ifeq ($(TOP_LAYOUT),nse_top)
+TOP_WORK := $(BUILD_DIR)/nse_top
+TOP_FLOW_WORK := $(BUILD_DIR)/top_flow
+TOP_STAMP := top
+TOP_PLACE_HOOKS += flow/common/reference_pins.tcl flow/pins/nse_top.lef
+else ifeq ($(TOP_LAYOUT),nse_top_wide)
+TOP_WORK := $(BUILD_DIR)/nse_top_wide
+TOP_FLOW_WORK := $(BUILD_DIR)/top_wide_flow
+TOP_STAMP := top-wide
+TOP_FLOORPLAN_HOOKS += flow/nse_top/config.mk flow/nse_top_wide/config.mk flow/nse_top_wide/macros.tcl
+TOP_PLACE_HOOKS += flow/nse_top_wide/pins.tcl flow/nse_top_wide/global_place.tcl flow/nse_top_wide/port_registers.tcl
+else
+$(error TOP_LAYOUT is nse_top or nse_top_wide, not $(TOP_LAYOUT))
+endif
 TOP_DESIGN ?= designs/nse_top.json
 TOP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null)
-TOP_SYNTH := $(TOP_WORK)/synth
+TOP_SYNTH := $(BUILD_DIR)/nse_top/synth
 TOP_NETLIST := $(TOP_SYNTH)/nse_top.v
 TOP_RESULTS := $(abspath $(TOP_FLOW_WORK))/results/ihp-sg13g2/nse_top/base
 TOP_LOGS := $(abspath $(TOP_FLOW_WORK))/logs/ihp-sg13g2/nse_top/base
@@ -31,7 +50,7 @@ TOP_TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
 TOP_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
 TOP_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 TOP_TILE_NAMES := nse_tile.lef nse_tile_slow.lib nse_tile_fast.lib
-TOP_TILE_COPY := $(abspath $(TOP_WORK))/tile_views
+TOP_TILE_COPY := $(abspath $(BUILD_DIR))/nse_top/tile_views
 TOP_SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_MACRO_LIBS := $(foreach sram,$(TOP_SRAMS),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
 	$(TOP_TILE_COPY)/nse_tile_slow.lib
@@ -59,17 +78,17 @@ top-synth: $(TOP_NETLIST)
 # Each stage depends on the content stamp of its sources (tools/flow.mk),
 # and synthesis also on the tile's views, which it copies.
 STAMP_INPUTS_top-synth = $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(addprefix $(TOP_TILE_VIEWS)/,$(TOP_TILE_NAMES))
-STAMP_INPUTS_top-floorplan = $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS)
-STAMP_INPUTS_top-place = $(TOP_PLACE_HOOKS)
-STAMP_INPUTS_top-groute = $(TOP_ROUTE_HOOKS)
-STAMP_INPUTS_top-cts = $(TOP_CTS_HOOKS)
-STAMP_INPUTS_top-route = $(TOP_ROUTE_HOOKS)
-STAMP_INPUTS_top-final-timing = flow/final_timing.tcl scripts/handoff_extract.tcl
-STAMP_INPUTS_top-views = flow/nse_top/views.tcl scripts/handoff_extract.tcl
-STAMP_INPUTS_top-picture = flow/nse_top/picture.tcl
+STAMP_INPUTS_$(TOP_STAMP)-floorplan = $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS)
+STAMP_INPUTS_$(TOP_STAMP)-place = $(TOP_PLACE_HOOKS)
+STAMP_INPUTS_$(TOP_STAMP)-groute = $(TOP_ROUTE_HOOKS)
+STAMP_INPUTS_$(TOP_STAMP)-cts = $(TOP_CTS_HOOKS)
+STAMP_INPUTS_$(TOP_STAMP)-route = $(TOP_ROUTE_HOOKS)
+STAMP_INPUTS_$(TOP_STAMP)-final-timing = flow/final_timing.tcl scripts/handoff_extract.tcl
+STAMP_INPUTS_$(TOP_STAMP)-views = flow/nse_top/views.tcl scripts/handoff_extract.tcl
+STAMP_INPUTS_$(TOP_STAMP)-picture = flow/nse_top/picture.tcl
 
 $(TOP_NETLIST): $(STAMP_DIR)/top-synth.sha
-	mkdir -p $(TOP_TILE_COPY)
+	mkdir -p $(TOP_TILE_COPY) $(TOP_SYNTH)
 	@for name in $(TOP_TILE_NAMES); do \
 		test -f $(TOP_TILE_VIEWS)/$$name || { echo "top: $(TOP_TILE_VIEWS)/$$name is missing; run the tile's views or set TOP_TILE_VIEWS"; exit 1; }; \
 		cp $(TOP_TILE_VIEWS)/$$name $(TOP_TILE_COPY)/; \
@@ -83,7 +102,7 @@ $(TOP_NETLIST): $(STAMP_DIR)/top-synth.sha
 		TILE_SPEF=$(TOP_TILE_SPEF) TILE_SDC=$(abspath flow/constraints/nse_tile.sdc) SIGNOFF_MODE=func \
 		PLATFORM_DIR=$(KIT_DIR) TILE_TYPICAL_VIEW=$(TOP_TILE_COPY)/nse_tile_typ.lib \
 		$(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/nse_top/tile_typical.tcl \
-		> $(TOP_WORK)/tile_typical.log 2>&1 || { tail -20 $(TOP_WORK)/tile_typical.log; exit 1; }; \
+		> $(TOP_SYNTH)/tile_typical.log 2>&1 || { tail -20 $(TOP_SYNTH)/tile_typical.log; exit 1; }; \
 	fi
 	$(call synthesize,nse_top,$(TOP_RTL),$(TOP_SDC),nse_tile,$(TOP_MACRO_LIBS),core_rst_n apb_rst_n,$(TOP_SYNTH))
 	cat $(TOP_SYNTH)/synth_results.txt
@@ -98,7 +117,8 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 # grid. The pins are placed with the cells.
 top-floorplan: $(TOP_WORK)/floorplan.odb
 
-$(TOP_WORK)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(STAMP_DIR)/top-floorplan.sha | $(FLOW_PLATFORM)/setRC.tcl
+$(TOP_WORK)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(STAMP_DIR)/$(TOP_STAMP)-floorplan.sha | $(FLOW_PLATFORM)/setRC.tcl
+	mkdir -p $(TOP_WORK)
 	$(STEP_START); \
 	$(TOP_FLOW) do-1_synth do-floorplan > $(TOP_WORK)/floorplan.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/floorplan.log; exit 1; }; \
@@ -111,7 +131,7 @@ $(TOP_WORK)/floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(STAMP_DIR)/top-floorplan
 # the placed timing at the slow corner in func mode and a picture.
 top-place: $(TOP_WORK)/place.odb
 
-$(TOP_WORK)/place.odb: $(TOP_WORK)/floorplan.odb $(STAMP_DIR)/top-place.sha
+$(TOP_WORK)/place.odb: $(TOP_WORK)/floorplan.odb $(STAMP_DIR)/$(TOP_STAMP)-place.sha
 	$(STEP_START); \
 	$(TOP_FLOW) do-place > $(TOP_WORK)/place.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/place.log; exit 1; }; \
@@ -131,7 +151,7 @@ $(TOP_WORK)/place.odb: $(TOP_WORK)/floorplan.odb $(STAMP_DIR)/top-place.sha
 # One global route of the placed top, for the congestion of the SRAM channels.
 top-groute: $(TOP_WORK)/global_route.odb
 
-$(TOP_WORK)/global_route.odb: $(TOP_WORK)/place.odb $(STAMP_DIR)/top-groute.sha
+$(TOP_WORK)/global_route.odb: $(TOP_WORK)/place.odb $(STAMP_DIR)/$(TOP_STAMP)-groute.sha
 	$(STEP_START); \
 	$(call top_script,func,flow/nse_top/global_route.tcl,global_route); \
 	$(STEP_END)
@@ -144,7 +164,7 @@ $(TOP_WORK)/global_route.odb: $(TOP_WORK)/place.odb $(STAMP_DIR)/top-groute.sha
 # The tree, then timing repair on it in POST_CTS_TCL (flow/nse_top/cts.tcl).
 top-cts: $(TOP_WORK)/cts.odb
 
-$(TOP_WORK)/cts.odb: $(TOP_WORK)/place.odb $(STAMP_DIR)/top-cts.sha
+$(TOP_WORK)/cts.odb: $(TOP_WORK)/place.odb $(STAMP_DIR)/$(TOP_STAMP)-cts.sha
 	$(STEP_START); \
 	$(TOP_FLOW) do-cts > $(TOP_WORK)/cts.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/cts.log; exit 1; }; \
@@ -157,7 +177,7 @@ $(TOP_WORK)/cts.odb: $(TOP_WORK)/place.odb $(STAMP_DIR)/top-cts.sha
 # antenna repair, fill cells.
 top-route: $(TOP_WORK)/route.odb
 
-$(TOP_WORK)/route.odb: $(TOP_WORK)/cts.odb $(STAMP_DIR)/top-route.sha
+$(TOP_WORK)/route.odb: $(TOP_WORK)/cts.odb $(STAMP_DIR)/$(TOP_STAMP)-route.sha
 	$(STEP_START); \
 	$(TOP_FLOW) do-route > $(TOP_WORK)/route.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/route.log; exit 1; }; \
@@ -174,13 +194,13 @@ $(TOP_WORK)/route.odb: $(TOP_WORK)/cts.odb $(STAMP_DIR)/top-route.sha
 TOP_ECO := $(TOP_WORK)/eco
 TOP_ECO_SETUP_MARGIN ?= 0.2
 TOP_ECO_HOLD_MARGIN ?= 0.05
-STAMP_INPUTS_top-eco = flow/nse_top/eco_repair.tcl flow/nse_top/layer_adjustments.tcl scripts/handoff_extract.tcl
+STAMP_INPUTS_$(TOP_STAMP)-eco = flow/nse_top/eco_repair.tcl flow/nse_top/layer_adjustments.tcl scripts/handoff_extract.tcl
 
 .PHONY: top-eco
 
 top-eco: $(TOP_WORK)/route_eco.odb
 
-$(TOP_WORK)/route_eco.odb: $(TOP_WORK)/route.odb $(STAMP_DIR)/top-eco.sha
+$(TOP_WORK)/route_eco.odb: $(TOP_WORK)/route.odb $(STAMP_DIR)/$(TOP_STAMP)-eco.sha
 	$(STEP_START); \
 	mkdir -p $(TOP_ECO); \
 	ODB_FILE=$(abspath $(TOP_WORK)/route.odb) DEF_FILE=$(abspath $(TOP_ECO))/route.def \
@@ -229,7 +249,7 @@ TOP_FINAL_TIMING := $(TOP_WORK)/final_timing
 
 top-final-timing: $(TOP_FINAL_TIMING)/summary.txt
 
-$(TOP_FINAL_TIMING)/summary.txt: $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/top-final-timing.sha
+$(TOP_FINAL_TIMING)/summary.txt: $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/$(TOP_STAMP)-final-timing.sha
 	$(call extract_corners,$(TOP_FINAL)/nse_top.def,$(TOP_LEFS),nse_top,$(TOP_FINAL_TIMING)/parasitics)
 	$(call final_timing,nse_top,$(TOP_FINAL)/nse_top.def,$(TOP_LEFS),\
 		$(call top_view_libs,slow_1p08V_125C,slow_1p08V_125C,slow),\
@@ -244,7 +264,7 @@ top_view_libs = $(KIT_DIR)/lib/sg13g2_stdcell_$(1).lib \
 
 top-views: $(TOP_VIEWS)/nse_top.lef
 
-$(TOP_VIEWS)/nse_top.lef: $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/top-views.sha
+$(TOP_VIEWS)/nse_top.lef: $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/$(TOP_STAMP)-views.sha
 	$(STEP_START); \
 	$(call extract_corners,$(TOP_FINAL)/nse_top.def,$(TOP_LEFS),nse_top,$(TOP_VIEWS)/parasitics); \
 	env VIEW_CORNER=slow VIEWS_DIR=$(abspath $(TOP_VIEWS)) VIEW_LIB_FILES="$(call top_view_libs,slow_1p08V_125C,slow_1p08V_125C,slow)" \
@@ -265,7 +285,7 @@ TOP_PICTURE := $(TOP_WORK)/nse_top.png
 
 top-picture: $(TOP_PICTURE)
 
-$(TOP_PICTURE): $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/top-picture.sha
+$(TOP_PICTURE): $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/$(TOP_STAMP)-picture.sha
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL)/nse_top.def PICTURE_PNG=$(TOP_WORK)/nse_top_full.png \
 	PICTURE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen $(OPENROAD_OPEN) -exit -no_splash -threads 1 \
 	flow/nse_top/picture.tcl > $(TOP_WORK)/picture_final.log 2>&1 || { tail -20 $(TOP_WORK)/picture_final.log; exit 1; }
@@ -275,7 +295,7 @@ $(TOP_PICTURE): $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/top-picture.sha
 # CHECKS
 # The placed top in both modes, and against flow/nse_top/targets.tcl in
 # OpenROAD from the DEF that report_placed.tcl writes from the placed database.
-TOP_TARGETS := flow/nse_top/targets.tcl
+TOP_TARGETS := $(TOP_LAYOUT_DIR)/targets.tcl
 TOP_PLACED_DEF := $(TOP_WORK)/place.def
 
 $(TOP_PLACED_DEF): $(TOP_WORK)/place.odb
