@@ -38,6 +38,12 @@ include tools/top.mk
 include tools/checks.mk
 include tools/views.mk
 
+# COMPACT DERIVATIVE
+# make top-wide-STAGE runs the top's STAGE on the compact derivative's layout
+# (flow/nse_top_wide), in its own work folders.
+top-wide-%:
+	$(SELF_MAKE) TOP_LAYOUT=nse_top_wide top-$*
+
 # MODEL
 model:
 	$(PYTHON) model/check_float.py

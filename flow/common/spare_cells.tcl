@@ -200,8 +200,40 @@ foreach key [lsort -dictionary [dict keys $bins]] {
 # row area. Means, as in k-means, follow the density and left the sparse
 # corners of the top uncovered. While a point lies beyond the target, a
 # centre is added at the farthest one and the rounds run again.
-set centres [list [lrange [lindex [lsort -integer -decreasing -index 2 $sites] 0] 0 1]]
-set nearest [lmap site $sites { expr {abs([lindex $site 0] - [lindex $centres 0 0]) + abs([lindex $site 1] - [lindex $centres 0 1])} }]
+#
+# With SPARE_CHANNEL_CENTRES set to 1, every channel between a facing pair
+# of SRAMs holds two clusters that stay put, at a quarter and three quarters
+# of its length. The far end of a channel of 784 um macros is reached from
+# neither its mouth nor its middle within 400 um, and the rounds rarely
+# settle a centre inside a channel. The halos of a 130 um channel meet in
+# its middle, so these centres keep clear of the macros and hard keep-outs
+# only.
+set fixed_centres {}
+if {[info exists ::env(SPARE_CHANNEL_CENTRES)] && $::env(SPARE_CHANNEL_CENTRES)} {
+    set srams [lmap inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        set inst
+    }]
+    foreach low $srams {
+        if {[$low getOrient] ne "MX"} continue
+        set low_box [$low getBBox]
+        foreach high $srams {
+            set high_box [$high getBBox]
+            if {[$high getOrient] eq "R0" && [$high_box xMin] == [$low_box xMin] && [$high_box yMin] > [$low_box yMax]
+                && [$high_box yMin] - [$low_box yMax] < 300 * $dbu} {
+                foreach quarter {1 3} {
+                    lappend fixed_centres [spare_free_spot [expr {[$low_box xMin] + $quarter * [$low_box getDX] / 4}] \
+                        [expr {([$low_box yMax] + [$high_box yMin]) / 2}] $step $blocked $core_box]
+                }
+            }
+        }
+    }
+}
+set fixed_count [llength $fixed_centres]
+set centres [concat $fixed_centres [list [lrange [lindex [lsort -integer -decreasing -index 2 $sites] 0] 0 1]]]
+set nearest [lmap site $sites {
+    tcl::mathfunc::min {*}[lmap centre $centres { expr {abs([lindex $site 0] - [lindex $centre 0]) + abs([lindex $site 1] - [lindex $centre 1])} }]
+}]
 while {[llength $centres] < min($spare_clusters, [llength $sites])} {
     set best 0
     set index 0
@@ -244,14 +276,19 @@ for {set added 0} {$added <= 50} {incr added} {
                 lset bounds $best [list [expr {min($u0, $u)}] [expr {min($v0, $v)}] [expr {max($u1, $u)}] [expr {max($v1, $v)}]]
             }
         }
+        set index -1
         set moved [lmap centre $centres bound $bounds {
-            if {[llength $bound]} {
-                lassign $bound u0 v0 u1 v1
-                set u [expr {($u0 + $u1) / 2}]
-                set v [expr {($v0 + $v1) / 2}]
-                set centre [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
+            if {[incr index] < $fixed_count} {
+                set centre
+            } else {
+                if {[llength $bound]} {
+                    lassign $bound u0 v0 u1 v1
+                    set u [expr {($u0 + $u1) / 2}]
+                    set v [expr {($v0 + $v1) / 2}]
+                    set centre [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
+                }
+                spare_free_spot {*}$centre $step $keepouts $core_box
             }
-            spare_free_spot {*}$centre $step $keepouts $core_box
         }]
         if {$moved eq $centres} break
         set centres $moved
@@ -279,8 +316,9 @@ for {set added 0} {$added <= 50} {incr added} {
     lappend centres [spare_free_spot {*}$farthest_point $step $keepouts $core_box]
 }
 if {$farthest > $spare_target} {
-    utl::warn FLW 41 [format "Spare cells: free row area lies %.0f um from the nearest cluster, beyond %s um." \
-        [expr {($farthest + $pitch) / double($dbu)}] $spare_reach_um]
+    utl::warn FLW 41 [format "Spare cells: free row area at (%.0f, %.0f) lies %.0f um from the nearest cluster, beyond %s um." \
+        {*}[lmap value $farthest_point { expr {$value / double($dbu)} }] [expr {($farthest + $pitch) / double($dbu)}] \
+        $spare_reach_um]
 }
 
 # INSTANCES

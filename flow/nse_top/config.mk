@@ -2,6 +2,7 @@ export DESIGN_NAME = nse_top
 export PLATFORM = ihp-sg13g2
 
 export PROJECT_DIR = $(abspath $(DESIGN_DIR)/../..)
+TOP_HOOKS = $(PROJECT_DIR)/flow/nse_top
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/nse_top.sdc
 export TOP_SDC = $(SDC_FILE)
 
@@ -35,16 +36,16 @@ export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfr
 # rows and 42 sites. The hook only reports the utilization inside it.
 export DIE_AREA = 0 0 3458.880 2305.800
 export CORE_AREA = 20.160 22.680 3438.720 2283.120
-export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_HOOKS)/floorplan.tcl
 export SCAN_REPLACE_TCL ?= $(PROJECT_DIR)/flow/nse_tile/scan_replace.tcl
 export POST_FLOORPLAN_TCL = $(SCAN_REPLACE_TCL)
-export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/macros.tcl
 # Besides the hard keep-outs of the macro script, the macro placer puts a
 # soft halo of 40 um round every macro. Repair keeps its buffers out of the
 # SRAM channels then, which cut the channels' global-route overflow.
 export MACRO_PLACE_HALO = 40 40
-export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
-export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export TAPCELL_TCL = $(TOP_HOOKS)/tapcell.tcl
+export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 
 # PINS
 # Release 1.2's pins, so that the top drops into its place on the die.
@@ -62,8 +63,8 @@ export PLACE_DENSITY = 0.30
 export GPL_TIMING_DRIVEN = 0
 # The scan chains are stitched after the first global placement, for the
 # repair, and again on the detailed placement (place_repair.tcl).
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_HOOKS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place.tcl
 # Tie cells are shared up to the kit's fanout of eight within 60 um. Spare
 # clusters for metal-only changes: at least 28, and more until every logic
 # cell and every free row has one within 400 um (Manhattan).
@@ -74,7 +75,7 @@ export SPARE_DISTANCE_UM = 400
 # 10 um from their pins: the scan_in[3] buffer of release 1.2 came to lie
 # 400.4 um from its cluster, whose pin the clusters had covered at 389 um.
 export SPARE_PORT_ALLOWANCE_UM = 10
-export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_HOOKS)/place_repair.tcl
 
 # CLOCK TREE
 # Leaves of eight, the kit's fanout limit. The tiles' timing models carry
@@ -91,7 +92,7 @@ export CTS_CLUSTER_SIZE = 8
 # the flags that the variables above give, so they are repeated.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -apply_ndr root_only -no_inverters
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+export POST_CTS_TCL = $(TOP_HOOKS)/cts.tcl
 # Hold into the SRAMs needs 0.1 ns in hand after the tree. With the request
 # registers beside the macro pins the routed top kept none of it at a margin
 # of 0.1, so the repair aims at 0.15 until a routed run shows every SRAM
@@ -106,8 +107,8 @@ export CTS_SETUP_SLACK_MARGIN = -0.3
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/shift_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/shift_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
