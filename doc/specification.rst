@@ -782,3 +782,24 @@ It starts on a rising edge of ``bist_start`` or on the BIST command, only
 while the engine is idle and no window access is pending, keeps one idle cycle on each side of
 every change of A_BIST_EN, clears both weight-set valid bits and the
 upload-complete flag, and leaves every bank's contents undefined.
+
+BIST's length is fixed. A bank of N words takes 10N + 6 cycles. Its
+A_BIST_EN is high for one cycle before the first operation, the elements
+take one cycle an operation (N cycles for each of the two single-operation
+elements and 2N for each of the four others), the last read reaches its
+check four cycles after it is issued, and one cycle with A_BIST_EN low
+follows. One more idle cycle comes before MB0. Over the twelve 64-word banks
+and the eight 256-word banks, BIST takes
+1 + 12 x (10 x 64 + 6) + 8 x (10 x 256 + 6) = 28,281 ``core_clk`` cycles,
+from the edge at which it leaves idle (STATUS.BIST_BUSY sets) to the edge at
+which ``bist_done`` rises. The pin's edge is registered once before it is
+detected, so a start on the pin counts one cycle more:
+
+=================== ============================================== ===========
+Start               Counted from                                   Cycles to
+                                                                   bist_done
+=================== ============================================== ===========
+BIST command        the edge that ends the cycle in which the core 28,281
+                    decodes the command
+``bist_start``      the first edge that samples the pin high       28,282
+=================== ============================================== ===========
