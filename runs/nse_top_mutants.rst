@@ -44,7 +44,8 @@ In release 1.2's whole run of the top (``release_1.2.rst``) 27 of 30 and 17
 of 20 control mutants were caught. The survivors are those below with the
 draw's new numbers: 0, 10 (12 below), 23 (24 below), and 95, 101 and 104 in
 the control set. Mutant 1 no longer survives: its select is now a kept
-cell, and the draw took another mutant in its place.
+cell, and the draw took another mutant in its place. Mutant 104 has been
+caught since the bench checks BIST's length (see Mutant 104).
 
 =========== ================================= =============================================
 Mutant      Change                            Why no bench run sees it
@@ -64,14 +65,12 @@ Mutant      Change                            Why no bench run sees it
                                               core cycle between enters DECODE at the edge
                                               that resets the state machine. It could show
                                               only with ``core_clk`` slower than ``apb_clk``.
-12; 101,    BIST's fail flag, its first-      No bank can be made to fail from the ports.
-104 in the  failure capture, and the length   While A_BIST_EN is high the macro serves only
-control     of the single-operation elements  its BIST port, and window, beam and upload
+12; 101 in  BIST's fail flag and its first-   No bank can be made to fail from the ports.
+the control failure capture                   While A_BIST_EN is high the macro serves only
+                                              its BIST port, and window, beam and upload
                                               accesses stop within about 8 cycles of BIST
                                               starting. The bench may not reach inside the
-                                              design to force a fault. Mutant 104 only makes
-                                              BIST longer (about 28,540 to 34,170 cycles),
-                                              and the specification gives no BIST duration.
+                                              design to force a fault.
 24          MB4's request stuck high          It adds reads of MB4 in idle cycles. Reads do
                                               not change the bank, MB4 is never a window
                                               bank, BIST checks it only while its functional
@@ -159,6 +158,50 @@ low``); on the RTL all pass. At the top, mutant 95 stays a survivor of
 release 1.3's mutant run, since that run uses the top's benches only; the
 sticky flag above would be an RTL change for the next all-layer release.
 
-Not done: a BIST duration in the specification, which would let the bench
-catch mutant 104, and a fault hook in the bank wrapper for the fail path,
-which would change the design.
+Mutant 104
+----------
+
+Mutant 104 holds ``!single`` at 1 in ``nse_bist`` (``rtl/nse_bist.sv``, line
+146). The two single-operation elements of March C- then take two cycles a
+word, and BIST runs 5,632 cycles longer with the same verdict. It survived
+while the specification gave no BIST duration.
+
+The specification (Scan and BIST) now gives BIST's length, 28,281
+``core_clk`` cycles from the edge at which BIST leaves idle to the edge at
+which ``bist_done`` rises. The top bench checks it on each of the six BISTs
+that its bist, upload and windows runs wait for:
+
+- A start on ``bist_start`` is counted from the edge that took the pin.
+- A command is counted from the fall of ``bist_done`` when an earlier BIST
+  left it high. The first BIST of a run has no such fall, and the bench only
+  knows that the command was decoded during its APB transfer. It then checks
+  that the specified length ends within that span, 17 edges at 7.5 ns and 20
+  at 6.667 ns.
+
+We ran the two bench grades on the RTL, the bench on a copy of the RTL whose
+BIST is one cycle longer, and the mutants check of the top::
+
+    signoff run signoff/nse_top.toml --only design,bench --out build/signoff/bench-top
+    signoff run signoff/nse_top_150.toml --only design,bench --out build/signoff/bench-top-150
+    signoff run signoff/nse_top.toml --only coverage,mutants --out build/signoff/mutants-top -j 4
+
+===================================== ==============================================
+Run                                   Result
+===================================== ==============================================
+bench at 7.5 ns and 6.667 ns          pass, every exact count 28,281
+bench at 7.5 ns, BIST a cycle longer  the bist, upload and windows runs fail, each
+                                      exact count 28,282
+mutant 104                            caught by the upload run, 33,913 cycles after
+                                      leaving idle
+mutants over all modules              27 of 30 caught, survivors 0, 10 and 23
+control mutants                       18 of 20 caught, survivors 95 and 101, 102 set
+                                      aside by the command's rule
+line and branch coverage              99.3% and 98.5%
+===================================== ==============================================
+
+The one-cycle change kept BIST in its setup state for two cycles. The
+commands whose start only the transfer bounds passed with it, so a change of
+a few cycles is caught by the pin starts and the later commands.
+
+Not done: a fault hook in the bank wrapper for the fail path, which would
+change the design.
