@@ -32,6 +32,7 @@ help:
 	@echo "make release-1.1  release 1.1's own make signoff, in a work tree of e331c40 under build/releases"
 	@echo "make release-1.2  release 1.2's own make signoff, in a work tree of eebd9f0 under build/releases"
 	@echo "make release-1.3  release 1.3's own make signoff, in a work tree of d205ee6 under build/releases"
+	@echo "make release-1.4  release 1.4's own make signoff, in a work tree of edab3a4 under build/releases"
 
 include tools/flow.mk
 include tools/top.mk
@@ -186,16 +187,20 @@ views-check-release-1.4:
 # of its commit. A work tree that is already there is reused only if it is
 # checked out at that commit, and it is not cleaned, so make redoes there only
 # what is out of date. RELEASE_TARGET names another target of that Makefile.
+# The sign-off finds no lock beside a work tree under build/releases, so its
+# lock check is N/A there. We leave it so on purpose, because today's lock
+# holds limits files that releases 1.0 to 1.4 never had.
 RELEASES_DIR := $(BUILD_DIR)/releases
 RELEASE_COMMIT_1.0 := 8f88d0a
 RELEASE_COMMIT_1.1 := e331c40
 RELEASE_COMMIT_1.2 := eebd9f0
 RELEASE_COMMIT_1.3 := d205ee6
+RELEASE_COMMIT_1.4 := edab3a4
 RELEASE_TARGET ?= signoff
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
 
-release-1.0 release-1.1 release-1.2 release-1.3: release-%:
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.4: release-%:
 	@commit=$$(git rev-parse --verify --quiet $(RELEASE_COMMIT_$*)^{commit}) \
 		|| { echo "release-$*: commit $(RELEASE_COMMIT_$*) is not in this repository"; exit 1; }; \
 	tree=$(RELEASES_DIR)/$*; \
