@@ -31,7 +31,10 @@ layouts; the own checks at both periods, the release checks, the abstract
 check and the views' checks passed, and `signoff run --release` passed on
 all four configurations (`runs/release_1.4.rst`). One respin target is not
 met: the top keeps one track of global-route overflow after the tree,
-listed in `signoff/pending`.
+listed in `signoff/pending`. `make release-1.4` rebuilds and signs it off in
+a work tree of its commit; tried through its tile's sign-off at the 150 MHz
+grade (`make release-1.4 RELEASE_TARGET=signoff-tile-150 THREADS=4`), it
+gave SIGNOFF PASS (27 checks) in 4 min 49 s (`runs/release_rebuilds.rst`).
 
 Release 1.3 is commit `d205ee6`, the SWEEP_LIMIT interrupt (IRQ_STATUS and
 IRQ_ENABLE bit 3) made on release 1.2's routed top with 18 of its spare
@@ -45,7 +48,11 @@ Release 1.2 is commit `eebd9f0` (`runs/release_1.2.rst`), release 1.1
 commit `e331c40` (`runs/release_1.1.rst`) and release 1.0 commit `8f88d0a`
 (`runs/release_1.0.rst`). `make release-1.2`, `make release-1.1` and
 `make release-1.0` check each out in a work tree under `build/releases` and
-run its own `make signoff` there.
+run its own `make signoff` there. Tried through its tile's sign-off
+(`make release-1.0 RELEASE_TARGET=signoff-tile THREADS=4`), `make
+release-1.0` gave SIGNOFF PASS (27 checks) in 4 min 10 s. In these work
+trees the lock check is N/A, which is why they count 27 checks where the
+clean clones counted 28.
 
 ## Targets and results
 
@@ -146,8 +153,8 @@ Also open or thin:
   (`runs/nse_top_mutants.rst`); the tile's control survivors 97, 102 and 110
   (registers that are never reset) are listed in its mutant notes.
 - Tie count, clock-tree power and hold-buffer spread as in release 1.2;
-  `make release-1.0` was not tried, and `make release-1.3` was tried through
-  its tile's sign-off only.
+  `make release-1.0`, `make release-1.3` and `make release-1.4` were tried
+  through their tiles' sign-off only.
 
 ## Building and testing
 
@@ -171,8 +178,8 @@ periods, the release checks (flow-to-sign-off correlation, spare report,
 area and power by class), the abstract check against release 1.2's pins,
 the hand-off views of release 1.4 with their checks, and last
 `signoff run --release` on all four configurations. `make release-1.3`
-rebuilds release 1.3 in a work tree of its commit. `make help` lists the
-other targets.
+and `make release-1.4` rebuild those releases in work trees of their
+commits. `make help` lists the other targets.
 
 The project needs:
 
