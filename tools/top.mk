@@ -29,7 +29,9 @@ TOP_WORK := $(BUILD_DIR)/nse_top_wide
 TOP_FLOW_WORK := $(BUILD_DIR)/top_wide_flow
 TOP_STAMP := top-wide
 TOP_FLOORPLAN_HOOKS += flow/nse_top/config.mk flow/nse_top_wide/config.mk flow/nse_top_wide/macros.tcl
-TOP_PLACE_HOOKS += flow/nse_top_wide/pins.tcl flow/nse_top_wide/global_place.tcl flow/nse_top_wide/port_registers.tcl
+TOP_PLACE_HOOKS += flow/nse_top_wide/pins.tcl flow/nse_top_wide/global_place.tcl flow/nse_top_wide/port_registers.tcl \
+	flow/nse_top_wide/channel_middles.tcl
+TOP_ROUTE_HOOKS += flow/nse_top_wide/layer_adjustments.tcl
 else
 $(error TOP_LAYOUT is nse_top or nse_top_wide, not $(TOP_LAYOUT))
 endif
@@ -194,7 +196,8 @@ $(TOP_WORK)/route.odb: $(TOP_WORK)/cts.odb $(STAMP_DIR)/$(TOP_STAMP)-route.sha
 TOP_ECO := $(TOP_WORK)/eco
 TOP_ECO_SETUP_MARGIN ?= 0.2
 TOP_ECO_HOLD_MARGIN ?= 0.05
-STAMP_INPUTS_$(TOP_STAMP)-eco = flow/nse_top/eco_repair.tcl flow/nse_top/layer_adjustments.tcl scripts/handoff_extract.tcl
+STAMP_INPUTS_$(TOP_STAMP)-eco = flow/nse_top/eco_repair.tcl $(filter %layer_adjustments.tcl,$(TOP_ROUTE_HOOKS)) \
+	scripts/handoff_extract.tcl
 
 .PHONY: top-eco
 
