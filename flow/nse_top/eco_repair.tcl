@@ -12,7 +12,11 @@ read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] layer_adjustments.tcl]
+if {[info exists ::env(LAYER_ADJUSTMENTS_TCL)]} {
+    source $::env(LAYER_ADJUSTMENTS_TCL)
+} else {
+    source [file join [file dirname [info script]] layer_adjustments.tcl]
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF_$corner)
 }

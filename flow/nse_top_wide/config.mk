@@ -26,3 +26,6 @@ export SPARE_CHANNEL_CENTRES = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 export PORT_REGISTER_PORTS = bf_*
 
+
+# ROUTING
+export LAYER_ADJUSTMENTS_TCL = $(DESIGN_DIR)/layer_adjustments.tcl

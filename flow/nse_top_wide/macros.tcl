@@ -6,8 +6,8 @@
 # weight stacks with one bank of each set in every pair. The projection
 # lies between the eigenvector banks and the weight stacks.
 set tile_gap 20.0            ;# between tiles
-set channel 130.0            ;# least width between the pin edges of a facing pair
-set west_channel 130.0       ;# the same in the west stack
+set channel 140.0            ;# least width between the pin edges of a facing pair
+set west_channel 140.0       ;# the same in the west stack
 # The MB6-MB7 channel takes its nets east and down to the strip, and its
 # mouth was the first place to overflow; the eigenvector channels give it
 # height.
