@@ -12,8 +12,9 @@ export TMPDIR ?= /tmp
 export CORE_PERIOD_NS ?= 6.667
 
 .PHONY: all model cases cases-check bench bench-tile bench-top bench-tile-150 bench-top-150 mutants early early-tile \
-        early-top ci signoff signoff-tile signoff-top signoff-tile-150 signoff-top-150 signoff-release own-checks \
-        release-checks abstract-check views-release-1.4 views-check-release-1.4 help
+        early-top early-top-wide ci signoff signoff-tile signoff-top signoff-tile-150 signoff-top-150 signoff-top-wide-150 \
+        signoff-top-wide signoff-release own-checks own-checks-wide release-checks release-checks-wide abstract-check \
+        abstract-check-wide views-release-1.5 views-check-release-1.5 help
 
 all: help
 
@@ -44,6 +45,47 @@ include tools/views.mk
 # (flow/nse_top_wide), in its own work folders.
 top-wide-%:
 	$(SELF_MAKE) TOP_LAYOUT=nse_top_wide top-$*
+
+# PATH GROUPS
+# The worst setup path of each group that bounds the top, at the slow corner
+# in func mode at CORE_PERIOD_NS: on the placement with estimated
+# parasitics and ideal clocks, on the routed layout before the post-route
+# repair and after it with the parasitics extracted at sign-off's slow corner. GROUPS_LAYOUT
+# names the layout's work folder (nse_top or nse_top_wide).
+GROUPS_LAYOUT ?= nse_top
+GROUPS_WORK := $(BUILD_DIR)/$(GROUPS_LAYOUT)
+GROUPS_DIR := $(GROUPS_WORK)/path_groups
+TOP_PATH_GROUPS := \
+	{tiles to feeder} pin:u_tile*/out_* any \
+	{feeder to tiles} any pin:u_tile*/in_* \
+	{read slots to tile registers} reg:u_engine.u_matrix_feeder.stage* reg:u_engine.u_matrix_feeder.g_tile* \
+	{eigenvectors to projection} reg:u_eb*.rdata* reg:u_engine.u_projection.op* \
+	{projection, own} reg:u_engine.u_projection.* reg:u_engine.u_projection.* \
+	{SRAM read data} pin:u_*.u_macro/A_DOUT* any \
+	{window reads} reg:u_*b*.rdata* reg:u_core_regs.resp_rdata* \
+	{east inputs} port:bf_* any \
+	{east outputs} any port:bf_* \
+	{west inputs} port:up_* any \
+	{top, any} any any
+GROUPS_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,$(TOP_SRAMS),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(TOP_TILE_COPY)/nse_tile_slow.lib
+path_groups = GROUP_IDEAL_CLOCKS=$(4) GROUP_LIBS="$(GROUPS_LIBS)" GROUP_NETLISTS=$(1) GROUP_TOP=nse_top GROUP_SDC=$(TOP_SDC) \
+	GROUP_SPEF=$(2) PATH_GROUPS="$(TOP_PATH_GROUPS)" SIGNOFF_MODE=func \
+	$(STA_EXE) -no_splash -exit scripts/path_groups.tcl > $(GROUPS_DIR)/$(3).log 2>&1 \
+	|| { tail -20 $(GROUPS_DIR)/$(3).log; exit 1; }; \
+	echo "$(3) at $$CORE_PERIOD_NS ns:"; grep '^GROUP' $(GROUPS_DIR)/$(3).log
+
+.PHONY: path-groups
+
+path-groups:
+	mkdir -p $(GROUPS_DIR)
+	VIEW_DEF=$(GROUPS_WORK)/place.def VIEW_LEFS="$(TOP_LEFS)" VIEW_LIBS="$(GROUPS_LIBS)" \
+	VIEW_NETLIST=$(GROUPS_DIR)/placed.v VIEW_SPEF=$(GROUPS_DIR)/placed.spef VIEW_RC=$(KIT_DIR)/setRC.tcl \
+	$(OPENROAD_OPEN) -no_splash -exit -threads $(THREADS) scripts/placed_views.tcl > $(GROUPS_DIR)/placed_views.log 2>&1 \
+	|| { tail -20 $(GROUPS_DIR)/placed_views.log; exit 1; }
+	$(call path_groups,$(GROUPS_DIR)/placed.v,$(GROUPS_DIR)/placed.spef,placed,1)
+	$(call path_groups,$(GROUPS_WORK)/eco/parasitics/nse_top.v,$(GROUPS_WORK)/eco/parasitics/nse_top_slow.spef,routed,0)
+	$(call path_groups,$(GROUPS_WORK)/final_timing/parasitics/nse_top.v,$(GROUPS_WORK)/final_timing/parasitics/nse_top_slow.spef,repaired,0)
 
 # MODEL
 model:
@@ -85,7 +127,7 @@ mutants:
 	signoff run signoff/nse_top.toml --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants-top
 
 # EARLY SIGN-OFF
-early: early-tile early-top
+early: early-tile early-top early-top-wide
 
 early-tile: $(TILE_RESULTS)/3_3_place_gp.def
 	signoff run signoff/nse_tile_150.toml --early $(TILE_RESULTS)/3_3_place_gp.def --out $(BUILD_DIR)/signoff/early-tile
@@ -93,18 +135,27 @@ early-tile: $(TILE_RESULTS)/3_3_place_gp.def
 early-top: $(TOP_PLACED_DEF)
 	signoff run signoff/nse_top_150.toml --early $(TOP_PLACED_DEF) --out $(BUILD_DIR)/signoff/early-top
 
+early-top-wide:
+	test -f $(BUILD_DIR)/nse_top_wide/place.def || { echo "early-top-wide: place the derivative first (make top-wide-place)"; exit 1; }
+	signoff run signoff/nse_top_wide_150.toml --early $(BUILD_DIR)/nse_top_wide/place.def \
+		--out $(BUILD_DIR)/signoff/early-top-wide
+
 # CI
 # The top's synthesis reads the tile's routed views and GDS, so CI takes the
-# tile to GDS (about two minutes) before it places the top.
-ci: cases-check model bench mutants tile-ci tile-final tile-views-final top-ci early
+# tile to GDS (about two minutes) before it places the top. The derivative
+# is placed on the same netlist, with its floorplan check.
+ci: cases-check model bench mutants tile-ci tile-final tile-views-final top-ci top-wide-ci early
 
 # SIGN-OFF
-# Both levels from their sources to GDS, then one whole run at a time: the
-# 150 MHz grade's configurations, the specification's on the same layouts,
-# our own checks, the release checks and the views of release 1.4, and
-# last the release runs of all four configurations.
-signoff: signoff-tile-150 signoff-top-150 signoff-tile signoff-top own-checks release-checks abstract-check \
-	views-release-1.4 views-check-release-1.4 signoff-release
+# Both levels and the derivative from their sources to GDS, then one whole
+# run at a time: the 150 MHz grade's configurations, the specification's on
+# the same layouts, our own checks, the release checks, the abstract checks
+# and the views of release 1.5, and last the release runs of all six
+# configurations. With -j2 the derivative's runs go beside the main top's;
+# every target names what it reads, so the order holds.
+signoff: signoff-tile-150 signoff-top-150 signoff-tile signoff-top signoff-top-wide-150 signoff-top-wide \
+	own-checks own-checks-wide release-checks release-checks-wide abstract-check abstract-check-wide \
+	views-release-1.5 views-check-release-1.5 signoff-release
 
 signoff-tile-150: tile-final tile-views-final tile-final-timing
 	signoff run signoff/nse_tile_150.toml --record
@@ -118,9 +169,18 @@ signoff-tile: signoff-tile-150
 signoff-top: signoff-tile signoff-top-150
 	signoff run signoff/nse_top.toml --record
 
-signoff-release: signoff-tile-150 signoff-top-150 signoff-tile signoff-top
+# The derivative's flow runs in a make of its own, after this one has
+# synthesized the top and set up the platform, which both layouts share.
+signoff-top-wide-150: signoff-tile-150 top-synth $(FLOW_PLATFORM)/setRC.tcl
+	$(SELF_MAKE) TOP_LAYOUT=nse_top_wide top-final top-views top-final-timing
+	signoff run signoff/nse_top_wide_150.toml --record
+
+signoff-top-wide: signoff-tile signoff-top-wide-150
+	signoff run signoff/nse_top_wide.toml --record
+
+signoff-release: signoff-tile-150 signoff-top-150 signoff-tile signoff-top signoff-top-wide-150 signoff-top-wide
 	status=0; \
-	for config in nse_tile_150 nse_top_150 nse_tile nse_top; do \
+	for config in nse_tile_150 nse_top_150 nse_tile nse_top nse_top_wide_150 nse_top_wide; do \
 		signoff run signoff/$$config.toml --release --out $(BUILD_DIR)/signoff/release-$$config || status=1; \
 	done; \
 	exit $$status
@@ -132,7 +192,7 @@ signoff-release: signoff-tile-150 signoff-top-150 signoff-tile signoff-top
 LEFS_KIT := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 
-release-checks:
+release-checks: signoff-tile-150 signoff-top-150
 	$(PYTHON) scripts/correlation.py $(TILE_FINAL_TIMING)/summary.txt $(SIGNOFF_DIR)/nse_tile_150/report.json
 	$(PYTHON) scripts/correlation.py $(TOP_FINAL_TIMING)/summary.txt $(SIGNOFF_DIR)/nse_top_150/report.json
 	$(PYTHON) scripts/spare_distance.py $(TILE_RESULTS)/6_final.def $(addprefix --lef ,$(LEFS_KIT)) \
@@ -145,10 +205,25 @@ release-checks:
 		--power $(SIGNOFF_DIR)/nse_top_150/power/instances.tsv \
 		--block-report nse_tile=$(SIGNOFF_DIR)/nse_tile_150/report.json --csv $(BUILD_DIR)/cell_classes.csv --append
 
+# The same on the derivative, whose tiles are the main build's.
+WIDE_WORK := $(BUILD_DIR)/nse_top_wide
+
+release-checks-wide: signoff-top-wide-150
+	$(PYTHON) scripts/correlation.py $(WIDE_WORK)/final_timing/summary.txt $(SIGNOFF_DIR)/nse_top_wide_150/report.json
+	$(PYTHON) scripts/spare_distance.py $(WIDE_WORK)/final/nse_top.def $(addprefix --lef ,$(TOP_LEFS)) \
+		--min-cells 400 --min-clusters 28 --max-distance-um 400 --cluster-cells 15 17
+	$(PYTHON) scripts/cell_classes.py $(WIDE_WORK)/final/nse_top.def $(addprefix --lef ,$(TOP_LEFS)) \
+		--power $(SIGNOFF_DIR)/nse_top_wide_150/power/instances.tsv \
+		--block-report nse_tile=$(SIGNOFF_DIR)/nse_tile_150/report.json --csv $(BUILD_DIR)/cell_classes_wide.csv
+
 # ABSTRACTS
 # Each level's LEF against release 1.2's pins (flow/pins), pin by pin: the
-# order, direction, use and shapes.
-abstract-check: $(TILE_FINAL_VIEWS)/nse_tile.lef $(TOP_VIEWS)/nse_top.lef
+# order, direction, use and shapes. The derivative's against the same pins by
+# direction, use and edge, since its positions follow its own placement.
+abstract-check-wide: signoff-top-wide-150
+	$(PYTHON) scripts/lef_compare.py --edges flow/pins/nse_top.lef $(WIDE_WORK)/views/nse_top.lef
+
+abstract-check: signoff-tile-150 signoff-top-150 $(TILE_FINAL_VIEWS)/nse_tile.lef $(TOP_VIEWS)/nse_top.lef
 	$(PYTHON) scripts/lef_compare.py --pins flow/pins/nse_tile.lef $(TILE_FINAL_VIEWS)/nse_tile.lef
 	$(PYTHON) scripts/lef_compare.py --pins flow/pins/nse_top.lef $(TOP_VIEWS)/nse_top.lef
 
@@ -156,7 +231,7 @@ abstract-check: $(TILE_FINAL_VIEWS)/nse_tile.lef $(TOP_VIEWS)/nse_top.lef
 # On both levels as sign-off read them: the reset check on the RTL and the
 # final netlists, the shift through every chain, and flat timing with the
 # loop of each tile at both periods.
-own-checks:
+own-checks: signoff-tile-150 signoff-top-150
 	$(MAKE) reset-check
 	$(MAKE) reset-check-netlist RESET_TILE_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v \
 		RESET_TOP_NETLIST=$(SIGNOFF_DIR)/nse_top_150/layout/final.v
@@ -172,15 +247,37 @@ OWN_CHECK_LAYOUT = CHECK_LAYOUT=signoff \
 	TOP_SPEF_slow=$(SIGNOFF_DIR)/nse_top_150/parasitics/slow_1p08V_125C.spef \
 	TOP_SPEF_fast=$(SIGNOFF_DIR)/nse_top_150/parasitics/fast_1p32V_m40C.spef
 
-# RELEASE 1.4 VIEWS
-# Both levels in build/handoff/release_1.4, with SDC by mode for each grade.
-RELEASE_1.4_HANDOFF := $(BUILD_DIR)/handoff/release_1.4
+# The derivative's reset check on its routed netlist, its chains, and flat
+# timing at both periods on sign-off's netlists and parasitics.
+OWN_CHECK_WIDE = CHECK_LAYOUT=signoff \
+	TILE_CHECK_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v TOP_CHECK_NETLIST=$(SIGNOFF_DIR)/nse_top_wide_150/layout/final.v \
+	TILE_SPEF_slow=$(SIGNOFF_DIR)/nse_tile_150/parasitics/slow_1p08V_125C.spef \
+	TILE_SPEF_fast=$(SIGNOFF_DIR)/nse_tile_150/parasitics/fast_1p32V_m40C.spef \
+	TOP_SPEF_slow=$(SIGNOFF_DIR)/nse_top_wide_150/parasitics/slow_1p08V_125C.spef \
+	TOP_SPEF_fast=$(SIGNOFF_DIR)/nse_top_wide_150/parasitics/fast_1p32V_m40C.spef \
+	SCAN_TOP_LOG=$(BUILD_DIR)/top_wide_flow/logs/ihp-sg13g2/nse_top/base/3_5_place_dp.log
 
-views-release-1.4:
-	$(MAKE) views-tile views-top HANDOFF_DIR=$(RELEASE_1.4_HANDOFF)
+own-checks-wide: signoff-top-wide-150
+	$(MAKE) reset-check-netlist RESET_TILE_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v \
+		RESET_TOP_NETLIST=$(SIGNOFF_DIR)/nse_top_wide_150/layout/final.v
+	$(MAKE) scan-check LEVEL=nse_top $(OWN_CHECK_WIDE)
+	$(MAKE) flat-timing $(OWN_CHECK_WIDE) CORE_PERIOD_NS=6.667 FLAT_DIR=$(CHECKS_DIR)/wide_flat_6.667
+	$(MAKE) flat-timing $(OWN_CHECK_WIDE) CORE_PERIOD_NS=7.5 FLAT_DIR=$(CHECKS_DIR)/wide_flat_7.5
 
-views-check-release-1.4:
-	$(MAKE) views-check HANDOFF_DIR=$(RELEASE_1.4_HANDOFF)
+# RELEASE 1.5 VIEWS
+# Release 1.4's levels in build/handoff/release_1.5, and the derivative with
+# the same tile in build/handoff/release_1.5_wide, each with SDC by mode for
+# each grade. The derivative's top cell is nse_top as well.
+RELEASE_1.5_HANDOFF := $(BUILD_DIR)/handoff/release_1.5
+RELEASE_1.5_WIDE_HANDOFF := $(BUILD_DIR)/handoff/release_1.5_wide
+
+views-release-1.5: signoff-top-150 signoff-top-wide-150
+	$(MAKE) views-tile views-top HANDOFF_DIR=$(RELEASE_1.5_HANDOFF)
+	$(MAKE) TOP_LAYOUT=nse_top_wide views-tile views-top HANDOFF_DIR=$(RELEASE_1.5_WIDE_HANDOFF)
+
+views-check-release-1.5: views-release-1.5
+	$(MAKE) views-check HANDOFF_DIR=$(RELEASE_1.5_HANDOFF)
+	$(MAKE) TOP_LAYOUT=nse_top_wide views-check HANDOFF_DIR=$(RELEASE_1.5_WIDE_HANDOFF)
 
 # EARLIER RELEASES
 # Each release is built and signed off by its own Makefile, in a git work tree

@@ -10,6 +10,11 @@ shapes and the macro's statements are compared, while the antenna figures
 (which follow the new routing behind each pin) and OBS are only counted.
 --write-pins FILE writes the first file's macro without OBS, as the
 reference that --pins reads.
+
+With --edges, for another layout of the same macro: each pin's direction,
+use and the edge of the macro that its shapes lie on (north, south, east or
+west) are compared, and the CLASS statement; positions, sizes and OBS are
+not. Supply pins are compared by direction and use only.
 """
 import argparse
 import sys
@@ -59,6 +64,33 @@ def blocks(path):
     return macro, statements, pins, obs
 
 
+def size_of(statements, path):
+    for text in statements:
+        words = text.rstrip(";").split()
+        if words[:1] == ["SIZE"]:
+            return float(words[1]), float(words[3])
+    raise SystemExit(f"lef_compare: no SIZE in {path}")
+
+
+def pin_facts(lines, width, height, name):
+    """Direction, use and edge of one pin."""
+    facts = {"DIRECTION": None, "USE": "SIGNAL"}
+    edges = set()
+    for text in lines:
+        words = text.rstrip(";").split()
+        if words[0] in facts:
+            facts[words[0]] = words[1]
+        elif words[0] == "RECT":
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            gaps = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
+            edges.add(min(gaps, key=gaps.get))
+    if facts["USE"] in ("POWER", "GROUND"):
+        return facts["DIRECTION"], facts["USE"], "-"
+    if len(edges) != 1:
+        raise SystemExit(f"lef_compare: pin {name} lies on {len(edges)} edges")
+    return facts["DIRECTION"], facts["USE"], edges.pop()
+
+
 def write_pins(path, out, source):
     """The macro of path without its OBS block, with a note of its source."""
     lines = []
@@ -86,6 +118,7 @@ def main():
     parser.add_argument("old")
     parser.add_argument("new", nargs="?")
     parser.add_argument("--pins", action="store_true")
+    parser.add_argument("--edges", action="store_true")
     parser.add_argument("--write-pins", metavar="FILE")
     parser.add_argument("--source", help="the source named in the written file's first line")
     args = parser.parse_args()
@@ -97,6 +130,8 @@ def main():
         parser.error("give the new LEF")
     old_macro, old_statements, old_pins, old_obs = blocks(args.old)
     new_macro, new_statements, new_pins, new_obs = blocks(args.new)
+    if args.edges:
+        return compare_edges(args, old_macro, old_statements, old_pins, new_macro, new_statements, new_pins)
     differences = []
     antenna = 0
     if old_macro != new_macro:
@@ -125,6 +160,38 @@ def main():
     if args.pins:
         print(f"lef_compare: order, direction, use and shapes compared; antenna figures differ on "
               f"{antenna} pins and OBS is not compared")
+    for difference in differences:
+        print(f"FAIL {difference}")
+    print("lef: " + ("FAIL" if differences else "PASS"))
+    return 1 if differences else 0
+
+
+def compare_edges(args, old_macro, old_statements, old_pins, new_macro, new_statements, new_pins):
+    differences = []
+    if old_macro != new_macro:
+        differences.append(f"macro {old_macro} is {new_macro}")
+    classes = [[text for text in statements if text.startswith("CLASS")] for statements in (old_statements, new_statements)]
+    if classes[0] != classes[1]:
+        differences.append("the macro's class differs")
+    old_size = size_of(old_statements, args.old)
+    new_size = size_of(new_statements, args.new)
+    counts = {}
+    for name in sorted(set(old_pins) | set(new_pins)):
+        if name not in new_pins:
+            differences.append(f"pin {name} is missing")
+            continue
+        if name not in old_pins:
+            differences.append(f"pin {name} is new")
+            continue
+        old = pin_facts(old_pins[name], *old_size, name)
+        new = pin_facts(new_pins[name], *new_size, name)
+        if old != new:
+            differences.append(f"pin {name} is {' '.join(old)} and {' '.join(new)}")
+        counts[new[2]] = counts.get(new[2], 0) + 1
+    print(f"lef_compare: {old_macro}, {len(old_pins)} and {len(new_pins)} pins, "
+          f"{old_size[0]:.2f} x {old_size[1]:.2f} and {new_size[0]:.2f} x {new_size[1]:.2f} um")
+    print("lef_compare: direction, use and edge compared; pins by edge " +
+          ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items())))
     for difference in differences:
         print(f"FAIL {difference}")
     print("lef: " + ("FAIL" if differences else "PASS"))

@@ -9,7 +9,9 @@ link_design $::env(GROUP_TOP)
 
 # CONSTRAINTS
 set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
+# GROUP_IDEAL_CLOCKS=1 keeps the clocks ideal, for a placement that has no
+# tree yet.
+set ::clock_tree_built [expr {!([info exists ::env(GROUP_IDEAL_CLOCKS)] && $::env(GROUP_IDEAL_CLOCKS))}]
 read_sdc $::env(GROUP_SDC)
 read_spef $::env(GROUP_SPEF)
 

@@ -20,6 +20,11 @@ max = 114.7
 [decks]
 extra_rules = false
 
+[files]
+synth = "build/nse_top/synth/nse_top.v"
+def = "build/nse_top/final/nse_top.def"
+gds = "build/nse_top/final/nse_top.gds"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/nse_top.sdc"]

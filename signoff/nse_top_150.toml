@@ -14,6 +14,11 @@ max = 800000
 figure = "power_mw"
 max = 129.0
 
+[files]
+synth = "build/nse_top/synth/nse_top.v"
+def = "build/nse_top/final/nse_top.def"
+gds = "build/nse_top/final/nse_top.gds"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/nse_top.sdc"]

@@ -1,11 +1,7 @@
-# The top's implementation, shared by both grades' configurations (nse_top
-# at the specification's 7.5 ns, nse_top_150 at 6.667 ns): one layout serves
-# both. Included by each; not run on its own.
-
-[files]
-synth = "build/nse_top/synth/nse_top.v"
-def = "build/nse_top/final/nse_top.def"
-gds = "build/nse_top/final/nse_top.gds"
+# The top's implementation, shared by both grades' configurations of both
+# layouts (nse_top and nse_top_wide at the specification's 7.5 ns,
+# nse_top_150 and nse_top_wide_150 at 6.667 ns). Each configuration names its
+# layout's files. Included by each; not run on its own.
 
 # Ports the specification leaves open: scan ports in func mode get 3.0 ns
 # outside (40% of the specification's core period) at either grade, and in
