@@ -27,8 +27,10 @@ help:
 	@echo "make top-place    top flow through placement"
 	@echo "make early        early sign-off of both levels"
 	@echo "make ci           everything CI runs"
-	@echo "make signoff      both levels from a clean checkout to GDS, whole sign-off of both levels at the"
-	@echo "                  150 MHz grade and at 7.5 ns, own checks, release checks, views, then --release runs"
+	@echo "make top-wide-STAGE  the top's STAGE on the compact derivative (nse_top_wide)"
+	@echo "make path-groups  the groups that bound the top, placed, routed and repaired (GROUPS_LAYOUT)"
+	@echo "make signoff      both levels and the derivative from a clean checkout to GDS, whole sign-off of all"
+	@echo "                  six configurations, own checks, release checks, abstract checks, views, --release runs"
 	@echo "make release-1.0  release 1.0's own make signoff, in a work tree of 8f88d0a under build/releases"
 	@echo "make release-1.1  release 1.1's own make signoff, in a work tree of e331c40 under build/releases"
 	@echo "make release-1.2  release 1.2's own make signoff, in a work tree of eebd9f0 under build/releases"
@@ -257,7 +259,7 @@ OWN_CHECK_WIDE = CHECK_LAYOUT=signoff \
 	TOP_SPEF_fast=$(SIGNOFF_DIR)/nse_top_wide_150/parasitics/fast_1p32V_m40C.spef \
 	SCAN_TOP_LOG=$(BUILD_DIR)/top_wide_flow/logs/ihp-sg13g2/nse_top/base/3_5_place_dp.log
 
-own-checks-wide: signoff-top-wide-150
+own-checks-wide: signoff-top-wide-150 own-checks
 	$(MAKE) reset-check-netlist RESET_TILE_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v \
 		RESET_TOP_NETLIST=$(SIGNOFF_DIR)/nse_top_wide_150/layout/final.v
 	$(MAKE) scan-check LEVEL=nse_top $(OWN_CHECK_WIDE)

@@ -50,10 +50,37 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
 }
 
+# SRAM CLOCK SLEW
+# A tap high in the tree can reach an SRAM's clock pin only round a macro,
+# and its driver, sized for the buffers beside it, then misses the pin's
+# slew limit (0.5952 ns at the slow corner in the SRAM's Liberty views).
+# Such a driver is swapped for a stronger buffer and its nets are routed
+# again; 10% of the limit is kept for sign-off's extraction.
+set sram_clock_slew_limit 0.536
+set clock_driver_cell sg13g2_buf_8
+set forced {}
+remove_fillers
+foreach pin [get_pins -hierarchical */A_CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $sram_clock_slew_limit} continue
+    set net [[$block findITerm [get_full_name $pin]] getNet]
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set driver [$term getInst]
+        puts [format "ECO: %s slew %.3f ns, its driver %s from %s to %s" [get_full_name $pin] $slew \
+            [$driver getName] [[$driver getMaster] getName] $clock_driver_cell]
+        replace_cell [$driver getName] $clock_driver_cell
+        foreach driver_term [$driver getITerms] {
+            if {[$driver_term getNet] ne "NULL" && [[$driver_term getNet] getSigType] ni {POWER GROUND}} {
+                lappend forced [[$driver_term getNet] getName]
+            }
+        }
+    }
+}
+
 # REPAIR
 # Setup first, then hold, each to a small margin over sign-off's figures;
 # only cells with slack to spare are sized down.
-remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -67,7 +94,7 @@ set changed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+    if {$name ni $forced && [dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

@@ -166,20 +166,24 @@ It checks the committed vectors against the model, runs the model's float
 check, the lock, design and bench checks of both levels at both grades,
 coverage and mutants of both levels, the tile's flow through placement with
 its checks and equivalence, the tile to GDS and views, the top through
-placement with its checks and equivalence, and the early sign-off of both
-levels. From a clean clone of `edab3a4` with an empty `HOME`, `.ci/run`
-passed in 12 min 21 s on eight threads.
+placement with its checks and equivalence, the compact derivative
+(`nse_top_wide`) through placement on the same netlist with the same
+checks (its floorplan check holds its own 2:1 aspect), and the early
+sign-off of both tops and the tile.
 
-`make signoff` builds both levels from a clean checkout to GDS at 6.667 ns,
-runs the whole sign-off of the tile and the top against the 150 MHz grade's
-limits (`nse_tile_150`, `nse_top_150`) and then against the specification's
-(`nse_tile`, `nse_top`) with `--record`, then the own checks at both
-periods, the release checks (flow-to-sign-off correlation, spare report,
-area and power by class), the abstract check against release 1.2's pins,
-the hand-off views of release 1.4 with their checks, and last
-`signoff run --release` on all four configurations. `make release-1.3`
-and `make release-1.4` rebuild those releases in work trees of their
-commits. `make help` lists the other targets.
+`make signoff` builds both levels and the derivative from a clean checkout
+to GDS at 6.667 ns, runs the whole sign-off of the tile, the top and the
+derivative against the 150 MHz grade's limits (`nse_tile_150`,
+`nse_top_150`, `nse_top_wide_150`) and then against the specification's
+(`nse_tile`, `nse_top`, `nse_top_wide`) with `--record`, then the own
+checks of both tops at both periods, the release checks (flow-to-sign-off
+correlation, spare report, area and power by class), the abstract checks
+(the main top's pins against release 1.2's, the derivative's by direction,
+use and edge), the hand-off views of release 1.5 with their checks, and
+last `signoff run --release` on all six configurations. `make -j2 signoff`
+runs the derivative's sign-off beside the main top's. `make release-1.0` to
+`make release-1.4` rebuild those releases in work trees of their commits.
+`make help` lists the other targets.
 
 The project needs:
 
