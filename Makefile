@@ -13,6 +13,7 @@ export CORE_PERIOD_NS ?= 6.667
 
 .PHONY: all model cases cases-check bench bench-tile bench-top bench-tile-150 bench-top-150 mutants early early-tile \
         early-top early-top-wide ci signoff signoff-tile signoff-top signoff-tile-150 signoff-top-150 signoff-top-wide-150 \
+        signoff-grade-150 signoff-grade-133 \
         signoff-top-wide signoff-release own-checks own-checks-wide release-checks release-checks-wide abstract-check \
         abstract-check-wide views-release-1.5 views-check-release-1.5 help
 
@@ -149,15 +150,36 @@ early-top-wide:
 ci: cases-check model bench mutants tile-ci tile-final tile-views-final top-ci top-wide-ci early
 
 # SIGN-OFF
-# Both levels and the derivative from their sources to GDS, then one whole
-# run at a time: the 150 MHz grade's configurations, the specification's on
-# the same layouts, our own checks, the release checks, the abstract checks
-# and the views of release 1.5, and last the release runs of all six
-# configurations. With -j2 the derivative's runs go beside the main top's;
-# every target names what it reads, so the order holds.
-signoff: signoff-tile-150 signoff-top-150 signoff-tile signoff-top signoff-top-wide-150 signoff-top-wide \
-	own-checks own-checks-wide release-checks release-checks-wide abstract-check abstract-check-wide \
-	views-release-1.5 views-check-release-1.5 signoff-release
+# Both levels and the derivative from their sources to GDS, then the whole
+# runs: the tile at the 150 MHz grade, then both tops at that grade side by
+# side with the tile at 7.5 ns, then both tops at 7.5 ns side by side with
+# our own checks; the release checks, the abstract checks and the views of
+# release 1.5, and last the release runs of all six configurations. The
+# flow's stages run one at a time (make without -j), since the stage
+# targets of one level share their work folders.
+signoff: signoff-tile-150 signoff-grade-150 signoff-grade-133 release-checks release-checks-wide \
+	abstract-check abstract-check-wide views-release-1.5 views-check-release-1.5 signoff-release
+
+# $(call signoff_beside,CONFIGS,COMMAND) runs a whole sign-off of each
+# configuration with --record, each beside the others with its output in
+# build/signoff/CONFIG.log, and COMMAND meanwhile; then prints each verdict.
+signoff_beside = mkdir -p $(SIGNOFF_DIR); pids=""; \
+	for config in $(1); do \
+		signoff run signoff/$$config.toml --record > $(SIGNOFF_DIR)/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; $(2) || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(1); do tail -1 $(SIGNOFF_DIR)/$$config.log; done; \
+	exit $$status
+
+# The derivative's flow runs in a make of its own, on the main build's
+# synthesis and platform.
+signoff-grade-150: signoff-tile-150 top-final top-views top-final-timing
+	$(SELF_MAKE) TOP_LAYOUT=nse_top_wide top-final top-views top-final-timing
+	$(call signoff_beside,nse_top_150 nse_top_wide_150 nse_tile,true)
+
+signoff-grade-133: signoff-grade-150
+	$(call signoff_beside,nse_top nse_top_wide,$(SELF_MAKE) own-checks own-checks-wide)
 
 signoff-tile-150: tile-final tile-views-final tile-final-timing
 	signoff run signoff/nse_tile_150.toml --record
@@ -171,8 +193,7 @@ signoff-tile: signoff-tile-150
 signoff-top: signoff-tile signoff-top-150
 	signoff run signoff/nse_top.toml --record
 
-# The derivative's flow runs in a make of its own, after this one has
-# synthesized the top and set up the platform, which both layouts share.
+# One configuration at a time.
 signoff-top-wide-150: signoff-tile-150 top-synth $(FLOW_PLATFORM)/setRC.tcl
 	$(SELF_MAKE) TOP_LAYOUT=nse_top_wide top-final top-views top-final-timing
 	signoff run signoff/nse_top_wide_150.toml --record
@@ -180,7 +201,7 @@ signoff-top-wide-150: signoff-tile-150 top-synth $(FLOW_PLATFORM)/setRC.tcl
 signoff-top-wide: signoff-tile signoff-top-wide-150
 	signoff run signoff/nse_top_wide.toml --record
 
-signoff-release: signoff-tile-150 signoff-top-150 signoff-tile signoff-top signoff-top-wide-150 signoff-top-wide
+signoff-release:
 	status=0; \
 	for config in nse_tile_150 nse_top_150 nse_tile nse_top nse_top_wide_150 nse_top_wide; do \
 		signoff run signoff/$$config.toml --release --out $(BUILD_DIR)/signoff/release-$$config || status=1; \
@@ -194,7 +215,7 @@ signoff-release: signoff-tile-150 signoff-top-150 signoff-tile signoff-top signo
 LEFS_KIT := $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 
-release-checks: signoff-tile-150 signoff-top-150
+release-checks:
 	$(PYTHON) scripts/correlation.py $(TILE_FINAL_TIMING)/summary.txt $(SIGNOFF_DIR)/nse_tile_150/report.json
 	$(PYTHON) scripts/correlation.py $(TOP_FINAL_TIMING)/summary.txt $(SIGNOFF_DIR)/nse_top_150/report.json
 	$(PYTHON) scripts/spare_distance.py $(TILE_RESULTS)/6_final.def $(addprefix --lef ,$(LEFS_KIT)) \
@@ -210,7 +231,7 @@ release-checks: signoff-tile-150 signoff-top-150
 # The same on the derivative, whose tiles are the main build's.
 WIDE_WORK := $(BUILD_DIR)/nse_top_wide
 
-release-checks-wide: signoff-top-wide-150
+release-checks-wide:
 	$(PYTHON) scripts/correlation.py $(WIDE_WORK)/final_timing/summary.txt $(SIGNOFF_DIR)/nse_top_wide_150/report.json
 	$(PYTHON) scripts/spare_distance.py $(WIDE_WORK)/final/nse_top.def $(addprefix --lef ,$(TOP_LEFS)) \
 		--min-cells 400 --min-clusters 28 --max-distance-um 400 --cluster-cells 15 17
@@ -222,10 +243,10 @@ release-checks-wide: signoff-top-wide-150
 # Each level's LEF against release 1.2's pins (flow/pins), pin by pin: the
 # order, direction, use and shapes. The derivative's against the same pins by
 # direction, use and edge, since its positions follow its own placement.
-abstract-check-wide: signoff-top-wide-150
+abstract-check-wide:
 	$(PYTHON) scripts/lef_compare.py --edges flow/pins/nse_top.lef $(WIDE_WORK)/views/nse_top.lef
 
-abstract-check: signoff-tile-150 signoff-top-150 $(TILE_FINAL_VIEWS)/nse_tile.lef $(TOP_VIEWS)/nse_top.lef
+abstract-check: $(TILE_FINAL_VIEWS)/nse_tile.lef $(TOP_VIEWS)/nse_top.lef
 	$(PYTHON) scripts/lef_compare.py --pins flow/pins/nse_tile.lef $(TILE_FINAL_VIEWS)/nse_tile.lef
 	$(PYTHON) scripts/lef_compare.py --pins flow/pins/nse_top.lef $(TOP_VIEWS)/nse_top.lef
 
@@ -233,7 +254,7 @@ abstract-check: signoff-tile-150 signoff-top-150 $(TILE_FINAL_VIEWS)/nse_tile.le
 # On both levels as sign-off read them: the reset check on the RTL and the
 # final netlists, the shift through every chain, and flat timing with the
 # loop of each tile at both periods.
-own-checks: signoff-tile-150 signoff-top-150
+own-checks:
 	$(MAKE) reset-check
 	$(MAKE) reset-check-netlist RESET_TILE_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v \
 		RESET_TOP_NETLIST=$(SIGNOFF_DIR)/nse_top_150/layout/final.v
@@ -259,7 +280,7 @@ OWN_CHECK_WIDE = CHECK_LAYOUT=signoff \
 	TOP_SPEF_fast=$(SIGNOFF_DIR)/nse_top_wide_150/parasitics/fast_1p32V_m40C.spef \
 	SCAN_TOP_LOG=$(BUILD_DIR)/top_wide_flow/logs/ihp-sg13g2/nse_top/base/3_5_place_dp.log
 
-own-checks-wide: signoff-top-wide-150 own-checks
+own-checks-wide:
 	$(MAKE) reset-check-netlist RESET_TILE_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v \
 		RESET_TOP_NETLIST=$(SIGNOFF_DIR)/nse_top_wide_150/layout/final.v
 	$(MAKE) scan-check LEVEL=nse_top $(OWN_CHECK_WIDE)
@@ -273,11 +294,11 @@ own-checks-wide: signoff-top-wide-150 own-checks
 RELEASE_1.5_HANDOFF := $(BUILD_DIR)/handoff/release_1.5
 RELEASE_1.5_WIDE_HANDOFF := $(BUILD_DIR)/handoff/release_1.5_wide
 
-views-release-1.5: signoff-top-150 signoff-top-wide-150
+views-release-1.5:
 	$(MAKE) views-tile views-top HANDOFF_DIR=$(RELEASE_1.5_HANDOFF)
 	$(MAKE) TOP_LAYOUT=nse_top_wide views-tile views-top HANDOFF_DIR=$(RELEASE_1.5_WIDE_HANDOFF)
 
-views-check-release-1.5: views-release-1.5
+views-check-release-1.5:
 	$(MAKE) views-check HANDOFF_DIR=$(RELEASE_1.5_HANDOFF)
 	$(MAKE) TOP_LAYOUT=nse_top_wide views-check HANDOFF_DIR=$(RELEASE_1.5_WIDE_HANDOFF)
 

@@ -180,8 +180,10 @@ checks of both tops at both periods, the release checks (flow-to-sign-off
 correlation, spare report, area and power by class), the abstract checks
 (the main top's pins against release 1.2's, the derivative's by direction,
 use and edge), the hand-off views of release 1.5 with their checks, and
-last `signoff run --release` on all six configurations. `make -j2 signoff`
-runs the derivative's sign-off beside the main top's. `make release-1.0` to
+last `signoff run --release` on all six configurations. The derivative's
+whole runs go beside the main top's, each grade's two at once, with the
+tile at 7.5 ns beside the first pair and the own checks beside the second.
+`make release-1.0` to
 `make release-1.4` rebuild those releases in work trees of their commits.
 `make help` lists the other targets.
 
