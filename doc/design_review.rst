@@ -641,6 +641,89 @@ places, was reviewed before the respin. The plan was then fixed as below.
        the existing registers where the ports see the same cycles.
      - As DR-37.
 
+Release 1.5
+-----------
+
+The plan for release 1.5, a second layout of the top in a 2:1 outline
+within 4,000 x 2,000 um with release 1.4's netlist, tiles and grades, was
+reviewed before the layout. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-42
+     - A first table put EB0-EB1 in the westmost stack and the projection
+       by the weight stacks, 1.9 to 2.7 mm apart. The projection's operand
+       registers load eigenvector words through a word select, an element
+       select, a saturating negate and a 17-bit add in one cycle, and were
+       the top's worst own endpoints at 6.667 ns (+0.246 ns) with the banks
+       within about 0.9 mm.
+     - high
+     - The eigenvector banks share a stack with MB6-MB7 next to the
+       projection region, which lies between them and the weight stacks.
+     - Sign-off setup of ``nse_top_wide_150``; the derivative's
+       path-group table at placement, before and after the post-route
+       repair (``runs/nse_top_wide.rst``).
+   * - DR-43
+     - Four stacks above the strip leave 816 um of width for the corridors
+       that take 20 channel ends down to the strip, since the macros close
+       Metal1 to Metal4; release 1.4 needed more and still overflowed at a
+       strap column and at tile 0's corner.
+     - high
+     - MB0-MB5 stand beside the tile row at the west, their channels
+       opening toward tile 0 and the strip; the three upper stacks share
+       1,600.8 um. Corridor widths come from the global routes.
+     - Global-route overflow after the tree on the derivative with the
+       congestion markers in its run record; detailed routing clean;
+       sign-off's routing and antenna checks.
+   * - DR-44
+     - The tile-to-feeder paths read +0.034 ns before the post-route repair
+       on release 1.4's layout and -0.066 ns in one of three chain orders;
+       the derivative's tiles are no nearer to the farthest write
+       registers.
+     - medium
+     - The plan starts from +0.034 ns: the paths are given at placement,
+       before and after the post-route repair, and the repair stays a
+       scripted stage of the derivative's flow.
+     - The derivative's path-group table; sign-off setup at 6.667 ns; flat
+       timing.
+   * - DR-45
+     - The requirements give the top about 1.5:1 and the floorplan check
+       held the die to 1.5, so a 2:1 layout of the same module failed it,
+       and the plan did not say which requirement holds.
+     - medium
+     - The 2:1 outline within 4,000 x 2,000 um is the derivative's own
+       requirement, locked for ``nse_top_wide`` only; ``nse_top`` keeps
+       1.5:1, and each level's floorplan check holds its own aspect.
+     - The floorplan check of each level in CI, seen to fail with the other
+       level's targets; the locked die width, height and area goals.
+   * - DR-46
+     - The feeders, crossbar, bank selection and scheduler (about 260,000
+       um2) were planned under the matrix stacks in about 950 x 377 um, a
+       local density of about 0.72, where release 1.0's bank logic at 0.60
+       clustered at the channel ends and overflowed.
+     - medium
+     - The feeders spread along the whole strip over the four tiles, with
+       the write logic at the mouths of the matrix channels.
+     - The derivative's placement in its run record; global-route
+       overflow.
+   * - DR-47
+     - "2% of the IR-drop limit" reads as 0.72 mV, which release 1.4's
+       1.06 mV would fail; and the SRAM capture path loses 0.83 ns at
+       6.667 ns, not 0.3 ns.
+     - low
+     - 2% of the supply (24 mV) is the top's share of the 3% limit; the
+       SRAM capture path has 0.83 ns less at 6.667 ns than at 7.5 ns, and
+       release 1.4 measured +1.183 ns there.
+     - Sign-off's ir check of the derivative; the SRAM read-data path
+       group at 6.667 ns.
+
 Results
 -------
 

@@ -698,6 +698,44 @@ into the main RTL, and release 1.3 is built from its own commit.
 - Hold on new paths would be repaired with spare buffers and inverter
   pairs; release 1.3 needs none (+0.074 ns, release 1.2's worst path).
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (``nse_top_wide``) is a second layout of ``nse_top``
+for a region 4.0 mm wide and 2.0 mm tall, with the beamformer to the east
+and the computer bridge to the west. Netlist, SDC, tiles, pin names,
+directions, uses and edges are the top's; its outline, macro places and pin
+positions are its own, and its floorplan check holds its own 2:1 aspect::
+
+            north: APB, irq, clocks and resets
+   +-------------------------------------------------------------------+
+   |    | MB6-MB7, |                          | WB0/4, |    | WB2/6, |  |
+   |    | EB0-EB3  |  projection, sort,       | WB1/5  |    | WB3/7  |  |
+ W |----+----------+  APB file, upload        +--------+    +--------+  | E
+   | MB4-MB5 (channel  |   feeders, crossbar, scheduler (strip)         |
+   | at the strip)     |------------------------------------------------|
+   | MB0-MB3           |  T0     |  T1     |  T2     |  T3  (20 um)     |
+   +-------------------------------------------------------------------+
+            south: scan, BIST
+
+- The tile row (2902.56 um) is flush with the core's east end, and MB0-MB5
+  stand beside it at the west edge in three facing pairs with 140 um
+  channels. The top pair is raised so that its channel opens at the strip's
+  level and its nets turn east into the strip; only the lower pairs' nets
+  climb the 267 um corridor beside tile 0.
+- Above the strip, 30 um under the north edge, stand MB6-MB7 with the
+  eigenvector banks (three pairs), then the projection region, then two
+  weight stacks of two pairs each, one bank of each set in every pair. The
+  free width of 1,600.8 um is shared 10%, 58%, 16% and 16% (west region,
+  projection region, corridor between the weight stacks, east region).
+- The beamformer port's registers are placed beside their pins after the
+  global placement.
+- Every channel holds two spare clusters, at a quarter and three quarters of
+  its length, since the west stack's channels end at the core's edge.
+
+The arrangement and the runs that led to it are in
+``runs/nse_top_wide.rst``.
+
 Outline
 ~~~~~~~
 
@@ -720,6 +758,16 @@ They were derived once from the frozen netlists as follows, with rows of
 
 The die-area goals of the specification's limits are these outlines with row
 and site rounding only (506,000 and 7,990,000 um2).
+
+- Compact derivative (``nse_top_wide``): the same content over 52% (core
+  7,727,459 um2 or more, as for the top) in a rectangle of about 2:1 whose
+  die fits 4,000 x 2,000 um. With the same margins the die is 45.36 um
+  taller than the core, so the core takes the most whole rows that fit
+  2,000 um, 517 rows (1954.26 um), and the fewest whole sites that reach the
+  area at that height, 8,238 sites (3954.24 um, 7,727,613 um2). The die is
+  3994.56 x 1999.62 um (7,987,600 um2, 1.998:1), within the derivative's
+  goals of 4,000 um, 2,000 um and 7,990,000 um2. Its floorplan check holds
+  the die to 2:1 within 0.003; the main top's keeps 1.5:1 within 0.002.
 
 The planned sizes that the size check reads (cells) are twice the first
 estimates, since synthesis settings alone move the count by half. The first
