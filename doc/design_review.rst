@@ -871,4 +871,26 @@ DR-40     passed: power on the workload against the goals, tile 19.81 mW
           and 112.42 mW (114.7), each top counting its tiles at its own
           grade's tile run
 DR-41     passed, with DR-37: no stage added, update cycles as release 1.3
+DR-42     passed: sign-off setup of ``nse_top_wide_150`` +0.230 ns; the
+          eigenvector-to-projection group keeps +1.664 ns after routing
+          and the projection's own worst path +0.451 ns
+          (``runs/nse_top_wide.rst``)
+DR-43     missed by one track: 1 track on 1 gcell edge after the tree, in a
+          strap column by the upper matrix stack (638 in the first
+          arrangement), listed in ``signoff/pending``; detailed routing
+          clean; routing and antenna pass in both whole runs
+DR-44     passed: tile-to-feeder paths +0.004 ns placed (ideal clocks, no
+          repair), +0.447 ns routed and after the post-route repair (main
+          top +0.034 and +0.207 ns); sign-off setup +0.230 ns; flat timing
+          +0.245 ns at 6.667 ns
+DR-45     passed: each floorplan check holds its own aspect in CI and fails
+          with the other level's targets (1.9977 against 1.5, 1.5001
+          against 2.0); die 3994.56 x 1999.62 um, 7,987,602 um2 within the
+          locked goals
+DR-46     passed: the feeders spread over the strip above the four tiles,
+          the write-data registers at the west stack's channel mouths; no
+          overflow in the strip after the tree
+DR-47     passed: sign-off ir of the derivative 1.21 mV (0.10%) at 6.667 ns
+          against the top's 24 mV; SRAM read-data group +1.374 ns after
+          the repair at 6.667 ns
 ========= ================================================================

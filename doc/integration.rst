@@ -171,6 +171,70 @@ Release 1.4 measured 17.61 and 19.81 mW in the tile and 112.4 and
 126.3 mW in the top, at 133.33 and 150 MHz. The setup and hold slack of each
 grade are in the run record of release 1.4.
 
+The compact derivative
+----------------------
+
+Release 1.5 adds a second layout of the top for the payload's compact
+variant, which carries the engine in a region 4.0 mm wide and 2.0 mm tall
+beside its beamformer. It is the same module with the same netlist, SDC,
+function, cycles, port budgets and grades, and the same four tiles. Its cell
+name is ``nse_top`` as well, so it replaces release 1.4's top in a
+library and never joins it: a chip uses one of the two. Its views are in
+``build/handoff/release_1.5_wide`` (the tile beside it is release 1.4's),
+with SDCs by mode for each grade.
+
+What differs for integration is the outline and the pin positions:
+
+- Outline: 3994.56 x 1999.62 um (7,987,600 um2), against release 1.4's
+  3458.88 x 2305.80 um. Tiles, SRAMs and keep-outs are placed anew inside
+  it; nothing else of the chip should depend on them.
+- Pins keep their names, directions, uses, layers (Metal3 and Metal4) and
+  edges. Their positions along each edge follow the derivative's own
+  placement:
+
+  ================= ===== ======= =============================== ===============================
+  Pins              Edge  Count   Release 1.4 (um along the edge) Derivative (um along the edge)
+  ================= ===== ======= =============================== ===============================
+  ``apb_p*``,       north 87      2.1 to 942.1                    2.1 to 963.9
+  ``apb_clk``,
+  ``apb_rst_n``
+  ``irq``           north 1       891.7                           947.9
+  ``core_clk``,     north 2       1556.9, 1574.6                  1798.0, 1798.9
+  ``core_rst_n``
+  ``up_*``          west  66      1028.6 to 2249.8                1637.3 to 1972.3
+  ``bf_*``          east  73      2044.3 to 2218.1                1575.8 to 1865.8
+  ``scan_in``,      south 40      22.3 to 3267.2                  825.3 to 3804.8
+  ``scan_out``
+  ``scan_en``,      south 5       68.5 to 535.5                   982.4 to 1051.3
+  ``test_mode``,
+  ``bist_*``
+  ================= ===== ======= =============================== ===============================
+
+  Positions are from the west or south end of the die; the LEF gives each
+  pin's shape. The east edge's pins lie above the tile row, and the
+  beamformer's fan-out is assumed to start there, as on release 1.4.
+- Power pins are the TopMetal2 straps over the whole core, as on release
+  1.4.
+
+The loops inside the tiles do not see the top's layout: flat timing of the
+derivative (sign-off's netlists and slow parasitics, as for release 1.4)
+gives each tile's CORDIC A and B loops the same slack as release 1.4's top.
+
+============ ===================== =====================
+Instance     Derivative, 6.667 ns, Derivative, 7.5 ns,
+             A / B                 A / B
+============ ===================== =====================
+``u_tile0``  +0.268 / +0.308       +1.101 / +1.141
+``u_tile1``  +0.268 / +0.308       +1.101 / +1.141
+``u_tile2``  +0.268 / +0.308       +1.101 / +1.141
+``u_tile3``  +0.268 / +0.308       +1.101 / +1.141
+============ ===================== =====================
+
+The derivative's static drop at 150 MHz is 1.21 mV (0.10%) over its 28
+TopMetal2 pin shapes a net, its setup and hold slack at the two grades are in
+the run record of release 1.5, and its power on the workload is within 1%
+of release 1.4's top.
+
 Placing the engine
 ------------------
 

@@ -66,3 +66,9 @@ nse_tile_signoff,tile,signoff,0.217,0.000,0.056,,0,311977,edab3a4,release 1.4 ns
 nse_top_signoff,top,signoff,0.098,0.000,0.102,1,0,787232,edab3a4,release 1.4 nse_top_150 (6.667 ns): whole run --record SIGNOFF PASS (31 passed); 126.29 mW; flat +0.106/+0.077; loops +0.268/+0.308
 nse_tile_signoff,tile,signoff,1.050,0.000,0.056,,0,311977,edab3a4,release 1.4 nse_tile (7.5 ns) on the same layout: whole run --record SIGNOFF PASS (28 passed); 17.61 mW
 nse_top_signoff,top,signoff,0.931,0.000,0.102,1,0,787232,edab3a4,release 1.4 nse_top (7.5 ns) on the same layout: whole run --record SIGNOFF PASS (31 passed, main DRC rules); 112.42 mW; flat +0.939/+0.077; loops +1.101/+1.141
+nse_top_wide_w4,top_wide,route,-0.379,,0.103,638,,,,compact derivative first routed arrangement (70 um west gap): final timing at sign-off's RC; overflow after the tree in tracks (runs/nse_top_wide.rst)
+nse_top_wide_w16,top_wide,route,0.186,,0.101,7,0,,9aa5130,derivative: west pair raised to the strip; projection region 58%; whole run stopped in DRC after 26 checks passed; spare report failed (713 um)
+nse_top_wide_w21,top_wide,route,0.215,,0.094,1,0,,cdc4cfa,derivative: 140 um channels opened after global placement; Metal2 reserve 0.40; electrical failed (u_eb0 A_CLK slew 0.639 ns)
+nse_top_wide_signoff,top_wide,signoff,0.230,0.000,0.094,1,0,788261,fe58633,release 1.5 nse_top_wide_150 (6.667 ns): whole run --record SIGNOFF PASS (31 passed); 126.93 mW; flat +0.245/+0.094; loops +0.268/+0.308
+nse_top_wide_signoff,top_wide,signoff,1.064,0.000,0.094,1,0,788261,fe58633,release 1.5 nse_top_wide (7.5 ns) on the same layout: whole run --record SIGNOFF PASS (31 passed, main DRC rules); 112.98 mW; flat +1.078/+0.094; loops +1.101/+1.141
+nse_top_signoff,top,signoff,0.098,0.000,0.102,1,0,787232,fe58633,release 1.5 nse_top_150 on release 1.4's layout (same DEF): whole run --record SIGNOFF PASS (31 passed); mutants 27/30 and 18/20 with the BIST length check

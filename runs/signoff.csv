@@ -80,3 +80,37 @@ nse_top_eco,setup_slack_ns,0.606281
 nse_top_eco,synth_cells,27234
 nse_top_eco,timed_endpoints,36758
 nse_top_eco,wire_length_um,6.82934e+06
+nse_top_wide,bench_sustained_from_ns,359228
+nse_top_wide,bench_sustained_to_ns,663878
+nse_top_wide,bench_update_cycles,32160
+nse_top_wide,bench_weight_latency_cycles,4
+nse_top_wide,cell_area_um2,788261
+nse_top_wide,core_area_um2,7.72761e+06
+nse_top_wide,die_area_um2,7.9876e+06
+nse_top_wide,excepted_endpoints,2730
+nse_top_wide,exceptions,8
+nse_top_wide,hold_slack_ns,0.094291
+nse_top_wide,max_delays_ns,7.5
+nse_top_wide,period_ns,7.5
+nse_top_wide,power_mw,112.985
+nse_top_wide,setup_slack_ns,1.06345
+nse_top_wide,synth_cells,27416
+nse_top_wide,timed_endpoints,36758
+nse_top_wide,wire_length_um,7.01713e+06
+nse_top_wide_150,bench_sustained_from_ns,320517
+nse_top_wide_150,bench_sustained_to_ns,592438
+nse_top_wide_150,bench_update_cycles,32159
+nse_top_wide_150,bench_weight_latency_cycles,4
+nse_top_wide_150,cell_area_um2,788261
+nse_top_wide_150,core_area_um2,7.72761e+06
+nse_top_wide_150,die_area_um2,7.9876e+06
+nse_top_wide_150,excepted_endpoints,2730
+nse_top_wide_150,exceptions,8
+nse_top_wide_150,hold_slack_ns,0.094291
+nse_top_wide_150,max_delays_ns,6.667
+nse_top_wide_150,period_ns,6.667
+nse_top_wide_150,power_mw,126.927
+nse_top_wide_150,setup_slack_ns,0.230452
+nse_top_wide_150,synth_cells,27416
+nse_top_wide_150,timed_endpoints,36758
+nse_top_wide_150,wire_length_um,7.01713e+06

@@ -8,17 +8,40 @@ orthogonal complement, which the beamformer reads at the east port. It is
 built on IHP SG13G2 in two levels: a rotation tile (`nse_tile`), hardened
 once and placed four times, and the top (`nse_top`) with 20 SRAMs, the sweep
 scheduler, the feeders, the projection unit and the APB register file.
-Release 1.4 lays out both levels at a core_clk of 6.667 ns, and the same
-layouts are signed off at the 150 MHz grade and at the specification's
-7.5 ns.
+Both levels are laid out at a core_clk of 6.667 ns, and the same layouts
+are signed off at the 150 MHz grade and at the specification's 7.5 ns.
+Release 1.5 adds a second layout of the top, the compact derivative
+(`nse_top_wide`), in a 2:1 outline for a region of 4.0 x 2.0 mm.
 
 ![Routed top level](runs/nse_top.png)
 
-*The routed top of release 1.4, 3458.88 x 2305.80 um, with release 1.2's
-outline, pins and macro places: four tiles along the south edge, three SRAM
-stacks above them (`make top-picture`). The tile is `runs/nse_tile.png`.*
+*The routed top of release 1.4, kept in release 1.5, 3458.88 x 2305.80 um,
+with release 1.2's outline, pins and macro places: four tiles along the
+south edge, three SRAM stacks above them (`make top-picture`). The tile is
+`runs/nse_tile.png`.*
+
+![Routed compact derivative](runs/nse_top_wide.png)
+
+*The compact derivative of release 1.5, 3994.56 x 1999.62 um: the tile row
+flush east on the south edge, MB0-MB5 beside it, and above the strip
+MB6-MB7 with the eigenvector banks and two weight stacks
+(`make top-wide-picture`).*
 
 ## Releases
+
+Release 1.5 is commit `fe58633`: release 1.4's tile and top, rebuilt and
+signed off beside a compact derivative of the top, `nse_top_wide`, the
+same netlist, SDC and tiles in a 2:1 outline (3994.56 x 1999.62 um) for the
+payload's compact variant. The derivative has its own configurations at
+both grades (`nse_top_wide_150` at 6.667 ns, `nse_top_wide` at 7.5 ns) and
+its own hand-off views, with the cell name `nse_top`. The top bench now
+holds BIST to its specified length (28,281 core cycles). `make signoff` from
+a clean clone built all three layouts and gave SIGNOFF PASS with
+`--record` for all six configurations, with every own check, release check
+and abstract check passing (`runs/release_1.5.rst`). The final DEFs of the
+tile and the main top equal release 1.4's byte for byte. The derivative
+keeps one track of global-route overflow after the tree, listed in
+`signoff/pending` with the main top's.
 
 Release 1.4 is commit `edab3a4`, the 150 MHz speed grade: an all-layer respin
 of both levels at a core_clk of 6.667 ns with release 1.3's function, its
@@ -56,36 +79,39 @@ clean clones counted 28.
 
 ## Targets and results
 
-Figures of release 1.4 are from `make signoff` in a clean clone of
-`edab3a4` (`runs/release_1.4.rst`), those of release 1.3 from the same in a
-clean clone of `d205ee6` (`runs/release_1.3.rst`). Both grades of release
-1.4 are the same layouts timed at their own period.
+Figures of release 1.5 are from `make signoff` in a clean clone of
+`fe58633` (`runs/release_1.5.rst`). The main top and the tile are release
+1.4's layouts (the same DEFs), so their figures are release 1.4's, timed
+again; the derivative is the same netlist in its own layout. Each layout is
+timed at both grades.
 
-| Target | Limit | Release 1.3 (7.5 ns) | Release 1.4 at 6.667 ns | Release 1.4 at 7.5 ns | Run |
-|---|---|---|---|---|---|
-| core_clk setup / hold, top, all modes and corners | period / 0 | +0.606 / +0.074 ns | +0.098 / +0.102 ns | +0.931 / +0.102 ns | top sign-off |
-| core_clk setup / hold, tile | period / 0 | +0.238 / +0.044 ns | +0.217 / +0.056 ns | +1.050 / +0.056 ns | tile sign-off |
-| setup / hold, flat over both levels | period / 0 | +0.354 / +0.073 ns | +0.106 / +0.077 ns | +0.939 / +0.077 ns | own checks, flat timing |
-| angle-solver loops, flat, each of four instances (A / B) | one cycle, no exception | +0.384 / +0.443 ns | +0.268 / +0.308 ns in every instance | +1.101 / +1.141 ns in every instance | own checks, flat timing |
-| east port inside the engine (bf_*, 4.875 ns outside) | 1.792 / 2.625 ns | met | met, registers at the pins | met | top sign-off, sdc and slack |
-| tile outputs from the tile's mean clock arrival | 0.8 ns at 6.667 ns (5.642 ns outside) | 0.8 ns at 7.5 ns, met | met | met (0.833 ns more) | tile sign-off |
-| angle-solve latency, scaled to 16 micro-rotations | 20 cycles | 18.3 | 18.3 | 18.3 | tile sign-off, bench |
-| full update (8 sweeps, rank 4, 128 beams) | 36,000 cycles | 32,160 | 32,159 | 32,160 | top sign-off, bench (workload) |
-| east port latency | 4 cycles | 4 | 4 | 4 | top sign-off, bench (workload) |
-| cell area, top (spare cells in) | 800,000 um2 (goal; 1.3: 775,000) | 768,845 um2 | 787,232 um2 | the same layout | top sign-off, goals |
-| cell area, tile (spare cells in) | 314,000 um2 (goal; 1.3: 299,539) | 296,315 um2 | 311,977 um2 | the same layout | tile sign-off, goals |
-| power, top with four tiles, workload | 129.0 / 114.7 mW (goals; 1.3: 116.0) | 108.9 mW | 126.3 mW | 112.4 mW | top sign-off, goals |
-| power, tile, workload | 20.3 / 18.0 mW (goals; 1.3: 17.36) | 17.00 mW | 19.81 mW | 17.61 mW | tile sign-off, goals |
-| die area, tile / top | 506,000 / 7,990,000 um2 | 505,009 / 7,975,486 um2 | 505,009 / 7,975,486 um2 | the same | sign-off goals |
-| static IR drop, tile / top | 1% / 2% | 0.66 / 0.96 mV | 0.70 / 1.06 mV | 0.63 / 0.94 mV | sign-off ir |
-| flow's final slack against sign-off's at 6.667 ns (setup / hold) | 0.10 / 0.05 ns | 0.000 / 0.000 ns | 0.000 / 0.000 ns at both levels | | release checks |
-| LEF pins equal release 1.2's (order, direction, use, shapes) | every pin | 276 pins (ECO top) | 215 (tile) and 276 (top) | the same | abstract check |
-| global-route overflow after the tree, top | none | 6 tracks on 6 edges (miss) | 1 track on 1 edge (miss) | the same layout | flow log, pending |
-| longest scan chain; chains stitched after the final placement | 760 flops | 693; after the first placement | 692; after detailed placement, mean hop 14.0 to 14.6 um (tile), 17.7 to 28.9 um (top) | the same | own checks, scan shift |
-| spare cells, top / tile | about 450 in 28 / 200 in 10 clusters | 18 used; 31 of 35 keep every kind | 560 in 35 / 160 in 10, every cluster with every kind | the same | release checks |
-| farthest logic cell from a spare cluster, top / tile | 400 um | 814 um to a full cluster | 390 / 204 um | the same | release checks |
-| DRC (with the kit's extra rules), LVS, antennas | clean | clean | clean at both levels | clean (main rules; the extra rules ran on the same GDS at 6.667 ns) | sign-off |
-| mutants caught, top (all / control) | 26 of 30, 14 of 20 | 27, 17; 18 of 18 planted faults | 27, 17; 18 of 18 planted faults | 27, 17 | sign-off mutants, faults |
+| Target | Limit | Top, 6.667 ns | Top, 7.5 ns | Derivative, 6.667 ns | Derivative, 7.5 ns | Run |
+|---|---|---|---|---|---|---|
+| core_clk setup / hold, all modes and corners | period / 0 | +0.098 / +0.102 ns | +0.931 / +0.102 ns | +0.230 / +0.094 ns | +1.064 / +0.094 ns | top sign-off |
+| core_clk setup / hold, tile | period / 0 | +0.217 / +0.056 ns | +1.050 / +0.056 ns | the same tile | the same tile | tile sign-off |
+| setup / hold, flat over both levels | period / 0 | +0.106 / +0.077 ns | +0.939 / +0.077 ns | +0.245 / +0.094 ns | +1.078 / +0.094 ns | own checks, flat timing |
+| angle-solver loops, flat, each of four instances (A / B) | one cycle, no exception | +0.268 / +0.308 ns | +1.101 / +1.141 ns | +0.268 / +0.308 ns | +1.101 / +1.141 ns | own checks, flat timing |
+| east port inside the engine (bf_*, 4.875 ns outside) | 1.792 / 2.625 ns | met, registers at the pins | met | met, registers at the pins | met | top sign-off, sdc and slack |
+| full update (8 sweeps, rank 4, 128 beams) | 36,000 cycles | 32,159 | 32,160 | 32,159 | 32,160 | top sign-off, bench (workload) |
+| BIST from leaving idle to bist_done | 28,281 cycles (specification) | held by the bench | held | held | held | top sign-off, bench |
+| east port latency | 4 cycles | 4 | 4 | 4 | 4 | top sign-off, bench (workload) |
+| cell area, top (spare cells in) | 800,000 um2 (goal) | 787,232 um2 | the same layout | 788,261 um2 | the same layout | top sign-off, goals |
+| power, top with four tiles, workload | 129.0 / 114.7 mW (goals) | 126.3 mW | 112.4 mW | 126.9 mW | 113.0 mW | top sign-off, goals |
+| die, top | 1.5:1, 7,990,000 um2; derivative 2:1 within 4,000 x 2,000 um | 3458.88 x 2305.80 um | the same | 3994.56 x 1999.62 um, 7,987,602 um2 | the same | sign-off goals, floorplan check |
+| static IR drop, top | 2% (24 mV) | 1.06 mV | 0.94 mV | 1.21 mV | 1.07 mV | sign-off ir |
+| clock skew / insertion delay, core_clk, top | (report) | 0.570 / 2.705 ns | the same | 0.299 / 2.485 ns | the same | sign-off clocks |
+| flow's final slack against sign-off's at 6.667 ns (setup / hold) | 0.10 / 0.05 ns | 0.000 / 0.000 ns | | 0.000 / 0.000 ns | | release checks |
+| LEF pins against release 1.2's | every pin | equal in order, direction, use and shape (276) | the same | equal in direction, use and edge (276) | the same | abstract checks |
+| global-route overflow after the tree | none | 1 track on 1 edge (miss) | the same layout | 1 track on 1 edge (miss) | the same layout | flow log, pending |
+| longest scan chain, stitched after detailed placement | 760 flops | 692 | the same | 692, mean hop 18.3 to 25.9 um (top segments) | the same | own checks, scan shift |
+| spare cells; farthest logic cell from a cluster | every kind in every cluster; 400 um | 560 in 35; 389.7 um | the same | 640 in 40; 371.6 um | the same | release checks |
+| DRC (with the kit's extra rules at 6.667 ns), LVS, antennas | clean | clean | clean | clean | clean | sign-off |
+| mutants caught, top (all / control) | 26 of 30, 14 of 20 | 27, 18 | 27, 18 | 27, 18 | 27, 18 | sign-off mutants, faults |
+
+The tile (`nse_tile_150`, `nse_tile`) keeps release 1.4's figures:
+311,977 um2 (goal 314,000), 19.81 and 17.61 mW (goals 20.3 and 18.0), IR
+drop 0.70 and 0.63 mV, 160 spare cells in 10 clusters, farthest logic cell
+203.6 um.
 
 ## RTL changes since the freeze
 
@@ -102,58 +128,65 @@ test, written in its commit message.
 
 ## Closed and open
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-- Both levels signed off at both grades: SIGNOFF PASS in whole runs with
-  `--record` on the layouts that `make signoff` builds from a clean clone of
-  `edab3a4`, then `signoff run --release` on all four configurations; the
-  goals of area and power (set before the first whole run, each with its
-  reason in the configuration) met at both grades.
-- Release 1.3's function: `rtl/` holds its patch, `tb/` equals the lock, the
-  locked top and tile benches pass at 6.667 and 7.5 ns on the RTL and on the
-  routed netlists (sign-off bench and gatesim of both grades), with 32,159
-  and 32,160 update cycles; no stage was added at either level, and the 18
-  planted faults of the new bits fail a run on the main RTL.
-- Timing at 6.667 ns without RTL change: release 1.2's layouts were 0.39 to
-  0.48 ns short in every tile path group at the new period (CORDIC A's path
-  traced at -0.449 ns); synthesized at 6.667 ns every group closed
-  (`runs/release_1.4_timing.rst`). The loops close in one cycle in all four
-  tiles in flat timing at both periods.
-- The top's last setup and hold misses are mended on the routed database by
-  a scripted stage timed on sign-off's parasitics
-  (`runs/nse_top_post_route.rst`).
-- Release 1.2's open items that a respin could close: the chains are
-  stitched after the detailed placement with their mean hop reported
-  (`runs/scan_restitch.rst`); every spare cluster holds every kind of cell
-  and every logic cell lies within 400 um of one.
-- Outlines, pins and macro places of release 1.2: both levels place release
-  1.2's pins from `flow/pins`, and the abstract check finds every pin equal.
-- Own checks at both periods, release checks, the views of release 1.4 with
-  SDC by mode for each grade and their pin, timing and model checks, and
-  DR-37 to DR-41 each with its run (`doc/design_review.rst`).
-- CI passed from a clean clone of `edab3a4` with an empty `HOME` in 12 min
-  21 s.
+- The compact derivative signed off at both grades: SIGNOFF PASS in whole
+  runs with `--record` for `nse_top_wide_150` (31 checks, DRC with the kit's
+  extra rules) and `nse_top_wide` (31) on one layout, beside release 1.4's
+  four configurations on their unchanged layouts, from a clean clone of
+  `fe58633`; release 1.4's area and power goals met by the derivative too
+  (788,261 um2 of 800,000; 126.9 and 113.0 mW of 129.0 and 114.7).
+- The derivative's floorplan from the data flow, with its arrangement and
+  the 22 runs behind it (`runs/nse_top_wide.rst`): channels and corridors
+  sized from the global routes (overflow from 638 tracks to 1), the
+  beamformer port's registers at their pins, spare clusters held in every
+  SRAM channel, the channels opened for the detailed placement, the
+  tile-to-feeder paths in a path-group table at placement, before and after
+  the post-route repair (+0.447 ns before it, against +0.034 ns on the main
+  top).
+- Own checks of the derivative at both periods (reset on its routed
+  netlist, shift through all 20 chains, flat timing with each tile's loops),
+  its correlation check (0.000 ns), spare report, cell classes, and the
+  abstract check by direction, use and edge, seen to fail on a pin moved to
+  another edge; each level's floorplan check holds its own aspect and fails
+  with the other's (DR-45).
+- The derivative in CI: floorplan, placement, its floorplan, flow and
+  equivalence checks and its early sign-off.
+- BIST's length is in the specification (10N + 6 cycles a bank of N words
+  and one idle cycle, 28,281 in all) and the top bench holds it; mutant 104
+  is caught.
+- Target names carry the step, not a tool (`tile-equivalence`,
+  `top-equivalence`).
+- `make release-1.0` tried as a new user would, through its tile's sign-off
+  (SIGNOFF PASS, 27 checks); `make release-1.4` added and tried the same way
+  (`runs/release_rebuilds.rst`).
+- DR-42 to DR-47 each with its run (`doc/design_review.rst`).
 
 Open (`signoff/pending`):
 
-- Global-route overflow after the tree: 1 track on 1 gcell edge, with real
-  tracks free, beside a core strap column. No reserve on Metal4 and Metal5
-  and a Metal2 reserve of 0.45 took release 1.2's 6 tracks to 0 on the
-  layout before the chains were stitched again; the restitched placement
-  brought one edge back, and two more attempts did not clear it
-  (`runs/nse_top_overflow.rst`). Detailed routing is clean.
+- Global-route overflow after the tree, 1 track on 1 gcell edge on each top,
+  with real tracks free, in a column under a core strap; detailed routing is
+  clean on both. On the main top two attempts after release 1.4's did not
+  clear it (`runs/nse_top_overflow.rst`); on the derivative the last track
+  lies beside the upper matrix stack's south-east corner, after its
+  arrangement took the overflow from 638 tracks to 1
+  (`runs/nse_top_wide.rst`).
 
 Also open or thin:
 
-- The top's setup slack at 6.667 ns, +0.098 ns, lies on the east inputs
-  after the post-route repair, and the tile-to-feeder paths moved by up to
-  0.4 ns between chain orders of the same netlist before that repair.
+- The main top's setup slack at 6.667 ns, +0.098 ns, lies on the east inputs
+  after the post-route repair. The derivative's power at 6.667 ns is within
+  1.6% of its goal, and the main top's within 2.1%.
 - The tile's area goal is met by 2,023 um2 and its power goals by about 2%.
-- Mutant survivors 0, 10, 23, 95, 101 and 104 at the top, as in release 1.2
+- Mutant survivors 0, 10 and 23 (all) and 95 and 101 (control) at both tops
   (`runs/nse_top_mutants.rst`); the tile's control survivors 97, 102 and 110
-  (registers that are never reset) are listed in its mutant notes.
-- Tie count, clock-tree power and hold-buffer spread as in release 1.2;
-  `make release-1.0`, `make release-1.3` and `make release-1.4` were tried
+  are listed in its mutant notes.
+- Under the project's four-state simulator the top bench's windows run
+  reads X on four APB reads (offsets 0x4140 to 0x4158); the sign-off bench,
+  two-state in Verilator, passes. Not investigated.
+- The projection of the derivative is not fenced; its distance to the
+  eigenvector banks rests on the placement of this netlist.
+- `make release-1.0`, `make release-1.3` and `make release-1.4` were tried
   through their tiles' sign-off only.
 
 ## Building and testing
@@ -169,7 +202,9 @@ its checks and equivalence, the tile to GDS and views, the top through
 placement with its checks and equivalence, the compact derivative
 (`nse_top_wide`) through placement on the same netlist with the same
 checks (its floorplan check holds its own 2:1 aspect), and the early
-sign-off of both tops and the tile.
+sign-off of both tops and the tile. From a clean clone of `c8f504f`, whose
+`make ci` is that of `fe58633`, with an empty `HOME`, `.ci/run` passed in
+18 min 43 s on eight threads while a `make signoff` ran beside it.
 
 `make signoff` builds both levels and the derivative from a clean checkout
 to GDS at 6.667 ns, runs the whole sign-off of the tile, the top and the
@@ -208,9 +243,9 @@ the checkout.
 | `model/` | bit-exact reference model, float check, schedule estimate, vector generator |
 | `tests/cases/` | vectors written by the model |
 | `tests/faults/` | planted faults of the SWEEP_LIMIT interrupt, for sign-off's faults check |
-| `designs/` | the tile's design file and both levels' design files at the 150 MHz grade |
-| `flow/` | constraints, release 1.2's pins and the layout hooks of each level |
+| `designs/` | the tile's design file, both levels' design files at the 150 MHz grade and the derivative's at both grades |
+| `flow/` | constraints, release 1.2's pins and the layout hooks of each level; `flow/nse_top_wide` holds the derivative's own settings |
 | `scripts/` | our own checks (floorplan, flow, flat timing, loop and path-group timing, correlation, spares, cell classes, abstracts) and the hand-off view scripts |
 | `tools/` | everything that names the tools, and their versions |
-| `signoff/` | sign-off configurations of both grades, locked limits, open items |
+| `signoff/` | sign-off configurations of both grades for the tile, the top and the derivative, locked limits, open items |
 | `runs/` | table of runs, run records, layout pictures, report excerpts |
