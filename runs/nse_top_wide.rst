@@ -194,6 +194,16 @@ Checks on bad inputs
 Not done
 --------
 
+- Each SRAM and its capture flops should hang on one branch of the tree.
+  The tree report of the flow (``SRAM branch`` lines of the clock tree
+  stage) gives 0 buffers for 19 SRAMs and 17 for ``u_mb4``: its clock pin
+  and its capture flops meet only at the root. The SRAM clock tap moved the
+  pin up from a leaf that the tree builder had not shared with those flops
+  (``clknet_5_3_0_core_clk``, 0.396 ns earlier). The read path keeps
+  +1.778 ns at 6.667 ns and hold passes in both whole runs; the fix, a tap
+  taken from the capture flops' own branch, needs a new layout and is
+  listed in ``signoff/pending``.
+
 - No further attempt at the last track: a Metal2 reserve below 0.40 or
   strap-column changes were not tried (on the main top, strap-column
   blockages and region adjustments made the overflow worse).

@@ -172,6 +172,11 @@ Open (`signoff/pending`):
   arrangement took the overflow from 638 tracks to 1
   (`runs/nse_top_wide.rst`).
 
+- On the derivative, `u_mb4`'s clock pin and its read-capture flops meet only
+  at the root of the tree, where each SRAM should share one branch with its
+  capture flops (the other 19 do); its read path keeps +1.778 ns and hold
+  passes (`runs/nse_top_wide.rst`).
+
 Also open or thin:
 
 - The main top's setup slack at 6.667 ns, +0.098 ns, lies on the east inputs
