@@ -879,10 +879,12 @@ DR-43     missed by one track: 1 track on 1 gcell edge after the tree, in a
           strap column by the upper matrix stack (638 in the first
           arrangement), listed in ``signoff/pending``; detailed routing
           clean; routing and antenna pass in both whole runs
-DR-44     passed: tile-to-feeder paths +0.004 ns placed (ideal clocks, no
-          repair), +0.447 ns routed and after the post-route repair (main
-          top +0.034 and +0.207 ns); sign-off setup +0.230 ns; flat timing
-          +0.245 ns at 6.667 ns
+DR-44     passed on the arrangement alone: tile-to-feeder paths +0.004 ns
+          placed (ideal clocks, no repair), +0.447 ns routed and after the
+          post-route repair (main top +0.034 and +0.207 ns); sign-off setup
+          +0.230 ns; flat timing +0.245 ns at 6.667 ns. No step places the
+          feeders' tile-side registers on its own; the write-data registers
+          stand where the placement put them, at the west channels' mouths
 DR-45     passed: each floorplan check holds its own aspect in CI and fails
           with the other level's targets (1.9977 against 1.5, 1.5001
           against 2.0); die 3994.56 x 1999.62 um, 7,987,602 um2 within the

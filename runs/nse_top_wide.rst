@@ -204,6 +204,10 @@ Not done
   taken from the capture flops' own branch, needs a new layout and is
   listed in ``signoff/pending``.
 
+- No step places the feeders' tile-side registers against the
+  tile-to-feeder paths: with the paths at +0.447 ns before the repair on
+  the final arrangement, the placement was left to the placer, and the
+  paths rest on this netlist's placement.
 - No further attempt at the last track: a Metal2 reserve below 0.40 or
   strap-column changes were not tried (on the main top, strap-column
   blockages and region adjustments made the overflow worse).
