@@ -38,7 +38,8 @@ its own hand-off views, with the cell name `nse_top`. The top bench now
 holds BIST to its specified length (28,281 core cycles). `make signoff` from
 a clean clone built all three layouts and gave SIGNOFF PASS with
 `--record` for all six configurations, with every own check, release check
-and abstract check passing (`runs/release_1.5.rst`). The final DEFs of the
+and abstract check passing, and `signoff run --release` passed on all six
+(2 h 32 min in all, `runs/release_1.5.rst`). The final DEFs of the
 tile and the main top equal release 1.4's byte for byte. The derivative
 keeps one track of global-route overflow after the tree, listed in
 `signoff/pending` with the main top's.
