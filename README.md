@@ -40,9 +40,10 @@ a clean clone built all three layouts and gave SIGNOFF PASS with
 `--record` for all six configurations, with every own check, release check
 and abstract check passing, and `signoff run --release` passed on all six
 (2 h 32 min in all, `runs/release_1.5.rst`). The final DEFs of the
-tile and the main top equal release 1.4's byte for byte. The derivative
-keeps one track of global-route overflow after the tree, listed in
-`signoff/pending` with the main top's.
+tile and the main top equal release 1.4's byte for byte. Two targets of the
+derivative are missed and listed in `signoff/pending`: one track of
+global-route overflow after the tree, as on the main top, and one SRAM
+(`u_mb4`) whose clock pin and capture flops meet only at the tree's root.
 
 Release 1.4 is commit `edab3a4`, the 150 MHz speed grade: an all-layer respin
 of both levels at a core_clk of 6.667 ns with release 1.3's function, its
