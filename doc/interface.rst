@@ -123,7 +123,8 @@ core is in reset.
 ======= ===================== ====== ======= ==========================================
 Offset  Name                  Access Domain  Contents
 ======= ===================== ====== ======= ==========================================
-0x000   ID                    RO     apb     0x4E534501
+0x000   ID                    RO     apb     0x4E534501 (0x4E534502 on the memory
+                                             derivative ``nse_top_wb512``)
 0x004   CONTROL               WO     core    bit 0 START, bit 1 ARM_UPLOAD, bit 2 BIST
 0x008   STATUS                RO     core    see below
 0x00C   IRQ_STATUS            RW1C   apb     bit 0 UPDATE_DONE, bit 1 UPLOAD_DONE, bit 2
@@ -174,6 +175,10 @@ register included.
 Window elements are Q1.15 complex, real part in bits 15:0. The eigenvector
 window reads the copy that the last update finished in. Bank numbers in
 BIST_RESULT count MB0-MB7 as 0-7, EB0-EB3 as 8-11 and WB0-WB7 as 12-19.
+The memory derivative (``nse_top_wb512``) has four weight banks, WB0-WB3,
+numbered 12-15, and never reports 16 to 19. Its ports, registers and
+windows are otherwise those of ``nse_top``, and its BIST takes 28,257
+cycles in place of 28,281 (Melilot-NSE specification, Scan and BIST).
 
 ``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. An event sets
 its IRQ_STATUS bit two to four ``apb_clk`` cycles after the core raises it,

@@ -440,6 +440,56 @@ Beam b word m holds elements 2m and 2m+1 and is in bank m mod 4 of its set at
 address 2b + m/4. A burst reads words 0 to 7 in order, one bank a cycle. The
 upload writes word n of its 1,024 to beam n/8, word n mod 8.
 
+Memory derivative
+~~~~~~~~~~~~~~~~~
+
+The memory derivative (``nse_top_wb512``) is the same engine with each
+weight set in two 512-word banks in place of four 256-word banks, for
+payloads that fly the 133.33 MHz grade only. It has 16 SRAMs in place of
+20, 145,035 um2 less macro area, and two facing pairs fewer:
+
+========== =============================== ==========================================
+Banks      Macro                           Contents
+========== =============================== ==========================================
+MB0-MB7    RM_IHPSG13_1P_64x64_c2_bm_bist  as the top
+EB0-EB3    RM_IHPSG13_1P_64x64_c2_bm_bist  as the top
+WB0-WB1    RM_IHPSG13_1P_512x64_c2_bm_bist weight set 0
+WB2-WB3    RM_IHPSG13_1P_512x64_c2_bm_bist weight set 1
+========== =============================== ==========================================
+
+Its wrapper (``nse_sram_512x64``) has the three cycles of read latency of
+the others. The module ``nse_top_wb512`` holds one ``nse_top`` whose
+parameter ``WB_DEPTH`` is 512 (256 by default). The parameter sets the number
+of weight banks, their mapping, BIST's bank list and the ID, so the
+derivative's views carry their own cell name and both tops can stand in one
+library.
+
+- Weight layout: beam b word m is in bank m mod 2 of its set at address
+  4b + m/2. A burst still reads words 0 to 7 in order, one bank a cycle,
+  now alternating between the two banks of the set. The upload writes word
+  n of its 1,024 to beam n/8, word n mod 8, as on the top.
+- Projection: it reads one word every second cycle and writes one every 2r
+  cycles, reads on even and writes on odd cycles, so its schedule does not
+  depend on the number of banks. Only its bank index (word bit 0 in place of
+  bits 1:0) and its address change. Its two read streams meet only at rank
+  1 (word 7 of beam b and word 0 of beam b+1), and those words are in the
+  two different banks of the set. The update takes exactly the top's cycles
+  (32,160 at 7.5 ns on the workload).
+- The east port, its latency of four cycles, every port budget and the
+  weight window's addresses are the top's.
+- BIST covers 16 banks, WB0-WB3 numbered 12 to 15 in BIST_RESULT (16 to 19
+  never occur), in 28,257 cycles (see Scan and BIST).
+- The ID register reads 0x4E534502 (0x4E534501 on ``nse_top``), so software
+  can tell the bank arrangement and BIST's length apart.
+
+The 512-word macro's clock-to-output at the slow corner is 6.42 to 6.73 ns,
+against 5.15 to 5.46 ns for the 256-word macro. With the capture flops at
+the pins the read-capture path keeps about 0.5 ns at 7.5 ns and misses by
+about 0.25 ns at 6.667 ns, so the derivative is offered at 133.33 MHz only.
+No multicycle path or pipeline stage is added, because a two-cycle read
+would need an exception inside ``core_clk`` and a stage would break the
+east port's four cycles.
+
 Schedule and budget
 -------------------
 
@@ -557,6 +607,9 @@ Grade       core_clk Sign-off configurations    bf_* inside /     up_*, bist_*
                      ``nse_top_150``
 133.33 MHz  7.5 ns   ``nse_tile``, ``nse_top``  2.625 / 4.875 ns  4.5 / 3.0 ns
 =========== ======== ========================== ================= =================
+
+The memory derivative (``nse_top_wb512``) has the 133.33 MHz grade only
+(see Memory derivative), and is synthesized and laid out at 7.5 ns.
 
 The east port keeps 4.875 ns outside at 150 MHz, because the beamformer's
 fan-out to its 16 lanes runs on the same wires at either clock. The engine
@@ -843,11 +896,15 @@ from the edge at which it leaves idle (STATUS.BIST_BUSY sets) to the edge at
 which ``bist_done`` rises. The pin's edge is registered once before it is
 detected, so a start on the pin counts one cycle more:
 
-=================== ============================================== ===========
-Start               Counted from                                   Cycles to
-                                                                   bist_done
-=================== ============================================== ===========
-BIST command        the edge that ends the cycle in which the core 28,281
+=================== ============================================== =========== ===========
+Start               Counted from                                   Cycles to   Memory
+                                                                   bist_done   derivative
+=================== ============================================== =========== ===========
+BIST command        the edge that ends the cycle in which the core 28,281      28,257
                     decodes the command
-``bist_start``      the first edge that samples the pin high       28,282
-=================== ============================================== ===========
+``bist_start``      the first edge that samples the pin high       28,282      28,258
+=================== ============================================== =========== ===========
+
+On the memory derivative BIST runs from MB0 to WB3 over twelve 64-word
+banks and four 512-word banks, 1 + 12 x (10 x 64 + 6) + 4 x (10 x 512 + 6)
+= 28,257 cycles.
