@@ -1,7 +1,9 @@
 // APB register file, configuration and the requesting end of the core handshake.
 module nse_apb_regs
   import nse_pkg::*;
-(
+#(
+  parameter logic [31:0] ID_VALUE = 32'h4E53_4501
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_rst_n,
@@ -39,7 +41,6 @@ module nse_apb_regs
   input  logic        bist_done_toggle
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4E53_4501;
 
   logic [13:0] word;
   logic        hit_id;

@@ -1,5 +1,9 @@
 // Memory BIST: March C- on every bank in turn through the macros' BIST ports.
-module nse_bist (
+module nse_bist #(
+  parameter  int WB_DEPTH = 256,
+  localparam int BANKS    = 12 + (2 << (10 - $clog2(WB_DEPTH))),
+  localparam int WB_ADDR  = $clog2(WB_DEPTH)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -23,15 +27,15 @@ module nse_bist (
   input  logic        read_all_one,
 
   // BIST PORTS OF ALL BANKS
-  output logic [19:0] bist_en,
-  output logic [19:0] bist_req,
-  output logic        bist_write,
-  output logic [7:0]  bist_addr,
-  output logic        bist_data
+  output logic [BANKS-1:0]   bist_en,
+  output logic [BANKS-1:0]   bist_req,
+  output logic               bist_write,
+  output logic [WB_ADDR-1:0] bist_addr,
+  output logic               bist_data
 );
 
-  localparam logic [4:0] LAST_BANK  = 5'd19;
-  localparam logic [4:0] FIRST_WIDE = 5'd12;   // first 256-word bank, WB0
+  localparam logic [4:0] LAST_BANK  = 5'(BANKS - 1);
+  localparam logic [4:0] FIRST_WIDE = 5'd12;   // first weight bank, WB0
 
   typedef enum logic [2:0] {
     IDLE,
@@ -47,7 +51,7 @@ module nse_bist (
   logic        pin_before;
   logic        go;
   logic [2:0]  element;
-  logic [7:0]  count;               // steps through the bank, upwards in every element
+  logic [WB_ADDR-1:0] count;        // steps through the bank, upwards in every element
   logic        second;
   logic [1:0]  drain_count;
   logic [3:0]  check_valid;         // one bit a cycle from the read to the check
@@ -57,7 +61,7 @@ module nse_bist (
 
   logic        single;
   logic        down;
-  logic [7:0]  last_address;
+  logic [WB_ADDR-1:0] last_address;
   logic        at_end;
   logic        op_read;
   logic        op_write;
@@ -83,7 +87,7 @@ module nse_bist (
   // 0 w0 up, 1 r0 w1 up, 2 r1 w0 up, 3 r0 w1 down, 4 r1 w0 down, 5 r0 up
   assign single       = (element == 3'd0) | (element == 3'd5);
   assign down         = (element == 3'd3) | (element == 3'd4);
-  assign last_address = (bank >= FIRST_WIDE) ? 8'd255 : 8'd63;
+  assign last_address = (bank >= FIRST_WIDE) ? WB_ADDR'(WB_DEPTH - 1) : WB_ADDR'(63);
   assign at_end       = (count == last_address);
   assign op_read      = (element == 3'd5) | (~single & ~second);
   assign op_write     = (element == 3'd0) | (~single & second);
@@ -104,7 +108,7 @@ module nse_bist (
       phase        <= IDLE;
       bank         <= 5'd0;
       element      <= 3'd0;
-      count        <= 8'd0;
+      count        <= '0;
       second       <= 1'b0;
       drain_count  <= 2'd0;
       check_valid  <= 4'd0;
@@ -139,7 +143,7 @@ module nse_bist (
         ENABLE: begin
           phase   <= RUN;
           element <= 3'd0;
-          count   <= 8'd0;
+          count   <= '0;
           second  <= 1'b0;
         end
         RUN: begin
@@ -148,13 +152,13 @@ module nse_bist (
           end else begin
             second <= 1'b0;
             if (!at_end) begin
-              count <= count + 8'd1;
+              count <= count + 1'b1;
             end else if (element == 3'd5) begin
               phase       <= DRAIN;
               drain_count <= 2'd3;
             end else begin
               element <= element + 3'd1;
-              count   <= 8'd0;
+              count   <= '0;
             end
           end
         end
@@ -180,7 +184,7 @@ module nse_bist (
 
   // PORT SIGNALS
   always_comb begin
-    for (int i = 0; i < 20; i++) begin
+    for (int i = 0; i < BANKS; i++) begin
       bist_en[i]  = (bank == 5'(i)) & ((phase == ENABLE) | (phase == RUN) | (phase == DRAIN));
       bist_req[i] = (bank == 5'(i)) & (phase == RUN);
     end

@@ -1,5 +1,11 @@
 // Core-domain registers: commands, status, memory windows and the weight-set state.
-module nse_core_regs (
+module nse_core_regs #(
+  parameter  int WB_DEPTH  = 256,
+  localparam int BANK_BITS = 10 - $clog2(WB_DEPTH),
+  localparam int WB_BANKS  = 2 << BANK_BITS,   // both sets
+  localparam int BANKS     = 12 + WB_BANKS,
+  localparam int WB_ADDR   = $clog2(WB_DEPTH)
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 link_rst_n,
@@ -56,18 +62,18 @@ module nse_core_regs (
   output logic [1:0]           set_valid,
 
   // WINDOWS
-  output logic [19:0]          window_req,
-  output logic [19:0]          window_select,    // bank of the access, granted or not
+  output logic [BANKS-1:0]     window_req,
+  output logic [BANKS-1:0]     window_select,    // bank of the access, granted or not
   output logic                 window_write,
-  output logic [7:0]           window_addr,
+  output logic [WB_ADDR-1:0]   window_addr,
   output logic [63:0]          window_wdata,
   output logic [1:0]           window_mask,
   output logic                 window_reading,   // holds the read select on window_bank
   output logic [4:0]           window_bank,
   output logic                 window_half,
   input  logic [31:0]          window_element,
-  input  logic [7:0]           east_req,
-  input  logic [7:0]           upload_req
+  input  logic [WB_BANKS-1:0]  east_req,
+  input  logic [WB_BANKS-1:0]  upload_req
 );
 
   typedef enum logic [1:0] {
@@ -104,7 +110,7 @@ module nse_core_regs (
   logic        start_accept;
   logic        arm_accept;
 
-  logic [19:0] window_onehot;
+  logic [BANKS-1:0] window_onehot;
   logic        bank_taken;
   logic        granted;
   logic        answer;
@@ -166,16 +172,16 @@ module nse_core_regs (
   // WINDOW ADDRESSES
   always_comb begin
     window_bank = 5'd0;
-    window_addr = 8'd0;
+    window_addr = '0;
     if (is_weight) begin
-      window_bank = 5'd12 + {2'b00, addr[11], addr[2:1]};
-      window_addr = {addr[10:4], addr[3]};
+      window_bank = 5'd12 + 5'({addr[11], addr[BANK_BITS:1]});
+      window_addr = {addr[10:4], addr[3:BANK_BITS+1]};
     end else if (is_vector) begin
       window_bank = 5'd8 + {3'b000, result_copy, addr[3]};
-      window_addr = {2'b00, addr[7:4], addr[2:1]};
+      window_addr = WB_ADDR'({addr[7:4], addr[2:1]});
     end else begin
       window_bank = {3'b000, addr[5:4] + addr[3:2]};
-      window_addr = {3'b000, addr[7:4], addr[1]};
+      window_addr = WB_ADDR'({addr[7:4], addr[1]});
     end
   end
 
@@ -189,24 +195,24 @@ module nse_core_regs (
   // window_select, so the grant reaches only the request bits.
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      window_onehot <= 20'd0;
+      window_onehot <= '0;
     end else if (state == DECODE) begin
-      for (int i = 0; i < 20; i++) begin
+      for (int i = 0; i < BANKS; i++) begin
         window_onehot[i] <= (window_bank == 5'(i));
       end
     end
   end
 
   // A weight bank is free in a cycle when neither port uses it.
-  assign bank_taken = |(window_onehot[19:12] & (east_req | upload_req));
+  assign bank_taken = |(window_onehot[BANKS-1:12] & (east_req | upload_req));
   assign granted    = (state == ACCESS) & ~bank_taken;
 
   always_comb begin
-    for (int i = 0; i < 20; i++) begin
+    for (int i = 0; i < BANKS; i++) begin
       window_select[i] = (state == ACCESS) & window_onehot[i];
       window_req[i]    = window_select[i];
     end
-    for (int i = 12; i < 20; i++) begin
+    for (int i = 12; i < BANKS; i++) begin
       window_req[i] = window_select[i] & ~east_req[i - 12] & ~upload_req[i - 12];
     end
   end

@@ -1,7 +1,11 @@
 // Jacobi engine: sweep scheduler, feeders, crossbar, sort and projection.
 module nse_engine
   import nse_pkg::*;
-(
+#(
+  parameter  int WB_DEPTH  = 256,
+  localparam int SET_BANKS = 1 << (10 - $clog2(WB_DEPTH)),
+  localparam int WB_ADDR   = $clog2(WB_DEPTH)
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
@@ -58,12 +62,12 @@ module nse_engine
   output logic [3:0][63:0]     eb_wdata,
   input  logic [3:0][63:0]     eb_rdata,
 
-  // STAGING WEIGHT SET, BANKS 0-3 OF THE SET
-  output logic [3:0]           wb_req,
-  output logic [3:0]           wb_write,
-  output logic [3:0][7:0]      wb_addr,
-  output logic [3:0][63:0]     wb_wdata,
-  input  logic [3:0][63:0]     wb_rdata
+  // STAGING WEIGHT SET
+  output logic [SET_BANKS-1:0]              wb_req,
+  output logic [SET_BANKS-1:0]              wb_write,
+  output logic [SET_BANKS-1:0][WB_ADDR-1:0] wb_addr,
+  output logic [SET_BANKS-1:0][63:0]        wb_wdata,
+  input  logic [SET_BANKS-1:0][63:0]        wb_rdata
 );
 
   // UNIT WIRING
@@ -294,7 +298,9 @@ module nse_engine
   );
 
   // PROJECTION
-  nse_projection u_projection (
+  nse_projection #(
+    .WB_DEPTH (WB_DEPTH)
+  ) u_projection (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),

@@ -1,7 +1,12 @@
 // Beam projection onto the complement of the selected eigenvectors, and the sweep energy.
 module nse_projection
   import nse_pkg::*;
-(
+#(
+  parameter  int WB_DEPTH  = 256,
+  localparam int BANK_BITS = 10 - $clog2(WB_DEPTH),
+  localparam int SET_BANKS = 1 << BANK_BITS,
+  localparam int WB_ADDR   = $clog2(WB_DEPTH)
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
@@ -28,11 +33,11 @@ module nse_projection
   input  logic [3:0][63:0]     eb_rdata,
 
   // STAGING WEIGHTS
-  output logic [3:0]           wb_req,
-  output logic [3:0]           wb_write,
-  output logic [3:0][7:0]      wb_addr,
-  output logic [3:0][63:0]     wb_wdata,
-  input  logic [3:0][63:0]     wb_rdata
+  output logic [SET_BANKS-1:0]              wb_req,
+  output logic [SET_BANKS-1:0]              wb_write,
+  output logic [SET_BANKS-1:0][WB_ADDR-1:0] wb_addr,
+  output logic [SET_BANKS-1:0][63:0]        wb_wdata,
+  input  logic [SET_BANKS-1:0][63:0]        wb_rdata
 );
 
   // A beam takes 32r MACs: first alpha_j = sum_k conj(V[k][s_j]) w_k with j outer, then
@@ -167,39 +172,39 @@ module nse_projection
   logic            alpha_read;
   logic            update_read;
   logic            weight_write;
-  logic [1:0]      alpha_bank;
-  logic [1:0]      update_bank;
-  logic [1:0]      write_bank;
+  logic [BANK_BITS-1:0] alpha_bank;
+  logic [BANK_BITS-1:0] update_bank;
+  logic [BANK_BITS-1:0] write_bank;
 
   assign alpha_read = issue.valid && !issue.update && !issue.k[0];
-  assign alpha_bank = issue.k[2:1];
+  assign alpha_bank = issue.k[BANK_BITS:1];
   assign update_read = op[2].valid && op[2].update && op[2].first && !op[2].k[0];
-  assign update_bank = op[2].k[2:1];
+  assign update_bank = op[2].k[BANK_BITS:1];
   assign weight_write = op[DEPTH].valid && op[DEPTH].update && op[DEPTH].last && op[DEPTH].k[0];
-  assign write_bank = op[DEPTH].k[2:1];
+  assign write_bank = op[DEPTH].k[BANK_BITS:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_req <= '0;
       wb_write <= '0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        wb_req[b] <= (alpha_read && alpha_bank == 2'(b))
-                  || (update_read && update_bank == 2'(b))
-                  || (weight_write && write_bank == 2'(b));
-        wb_write[b] <= weight_write && write_bank == 2'(b);
+      for (int b = 0; b < SET_BANKS; b++) begin
+        wb_req[b] <= (alpha_read && alpha_bank == BANK_BITS'(b))
+                  || (update_read && update_bank == BANK_BITS'(b))
+                  || (weight_write && write_bank == BANK_BITS'(b));
+        wb_write[b] <= weight_write && write_bank == BANK_BITS'(b);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (weight_write && write_bank == 2'(b)) begin
-        wb_addr[b] <= {update_beam, op[DEPTH].k[3]};
-      end else if (update_read && update_bank == 2'(b)) begin
-        wb_addr[b] <= {update_beam, op[2].k[3]};
+    for (int b = 0; b < SET_BANKS; b++) begin
+      if (weight_write && write_bank == BANK_BITS'(b)) begin
+        wb_addr[b] <= {update_beam, op[DEPTH].k[3:BANK_BITS+1]};
+      end else if (update_read && update_bank == BANK_BITS'(b)) begin
+        wb_addr[b] <= {update_beam, op[2].k[3:BANK_BITS+1]};
       end else begin
-        wb_addr[b] <= {beam, issue.k[3]};
+        wb_addr[b] <= {beam, issue.k[3:BANK_BITS+1]};
       end
     end
   end
@@ -244,11 +249,11 @@ module nse_projection
   );
 
   always_ff @(posedge alpha_word_clock) begin
-    alpha_word <= wb_rdata[op[4].k[2:1]];
+    alpha_word <= wb_rdata[op[4].k[BANK_BITS:1]];
   end
 
   always_ff @(posedge update_word_clock) begin
-    update_word <= wb_rdata[op[6].k[2:1]];
+    update_word <= wb_rdata[op[6].k[BANK_BITS:1]];
   end
 
   // ALPHA BUFFER
@@ -507,7 +512,7 @@ module nse_projection
     data <= {result, low};
   end
 
-  assign wb_wdata = {4{data}};
+  assign wb_wdata = {SET_BANKS{data}};
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin

@@ -1,7 +1,9 @@
 // Null-steering engine: four rotation tiles, 20 SRAMs, control and projection.
 module nse_top
   import nse_pkg::*;
-(
+#(
+  parameter int WB_DEPTH = 256   // words of a weight bank, 256 or 512
+) (
   // CLOCKS AND RESETS
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -41,6 +43,16 @@ module nse_top
   input  logic [19:0] scan_in,
   output logic [19:0] scan_out
 );
+
+  // WEIGHT BANKS
+  // A set holds 1,024 words, so 512-word banks halve the banks of each set.
+  // The ID tells software which arrangement it has.
+  localparam int BANK_BITS = 10 - $clog2(WB_DEPTH);
+  localparam int SET_BANKS = 1 << BANK_BITS;
+  localparam int WB_BANKS  = 2 * SET_BANKS;
+  localparam int BANKS     = 12 + WB_BANKS;
+  localparam int WB_ADDR   = $clog2(WB_DEPTH);
+  localparam logic [31:0] ID_VALUE = (WB_DEPTH == 512) ? 32'h4E53_4502 : 32'h4E53_4501;
 
   // RESET NETS
   // The SRAM wrappers take core_reset_n synchronously and the rest of the
@@ -114,11 +126,11 @@ module nse_top
   logic [3:0][5:0]   eb_addr;
   logic [3:0][63:0]  eb_wdata;
   logic [3:0][63:0]  eb_rdata;
-  logic [3:0]        wb_req;
-  logic [3:0]        wb_write;
-  logic [3:0][7:0]   wb_addr;
-  logic [3:0][63:0]  wb_wdata;
-  logic [3:0][63:0]  wb_rdata;
+  logic [SET_BANKS-1:0]              wb_req;
+  logic [SET_BANKS-1:0]              wb_write;
+  logic [SET_BANKS-1:0][WB_ADDR-1:0] wb_addr;
+  logic [SET_BANKS-1:0][63:0]        wb_wdata;
+  logic [SET_BANKS-1:0][63:0]        wb_rdata;
 
   // CONTROL
   logic        arm;
@@ -139,43 +151,43 @@ module nse_top
   logic        read_all_one;
 
   // BANK SOURCES
-  logic [19:0]       engine_req;
-  logic [19:0]       engine_write;
-  logic [19:0][7:0]  engine_addr;
-  logic [11:0][63:0] engine_wdata;
-  logic [3:0][63:0]  weight_wdata;
-  logic [19:0]       window_req;
-  logic [19:0]       window_select;
+  logic [BANKS-1:0]              engine_req;
+  logic [BANKS-1:0]              engine_write;
+  logic [BANKS-1:0][WB_ADDR-1:0] engine_addr;
+  logic [11:0][63:0]             engine_wdata;
+  logic [SET_BANKS-1:0][63:0]    weight_wdata;
+  logic [BANKS-1:0]              window_req;
+  logic [BANKS-1:0]              window_select;
   logic              window_write;
-  logic [7:0]        window_addr;
+  logic [WB_ADDR-1:0] window_addr;
   logic [63:0]       window_wdata;
   logic [1:0]        window_mask;
   logic              window_reading;
   logic [4:0]        window_bank;
   logic              window_half;
   logic [31:0]       window_element;
-  logic [7:0]        upload_req;
-  logic [7:0]        upload_addr;
-  logic [63:0]       upload_wdata;
-  logic [7:0]        east_req;
-  logic [7:0]        east_addr;
-  logic [19:0]       bist_en;
-  logic [19:0]       bist_req;
-  logic              bist_write;
-  logic [7:0]        bist_addr;
-  logic              bist_data;
+  logic [WB_BANKS-1:0] upload_req;
+  logic [WB_ADDR-1:0]  upload_addr;
+  logic [63:0]         upload_wdata;
+  logic [WB_BANKS-1:0] east_req;
+  logic [WB_ADDR-1:0]  east_addr;
+  logic [BANKS-1:0]    bist_en;
+  logic [BANKS-1:0]    bist_req;
+  logic                bist_write;
+  logic [WB_ADDR-1:0]  bist_addr;
+  logic                bist_data;
 
   // BANKS
-  logic [19:0]       bank_req;
-  logic [19:0]       bank_write;
-  logic [19:0][7:0]  bank_addr;
-  logic [19:0][63:0] bank_wdata;
-  logic [19:0][1:0]  bank_mask;
-  logic [19:0][63:0] bank_rdata;
+  logic [BANKS-1:0]              bank_req;
+  logic [BANKS-1:0]              bank_write;
+  logic [BANKS-1:0][WB_ADDR-1:0] bank_addr;
+  logic [BANKS-1:0][63:0]        bank_wdata;
+  logic [BANKS-1:0][1:0]         bank_mask;
+  logic [BANKS-1:0][63:0]        bank_rdata;
 
-  logic [3:0]        unused_scan_in;
-  logic [7:0][1:0]   unused_mask;
-  logic [11:0][1:0]  unused_addr;
+  logic [3:0]                  unused_scan_in;
+  logic [WB_BANKS-1:0][1:0]    unused_mask;
+  logic [11:0][WB_ADDR-7:0]    unused_addr;
 
   // RESETS
   nse_reset_sync u_core_reset (
@@ -199,7 +211,9 @@ module nse_top
   );
 
   // REGISTERS
-  nse_apb_regs u_apb_regs (
+  nse_apb_regs #(
+    .ID_VALUE (ID_VALUE)
+  ) u_apb_regs (
     .clk                  (apb_clk),
     .rst_n                (apb_reset_n),
     .link_rst_n           (apb_link_n),
@@ -231,7 +245,9 @@ module nse_top
     .bist_done_toggle     (bist_done_toggle)
   );
 
-  nse_core_regs u_core_regs (
+  nse_core_regs #(
+    .WB_DEPTH (WB_DEPTH)
+  ) u_core_regs (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .link_rst_n         (core_link_n),
@@ -291,7 +307,9 @@ module nse_top
   );
 
   // PORTS
-  nse_upload u_upload (
+  nse_upload #(
+    .WB_DEPTH (WB_DEPTH)
+  ) u_upload (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
     .scan_en     (scan_en),
@@ -310,7 +328,9 @@ module nse_top
     .bank_wdata  (upload_wdata)
   );
 
-  nse_weight_port u_weight_port (
+  nse_weight_port #(
+    .WB_DEPTH (WB_DEPTH)
+  ) u_weight_port (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
@@ -323,11 +343,13 @@ module nse_top
     .set_reading  (set_reading),
     .bank_req     (east_req),
     .bank_addr    (east_addr),
-    .bank_rdata   (bank_rdata[19:12])
+    .bank_rdata   (bank_rdata[BANKS-1:12])
   );
 
   // BIST
-  nse_bist u_bist (
+  nse_bist #(
+    .WB_DEPTH (WB_DEPTH)
+  ) u_bist (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
@@ -350,7 +372,9 @@ module nse_top
     .bist_data     (bist_data)
   );
 
-  nse_read_select u_read_select (
+  nse_read_select #(
+    .BANKS (BANKS)
+  ) u_read_select (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .bank_rdata     (bank_rdata),
@@ -364,7 +388,9 @@ module nse_top
   );
 
   // ENGINE
-  nse_engine u_engine (
+  nse_engine #(
+    .WB_DEPTH (WB_DEPTH)
+  ) u_engine (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .scan_en              (scan_en),
@@ -528,26 +554,26 @@ module nse_top
   // ENGINE BANK MAPPING
   // The engine sees the staging set as its weight banks 0 to 3.
   always_comb begin
-    engine_req   = 20'd0;
-    engine_write = 20'd0;
+    engine_req   = '0;
+    engine_write = '0;
     engine_addr  = '0;
     engine_wdata = '0;
     for (int i = 0; i < 8; i++) begin
       engine_req[i]   = mb_req[i];
       engine_write[i] = mb_write[i];
-      engine_addr[i]  = {2'b00, mb_addr[i]};
+      engine_addr[i]  = WB_ADDR'(mb_addr[i]);
       engine_wdata[i] = mb_wdata[i];
     end
     for (int i = 0; i < 4; i++) begin
       engine_req[8 + i]   = eb_req[i];
       engine_write[8 + i] = eb_write[i];
-      engine_addr[8 + i]  = {2'b00, eb_addr[i]};
+      engine_addr[8 + i]  = WB_ADDR'(eb_addr[i]);
       engine_wdata[8 + i] = eb_wdata[i];
     end
-    for (int i = 0; i < 8; i++) begin
-      engine_req[12 + i]   = wb_req[i % 4] & (staging_set == 1'(i / 4));
-      engine_write[12 + i] = wb_write[i % 4];
-      engine_addr[12 + i]  = wb_addr[i % 4];
+    for (int i = 0; i < WB_BANKS; i++) begin
+      engine_req[12 + i]   = wb_req[i % SET_BANKS] & (staging_set == 1'(i / SET_BANKS));
+      engine_write[12 + i] = wb_write[i % SET_BANKS];
+      engine_addr[12 + i]  = wb_addr[i % SET_BANKS];
     end
   end
 
@@ -557,20 +583,22 @@ module nse_top
     end
     for (int i = 0; i < 4; i++) begin
       eb_rdata[i] = bank_rdata[8 + i];
-      wb_rdata[i] = staging_set ? bank_rdata[16 + i] : bank_rdata[12 + i];
+    end
+    for (int i = 0; i < SET_BANKS; i++) begin
+      wb_rdata[i] = staging_set ? bank_rdata[12 + SET_BANKS + i] : bank_rdata[12 + i];
     end
   end
 
   // The upload and the engine never write a weight bank in the same period,
   // so both share one data path for each bank position of a set.
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < SET_BANKS; i++) begin
       weight_wdata[i] = engine_owns ? wb_wdata[i] : upload_wdata;
     end
   end
 
   // BANK REQUESTS
-  for (genvar i = 0; i < 20; i++) begin : g_bank
+  for (genvar i = 0; i < BANKS; i++) begin : g_bank
     if (i < 12) begin : g_narrow
       nse_bank_mux #(
         .ADDR_WIDTH   (6),
@@ -601,10 +629,10 @@ module nse_top
         .mask          (bank_mask[i])
       );
 
-      assign bank_addr[i][7:6] = 2'b00;
+      assign bank_addr[i][WB_ADDR-1:6] = '0;
     end else begin : g_wide
       nse_bank_mux #(
-        .ADDR_WIDTH   (8),
+        .ADDR_WIDTH   (WB_ADDR),
         .WINDOW_WRITE (1'b0),
         .WEIGHT_BANK  (1'b1)
       ) u_mux (
@@ -613,7 +641,7 @@ module nse_top
         .engine_req    (engine_req[i]),
         .engine_write  (engine_write[i]),
         .engine_addr   (engine_addr[i]),
-        .data_in       (weight_wdata[(i - 12) % 4]),
+        .data_in       (weight_wdata[(i - 12) % SET_BANKS]),
         .window_req    (window_req[i]),
         .window_select (window_select[i]),
         .window_write  (window_write),
@@ -634,12 +662,12 @@ module nse_top
     end
   end
 
-  for (genvar i = 12; i < 20; i++) begin : g_unused_mask
+  for (genvar i = 12; i < BANKS; i++) begin : g_unused_mask
     assign unused_mask[i - 12] = bank_mask[i];
   end
 
   for (genvar i = 0; i < 12; i++) begin : g_unused_addr
-    assign unused_addr[i] = bank_addr[i][7:6];
+    assign unused_addr[i] = bank_addr[i][WB_ADDR-1:6];
   end
 
   // MATRIX BANKS MB0-MB7
@@ -858,134 +886,204 @@ module nse_top
     .bist_data  (bist_data)
   );
 
-  // WEIGHT BANKS WB0-WB7
+  // WEIGHT BANKS
+  // WB0-WB7 of 256 words, or WB0-WB3 of 512 words, two banks a set.
+  if (WB_DEPTH == 512) begin : g_wb512
 
-  nse_sram_256x64 u_wb0 (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
-    .req        (bank_req[12]),
-    .write      (bank_write[12]),
-    .addr       (bank_addr[12]),
-    .wdata      (bank_wdata[12]),
-    .rdata      (bank_rdata[12]),
-    .bist_en    (bist_en[12]),
-    .bist_req   (bist_req[12]),
-    .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data)
-  );
+    nse_sram_512x64 u_wb0 (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
+      .req        (bank_req[12]),
+      .write      (bank_write[12]),
+      .addr       (bank_addr[12]),
+      .wdata      (bank_wdata[12]),
+      .rdata      (bank_rdata[12]),
+      .bist_en    (bist_en[12]),
+      .bist_req   (bist_req[12]),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data)
+    );
 
-  nse_sram_256x64 u_wb1 (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
-    .req        (bank_req[13]),
-    .write      (bank_write[13]),
-    .addr       (bank_addr[13]),
-    .wdata      (bank_wdata[13]),
-    .rdata      (bank_rdata[13]),
-    .bist_en    (bist_en[13]),
-    .bist_req   (bist_req[13]),
-    .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data)
-  );
+    nse_sram_512x64 u_wb1 (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
+      .req        (bank_req[13]),
+      .write      (bank_write[13]),
+      .addr       (bank_addr[13]),
+      .wdata      (bank_wdata[13]),
+      .rdata      (bank_rdata[13]),
+      .bist_en    (bist_en[13]),
+      .bist_req   (bist_req[13]),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data)
+    );
 
-  nse_sram_256x64 u_wb2 (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
-    .req        (bank_req[14]),
-    .write      (bank_write[14]),
-    .addr       (bank_addr[14]),
-    .wdata      (bank_wdata[14]),
-    .rdata      (bank_rdata[14]),
-    .bist_en    (bist_en[14]),
-    .bist_req   (bist_req[14]),
-    .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data)
-  );
+    nse_sram_512x64 u_wb2 (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
+      .req        (bank_req[14]),
+      .write      (bank_write[14]),
+      .addr       (bank_addr[14]),
+      .wdata      (bank_wdata[14]),
+      .rdata      (bank_rdata[14]),
+      .bist_en    (bist_en[14]),
+      .bist_req   (bist_req[14]),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data)
+    );
 
-  nse_sram_256x64 u_wb3 (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
-    .req        (bank_req[15]),
-    .write      (bank_write[15]),
-    .addr       (bank_addr[15]),
-    .wdata      (bank_wdata[15]),
-    .rdata      (bank_rdata[15]),
-    .bist_en    (bist_en[15]),
-    .bist_req   (bist_req[15]),
-    .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data)
-  );
+    nse_sram_512x64 u_wb3 (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
+      .req        (bank_req[15]),
+      .write      (bank_write[15]),
+      .addr       (bank_addr[15]),
+      .wdata      (bank_wdata[15]),
+      .rdata      (bank_rdata[15]),
+      .bist_en    (bist_en[15]),
+      .bist_req   (bist_req[15]),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data)
+    );
 
-  nse_sram_256x64 u_wb4 (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
-    .req        (bank_req[16]),
-    .write      (bank_write[16]),
-    .addr       (bank_addr[16]),
-    .wdata      (bank_wdata[16]),
-    .rdata      (bank_rdata[16]),
-    .bist_en    (bist_en[16]),
-    .bist_req   (bist_req[16]),
-    .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data)
-  );
+  end else begin : g_wb256
 
-  nse_sram_256x64 u_wb5 (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
-    .req        (bank_req[17]),
-    .write      (bank_write[17]),
-    .addr       (bank_addr[17]),
-    .wdata      (bank_wdata[17]),
-    .rdata      (bank_rdata[17]),
-    .bist_en    (bist_en[17]),
-    .bist_req   (bist_req[17]),
-    .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data)
-  );
+    nse_sram_256x64 u_wb0 (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
+      .req        (bank_req[12]),
+      .write      (bank_write[12]),
+      .addr       (bank_addr[12]),
+      .wdata      (bank_wdata[12]),
+      .rdata      (bank_rdata[12]),
+      .bist_en    (bist_en[12]),
+      .bist_req   (bist_req[12]),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data)
+    );
 
-  nse_sram_256x64 u_wb6 (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
-    .req        (bank_req[18]),
-    .write      (bank_write[18]),
-    .addr       (bank_addr[18]),
-    .wdata      (bank_wdata[18]),
-    .rdata      (bank_rdata[18]),
-    .bist_en    (bist_en[18]),
-    .bist_req   (bist_req[18]),
-    .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data)
-  );
+    nse_sram_256x64 u_wb1 (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
+      .req        (bank_req[13]),
+      .write      (bank_write[13]),
+      .addr       (bank_addr[13]),
+      .wdata      (bank_wdata[13]),
+      .rdata      (bank_rdata[13]),
+      .bist_en    (bist_en[13]),
+      .bist_req   (bist_req[13]),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data)
+    );
 
-  nse_sram_256x64 u_wb7 (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
-    .req        (bank_req[19]),
-    .write      (bank_write[19]),
-    .addr       (bank_addr[19]),
-    .wdata      (bank_wdata[19]),
-    .rdata      (bank_rdata[19]),
-    .bist_en    (bist_en[19]),
-    .bist_req   (bist_req[19]),
-    .bist_write (bist_write),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data)
-  );
+    nse_sram_256x64 u_wb2 (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
+      .req        (bank_req[14]),
+      .write      (bank_write[14]),
+      .addr       (bank_addr[14]),
+      .wdata      (bank_wdata[14]),
+      .rdata      (bank_rdata[14]),
+      .bist_en    (bist_en[14]),
+      .bist_req   (bist_req[14]),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data)
+    );
+
+    nse_sram_256x64 u_wb3 (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
+      .req        (bank_req[15]),
+      .write      (bank_write[15]),
+      .addr       (bank_addr[15]),
+      .wdata      (bank_wdata[15]),
+      .rdata      (bank_rdata[15]),
+      .bist_en    (bist_en[15]),
+      .bist_req   (bist_req[15]),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data)
+    );
+
+    nse_sram_256x64 u_wb4 (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
+      .req        (bank_req[16]),
+      .write      (bank_write[16]),
+      .addr       (bank_addr[16]),
+      .wdata      (bank_wdata[16]),
+      .rdata      (bank_rdata[16]),
+      .bist_en    (bist_en[16]),
+      .bist_req   (bist_req[16]),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data)
+    );
+
+    nse_sram_256x64 u_wb5 (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
+      .req        (bank_req[17]),
+      .write      (bank_write[17]),
+      .addr       (bank_addr[17]),
+      .wdata      (bank_wdata[17]),
+      .rdata      (bank_rdata[17]),
+      .bist_en    (bist_en[17]),
+      .bist_req   (bist_req[17]),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data)
+    );
+
+    nse_sram_256x64 u_wb6 (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
+      .req        (bank_req[18]),
+      .write      (bank_write[18]),
+      .addr       (bank_addr[18]),
+      .wdata      (bank_wdata[18]),
+      .rdata      (bank_rdata[18]),
+      .bist_en    (bist_en[18]),
+      .bist_req   (bist_req[18]),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data)
+    );
+
+    nse_sram_256x64 u_wb7 (
+      .clk        (core_clk),
+      .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
+      .req        (bank_req[19]),
+      .write      (bank_write[19]),
+      .addr       (bank_addr[19]),
+      .wdata      (bank_wdata[19]),
+      .rdata      (bank_rdata[19]),
+      .bist_en    (bist_en[19]),
+      .bist_req   (bist_req[19]),
+      .bist_write (bist_write),
+      .bist_addr  (bist_addr),
+      .bist_data  (bist_data)
+    );
+
+  end
 
 endmodule

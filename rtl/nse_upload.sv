@@ -1,7 +1,12 @@
 // West port: takes the 1,024 words of an upload and writes them into the target set.
 module nse_upload
   import nse_pkg::*;
-(
+#(
+  parameter  int WB_DEPTH  = 256,
+  localparam int BANK_BITS = 10 - $clog2(WB_DEPTH),
+  localparam int WB_BANKS  = 2 << BANK_BITS,   // both sets
+  localparam int WB_ADDR   = $clog2(WB_DEPTH)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -20,10 +25,10 @@ module nse_upload
   output logic        armed,
   output logic        finished,
 
-  // WEIGHT BANKS WB0-WB7
-  output logic [7:0]  bank_req,
-  output logic [7:0]  bank_addr,
-  output logic [63:0] bank_wdata
+  // WEIGHT BANKS
+  output logic [WB_BANKS-1:0] bank_req,
+  output logic [WB_ADDR-1:0]  bank_addr,
+  output logic [63:0]         bank_wdata
 );
 
   localparam int UPLOAD_WORDS = BEAMS * WORDS_PER_BEAM;
@@ -106,11 +111,11 @@ module nse_upload
 
   // BANK REQUEST
   always_comb begin
-    bank_req = 8'd0;
-    bank_req[{target, write_index[1:0]}] = write_valid;
+    bank_req = '0;
+    bank_req[{target, write_index[BANK_BITS-1:0]}] = write_valid;
   end
 
-  assign bank_addr  = {write_index[9:3], write_index[2]};
+  assign bank_addr  = {write_index[9:3], write_index[2:BANK_BITS]};
   assign bank_wdata = write_data;
 
 endmodule

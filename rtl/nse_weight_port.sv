@@ -1,5 +1,10 @@
 // East port: reads one beam of the active weight set as a burst of eight words.
-module nse_weight_port (
+module nse_weight_port #(
+  parameter  int WB_DEPTH  = 256,
+  localparam int BANK_BITS = 10 - $clog2(WB_DEPTH),
+  localparam int WB_BANKS  = 2 << BANK_BITS,   // both sets
+  localparam int WB_ADDR   = $clog2(WB_DEPTH)
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -15,10 +20,10 @@ module nse_weight_port (
   input  logic [1:0]          set_valid,
   output logic [1:0]          set_reading,
 
-  // WEIGHT BANKS WB0-WB7
-  output logic [7:0]          bank_req,
-  output logic [7:0]          bank_addr,
-  input  logic [7:0][63:0]    bank_rdata
+  // WEIGHT BANKS
+  output logic [WB_BANKS-1:0]        bank_req,
+  output logic [WB_ADDR-1:0]         bank_addr,
+  input  logic [WB_BANKS-1:0][63:0]  bank_rdata
 );
 
   logic        req;
@@ -32,7 +37,7 @@ module nse_weight_port (
   logic [6:0]  issue_beam;
   logic [2:0]  issue_word;
   logic [2:0]  read_valid;        // read pipeline, one bit a cycle of latency
-  logic [2:0][2:0] read_bank;
+  logic [2:0][BANK_BITS:0] read_bank;
   logic        burst_clk;
   logic        data_clk;
 
@@ -70,11 +75,11 @@ module nse_weight_port (
   assign set_reading[1] = issue & issue_set;
 
   always_comb begin
-    bank_req = 8'd0;
-    bank_req[{issue_set, issue_word[1:0]}] = issue;
+    bank_req = '0;
+    bank_req[{issue_set, issue_word[BANK_BITS-1:0]}] = issue;
   end
 
-  assign bank_addr = {issue_beam, issue_word[2]};
+  assign bank_addr = {issue_beam, issue_word[2:BANK_BITS]};
 
   nse_clock_gate u_burst_gate (
     .clk       (clk),
@@ -107,7 +112,7 @@ module nse_weight_port (
   end
 
   always_ff @(posedge clk) begin
-    read_bank <= {read_bank[1:0], {issue_set, issue_word[1:0]}};
+    read_bank <= {read_bank[1:0], {issue_set, issue_word[BANK_BITS-1:0]}};
   end
 
   // OUTPUT REGISTER
