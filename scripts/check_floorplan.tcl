@@ -545,7 +545,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set clock [lindex $scan_chain_clocks [expr {$chain - $scan_first_chain}]]
     } else {
         lassign [dict get $through $chain] instance bit
-        if {[llength $blocks] != 1 || [[lindex $blocks 0 0] getName] ne $instance || [lindex $blocks 0 1] != $bit} {
+        set block_name ""
+        if {[llength $blocks] == 1} {
+            set block_name [[lindex $blocks 0 0] getName]
+        }
+        if {($block_name ne $instance && ![string match "*.$instance" $block_name]) || [lindex $blocks 0 1] != $bit} {
             miss "chain $chain passes through '$path', target $instance chain $bit"
         } elseif {[dict size $block_lengths]} {
             set cell [[[lindex $blocks 0 0] getMaster] getName]

@@ -4,7 +4,7 @@ foreach lib $::env(FLAT_LIBS) {
 }
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design nse_top
+link_design [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "nse_top"}]
 
 # CONSTRAINTS
 # Loads are set before the parasitics are read, or they are timed wrongly.
@@ -13,7 +13,12 @@ set ::clock_tree_built $::env(FLAT_PROPAGATED)
 read_sdc $::env(FLAT_SDC)
 
 # PARASITICS
-set instances {u_tile0 u_tile1 u_tile2 u_tile3}
+# The tiles are found by their cell, whatever scope holds them.
+set instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == nse_tile" *] { get_full_name $cell }]]
+if {[llength $instances] != 4} {
+    puts "FLAT TIMING FAIL: found [llength $instances] tiles ($instances), expected 4"
+    exit 1
+}
 read_spef $::env(FLAT_TOP_SPEF)
 foreach instance $instances {
     read_spef -path $instance $::env(FLAT_TILE_SPEF)

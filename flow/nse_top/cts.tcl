@@ -44,55 +44,6 @@ report_worst_slack -min
 
 # SRAM BRANCHES
 # Each SRAM's read data has about a nanosecond, so the macro and its capture
-# flops should hang on the same branch of the tree. Tells for each SRAM how
-# many buffers up from its capture flops the two branches meet.
-proc clock_driver {pin} {
-    set net [$pin getNet]
-    if {$net eq "NULL"} {
-        return NULL
-    }
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getInst]
-        }
-    }
-    return NULL
-}
-proc branch {inst} {
-    set path {}
-    while {$inst ne "NULL" && [llength $path] < 40} {
-        lappend path [$inst getName]
-        set input NULL
-        foreach term [$inst getITerms] {
-            if {[$term isInputSignal]} {
-                set input $term
-                break
-            }
-        }
-        if {$input eq "NULL"} {
-            break
-        }
-        set inst [clock_driver $input]
-    }
-    return $path
-}
-
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    set macro_path [branch [clock_driver [$inst findITerm A_CLK]]]
-    set worst 0
-    foreach bit {0 31 63} {
-        set net [[$inst findITerm "A_DOUT\[$bit\]"] getNet]
-        foreach term [$net getITerms] {
-            if {[$term isInputSignal] && [[$term getInst] findITerm CLK] ne "NULL"} {
-                set flop_path [branch [clock_driver [[$term getInst] findITerm CLK]]]
-                set level [lsearch -exact $flop_path [lindex [lmap name $flop_path {
-                    if {$name in $macro_path} { set name } else continue
-                }] 0]]
-                set worst [expr {max($worst, $level)}]
-            }
-        }
-    }
-    puts "SRAM branch: [$inst getName] meets its capture flops $worst buffers above them"
-}
+# flops should hang on the same branch of the tree. The check tells for each
+# SRAM where the two meet, and fails the stage if they meet only at the root.
+source [file join [file dirname [info script]] check_sram_branches.tcl]

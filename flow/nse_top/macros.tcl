@@ -13,11 +13,15 @@ set north_margin 30.0        ;# above the tallest stack
 set stack_limit 1200.0
 
 # Each stack is a list of pairs from bottom to top, each pair {lower upper}.
-# The lower macro is mirrored so that both face the shared channel.
-set stacks {
-    matrix      {{u_mb0 u_mb1} {u_mb2 u_mb3} {u_mb4 u_mb5} {u_mb6 u_mb7}}
-    eigenvector {{u_eb0 u_eb1} {u_eb2 u_eb3} {u_wb0 u_wb4}}
-    weight      {{u_wb1 u_wb5} {u_wb2 u_wb6} {u_wb3 u_wb7}}
+# The lower macro is mirrored so that both face the shared channel. SRAMs are
+# named by their wrapper, whatever scope holds it. A derivative that sources
+# this script sets its own stacks and shares first.
+if {![info exists stacks]} {
+    set stacks {
+        matrix      {{u_mb0 u_mb1} {u_mb2 u_mb3} {u_mb4 u_mb5} {u_mb6 u_mb7}}
+        eigenvector {{u_eb0 u_eb1} {u_eb2 u_eb3} {u_wb0 u_wb4}}
+        weight      {{u_wb1 u_wb5} {u_wb2 u_wb6} {u_wb3 u_wb7}}
+    }
 }
 
 # Every channel has to be left at its ends, since the macros close Metal1 to
@@ -26,9 +30,11 @@ set stacks {
 # ends of seven channels and the logic between them, so it gets half of the
 # free width; the west region gets 13%, the east region 10% and the
 # projection region the rest, 27%.
-set west_share 0.13
-set corridor_share 0.50
-set east_share 0.10
+if {![info exists west_share]} {
+    set west_share 0.13
+    set corridor_share 0.50
+    set east_share 0.10
+}
 
 # INSTANCES
 set block [ord::get_db_block]
@@ -49,15 +55,16 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$master getName] eq "nse_tile"} {
         lappend tiles $name
-    } elseif {[regexp {^(u_[mew]b[0-9]+)[./]u_macro$} $name -> wrapper]} {
+    } elseif {[regexp {(?:^|\.)(u_[mew]b[0-9]+)[./]u_macro$} $name -> wrapper]} {
         set sram($wrapper) $inst
     } else {
         error "macros.tcl: unplanned macro $name"
     }
 }
 set tiles [lsort -dictionary $tiles]
-if {[llength $tiles] != 4 || [array size sram] != 20} {
-    error "macros.tcl: found [llength $tiles] tiles and [array size sram] SRAMs, expected 4 and 20"
+set planned [llength [concat {*}[concat {*}[dict values $stacks]]]]
+if {[llength $tiles] != 4 || [array size sram] != $planned} {
+    error "macros.tcl: found [llength $tiles] tiles and [array size sram] SRAMs, expected 4 and $planned"
 }
 
 # Positions are snapped down to the site grid, so that rows and tracks line

@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$master getName] eq "nse_tile"} {
         lappend tiles $name
-    } elseif {[regexp {^(u_[mew]b[0-9]+)[./]u_macro$} $name -> wrapper]} {
+    } elseif {[regexp {(?:^|\.)(u_[mew]b[0-9]+)[./]u_macro$} $name -> wrapper]} {
         set ::sram($wrapper) $inst
     } else {
         error "macros.tcl: unplanned macro $name"

@@ -29,7 +29,7 @@ set west_stack_top 0.0
 set west_stack_east 0.0
 set upper_matrix_east 0.0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || ![string match {u_mb[0-9]*} [$inst getName]]} continue
+    if {![[$inst getMaster] isBlock] || ![regexp {(?:^|\.)u_mb[0-9]+\.} [$inst getName]]} continue
     set box [$inst getBBox]
     if {[microns [$box yMin]] < $tile_top} {
         set west_stack_top [expr {max($west_stack_top, [microns [$box yMax]])}]
