@@ -3,11 +3,16 @@
 # flow with our hooks in flow/nse_top, on the router. The flow works in
 # TOP_FLOW_WORK; the results of each stage are copied to TOP_WORK.
 #
-# TOP_LAYOUT picks the layout of the one netlist: nse_top, the main top, or
-# nse_top_wide, the compact derivative, whose settings in flow/nse_top_wide
-# take the main top's hooks where the same rule applies. Each layout has its
-# own work folders and stamps; synthesis and the tiles' views are shared.
+# TOP_LAYOUT picks the layout: nse_top, the main top, nse_top_wide, the
+# compact derivative of the same netlist, or nse_top_wb512, the memory
+# derivative with its own netlist. The derivatives' settings in
+# flow/nse_top_wide and flow/nse_top_wb512 take the main top's hooks where the
+# same rule applies. Each layout has its own work folders and stamps; the
+# tiles' views, and the netlist of nse_top and nse_top_wide, are shared.
 TOP_LAYOUT ?= nse_top
+TOP_NAME := nse_top
+TOP_SYNTH_STAMP := top
+TOP_SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_LAYOUT_DIR := flow/$(TOP_LAYOUT)
 TOP_CONFIG := $(abspath $(TOP_LAYOUT_DIR)/config.mk)
 TOP_SDC := flow/constraints/nse_top.sdc
@@ -18,12 +23,12 @@ TOP_PLACE_HOOKS := $(addprefix flow/nse_top/,scan_stitch.tcl sram_registers.tcl 
 	flow/common/scan_chains.tcl
 TOP_ROUTE_HOOKS := $(addprefix flow/nse_top/,route_layers.tcl layer_adjustments.tcl tile_antennas.tcl shift_repair.tcl \
 	global_route.tcl)
-TOP_CTS_HOOKS := flow/nse_top/cts.tcl flow/nse_top/sram_clock.tcl
+TOP_CTS_HOOKS := flow/nse_top/cts.tcl flow/nse_top/sram_clock.tcl flow/nse_top/sram_branches.tcl flow/nse_top/check_sram_branches.tcl
 ifeq ($(TOP_LAYOUT),nse_top)
 TOP_WORK := $(BUILD_DIR)/nse_top
 TOP_FLOW_WORK := $(BUILD_DIR)/top_flow
 TOP_STAMP := top
-TOP_PLACE_HOOKS += flow/common/reference_pins.tcl flow/pins/nse_top.lef
+TOP_PLACE_HOOKS += flow/common/reference_pins.tcl flow/pins/$(TOP_NAME).lef
 else ifeq ($(TOP_LAYOUT),nse_top_wide)
 TOP_WORK := $(BUILD_DIR)/nse_top_wide
 TOP_FLOW_WORK := $(BUILD_DIR)/top_wide_flow
@@ -32,16 +37,29 @@ TOP_FLOORPLAN_HOOKS += flow/nse_top/config.mk flow/nse_top_wide/config.mk flow/n
 TOP_PLACE_HOOKS += flow/nse_top_wide/pins.tcl flow/nse_top_wide/global_place.tcl flow/nse_top_wide/port_registers.tcl \
 	flow/nse_top_wide/channel_middles.tcl
 TOP_ROUTE_HOOKS += flow/nse_top_wide/layer_adjustments.tcl
+else ifeq ($(TOP_LAYOUT),nse_top_wb512)
+# The memory derivative has the 133.33 MHz grade alone and is built at it.
+override CORE_PERIOD_NS := 7.5
+export CORE_PERIOD_NS
+TOP_NAME := nse_top_wb512
+TOP_SYNTH_STAMP := top-wb512
+TOP_SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+TOP_DESIGN := designs/nse_top_wb512.json
+TOP_WORK := $(BUILD_DIR)/nse_top_wb512
+TOP_FLOW_WORK := $(BUILD_DIR)/top_wb512_flow
+TOP_STAMP := top-wb512
+TOP_FLOORPLAN_HOOKS += flow/nse_top/config.mk flow/nse_top_wb512/config.mk flow/nse_top_wb512/macros.tcl
+TOP_PLACE_HOOKS += flow/nse_top_wb512/pins.tcl
 else
-$(error TOP_LAYOUT is nse_top or nse_top_wide, not $(TOP_LAYOUT))
+$(error TOP_LAYOUT is nse_top, nse_top_wide or nse_top_wb512, not $(TOP_LAYOUT))
 endif
 TOP_DESIGN ?= designs/nse_top.json
 TOP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null)
-TOP_SYNTH := $(BUILD_DIR)/nse_top/synth
-TOP_NETLIST := $(TOP_SYNTH)/nse_top.v
-TOP_RESULTS := $(abspath $(TOP_FLOW_WORK))/results/ihp-sg13g2/nse_top/base
-TOP_LOGS := $(abspath $(TOP_FLOW_WORK))/logs/ihp-sg13g2/nse_top/base
-TOP_REPORTS := $(abspath $(TOP_FLOW_WORK))/reports/ihp-sg13g2/nse_top/base
+TOP_SYNTH := $(BUILD_DIR)/$(TOP_NAME)/synth
+TOP_NETLIST := $(TOP_SYNTH)/$(TOP_NAME).v
+TOP_RESULTS := $(abspath $(TOP_FLOW_WORK))/results/ihp-sg13g2/$(TOP_NAME)/base
+TOP_LOGS := $(abspath $(TOP_FLOW_WORK))/logs/ihp-sg13g2/$(TOP_NAME)/base
+TOP_REPORTS := $(abspath $(TOP_FLOW_WORK))/reports/ihp-sg13g2/$(TOP_NAME)/base
 
 # The tiles' LEF and Liberty are those written from the tile's routed
 # layout, with its GDS beside them; TOP_TILE_VIEWS and TOP_TILE_GDS may point
@@ -53,7 +71,6 @@ TOP_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
 TOP_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 TOP_TILE_NAMES := nse_tile.lef nse_tile_slow.lib nse_tile_fast.lib
 TOP_TILE_COPY := $(abspath $(BUILD_DIR))/nse_top/tile_views
-TOP_SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_MACRO_LIBS := $(foreach sram,$(TOP_SRAMS),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
 	$(TOP_TILE_COPY)/nse_tile_slow.lib
 TOP_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
@@ -79,7 +96,7 @@ top-synth: $(TOP_NETLIST)
 
 # Each stage depends on the content stamp of its sources (tools/flow.mk),
 # and synthesis also on the tile's views, which it copies.
-STAMP_INPUTS_top-synth = $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(addprefix $(TOP_TILE_VIEWS)/,$(TOP_TILE_NAMES))
+STAMP_INPUTS_$(TOP_SYNTH_STAMP)-synth = $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(addprefix $(TOP_TILE_VIEWS)/,$(TOP_TILE_NAMES))
 STAMP_INPUTS_$(TOP_STAMP)-floorplan = $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS)
 STAMP_INPUTS_$(TOP_STAMP)-place = $(TOP_PLACE_HOOKS)
 STAMP_INPUTS_$(TOP_STAMP)-groute = $(TOP_ROUTE_HOOKS)
@@ -89,7 +106,7 @@ STAMP_INPUTS_$(TOP_STAMP)-final-timing = flow/final_timing.tcl scripts/handoff_e
 STAMP_INPUTS_$(TOP_STAMP)-views = flow/nse_top/views.tcl scripts/handoff_extract.tcl
 STAMP_INPUTS_$(TOP_STAMP)-picture = flow/nse_top/picture.tcl
 
-$(TOP_NETLIST): $(STAMP_DIR)/top-synth.sha
+$(TOP_NETLIST): $(STAMP_DIR)/$(TOP_SYNTH_STAMP)-synth.sha
 	mkdir -p $(TOP_TILE_COPY) $(TOP_SYNTH)
 	@for name in $(TOP_TILE_NAMES); do \
 		test -f $(TOP_TILE_VIEWS)/$$name || { echo "top: $(TOP_TILE_VIEWS)/$$name is missing; run the tile's views or set TOP_TILE_VIEWS"; exit 1; }; \
@@ -106,7 +123,7 @@ $(TOP_NETLIST): $(STAMP_DIR)/top-synth.sha
 		$(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/nse_top/tile_typical.tcl \
 		> $(TOP_SYNTH)/tile_typical.log 2>&1 || { tail -20 $(TOP_SYNTH)/tile_typical.log; exit 1; }; \
 	fi
-	$(call synthesize,nse_top,$(TOP_RTL),$(TOP_SDC),nse_tile,$(TOP_MACRO_LIBS),core_rst_n apb_rst_n,$(TOP_SYNTH))
+	$(call synthesize,$(TOP_NAME),$(TOP_RTL),$(TOP_SDC),nse_tile,$(TOP_MACRO_LIBS),core_rst_n apb_rst_n,$(TOP_SYNTH))
 	cat $(TOP_SYNTH)/synth_results.txt
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
@@ -144,7 +161,7 @@ $(TOP_WORK)/place.odb: $(TOP_WORK)/floorplan.odb $(STAMP_DIR)/$(TOP_STAMP)-place
 	cat $(TOP_REPORTS)/placed_func_slow_summary.txt
 	cp $(TOP_REPORTS)/placed_func_slow.rpt $(TOP_REPORTS)/placed_func_slow_summary.txt $(TOP_WORK)/
 	cp $(TOP_RESULTS)/3_place.def $(TOP_WORK)/place.def
-	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_WORK)/place.def PICTURE_PNG=$(TOP_WORK)/nse_top_placed.png \
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_WORK)/place.def PICTURE_PNG=$(TOP_WORK)/$(TOP_NAME)_placed.png \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_OPEN) -exit -no_splash flow/nse_top/picture.tcl > $(TOP_WORK)/picture.log 2>&1 \
 	|| { tail -20 $(TOP_WORK)/picture.log; exit 1; }
 	cp $(TOP_RESULTS)/3_place.odb $@
@@ -209,10 +226,10 @@ $(TOP_WORK)/route_eco.odb: $(TOP_WORK)/route.odb $(STAMP_DIR)/$(TOP_STAMP)-eco.s
 	ODB_FILE=$(abspath $(TOP_WORK)/route.odb) DEF_FILE=$(abspath $(TOP_ECO))/route.def \
 	$(PNR_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(TOP_ECO)/route_def.log 2>&1 \
 	|| { tail -20 $(TOP_ECO)/route_def.log; exit 1; }; \
-	$(call extract_corners,$(TOP_ECO)/route.def,$(TOP_LEFS),nse_top,$(TOP_ECO)/parasitics); \
+	$(call extract_corners,$(TOP_ECO)/route.def,$(TOP_LEFS),$(TOP_NAME),$(TOP_ECO)/parasitics); \
 	env ECO_INPUT=$(abspath $(TOP_WORK)/route.odb) ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
-	ECO_SPEF_slow=$(abspath $(TOP_ECO))/parasitics/nse_top_slow.spef \
-	ECO_SPEF_fast=$(abspath $(TOP_ECO))/parasitics/nse_top_fast.spef \
+	ECO_SPEF_slow=$(abspath $(TOP_ECO))/parasitics/$(TOP_NAME)_slow.spef \
+	ECO_SPEF_fast=$(abspath $(TOP_ECO))/parasitics/$(TOP_NAME)_fast.spef \
 	ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	$(call top_script,func,flow/nse_top/eco_repair.tcl,eco_repair); \
 	grep -h '^ECO\|Number of violations\|ANT-0002' $(TOP_WORK)/eco_repair.log | tail -8; \
@@ -224,22 +241,22 @@ $(TOP_WORK)/route_eco.odb: $(TOP_WORK)/route.odb $(STAMP_DIR)/$(TOP_STAMP)-eco.s
 # and the GDS with the SRAMs' and tiles' GDS merged in.
 TOP_FINAL := $(TOP_WORK)/final
 
-top-final: $(TOP_FINAL)/nse_top.gds
+top-final: $(TOP_FINAL)/$(TOP_NAME).gds
 
-$(TOP_FINAL)/nse_top.gds: $(TOP_WORK)/route_eco.odb
+$(TOP_FINAL)/$(TOP_NAME).gds: $(TOP_WORK)/route_eco.odb
 	$(STEP_START); \
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(TOP_WORK)/final.log 2>&1 \
 	|| { tail -40 $(TOP_WORK)/final.log; exit 1; }; \
 	$(STEP_END)
 	mkdir -p $(TOP_FINAL)
-	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/nse_top.def
-	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/nse_top.v
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/$(TOP_NAME).def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/$(TOP_NAME).v
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # FINAL TIMING
 # Both corners from the flow's extraction, in func and shift mode, and the
 # supply nets' connection to every macro.
-top-timing: $(TOP_FINAL)/nse_top.gds flow/nse_top/report_final.tcl
+top-timing: $(TOP_FINAL)/$(TOP_NAME).gds flow/nse_top/report_final.tcl
 	$(call top_script,func,flow/nse_top/report_final.tcl,report_final_func)
 	$(call top_script,shift,flow/nse_top/report_final.tcl,report_final_shift)
 	cat $(TOP_REPORTS)/final_func_summary.txt $(TOP_REPORTS)/final_shift_summary.txt
@@ -252,9 +269,9 @@ TOP_FINAL_TIMING := $(TOP_WORK)/final_timing
 
 top-final-timing: $(TOP_FINAL_TIMING)/summary.txt
 
-$(TOP_FINAL_TIMING)/summary.txt: $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/$(TOP_STAMP)-final-timing.sha
-	$(call extract_corners,$(TOP_FINAL)/nse_top.def,$(TOP_LEFS),nse_top,$(TOP_FINAL_TIMING)/parasitics)
-	$(call final_timing,nse_top,$(TOP_FINAL)/nse_top.def,$(TOP_LEFS),\
+$(TOP_FINAL_TIMING)/summary.txt: $(TOP_FINAL)/$(TOP_NAME).gds $(STAMP_DIR)/$(TOP_STAMP)-final-timing.sha
+	$(call extract_corners,$(TOP_FINAL)/$(TOP_NAME).def,$(TOP_LEFS),$(TOP_NAME),$(TOP_FINAL_TIMING)/parasitics)
+	$(call final_timing,$(TOP_NAME),$(TOP_FINAL)/$(TOP_NAME).def,$(TOP_LEFS),\
 		$(call top_view_libs,slow_1p08V_125C,slow_1p08V_125C,slow),\
 		$(call top_view_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast),$(TOP_SDC),$(TOP_FINAL_TIMING))
 
@@ -265,34 +282,34 @@ TOP_VIEWS := $(TOP_WORK)/views
 top_view_libs = $(KIT_DIR)/lib/sg13g2_stdcell_$(1).lib \
 	$(foreach sram,$(TOP_SRAMS),$(KIT_DIR)/lib/$(sram)_$(2).lib) $(TOP_TILE_COPY)/nse_tile_$(3).lib
 
-top-views: $(TOP_VIEWS)/nse_top.lef
+top-views: $(TOP_VIEWS)/$(TOP_NAME).lef
 
-$(TOP_VIEWS)/nse_top.lef: $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/$(TOP_STAMP)-views.sha
+$(TOP_VIEWS)/$(TOP_NAME).lef: $(TOP_FINAL)/$(TOP_NAME).gds $(STAMP_DIR)/$(TOP_STAMP)-views.sha
 	$(STEP_START); \
-	$(call extract_corners,$(TOP_FINAL)/nse_top.def,$(TOP_LEFS),nse_top,$(TOP_VIEWS)/parasitics); \
+	$(call extract_corners,$(TOP_FINAL)/$(TOP_NAME).def,$(TOP_LEFS),$(TOP_NAME),$(TOP_VIEWS)/parasitics); \
 	env VIEW_CORNER=slow VIEWS_DIR=$(abspath $(TOP_VIEWS)) VIEW_LIB_FILES="$(call top_view_libs,slow_1p08V_125C,slow_1p08V_125C,slow)" \
-	VIEW_SPEF=$(abspath $(TOP_VIEWS))/parasitics/nse_top_slow.spef \
+	VIEW_SPEF=$(abspath $(TOP_VIEWS))/parasitics/$(TOP_NAME)_slow.spef \
 	$(call top_script,func,flow/nse_top/views.tcl,views_slow); \
 	env VIEW_CORNER=typ VIEWS_DIR=$(abspath $(TOP_VIEWS)) VIEW_LIB_FILES="$(call top_view_libs,typ_1p20V_25C,typ_1p20V_25C,typ)" \
-	VIEW_SPEF=$(abspath $(TOP_VIEWS))/parasitics/nse_top_typ.spef \
+	VIEW_SPEF=$(abspath $(TOP_VIEWS))/parasitics/$(TOP_NAME)_typ.spef \
 	$(call top_script,func,flow/nse_top/views.tcl,views_typ); \
 	env VIEW_CORNER=fast VIEWS_DIR=$(abspath $(TOP_VIEWS)) VIEW_LIB_FILES="$(call top_view_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast)" \
-	VIEW_SPEF=$(abspath $(TOP_VIEWS))/parasitics/nse_top_fast.spef \
+	VIEW_SPEF=$(abspath $(TOP_VIEWS))/parasitics/$(TOP_NAME)_fast.spef \
 	$(call top_script,func,flow/nse_top/views.tcl,views_fast); \
 	ls -l $(TOP_VIEWS); \
 	$(STEP_END)
 
 # PICTURE
 # The routed top at 3 um a pixel, in 128 colours to keep the file small.
-TOP_PICTURE := $(TOP_WORK)/nse_top.png
+TOP_PICTURE := $(TOP_WORK)/$(TOP_NAME).png
 
 top-picture: $(TOP_PICTURE)
 
-$(TOP_PICTURE): $(TOP_FINAL)/nse_top.gds $(STAMP_DIR)/$(TOP_STAMP)-picture.sha
-	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL)/nse_top.def PICTURE_PNG=$(TOP_WORK)/nse_top_full.png \
+$(TOP_PICTURE): $(TOP_FINAL)/$(TOP_NAME).gds $(STAMP_DIR)/$(TOP_STAMP)-picture.sha
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL)/$(TOP_NAME).def PICTURE_PNG=$(TOP_WORK)/$(TOP_NAME)_full.png \
 	PICTURE_RESOLUTION=3.0 QT_QPA_PLATFORM=offscreen $(OPENROAD_OPEN) -exit -no_splash -threads 1 \
 	flow/nse_top/picture.tcl > $(TOP_WORK)/picture_final.log 2>&1 || { tail -20 $(TOP_WORK)/picture_final.log; exit 1; }
-	convert $(TOP_WORK)/nse_top_full.png -resize 1000x -colors 128 -strip PNG8:$@
+	convert $(TOP_WORK)/$(TOP_NAME)_full.png -resize 1000x -colors 128 -strip PNG8:$@
 	ls -l $@
 
 # CHECKS
@@ -338,7 +355,7 @@ top-equivalence: $(TOP_WORK)/place.odb $(TOP_NETLIST)
 	EQCHECK_DESIGN=$(abspath $(TOP_WORK)/place.odb) EQCHECK_NETLIST=$(abspath $(TOP_EQCHECK))/in/net.v \
 	$(PNR_EXE) -exit -no_init tools/eqcheck_netlist.tcl > $(TOP_EQCHECK)/netlist.log 2>&1 \
 	|| { tail -20 $(TOP_EQCHECK)/netlist.log; exit 1; }; \
-	$(SYNTH_EXE) ref --top nse_top $(addprefix --lib ,$(STDCELL_SLOW_LIB) $(TOP_SRAM_LIBS)) \
+	$(SYNTH_EXE) ref --top $(TOP_NAME) $(addprefix --lib ,$(STDCELL_SLOW_LIB) $(TOP_SRAM_LIBS)) \
 	--blackbox nse_tile --remove-port scan_out \
 	--findings $(TOP_EQCHECK)/in/findings.txt -o $(TOP_EQCHECK)/in/ref.v $(TOP_RTL) \
 	> $(TOP_EQCHECK)/ref.log 2>&1 || { tail -20 $(TOP_EQCHECK)/ref.log; exit 1; }; \
@@ -347,8 +364,8 @@ top-equivalence: $(TOP_WORK)/place.odb $(TOP_NETLIST)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'nse_top'"; \
-	  echo "verilog_design2_top: 'nse_top'"; \
+	  echo "verilog_design1_top: '$(TOP_NAME)'"; \
+	  echo "verilog_design2_top: '$(TOP_NAME)'"; \
 	  echo "liberty_files:"; \
 	  for lib in $(notdir $(STDCELL_SLOW_LIB) $(TOP_SRAM_LIBS)); do echo "  - 'in/$$lib'"; done; \
 	  echo "mode: replace"; \
