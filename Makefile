@@ -252,12 +252,16 @@ abstract-check: $(TILE_FINAL_VIEWS)/nse_tile.lef $(TOP_VIEWS)/nse_top.lef
 
 # OWN CHECKS
 # On both levels as sign-off read them: the reset check on the RTL and the
-# final netlists, the shift through every chain, and flat timing with the
+# final netlists, the top bench's windows run in four states on the RTL and
+# the final netlist, the shift through every chain, and flat timing with the
 # loop of each tile at both periods.
 own-checks:
 	$(MAKE) reset-check
 	$(MAKE) reset-check-netlist RESET_TILE_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v \
 		RESET_TOP_NETLIST=$(SIGNOFF_DIR)/nse_top_150/layout/final.v
+	$(MAKE) windows-check
+	$(MAKE) windows-check-netlist WINDOWS_TILE_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v \
+		WINDOWS_TOP_NETLIST=$(SIGNOFF_DIR)/nse_top_150/layout/final.v
 	$(MAKE) scan-check LEVEL=nse_tile $(OWN_CHECK_LAYOUT)
 	$(MAKE) scan-check LEVEL=nse_top $(OWN_CHECK_LAYOUT)
 	$(MAKE) flat-timing $(OWN_CHECK_LAYOUT) CORE_PERIOD_NS=6.667 FLAT_DIR=$(CHECKS_DIR)/flat_6.667
@@ -270,8 +274,9 @@ OWN_CHECK_LAYOUT = CHECK_LAYOUT=signoff \
 	TOP_SPEF_slow=$(SIGNOFF_DIR)/nse_top_150/parasitics/slow_1p08V_125C.spef \
 	TOP_SPEF_fast=$(SIGNOFF_DIR)/nse_top_150/parasitics/fast_1p32V_m40C.spef
 
-# The derivative's reset check on its routed netlist, its chains, and flat
-# timing at both periods on sign-off's netlists and parasitics.
+# The derivative's reset check and windows run on its routed netlist, its
+# chains, and flat timing at both periods on sign-off's netlists and
+# parasitics.
 OWN_CHECK_WIDE = CHECK_LAYOUT=signoff \
 	TILE_CHECK_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v TOP_CHECK_NETLIST=$(SIGNOFF_DIR)/nse_top_wide_150/layout/final.v \
 	TILE_SPEF_slow=$(SIGNOFF_DIR)/nse_tile_150/parasitics/slow_1p08V_125C.spef \
@@ -283,6 +288,9 @@ OWN_CHECK_WIDE = CHECK_LAYOUT=signoff \
 own-checks-wide:
 	$(MAKE) reset-check-netlist RESET_TILE_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v \
 		RESET_TOP_NETLIST=$(SIGNOFF_DIR)/nse_top_wide_150/layout/final.v
+	$(MAKE) windows-check-netlist WINDOWS_NAME=nse_top_wide WINDOWS_DESIGN=designs/nse_top_wide.json \
+		WINDOWS_TILE_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v \
+		WINDOWS_TOP_NETLIST=$(SIGNOFF_DIR)/nse_top_wide_150/layout/final.v
 	$(MAKE) scan-check LEVEL=nse_top $(OWN_CHECK_WIDE)
 	$(MAKE) flat-timing $(OWN_CHECK_WIDE) CORE_PERIOD_NS=6.667 FLAT_DIR=$(CHECKS_DIR)/wide_flat_6.667
 	$(MAKE) flat-timing $(OWN_CHECK_WIDE) CORE_PERIOD_NS=7.5 FLAT_DIR=$(CHECKS_DIR)/wide_flat_7.5
