@@ -9,7 +9,7 @@ KIT_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 CHECK_ENV = CHECKS_DIR=$(CHECKS_DIR) THREADS=$(THREADS) SIM_EXE=$(SIM_EXE)
 
-.PHONY: reset-check reset-check-netlist scan-check flat-timing
+.PHONY: reset-check reset-check-netlist windows-check windows-check-netlist scan-check flat-timing
 
 # RESET
 # RESET_CHECK_RTL_DIR may name a changed copy of rtl/.
@@ -29,6 +29,24 @@ reset-check-netlist:
 	$(CHECK_ENV) tools/reset_check.sh nse_tile netlist $(RESET_TILE_NETLIST) || status=1; \
 	$(CHECK_ENV) tools/reset_check.sh nse_top netlist $(RESET_TOP_NETLIST) $(RESET_TILE_NETLIST) || status=1; \
 	exit $$status
+
+# WINDOWS
+# The top bench's windows run, four-state, with the plusargs and period that
+# WINDOWS_DESIGN gives it. WINDOWS_BENCH may name a changed copy of the
+# bench. The netlist run takes one routed top with its tiles; WINDOWS_NAME
+# names its work folder.
+WINDOWS_DESIGN ?= design.json
+WINDOWS_BENCH ?=
+WINDOWS_NAME ?= nse_top
+WINDOWS_TILE_NETLIST ?= $(BUILD_DIR)/signoff/nse_tile_150/layout/final.v
+WINDOWS_TOP_NETLIST ?= $(BUILD_DIR)/signoff/nse_top_150/layout/final.v
+WINDOWS_ENV = $(CHECK_ENV) PYTHON=$(PYTHON) WINDOWS_DESIGN=$(WINDOWS_DESIGN) WINDOWS_BENCH="$(WINDOWS_BENCH)"
+
+windows-check:
+	$(WINDOWS_ENV) tools/windows_check.sh $(WINDOWS_NAME) rtl
+
+windows-check-netlist:
+	$(WINDOWS_ENV) tools/windows_check.sh $(WINDOWS_NAME) netlist $(WINDOWS_TOP_NETLIST) $(WINDOWS_TILE_NETLIST)
 
 # LAYOUTS
 # Until the routed layouts exist, the netlists are written from the placed
