@@ -1,4 +1,4 @@
-include = ["signoff/nse_top.limits.toml", "signoff/nse_top_impl.toml"]
+include = ["signoff/nse_top.limits.toml", "signoff/nse_top_impl.toml", "signoff/nse_top_crossings.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,7 +1,9 @@
 # The top's implementation, shared by both grades' configurations of both
 # layouts (nse_top and nse_top_wide at the specification's 7.5 ns,
-# nse_top_150 and nse_top_wide_150 at 6.667 ns). Each configuration names its
-# layout's files. Included by each; not run on its own.
+# nse_top_150 and nse_top_wide_150 at 6.667 ns) and by the memory derivative
+# (nse_top_wb512). Each configuration names its layout's files, and the
+# crossings by their flat names (nse_top_crossings.toml). Included by each;
+# not run on its own.
 
 # Ports the specification leaves open: scan ports in func mode get 3.0 ns
 # outside (40% of the specification's core period) at either grade, and in
@@ -89,26 +91,6 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in both clock domains"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.req_toggle", "u_core_regs.ack_toggle", "u_core_regs.bist_done_toggle", "u_core_regs.update_done_toggle", "u_core_regs.upload_done_toggle"]
-reason = "toggles of the register handshake and of the core's events, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.hold_addr", "u_apb_regs.hold_wdata", "u_apb_regs.hold_write", "u_apb_regs.cfg_shift", "u_apb_regs.cfg_energy_threshold", "u_apb_regs.cfg_eigen_threshold", "u_apb_regs.cfg_max_rank"]
-reason = "held in the APB domain from the request toggle on; the core samples them through clock gates that the synchronized request enables, the configuration in the cycle it accepts START"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_regs.update_converged"]
-reason = "loaded in the core domain where the update event toggles and held until the next update ends; the APB side reads it only in the cycle of the update synchronizer's pulse"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_regs.resp_rdata", "u_core_regs.resp_err"]
-reason = "held in the core domain from the acknowledge toggle on; the APB side samples them when the synchronized acknowledge arrives"
 
 # Planted faults of the SWEEP_LIMIT interrupt and the CONVERGED copy, each a
 # patch on the RTL that some bench run must catch.

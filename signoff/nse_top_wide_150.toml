@@ -1,4 +1,4 @@
-include = ["signoff/nse_top_wide_150.limits.toml", "signoff/nse_top_impl.toml"]
+include = ["signoff/nse_top_wide_150.limits.toml", "signoff/nse_top_impl.toml", "signoff/nse_top_crossings.toml"]
 design = "designs/nse_top_wide_150.json"
 patience = 4
 
