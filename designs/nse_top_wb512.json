@@ -72,6 +72,9 @@
       "tb/nse_top_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "NSE_TOP_WB512"
+    ],
     "data": [
       "tests/cases"
     ],
