@@ -35,6 +35,13 @@ name = "shift"
 sdc = ["flow/constraints/nse_top.sdc"]
 vars = { CORE_PERIOD_NS = "7.5" }
 
+# The SRAMs of this netlist, from the platform.
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # The four tiles, by the views written from the tile's routed layout; their
 # power and verdict come from the tile's whole run at this grade.
 [[macro]]

@@ -63,12 +63,6 @@ driver = "sg13g2_buf_4"
 name = "*_rst_n"
 driver = "sg13g2_buf_4"
 
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
 # Power on the bench's workload, over its sustained update.
 [power]
 workload = "test=workload"

@@ -28,6 +28,10 @@ figure = "bench_weight_latency_cycles"
 min = 4
 max = 4
 
+# The SRAMs of this netlist, from the platform.
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
