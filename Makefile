@@ -14,8 +14,9 @@ export CORE_PERIOD_NS ?= 6.667
 .PHONY: all model cases cases-check bench bench-tile bench-top bench-tile-150 bench-top-150 mutants early early-tile \
         early-top early-top-wide ci signoff signoff-tile signoff-top signoff-tile-150 signoff-top-150 signoff-top-wide-150 \
         signoff-grade-150 signoff-grade-133 \
-        signoff-top-wide signoff-release own-checks own-checks-wide release-checks release-checks-wide abstract-check \
-        abstract-check-wide views-release-1.5 views-check-release-1.5 help
+        signoff-top-wide signoff-top-wb512 signoff-release own-checks own-checks-wide own-checks-wb512 release-checks \
+        release-checks-wide release-checks-wb512 abstract-check abstract-check-wide abstract-check-wb512 views-release-1.5 \
+        views-check-release-1.5 views-release-1.6 views-check-release-1.6 bench-top-wb512 early-top-wb512 help
 
 all: help
 
@@ -29,9 +30,10 @@ help:
 	@echo "make early        early sign-off of both levels"
 	@echo "make ci           everything CI runs"
 	@echo "make top-wide-STAGE  the top's STAGE on the compact derivative (nse_top_wide)"
+	@echo "make top-wb512-STAGE the top's STAGE on the memory derivative (nse_top_wb512), at 7.5 ns"
 	@echo "make path-groups  the groups that bound the top, placed, routed and repaired (GROUPS_LAYOUT)"
-	@echo "make signoff      both levels and the derivative from a clean checkout to GDS, whole sign-off of all"
-	@echo "                  six configurations, own checks, release checks, abstract checks, views, --release runs"
+	@echo "make signoff      the tile and the three tops from a clean checkout to GDS, whole sign-off of all"
+	@echo "                  seven configurations, own checks, release checks, abstract checks, views, --release runs"
 	@echo "make release-1.0  release 1.0's own make signoff, in a work tree of 8f88d0a under build/releases"
 	@echo "make release-1.1  release 1.1's own make signoff, in a work tree of e331c40 under build/releases"
 	@echo "make release-1.2  release 1.2's own make signoff, in a work tree of eebd9f0 under build/releases"
@@ -49,30 +51,39 @@ include tools/views.mk
 top-wide-%:
 	$(SELF_MAKE) TOP_LAYOUT=nse_top_wide top-$*
 
+# MEMORY DERIVATIVE
+# make top-wb512-STAGE runs the top's STAGE on the memory derivative
+# (flow/nse_top_wb512), from its own synthesis at 7.5 ns.
+top-wb512-%:
+	$(SELF_MAKE) TOP_LAYOUT=nse_top_wb512 top-$*
+
 # PATH GROUPS
 # The worst setup path of each group that bounds the top, at the slow corner
 # in func mode at CORE_PERIOD_NS: on the placement with estimated
-# parasitics and ideal clocks, on the routed layout before the post-route
+# parasitics and ideal clocks, after the tree with the placement's
+# estimates, on the routed layout before the post-route
 # repair and after it with the parasitics extracted at sign-off's slow corner. GROUPS_LAYOUT
-# names the layout's work folder (nse_top or nse_top_wide).
+# names the layout's work folder (nse_top or nse_top_wide); the memory
+# derivative takes TOP_LAYOUT=nse_top_wb512 as well, for its netlist and
+# SRAMs, and is timed at its 7.5 ns. Instances are matched by path suffix.
 GROUPS_LAYOUT ?= nse_top
 GROUPS_WORK := $(BUILD_DIR)/$(GROUPS_LAYOUT)
 GROUPS_DIR := $(GROUPS_WORK)/path_groups
 TOP_PATH_GROUPS := \
-	{tiles to feeder} pin:u_tile*/out_* any \
-	{feeder to tiles} any pin:u_tile*/in_* \
-	{read slots to tile registers} reg:u_engine.u_matrix_feeder.stage* reg:u_engine.u_matrix_feeder.g_tile* \
-	{eigenvectors to projection} reg:u_eb*.rdata* reg:u_engine.u_projection.op* \
-	{projection, own} reg:u_engine.u_projection.* reg:u_engine.u_projection.* \
-	{SRAM read data} pin:u_*.u_macro/A_DOUT* any \
-	{window reads} reg:u_*b*.rdata* reg:u_core_regs.resp_rdata* \
+	{tiles to feeder} pin:*u_tile*/out_* any \
+	{feeder to tiles} any pin:*u_tile*/in_* \
+	{read slots to tile registers} reg:*u_engine.u_matrix_feeder.stage* reg:*u_engine.u_matrix_feeder.g_tile* \
+	{eigenvectors to projection} reg:*u_eb*.rdata* reg:*u_engine.u_projection.op* \
+	{projection, own} reg:*u_engine.u_projection.* reg:*u_engine.u_projection.* \
+	{SRAM read data} pin:*.u_macro/A_DOUT* any \
+	{window reads} reg:*u_*b*.rdata* reg:*u_core_regs.resp_rdata* \
 	{east inputs} port:bf_* any \
 	{east outputs} any port:bf_* \
 	{west inputs} port:up_* any \
 	{top, any} any any
 GROUPS_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(TOP_SRAMS),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(TOP_TILE_COPY)/nse_tile_slow.lib
-path_groups = GROUP_IDEAL_CLOCKS=$(4) GROUP_LIBS="$(GROUPS_LIBS)" GROUP_NETLISTS=$(1) GROUP_TOP=nse_top GROUP_SDC=$(TOP_SDC) \
+path_groups = GROUP_IDEAL_CLOCKS=$(4) GROUP_LIBS="$(GROUPS_LIBS)" GROUP_NETLISTS=$(1) GROUP_TOP=$(TOP_NAME) GROUP_SDC=$(TOP_SDC) \
 	GROUP_SPEF=$(2) PATH_GROUPS="$(TOP_PATH_GROUPS)" SIGNOFF_MODE=func \
 	$(STA_EXE) -no_splash -exit scripts/path_groups.tcl > $(GROUPS_DIR)/$(3).log 2>&1 \
 	|| { tail -20 $(GROUPS_DIR)/$(3).log; exit 1; }; \
@@ -87,8 +98,16 @@ path-groups:
 	$(OPENROAD_OPEN) -no_splash -exit -threads $(THREADS) scripts/placed_views.tcl > $(GROUPS_DIR)/placed_views.log 2>&1 \
 	|| { tail -20 $(GROUPS_DIR)/placed_views.log; exit 1; }
 	$(call path_groups,$(GROUPS_DIR)/placed.v,$(GROUPS_DIR)/placed.spef,placed,1)
-	$(call path_groups,$(GROUPS_WORK)/eco/parasitics/nse_top.v,$(GROUPS_WORK)/eco/parasitics/nse_top_slow.spef,routed,0)
-	$(call path_groups,$(GROUPS_WORK)/final_timing/parasitics/nse_top.v,$(GROUPS_WORK)/final_timing/parasitics/nse_top_slow.spef,repaired,0)
+	ODB_FILE=$(abspath $(GROUPS_WORK)/cts.odb) DEF_FILE=$(abspath $(GROUPS_DIR))/cts.def \
+	$(PNR_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(GROUPS_DIR)/cts_def.log 2>&1 \
+	|| { tail -20 $(GROUPS_DIR)/cts_def.log; exit 1; }
+	VIEW_DEF=$(GROUPS_DIR)/cts.def VIEW_LEFS="$(TOP_LEFS)" VIEW_LIBS="$(GROUPS_LIBS)" \
+	VIEW_NETLIST=$(GROUPS_DIR)/cts.v VIEW_SPEF=$(GROUPS_DIR)/cts.spef VIEW_RC=$(KIT_DIR)/setRC.tcl \
+	$(OPENROAD_OPEN) -no_splash -exit -threads $(THREADS) scripts/placed_views.tcl > $(GROUPS_DIR)/cts_views.log 2>&1 \
+	|| { tail -20 $(GROUPS_DIR)/cts_views.log; exit 1; }
+	$(call path_groups,$(GROUPS_DIR)/cts.v,$(GROUPS_DIR)/cts.spef,tree,0)
+	$(call path_groups,$(GROUPS_WORK)/eco/parasitics/$(TOP_NAME).v,$(GROUPS_WORK)/eco/parasitics/$(TOP_NAME)_slow.spef,routed,0)
+	$(call path_groups,$(GROUPS_WORK)/final_timing/parasitics/$(TOP_NAME).v,$(GROUPS_WORK)/final_timing/parasitics/$(TOP_NAME)_slow.spef,repaired,0)
 
 # MODEL
 model:
@@ -109,7 +128,7 @@ cases-check:
 	diff -r tests/cases $(BUILD_DIR)/cases-check/tests/cases
 
 # FUNCTION
-bench: bench-tile bench-top bench-tile-150 bench-top-150
+bench: bench-tile bench-top bench-tile-150 bench-top-150 bench-top-wb512
 
 bench-tile:
 	signoff lock
@@ -124,13 +143,16 @@ bench-tile-150:
 bench-top-150:
 	signoff run signoff/nse_top_150.toml --only design,bench --out $(BUILD_DIR)/signoff/bench-top-150
 
+bench-top-wb512:
+	signoff run signoff/nse_top_wb512.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench-top-wb512
+
 # Coverage counts from RTL freeze on.
 mutants:
 	signoff run signoff/nse_tile.toml --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants-tile
 	signoff run signoff/nse_top.toml --only coverage,mutants --out $(BUILD_DIR)/signoff/mutants-top
 
 # EARLY SIGN-OFF
-early: early-tile early-top early-top-wide
+early: early-tile early-top early-top-wide early-top-wb512
 
 early-tile: $(TILE_RESULTS)/3_3_place_gp.def
 	signoff run signoff/nse_tile_150.toml --early $(TILE_RESULTS)/3_3_place_gp.def --out $(BUILD_DIR)/signoff/early-tile
@@ -143,22 +165,30 @@ early-top-wide:
 	signoff run signoff/nse_top_wide_150.toml --early $(BUILD_DIR)/nse_top_wide/place.def \
 		--out $(BUILD_DIR)/signoff/early-top-wide
 
+early-top-wb512:
+	test -f $(BUILD_DIR)/nse_top_wb512/place.def || { echo "early-top-wb512: place the derivative first (make top-wb512-place)"; exit 1; }
+	signoff run signoff/nse_top_wb512.toml --early $(BUILD_DIR)/nse_top_wb512/place.def \
+		--out $(BUILD_DIR)/signoff/early-top-wb512
+
 # CI
 # The top's synthesis reads the tile's routed views and GDS, so CI takes the
-# tile to GDS (about two minutes) before it places the top. The derivative
-# is placed on the same netlist, with its floorplan check.
-ci: cases-check model bench mutants tile-ci tile-final tile-views-final top-ci top-wide-ci early
+# tile to GDS (about two minutes) before it places the top. The compact
+# derivative is placed on the same netlist, and the memory derivative from
+# its own synthesis, each with its floorplan check and the memory
+# derivative with its equivalence check.
+ci: cases-check model bench mutants tile-ci tile-final tile-views-final top-ci top-wide-ci top-wb512-ci early
 
 # SIGN-OFF
-# Both levels and the derivative from their sources to GDS, then the whole
-# runs: the tile at the 150 MHz grade, then both tops at that grade side by
-# side with the tile at 7.5 ns, then both tops at 7.5 ns side by side with
-# our own checks; the release checks, the abstract checks and the views of
-# release 1.5, and last the release runs of all six configurations. The
-# flow's stages run one at a time (make without -j), since the stage
-# targets of one level share their work folders.
-signoff: signoff-tile-150 signoff-grade-150 signoff-grade-133 release-checks release-checks-wide \
-	abstract-check abstract-check-wide views-release-1.5 views-check-release-1.5 signoff-release
+# The tile and the three tops from their sources to GDS, then the whole
+# runs: the tile at the 150 MHz grade, then both layouts of nse_top at that
+# grade side by side with the tile at 7.5 ns, then both at 7.5 ns side by
+# side with the memory derivative and our own checks; the release checks,
+# the abstract checks and the views of release 1.6, and last the release
+# runs of all seven configurations, two at a time. The flow's stages run
+# one at a time (make without -j), since the stage targets of one level
+# share their work folders.
+signoff: signoff-tile-150 signoff-grade-150 signoff-grade-133 release-checks release-checks-wide release-checks-wb512 \
+	abstract-check abstract-check-wide abstract-check-wb512 views-release-1.6 views-check-release-1.6 signoff-release
 
 # $(call signoff_beside,CONFIGS,COMMAND) runs a whole sign-off of each
 # configuration with --record, each beside the others with its output in
@@ -172,14 +202,15 @@ signoff_beside = mkdir -p $(SIGNOFF_DIR); pids=""; \
 	for config in $(1); do tail -1 $(SIGNOFF_DIR)/$$config.log; done; \
 	exit $$status
 
-# The derivative's flow runs in a make of its own, on the main build's
-# synthesis and platform.
+# Each derivative's flow runs in a make of its own, on the main build's
+# platform and tile.
 signoff-grade-150: signoff-tile-150 top-final top-views top-final-timing
 	$(SELF_MAKE) TOP_LAYOUT=nse_top_wide top-final top-views top-final-timing
+	$(SELF_MAKE) TOP_LAYOUT=nse_top_wb512 top-final top-views top-final-timing
 	$(call signoff_beside,nse_top_150 nse_top_wide_150 nse_tile,true)
 
 signoff-grade-133: signoff-grade-150
-	$(call signoff_beside,nse_top nse_top_wide,$(SELF_MAKE) own-checks own-checks-wide)
+	$(call signoff_beside,nse_top nse_top_wide nse_top_wb512,$(SELF_MAKE) own-checks own-checks-wide own-checks-wb512)
 
 signoff-tile-150: tile-final tile-views-final tile-final-timing
 	signoff run signoff/nse_tile_150.toml --record
@@ -201,10 +232,20 @@ signoff-top-wide-150: signoff-tile-150 top-synth $(FLOW_PLATFORM)/setRC.tcl
 signoff-top-wide: signoff-tile signoff-top-wide-150
 	signoff run signoff/nse_top_wide.toml --record
 
+signoff-top-wb512: signoff-tile top-synth $(FLOW_PLATFORM)/setRC.tcl
+	$(SELF_MAKE) TOP_LAYOUT=nse_top_wb512 top-final top-views top-final-timing
+	signoff run signoff/nse_top_wb512.toml --record
+
 signoff-release:
 	status=0; \
-	for config in nse_tile_150 nse_top_150 nse_tile nse_top nse_top_wide_150 nse_top_wide; do \
-		signoff run signoff/$$config.toml --release --out $(BUILD_DIR)/signoff/release-$$config || status=1; \
+	for pair in nse_tile_150:nse_tile nse_top_150:nse_top nse_top_wide_150:nse_top_wide nse_top_wb512; do \
+		pids=""; \
+		for config in $${pair/:/ }; do \
+			signoff run signoff/$$config.toml --release --out $(BUILD_DIR)/signoff/release-$$config \
+				> $(BUILD_DIR)/signoff/release-$$config.log 2>&1 & pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || status=1; done; \
+		for config in $${pair/:/ }; do tail -1 $(BUILD_DIR)/signoff/release-$$config.log; done; \
 	done; \
 	exit $$status
 
@@ -239,12 +280,30 @@ release-checks-wide:
 		--power $(SIGNOFF_DIR)/nse_top_wide_150/power/instances.tsv \
 		--block-report nse_tile=$(SIGNOFF_DIR)/nse_tile_150/report.json --csv $(BUILD_DIR)/cell_classes_wide.csv
 
+# The same on the memory derivative, with its own tiles' copies of the
+# main build's.
+WB512_WORK := $(BUILD_DIR)/nse_top_wb512
+WB512_LEFS = $(TECH_LEF) $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach sram,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(KIT_DIR)/lef/$(sram).lef) \
+	$(TOP_TILE_COPY)/nse_tile.lef
+
+release-checks-wb512:
+	$(PYTHON) scripts/correlation.py $(WB512_WORK)/final_timing/summary.txt $(SIGNOFF_DIR)/nse_top_wb512/report.json
+	$(PYTHON) scripts/spare_distance.py $(WB512_WORK)/final/nse_top_wb512.def $(addprefix --lef ,$(WB512_LEFS)) \
+		--min-cells 400 --min-clusters 28 --max-distance-um 400 --cluster-cells 15 17
+	$(PYTHON) scripts/cell_classes.py $(WB512_WORK)/final/nse_top_wb512.def $(addprefix --lef ,$(WB512_LEFS)) \
+		--power $(SIGNOFF_DIR)/nse_top_wb512/power/instances.tsv \
+		--block-report nse_tile=$(SIGNOFF_DIR)/nse_tile/report.json --csv $(BUILD_DIR)/cell_classes_wb512.csv
+
 # ABSTRACTS
 # Each level's LEF against release 1.2's pins (flow/pins), pin by pin: the
 # order, direction, use and shapes. The derivative's against the same pins by
 # direction, use and edge, since its positions follow its own placement.
 abstract-check-wide:
 	$(PYTHON) scripts/lef_compare.py --edges flow/pins/nse_top.lef $(WIDE_WORK)/views/nse_top.lef
+
+abstract-check-wb512:
+	$(PYTHON) scripts/lef_compare.py --edges flow/pins/nse_top.lef $(WB512_WORK)/views/nse_top_wb512.lef
 
 abstract-check: $(TILE_FINAL_VIEWS)/nse_tile.lef $(TOP_VIEWS)/nse_top.lef
 	$(PYTHON) scripts/lef_compare.py --pins flow/pins/nse_tile.lef $(TILE_FINAL_VIEWS)/nse_tile.lef

@@ -724,6 +724,92 @@ reviewed before the layout. The plan was then fixed as below.
      - Sign-off's ir check of the derivative; the SRAM read-data path
        group at 6.667 ns.
 
+Release 1.6
+-----------
+
+The plan for release 1.6, a memory derivative of the top (``nse_top_wb512``)
+with each weight set in two 512x64 macros, 16 SRAMs in all, at 133.33 MHz
+only, was reviewed before the RTL. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-48
+     - The power goal of 114.7 mW was kept on the ground that weight
+       accesses are few. Sign-off's power window is the bench's sustained
+       workload, which streams the active set at one weight read a cycle
+       (about 33,000 reads, beside 5,120 projection reads and 2,048
+       writes). A read of the 512x64 macro costs 68.90 pJ against 49.63 pJ
+       (39% more), so the stream adds about 2.57 mW and the rest 0.53 mW,
+       less about 0.3 mW for four fewer wrappers: about 115.2 mW against
+       release 1.4's measured 112.42 mW, over the goal.
+     - medium
+     - The derivative is synthesized and laid out at 7.5 ns, its only
+       grade. Its power goal is 117.5 mW, release 1.4's 114.7 mW and the
+       macros' 2.8 mW on the workload, with the reason beside it. The
+       integration notes state the trade of power for area.
+     - Sign-off's power and goals of ``nse_top_wb512``; the power by cell
+       class in the release checks.
+   * - DR-49
+     - The plan let the bench learn the variant from the design's
+       parameter. Sign-off runs the bench on netlists, which carry no
+       parameters, and forbids overriding parameters or reaching inside
+       the design. The bench instantiates ``nse_top`` and holds BIST to
+       28,281 cycles, which the derivative's 28,257 fails by 24, and it
+       already has the twelve runs that sign-off allows.
+     - medium
+     - The derivative's design file gives the bench a define that selects
+       the module under test and the expected ID, BIST length and bank
+       numbering. The bench reads the ID over APB and fails on one that
+       does not match the define. Every run runs on the derivative.
+     - Sign-off bench, gatesim and mutants of ``nse_top_wb512``; the bench
+       seen to fail once with the main top's expected values on the
+       derivative.
+   * - DR-50
+     - The plan said the projection reads a beam in two cycles and writes
+       it in two, and allowed the update to grow to about 32,700 cycles.
+       The projection reads one word every second cycle and writes one
+       every 2r cycles, reads on even and writes on odd cycles, so the
+       bank count never enters its schedule. Its only meeting of two reads,
+       at rank 1, falls on the two banks of the set. A bound of 32,700
+       cycles would let a regression of 540 cycles through.
+     - low
+     - Only the projection's bank index and address change. The derivative
+       is held to release 1.4's 32,160 cycles at 7.5 ns exactly, with a
+       rank-1 update among its runs.
+     - Sign-off bench (workload) and goals of ``nse_top_wb512``; a rank-1
+       update in the derivative's runs.
+   * - DR-51
+     - The derivative's wrapper puts a level into every flat name
+       (``u_core.u_tile0``). The flat timing script listed ``u_tile0`` to
+       ``u_tile3``, the floorplan targets key the chain table by them, the
+       view scripts list them, and the macro script stopped on an
+       unplanned macro, so the per-tile loop slack and the floorplan would
+       fail on the derivative.
+     - low
+     - Constraints, layout scripts, own checks and view scripts find the
+       tiles and SRAMs by master and by path suffix, so one script serves
+       all three tops.
+     - The derivative's floorplan check, flat timing with each tile's loop
+       slack, and views checks; the unmatched-constraint check of CI on
+       it.
+   * - DR-52
+     - The outline estimate took about 10,000 um2 for four wrappers'
+       cells, where their scan flops, capture and hold cells are about
+       39,000 um2. The plan also said one facing pair fewer, where there
+       are two.
+     - low
+     - The outline is derived in the specification from the derivative's
+       netlist, and the text says two pairs.
+     - The outline derivation in the specification; the locked die-area
+       goal.
+
 Results
 -------
 

@@ -789,6 +789,31 @@ positions are its own, and its floorplan check holds its own 2:1 aspect::
 The arrangement and the runs that led to it are in
 ``runs/nse_top_wide.rst``.
 
+Memory derivative floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory derivative keeps the top's arrangement in its own outline: the
+tiles in one row on the south edge, flush with the east end of the core,
+and three stacks above the strip, all reaching 30 um under the north edge.
+
+- Matrix stack: MB0-MB7 in four facing pairs, 1,089 um tall with
+  channels of 128.5 um.
+- Eigenvector stack: EB0-EB3 in two pairs. The stack is 537 um tall on its
+  own and spreads the spare height over its two channels (408 um each),
+  which hold logic.
+- Weight stack by the east port: two pairs of 512x64 macros, WB0 with WB2
+  and WB1 with WB3, one bank of each set in every pair, 1,088 um tall
+  with channels of 151 um.
+- The free width of 980 um is shared as on the top: 13% west of the
+  matrix stack, 50% for the corridor, 27% for the projection between the
+  eigenvector and weight stacks, 10% east.
+- Pins keep release 1.4's edges, placed along each edge from the global
+  placement.
+
+The first global route of this arrangement had one track over on one gcell
+edge at placement and none after the tree, so it was kept; the run record
+is ``runs/nse_top_wb512.rst``.
+
 Outline
 ~~~~~~~
 
@@ -811,6 +836,16 @@ They were derived once from the frozen netlists as follows, with rows of
 
 The die-area goals of the specification's limits are these outlines with row
 and site rounding only (506,000 and 7,990,000 um2).
+
+- Memory derivative (``nse_top_wb512``): its frozen netlist floorplans to
+  493,312 um2 of standard cells, 92,868 um2 of scan growth and
+  3,226,316 um2 of SRAMs and tiles, 3,812,496 um2 in all, so 52% asks for a
+  core of 7,331,723 um2. With the top's margins, no count of whole rows
+  gives a die within 0.002 of 1.5:1 at the fewest sites that reach the
+  area. The nearest is 582 rows (2199.96 um) of 6,944 sites (3333.12 um,
+  7,332,731 um2 of core, 52.0%), and the die is 3373.44 x 2245.32 um
+  (7,574,452 um2, 1.5024:1), within the locked 7,700,000 um2. Its
+  floorplan check holds 1.5:1 within 0.003.
 
 - Compact derivative (``nse_top_wide``): the same content over 52% (core
   7,727,459 um2 or more, as for the top) in a rectangle of about 2:1 whose

@@ -69,3 +69,63 @@ found func setup at the slow corner 0.034 ns short, where the flow's own
 extraction read +0.224 ns. The setup margin went from 0 to 0.4 ns for that.
 The electrical check passed all 19 items, with no SRAM ``A_DOUT`` pin over
 its capacitance limit, so no ``[[timing.macro_pin]]`` entry was needed.
+
+SRAM clock taps and their branch (release 1.6)
+----------------------------------------------
+
+Release 1.5's record of the compact derivative said that ``u_mb4``'s clock
+pin and its capture flops met only at the root of the tree, 17 buffers above
+the flops, while the other 19 SRAMs shared a leaf with theirs. Both figures
+came from a report in ``cts.tcl`` that was wrong: at the wrapper's read clock
+gate it followed the first input pin, GATE, into the ``read_pending`` logic
+instead of CLK up the tree, and where it found no shared buffer its search
+gave -1, which ``max(0, -1)`` printed as 0.
+
+``flow/nse_top/sram_branches.tcl`` now finds the read-capture flops by
+connectivity (the flops in the SRAM's wrapper that its A_DOUT pins reach
+through buffers, 64 for every SRAM) and follows a clock net up through
+buffers and through a clock gate's CLK pin. Read that way, release 1.5's
+clock-tree databases show:
+
+=================== ================================== =================================
+Layout              Clock pin off its flops' branch    Meets its flops only at the root
+=================== ================================== =================================
+``nse_top``         u_eb1, u_eb2, u_eb3, u_mb2, u_wb3  u_eb1, u_eb2 (at
+                                                       ``clknet_1_0_0_core_clk``)
+``nse_top_wide``    u_eb0, u_mb4, u_wb2, u_wb3, u_wb6  none (u_mb4 two levels below it)
+=================== ================================== =================================
+
+No SRAM shared a leaf with its flops in either layout. The hold walk of
+``sram_clock.tcl`` moves each pin up from its own leaf, and where the tree
+builder had put that leaf on another branch the walk never met the flops'
+branch.
+
+Fix
+~~~
+
+- ``sram_clock.tcl`` keeps its hold walk. Where the walk ends off the
+  read-capture flops' branch, or a pin that needs no move sits on a leaf
+  off it, the tap is taken from that branch instead: from the flops' own
+  leaf up, the first net of the same polarity with fewer than eight loads,
+  below the root, whose earlier edge covers the hold need.
+- ``check_sram_branches.tcl`` runs in the clock-tree stage after the taps
+  and fails it when an SRAM's clock pin is off its flops' branch or meets
+  them only at the root (the port's net and the single buffers after it,
+  down to the first split). It prints one ``SRAM branch:`` line a SRAM.
+
+On release 1.5's saved clock-tree databases the check fails both layouts
+(exit 1)::
+
+    Error: check_sram_branches.tcl, 61 check_sram_branches.tcl: u_eb1.u_macro meets its read-capture flops only at the root (clknet_1_0_0_core_clk); u_eb2.u_macro meets its read-capture flops only at the root (clknet_1_0_0_core_clk); u_eb3.u_macro's clock pin is off its read-capture flops' branch; ...
+    Error: check_sram_branches.tcl, 61 check_sram_branches.tcl: u_eb0.u_macro's clock pin is off its read-capture flops' branch; u_mb4.u_macro's clock pin is off its read-capture flops' branch; ...
+
+On release 1.6's layouts every SRAM's pin hangs on its flops' branch, two to
+seven buffers below the root, and the stage passes on all three tops::
+
+    SRAM branch check: all 20 SRAMs hang on their read-capture flops' branch below the root.
+    SRAM branch check: all 16 SRAMs hang on their read-capture flops' branch below the root.
+
+The change moves taps on both of release 1.4's layouts, so their final DEFs
+differ from release 1.5's. Both were laid out again from synthesis, which
+their netlist needed anyway (the weight banks now stand in the generate
+scope ``g_wb256``). The figures of each layout are in ``runs/release_1.6.rst``.
