@@ -198,21 +198,22 @@ What differs for integration is the outline and the pin positions:
   ``apb_p*``,       north 87      2.1 to 942.1                    2.1 to 963.9
   ``apb_clk``,
   ``apb_rst_n``
-  ``irq``           north 1       891.7                           947.9
+  ``irq``           north 1       891.7                           953.0
   ``core_clk``,     north 2       1556.9, 1574.6                  1798.0, 1798.9
   ``core_rst_n``
-  ``up_*``          west  66      1028.6 to 2249.8                1637.3 to 1972.3
-  ``bf_*``          east  73      2044.3 to 2218.1                1575.8 to 1865.8
-  ``scan_in``,      south 40      22.3 to 3267.2                  825.3 to 3804.8
+  ``up_*``          west  66      1028.6 to 2249.8                1580.6 to 1974.2
+  ``bf_*``          east  73      2044.3 to 2218.1                1539.4 to 1846.6
+  ``scan_in``,      south 40      22.3 to 3267.2                  825.3 to 3946.7
   ``scan_out``
   ``scan_en``,      south 5       68.5 to 535.5                   982.4 to 1051.3
   ``test_mode``,
   ``bist_*``
   ================= ===== ======= =============================== ===============================
 
-  Positions are from the west or south end of the die; the LEF gives each
-  pin's shape. The east edge's pins lie above the tile row, and the
-  beamformer's fan-out is assumed to start there, as on release 1.4.
+  Positions are from the west or south end of the die, from release 1.6's
+  layout (release 1.5's differed by up to 142 um along the edges); the LEF
+  gives each pin's shape. The east edge's pins lie above the tile row, and
+  the beamformer's fan-out is assumed to start there, as on release 1.4.
 - Power pins are the TopMetal2 straps over the whole core, as on release
   1.4.
 
@@ -234,6 +235,71 @@ The derivative's static drop at 150 MHz is 1.21 mV (0.10%) over its 28
 TopMetal2 pin shapes a net, its setup and hold slack at the two grades are in
 the run record of release 1.5, and its power on the workload is within 1%
 of release 1.4's top.
+
+What release 1.6 changes
+------------------------
+
+Release 1.6 lays out both of release 1.4's tops again. Their function,
+pins, SDCs, grades and tiles are unchanged, and the main top's pins keep
+their positions. Two things moved their layouts: the weight banks of the
+netlist now stand in the generate scope ``g_wb256`` (``g_wb256.u_wb0`` in
+place of ``u_wb0``; the netlist is otherwise release 1.4's), and each SRAM's
+clock is taken from its read-capture flops' branch of the tree. A chip that
+refers to SRAM instances by name must add the scope.
+
+The memory derivative
+---------------------
+
+Release 1.6 adds ``nse_top_wb512``, the engine with each weight set in two
+512x64 macros (``RM_IHPSG13_1P_512x64_c2_bm_bist``, WB0-WB3), 16 SRAMs in
+place of 20, for payloads that fly the 133.33 MHz grade only. It has its
+own cell name, so it can stand in one library beside ``nse_top``. Its views
+are in ``build/handoff/release_1.6_wb512`` with SDCs by mode for the
+133.33 MHz grade alone, beside the same tile.
+
+For software:
+
+- ID reads 0x4E534502 (``nse_top``: 0x4E534501). Every other register, the
+  windows' addresses and the ports' cycles are ``nse_top``'s.
+- BIST takes 28,257 ``core_clk`` cycles from the command (28,258 from
+  ``bist_start``), against 28,281.
+- BIST_RESULT numbers WB0-WB3 as banks 12 to 15; 16 to 19 never occur.
+
+For integration:
+
+- Grade: 133.33 MHz only. The 512-word macro's slow clock-to-output
+  (6.42 to 6.73 ns) leaves no margin at 6.667 ns.
+- Outline 3373.44 x 2245.32 um (7,574,452 um2), 400,600 um2 less than
+  ``nse_top``'s.
+- Power on the workload is dearer than ``nse_top``'s, since every read of a
+  512-word macro costs about 39% more (goal 117.5 mW against 114.7 mW);
+  the figure is in the run record of release 1.6. The derivative trades
+  this power for area.
+- Pins keep their names, directions, uses, layers and edges, with their
+  own positions along each edge:
+
+  ================= ===== ======= ===============================
+  Pins              Edge  Count   Memory derivative (um along the
+                                  edge)
+  ================= ===== ======= ===============================
+  ``apb_p*``,       north 87      2.1 to 931.1
+  ``apb_clk``,
+  ``apb_rst_n``
+  ``irq``           north 1       860.6
+  ``core_clk``,     north 2       1518.3, 1547.7
+  ``core_rst_n``
+  ``up_*``          west  66      1173.6 to 2103.8
+  ``bf_*``          east  73      1981.0 to 2116.3
+  ``scan_in``,      south 40      40.7 to 3323.5
+  ``scan_out``
+  ``scan_en``,      south 5       95.3 to 430.5
+  ``test_mode``,
+  ``bist_*``
+  ================= ===== ======= ===============================
+
+- Flat names carry the wrapper's instance: the tiles are
+  ``u_core.u_tile0`` to ``u_core.u_tile3`` and the weight banks
+  ``u_core.g_wb512.u_wb0.u_macro`` and so on.
 
 Placing the engine
 ------------------

@@ -14,7 +14,8 @@ reference that --pins reads.
 With --edges, for another layout of the same macro: each pin's direction,
 use and the edge of the macro that its shapes lie on (north, south, east or
 west) are compared, and the CLASS statement; positions, sizes and OBS are
-not. Supply pins are compared by direction and use only.
+not. Supply pins are compared by direction and use only. --name NAME gives
+the second macro's name where a derivative has a cell name of its own.
 """
 import argparse
 import sys
@@ -119,6 +120,7 @@ def main():
     parser.add_argument("new", nargs="?")
     parser.add_argument("--pins", action="store_true")
     parser.add_argument("--edges", action="store_true")
+    parser.add_argument("--name", help="the second macro's name, if not the first's")
     parser.add_argument("--write-pins", metavar="FILE")
     parser.add_argument("--source", help="the source named in the written file's first line")
     args = parser.parse_args()
@@ -168,8 +170,8 @@ def main():
 
 def compare_edges(args, old_macro, old_statements, old_pins, new_macro, new_statements, new_pins):
     differences = []
-    if old_macro != new_macro:
-        differences.append(f"macro {old_macro} is {new_macro}")
+    if new_macro != (args.name or old_macro):
+        differences.append(f"macro {new_macro}, expected {args.name or old_macro}")
     classes = [[text for text in statements if text.startswith("CLASS")] for statements in (old_statements, new_statements)]
     if classes[0] != classes[1]:
         differences.append("the macro's class differs")

@@ -18,9 +18,10 @@ set ::env(SDC_NO_DRIVERS) 1
 read_sdc $::env(TOP_SDC)
 
 # TIMING MODEL
-write_timing_model -library_name nse_top_$corner $views/nse_top_$corner.lib
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 
 # ABSTRACT
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/nse_top.lef
+    write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }
