@@ -810,9 +810,11 @@ and three stacks above the strip, all reaching 30 um under the north edge.
 - Pins keep release 1.4's edges, placed along each edge from the global
   placement.
 
-The first global route of this arrangement had one track over on one gcell
-edge at placement and none after the tree, so it was kept; the run record
-is ``runs/nse_top_wb512.rst``.
+The first global route of this arrangement left one track over on one
+gcell edge after the tree, at the mouth of the MB2-MB3 channel. Three
+attempts on it missed (a lower Metal2 reserve, a wider corridor and wider
+channels), so the arrangement was kept with the miss listed; the run
+record is ``runs/nse_top_wb512.rst``.
 
 Outline
 ~~~~~~~

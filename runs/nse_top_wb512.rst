@@ -43,6 +43,8 @@ it after the first global route:
 Runs
 ----
 
+Overflow is given as tracks over / gcell edges over (``GRT-9038``).
+
 ===== ============================================ ========= ========= ==================
 Run   Change (cause)                               Overflow  Overflow  Final setup /
                                                    placed    after     hold ns
@@ -50,7 +52,12 @@ Run   Change (cause)                               Overflow  Overflow  Final set
 ===== ============================================ ========= ========= ==================
 B1    main top's arrangement, built at the         --        --        --
       Makefile's default 6.667 ns
-B2    period forced to 7.5 ns for this layout      1 / 1     0         +0.252 / +0.086
+B2    period forced to 7.5 ns for this layout      1 / 1     1 / 1     +0.252 / +0.086
+B3    B2 with a Metal2 reserve of 0.40 (the        --        1 / 1     --
+      compact derivative's fix for a strap column)
+B4    B2 with 8% west and 55% corridor (wider      --        474 / 213 --
+      corridor for the channel mouths)
+B5    B2 with 140 um channels (wider mouths)       --        1 / 1     --
 ===== ============================================ ========= ========= ==================
 
 B1 placed at the main top's build period, since the Makefile sets 6.667 ns
@@ -66,8 +73,30 @@ in the corridor east of the matrix stack::
     [INFO GRT-9011] Tightest area (1058.4, 1461.6) (1083.6, 1486.8) um: 108% of what detailed routing can fill; 0.1% of the die is above 100%.
 
 After the tree the same spot reads 109% of what detailed routing can fill,
-with no edge over. Detailed routing ended with no violation and no antenna
-fault, after 1,381 diodes at the tiles' pins. Every SRAM's clock pin hangs
+one track over on one edge::
+
+    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9011] Tightest area (1058.4, 1461.6) (1083.6, 1486.8) um: 109% of what detailed routing can fill; 0.1% of the die is above 100%.
+
+The tightest gcell lies 87 um east of the matrix stack, at the mouth of
+the MB2-MB3 channel, where that channel's nets turn down the corridor to
+the strip.
+Three attempts on that cause missed it:
+
+- B3 lowered the Metal2 reserve to 0.40, which took the compact
+  derivative's strap column from 13 tracks to 1. Here the tightest gcell
+  moved by one gcell (1058.4, 1449.0) and one track stayed over.
+- B4 moved the matrix stack 49 um west to widen the corridor. The channels'
+  west ends then overflowed by 474 tracks on 213 edges at the core's west
+  edge (``(37.8, 1134.0)``, 121%), so the west region carries the channels'
+  west exits as on the main top.
+- B5 widened every channel to 140 um (the strip fell from 363 to 321 um).
+  The tightest gcell moved 38 um west (1020.6, 1461.6) and one track
+  stayed over.
+
+B2 is kept, with the miss listed in ``signoff/pending``. Detailed routing
+ended with no violation and no antenna fault, after 1,381 diodes at the
+tiles' pins. Every SRAM's clock pin hangs
 on its read-capture flops' branch, three to six buffers below the root
 (``SRAM branch:`` lines of the clock-tree stage). The post-route repair
 ended at +0.406 / +0.266 ns (slow) and +1.731 / +0.113 ns (fast) on its own
