@@ -209,8 +209,11 @@ signoff-grade-150: signoff-tile-150 top-final top-views top-final-timing
 	$(SELF_MAKE) TOP_LAYOUT=nse_top_wb512 top-final top-views top-final-timing
 	$(call signoff_beside,nse_top_150 nse_top_wide_150 nse_tile,true)
 
+# The memory derivative's own checks read its whole run's netlist and
+# parasitics, so they follow that run.
 signoff-grade-133: signoff-grade-150
-	$(call signoff_beside,nse_top nse_top_wide nse_top_wb512,$(SELF_MAKE) own-checks own-checks-wide own-checks-wb512)
+	$(call signoff_beside,nse_top nse_top_wide nse_top_wb512,$(SELF_MAKE) own-checks own-checks-wide)
+	$(SELF_MAKE) own-checks-wb512
 
 signoff-tile-150: tile-final tile-views-final tile-final-timing
 	signoff run signoff/nse_tile_150.toml --record
@@ -302,8 +305,9 @@ release-checks-wb512:
 abstract-check-wide:
 	$(PYTHON) scripts/lef_compare.py --edges flow/pins/nse_top.lef $(WIDE_WORK)/views/nse_top.lef
 
+# The memory derivative by edge as well, under its own cell name.
 abstract-check-wb512:
-	$(PYTHON) scripts/lef_compare.py --edges flow/pins/nse_top.lef $(WB512_WORK)/views/nse_top_wb512.lef
+	$(PYTHON) scripts/lef_compare.py --edges --name nse_top_wb512 flow/pins/nse_top.lef $(WB512_WORK)/views/nse_top_wb512.lef
 
 abstract-check: $(TILE_FINAL_VIEWS)/nse_tile.lef $(TOP_VIEWS)/nse_top.lef
 	$(PYTHON) scripts/lef_compare.py --pins flow/pins/nse_tile.lef $(TILE_FINAL_VIEWS)/nse_tile.lef
@@ -354,6 +358,29 @@ own-checks-wide:
 	$(MAKE) flat-timing $(OWN_CHECK_WIDE) CORE_PERIOD_NS=6.667 FLAT_DIR=$(CHECKS_DIR)/wide_flat_6.667
 	$(MAKE) flat-timing $(OWN_CHECK_WIDE) CORE_PERIOD_NS=7.5 FLAT_DIR=$(CHECKS_DIR)/wide_flat_7.5
 
+# The memory derivative's reset check and windows run on its RTL and routed
+# netlist, its chains, and flat timing on sign-off's netlists and parasitics
+# at 7.5 ns, its only grade. Its tiles are the same layout as the other tops'.
+OWN_CHECK_WB512 = CHECK_LAYOUT=signoff \
+	TILE_CHECK_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v TOP_CHECK_NETLIST=$(SIGNOFF_DIR)/nse_top_wb512/layout/final.v \
+	TILE_SPEF_slow=$(SIGNOFF_DIR)/nse_tile_150/parasitics/slow_1p08V_125C.spef \
+	TILE_SPEF_fast=$(SIGNOFF_DIR)/nse_tile_150/parasitics/fast_1p32V_m40C.spef \
+	TOP_SPEF_slow=$(SIGNOFF_DIR)/nse_top_wb512/parasitics/slow_1p08V_125C.spef \
+	TOP_SPEF_fast=$(SIGNOFF_DIR)/nse_top_wb512/parasitics/fast_1p32V_m40C.spef \
+	SCAN_TOP_LOG=$(BUILD_DIR)/top_wb512_flow/logs/ihp-sg13g2/nse_top_wb512/base/3_5_place_dp.log \
+	FLAT_TOP=nse_top_wb512
+
+own-checks-wb512:
+	$(MAKE) reset-check RESET_TOP=nse_top_wb512
+	$(MAKE) reset-check-netlist RESET_TOP=nse_top_wb512 RESET_TILE_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v \
+		RESET_TOP_NETLIST=$(SIGNOFF_DIR)/nse_top_wb512/layout/final.v
+	$(MAKE) windows-check WINDOWS_NAME=nse_top_wb512 WINDOWS_DESIGN=designs/nse_top_wb512.json
+	$(MAKE) windows-check-netlist WINDOWS_NAME=nse_top_wb512 WINDOWS_DESIGN=designs/nse_top_wb512.json \
+		WINDOWS_TILE_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v \
+		WINDOWS_TOP_NETLIST=$(SIGNOFF_DIR)/nse_top_wb512/layout/final.v
+	$(MAKE) scan-check LEVEL=nse_top_wb512 $(OWN_CHECK_WB512)
+	$(MAKE) flat-timing $(OWN_CHECK_WB512) CORE_PERIOD_NS=7.5 FLAT_DIR=$(CHECKS_DIR)/wb512_flat_7.5
+
 # RELEASE 1.5 VIEWS
 # Release 1.4's levels in build/handoff/release_1.5, and the derivative with
 # the same tile in build/handoff/release_1.5_wide, each with SDC by mode for
@@ -368,6 +395,26 @@ views-release-1.5:
 views-check-release-1.5:
 	$(MAKE) views-check HANDOFF_DIR=$(RELEASE_1.5_HANDOFF)
 	$(MAKE) TOP_LAYOUT=nse_top_wide views-check HANDOFF_DIR=$(RELEASE_1.5_WIDE_HANDOFF)
+
+# RELEASE 1.6 VIEWS
+# The tile with the main top in build/handoff/release_1.6 and with the
+# compact derivative in build/handoff/release_1.6_wide, each with SDCs of both
+# grades, and with the memory derivative in build/handoff/release_1.6_wb512.
+# The memory derivative's top cell is nse_top_wb512, and its folder holds
+# SDCs of the 133.33 MHz grade only.
+RELEASE_1.6_HANDOFF := $(BUILD_DIR)/handoff/release_1.6
+RELEASE_1.6_WIDE_HANDOFF := $(BUILD_DIR)/handoff/release_1.6_wide
+RELEASE_1.6_WB512_HANDOFF := $(BUILD_DIR)/handoff/release_1.6_wb512
+
+views-release-1.6:
+	$(MAKE) views-tile views-top HANDOFF_DIR=$(RELEASE_1.6_HANDOFF)
+	$(MAKE) TOP_LAYOUT=nse_top_wide views-tile views-top HANDOFF_DIR=$(RELEASE_1.6_WIDE_HANDOFF)
+	$(MAKE) TOP_LAYOUT=nse_top_wb512 views-tile views-top HANDOFF_DIR=$(RELEASE_1.6_WB512_HANDOFF)
+
+views-check-release-1.6:
+	$(MAKE) views-check HANDOFF_DIR=$(RELEASE_1.6_HANDOFF)
+	$(MAKE) TOP_LAYOUT=nse_top_wide views-check HANDOFF_DIR=$(RELEASE_1.6_WIDE_HANDOFF)
+	$(MAKE) TOP_LAYOUT=nse_top_wb512 views-check HANDOFF_DIR=$(RELEASE_1.6_WB512_HANDOFF)
 
 # EARLIER RELEASES
 # Each release is built and signed off by its own Makefile, in a git work tree

@@ -6,6 +6,20 @@ read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "nse_top"}]
 
+# LIBRARY CELLS
+# A cell that no library gives is linked as a black box, and no path through
+# it is timed, so a missing SRAM library fails here.
+set unknown [dict create]
+foreach cell [get_cells -hierarchical *] {
+    if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq "NULL"} {
+        dict incr unknown [get_property $cell ref_name]
+    }
+}
+if {[dict size $unknown]} {
+    puts "FLAT TIMING FAIL $::env(FLAT_CORNER): no library cell for [dict keys $unknown]"
+    exit 1
+}
+
 # CONSTRAINTS
 # Loads are set before the parasitics are read, or they are timed wrongly.
 set ::env(SIGNOFF_MODE) func

@@ -15,6 +15,19 @@ foreach netlist $::env(HANDOFF_NETLISTS) {
 }
 link_design $::env(HANDOFF_TOP)
 
+# LIBRARY CELLS
+# The timer links a cell that no library gives as a black box and times no
+# path through it, so a level whose SRAM library is missing stops here.
+set unknown {}
+foreach cell [get_cells -hierarchical *] {
+    if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}} {
+        dict incr unknown [get_property $cell ref_name]
+    }
+}
+if {[dict size $unknown]} {
+    error "handoff_model.tcl: no library cell for [dict keys $unknown]"
+}
+
 # CONSTRAINTS
 # Port delays count from the clock ports, so that both designs see the same
 # edge. Loads are set before the parasitics are read.
@@ -44,6 +57,10 @@ foreach {clock ports} $::env(HANDOFF_MODEL_PORTS) {
 if {$kind eq "flat"} {
     read_spef $::env(HANDOFF_TOP_SPEF)
     foreach instance [expr {[info exists ::env(HANDOFF_TILE_INSTANCES)] ? $::env(HANDOFF_TILE_INSTANCES) : {}}] {
+        set cell [get_cells -quiet $instance]
+        if {$cell eq "" || [get_property $cell ref_name] ne "nse_tile"} {
+            error "handoff_model.tcl: $instance is not a tile of $::env(HANDOFF_TOP)"
+        }
         read_spef -path $instance $::env(HANDOFF_TILE_SPEF)
     }
 }

@@ -8,6 +8,11 @@ module reset_check_tb;
   localparam real RESET_NS       = 100.0;
   localparam int  SETTLE_CYCLES  = 8;      // apb_clk cycles
   localparam int  CHECK_CYCLES   = 40;     // core_clk cycles
+`ifdef NSE_TOP_WB512
+  localparam string DUT_NAME     = "nse_top_wb512";
+`else
+  localparam string DUT_NAME     = "nse_top";
+`endif
 
   logic        core_clk;
   logic        apb_clk;
@@ -25,7 +30,11 @@ module reset_check_tb;
   logic [19:0] scan_out;
 
   // INPUTS AT IDLE
+`ifdef NSE_TOP_WB512
+  nse_top_wb512 dut (
+`else
   nse_top dut (
+`endif
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .apb_clk      (apb_clk),
@@ -73,7 +82,7 @@ module reset_check_tb;
 
   task automatic judge(string name, logic [63:0] value);
     if ($isunknown(value)) begin
-      if (!reported.exists(name)) $display("reset check: nse_top %s = %0h at %.1f ns", name, value, $realtime);
+      if (!reported.exists(name)) $display("reset check: %s %s = %0h at %.1f ns", DUT_NAME, name, value, $realtime);
       reported[name] = 1'b1;
       failures++;
     end
@@ -103,9 +112,9 @@ module reset_check_tb;
     end
 
     if (failures == 0) begin
-      $display("RESET CHECK PASS nse_top");
+      $display("RESET CHECK PASS %s", DUT_NAME);
     end else begin
-      $display("RESET CHECK FAIL nse_top: %0d unknown port samples", failures);
+      $display("RESET CHECK FAIL %s: %0d unknown port samples", DUT_NAME, failures);
       $fatal(1);
     end
     $finish;

@@ -3,7 +3,11 @@
 module scan_shift_tb;
 
 `ifdef SCAN_TOP
+`ifdef NSE_TOP_WB512
+  localparam string LEVEL  = "nse_top_wb512";
+`else
   localparam string LEVEL  = "nse_top";
+`endif
   localparam int    CHAINS = 20;
 `else
   localparam string LEVEL  = "nse_tile";
@@ -19,7 +23,11 @@ module scan_shift_tb;
 
   // DEVICE IN SHIFT MODE
 `ifdef SCAN_TOP
+`ifdef NSE_TOP_WB512
+  nse_top_wb512 dut (
+`else
   nse_top dut (
+`endif
     .core_clk     (clock),
     .core_rst_n   (1'b1),
     .apb_clk      (clock),
