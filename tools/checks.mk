@@ -12,14 +12,16 @@ CHECK_ENV = CHECKS_DIR=$(CHECKS_DIR) THREADS=$(THREADS) SIM_EXE=$(SIM_EXE)
 .PHONY: reset-check reset-check-netlist windows-check windows-check-netlist scan-check flat-timing
 
 # RESET
-# RESET_CHECK_RTL_DIR may name a changed copy of rtl/.
+# RESET_CHECK_RTL_DIR may name a changed copy of rtl/. RESET_TOP is nse_top
+# or nse_top_wb512, and RESET_TOP_NETLIST must hold that module.
 RESET_CHECK_RTL_DIR ?= rtl
+RESET_TOP ?= nse_top
 RESET_TILE_NETLIST ?= $(BUILD_DIR)/nse_tile/synth/nse_tile.v
 RESET_TOP_NETLIST ?= $(BUILD_DIR)/nse_top/synth/nse_top.v
 
 reset-check:
 	status=0; \
-	for level in nse_tile nse_top; do \
+	for level in nse_tile $(RESET_TOP); do \
 		$(CHECK_ENV) RESET_CHECK_RTL_DIR=$(RESET_CHECK_RTL_DIR) tools/reset_check.sh $$level rtl || status=1; \
 	done; \
 	exit $$status
@@ -27,7 +29,7 @@ reset-check:
 reset-check-netlist:
 	status=0; \
 	$(CHECK_ENV) tools/reset_check.sh nse_tile netlist $(RESET_TILE_NETLIST) || status=1; \
-	$(CHECK_ENV) tools/reset_check.sh nse_top netlist $(RESET_TOP_NETLIST) $(RESET_TILE_NETLIST) || status=1; \
+	$(CHECK_ENV) tools/reset_check.sh $(RESET_TOP) netlist $(RESET_TOP_NETLIST) $(RESET_TILE_NETLIST) || status=1; \
 	exit $$status
 
 # WINDOWS
@@ -98,31 +100,36 @@ $(PLACED_DIR)/nse_top.v $(PLACED_DIR)/nse_top.spef &: $(TOP_CHECK_DEF) $(TOP_CHE
 		$(TOP_CHECK_TILE_VIEWS)/nse_tile_slow.lib,nse_top)
 
 # SCAN
-# make scan-check LEVEL=nse_tile or LEVEL=nse_top. The chain lengths are
-# read from the logs of the last stitch, on the detailed placement.
+# make scan-check LEVEL=nse_tile, nse_top or nse_top_wb512. The chain lengths
+# are read from the logs of the last stitch, on the detailed placement.
 LEVEL ?= nse_tile
 SCAN_TILE_LOG ?= $(BUILD_DIR)/nse_tile/logs/ihp-sg13g2/nse_tile/base/3_5_place_dp.log
 SCAN_TOP_LOG ?= $(BUILD_DIR)/top_flow/logs/ihp-sg13g2/nse_top/base/3_5_place_dp.log
 SCAN_NETLISTS_nse_tile = $(TILE_CHECK_NETLIST)
 SCAN_NETLISTS_nse_top = $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)
+SCAN_NETLISTS_nse_top_wb512 = $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)
 
 scan-check: $(SCAN_NETLISTS_$(LEVEL))
-	@test -n "$(SCAN_NETLISTS_$(LEVEL))" || { echo "scan-check: LEVEL is nse_tile or nse_top"; exit 1; }
+	@test -n "$(SCAN_NETLISTS_$(LEVEL))" || { echo "scan-check: LEVEL is nse_tile, nse_top or nse_top_wb512"; exit 1; }
 	$(CHECK_ENV) SCAN_TILE_LOG=$(SCAN_TILE_LOG) SCAN_TOP_LOG=$(SCAN_TOP_LOG) \
 	tools/scan_check.sh $(LEVEL) $(SCAN_NETLISTS_$(LEVEL))
 
 # FLAT TIMING
 # The top's SDC in func mode at the period of CORE_PERIOD_NS, one session a
-# corner.
+# corner. FLAT_TOP is the linked module, nse_top or nse_top_wb512, and
+# selects its SRAMs.
 FLAT_SDC ?= flow/constraints/nse_top.sdc
 FLAT_DIR ?= $(CHECKS_DIR)/flat
+FLAT_TOP ?= nse_top
+FLAT_SRAMS_nse_top := $(CHECK_SRAMS)
+FLAT_SRAMS_nse_top_wb512 := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 FLAT_LIBS_slow := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach sram,$(CHECK_SRAMS),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+	$(foreach sram,$(FLAT_SRAMS_$(FLAT_TOP)),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 FLAT_LIBS_fast := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	$(foreach sram,$(CHECK_SRAMS),$(KIT_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+	$(foreach sram,$(FLAT_SRAMS_$(FLAT_TOP)),$(KIT_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 
 # $(call flat_timing,CORNER)
-flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(FLAT_SDC) \
+flat_timing = FLAT_CORNER=$(1) FLAT_TOP=$(FLAT_TOP) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(FLAT_SDC) \
 	FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_TILE_NETLIST=$(TILE_CHECK_NETLIST) \
 	FLAT_TOP_NETLIST=$(TOP_CHECK_NETLIST) FLAT_TILE_SPEF=$(TILE_SPEF_$(1)) FLAT_TOP_SPEF=$(TOP_SPEF_$(1)) \
 	timeout 1800 $(STA_EXE) -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
@@ -131,8 +138,9 @@ flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(FLAT_SDC
 
 flat-timing: $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TILE_SPEF_slow) $(TILE_SPEF_fast) \
 		$(TOP_SPEF_slow) $(TOP_SPEF_fast)
+	@test -n "$(FLAT_SRAMS_$(FLAT_TOP))" || { echo "flat-timing: FLAT_TOP is nse_top or nse_top_wb512"; exit 1; }
 	mkdir -p $(FLAT_DIR)
-	echo "flat timing at $$CORE_PERIOD_NS ns"; \
+	echo "flat timing of $(FLAT_TOP) at $$CORE_PERIOD_NS ns"; \
 	status=0; \
 	$(call flat_timing,slow); \
 	$(call flat_timing,fast); \

@@ -17,14 +17,23 @@ fail() {
     exit 1
 }
 
+# The memory derivative shares the top's harness, which the define switches
+# to nse_top_wb512 and its 512-word weight banks.
+defines=()
+weight_sram=RM_IHPSG13_1P_256x64_c2_bm_bist
 case $level in
     nse_tile) bench=tb/reset_check_tile_tb.sv ;;
     nse_top) bench=tb/reset_check_tb.sv ;;
+    nse_top_wb512)
+        bench=tb/reset_check_tb.sv
+        defines=(-DNSE_TOP_WB512)
+        weight_sram=RM_IHPSG13_1P_512x64_c2_bm_bist
+        ;;
     *) fail "unknown level" ;;
 esac
 
 # SOURCES
-files=(-DFUNCTIONAL "$srams/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+files=(-DFUNCTIONAL "${defines[@]}" "$srams/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$srams/$weight_sram.v"
        "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 if [ "$source" = rtl ]; then
     [ -f "$rtl/nse_pkg.sv" ] || fail "no $rtl/nse_pkg.sv"

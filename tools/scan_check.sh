@@ -15,6 +15,19 @@ fail() {
     exit 1
 }
 
+# The memory derivative shares the top's bench, which the define switches
+# to nse_top_wb512 and its 512-word weight banks.
+weight_sram=RM_IHPSG13_1P_256x64_c2_bm_bist
+case $level in
+    nse_tile) defines=() ;;
+    nse_top) defines=(-DSCAN_TOP) ;;
+    nse_top_wb512)
+        defines=(-DSCAN_TOP -DNSE_TOP_WB512)
+        weight_sram=RM_IHPSG13_1P_512x64_c2_bm_bist
+        ;;
+    *) fail "unknown level" ;;
+esac
+
 [ $# -gt 0 ] || fail "no netlist given"
 for netlist in "$@"; do
     [ -f "$netlist" ] || fail "no $netlist"
@@ -24,9 +37,10 @@ done
 # The stitch steps log each chain as "Scan: chain K has N flops, from
 # scan_in[P] ...". At the top, a chain through a tile goes on with ", M in
 # u_tileT chain J and S in the top": the tile's chain J, whose length comes
-# from the tile's own log and must be M, then S flops of the top. A top chain
-# below 16 without such a line passes straight through u_tile<P/4> as its
-# chain P%4, as in the RTL.
+# from the tile's own log and must be M, then S flops of the top. The memory
+# derivative names its tiles with the path of its core (u_core.u_tileT). A
+# top chain below 16 without such a line passes straight through u_tile<P/4>
+# as its chain P%4, as in the RTL.
 declare -A tile_length own_length block_length
 while read -r line; do
     [[ $line =~ ^Scan:\ chain\ ([0-9]+)\ has\ ([0-9]+)\ flops,\ from\ scan_in\[([0-9]+)\] ]] \
@@ -35,16 +49,16 @@ while read -r line; do
 done < <(grep '^Scan: chain ' "${SCAN_TILE_LOG:-/nonexistent}" 2>/dev/null)
 [ ${#tile_length[@]} -gt 0 ] || fail "no chain lengths in the tile's stitch log '${SCAN_TILE_LOG:-}'"
 
-if [ "$level" = nse_top ]; then
+if [ "$level" != nse_tile ]; then
     while read -r line; do
         [[ $line =~ ^Scan:\ chain\ ([0-9]+)\ has\ ([0-9]+)\ flops,\ from\ scan_in\[([0-9]+)\] ]] \
             || fail "unparsed line in ${SCAN_TOP_LOG:-}: $line"
         bit=${BASH_REMATCH[3]}
         total=${BASH_REMATCH[2]}
-        if [[ $line =~ ,\ ([0-9]+)\ in\ u_tile[0-9]+\ chain\ ([0-9]+)\ and\ ([0-9]+)\ in\ the\ top ]]; then
+        if [[ $line =~ ,\ ([0-9]+)\ in\ ([A-Za-z0-9_]+\.)*u_tile[0-9]+\ chain\ ([0-9]+)\ and\ ([0-9]+)\ in\ the\ top ]]; then
             part=${BASH_REMATCH[1]}
-            chain=${BASH_REMATCH[2]}
-            segment=${BASH_REMATCH[3]}
+            chain=${BASH_REMATCH[3]}
+            segment=${BASH_REMATCH[4]}
             [ -n "${tile_length[$chain]:-}" ] || fail "chain $bit runs through tile chain $chain, which the tile's log does not give"
             [ "${tile_length[$chain]}" -eq "$part" ] \
                 || fail "chain $bit was stitched on a tile chain of $part flops, the tile's log gives ${tile_length[$chain]}"
@@ -78,12 +92,10 @@ done
 for bit in "${!block_length[@]}"; do
     lengths+=("+block_length$bit=${block_length[$bit]}")
 done
-defines=()
-[ "$level" = nse_top ] && defines=(-DSCAN_TOP)
 
 # SHIFT
 timeout 1800 "$sim" sim -nospecify -DFUNCTIONAL "${defines[@]}" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-    "$srams/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    "$srams/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$srams/$weight_sram.v" \
     "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$@" tb/scan_shift_tb.sv --top scan_shift_tb \
     --threads "${THREADS:-2}" --build-threads "${THREADS:-2}" "${lengths[@]}" "+seed=${SCAN_SEED:-1}" \
     > "$work/sim.log" 2>&1

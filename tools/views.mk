@@ -2,14 +2,24 @@
 # One folder a level with what chip integration receives, taken from the
 # final layout as the flow left it. Nothing here runs a stage of the flow: a
 # missing input stops the target, and the level must be built to GDS and
-# views first (make signoff, or the tile-* and top-* targets).
+# views first (make signoff, or the tile-* and top-* targets). The top level
+# is the cell of TOP_LAYOUT: nse_top for both layouts of nse_top's netlist,
+# nse_top_wb512 for the memory derivative.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_LEVELS := nse_tile nse_top
+HANDOFF_TOP := $(TOP_NAME)
+HANDOFF_LEVELS := nse_tile $(HANDOFF_TOP)
 HANDOFF_MODES := func shift
+
 # Grades by name and core_clk period: the SDCs of each come from the flow's
-# with CORE_PERIOD_NS set.
+# with CORE_PERIOD_NS set. The memory derivative is offered at 133.33 MHz
+# only, so its hand-off carries no 150 MHz SDC, and neither does the tile
+# beside it.
+ifeq ($(TOP_LAYOUT),nse_top_wb512)
+HANDOFF_GRADES := 133:7.5
+else
 HANDOFF_GRADES := 150:6.667 133:7.5
+endif
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_RULES := $(KIT_DIR)/rcx_patterns.rules
 STDCELL_FAST_LIB := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -26,14 +36,15 @@ HANDOFF_LIBS_nse_tile_slow := $(STDCELL_SLOW_LIB)
 HANDOFF_LIBS_nse_tile_typ := $(STDCELL_TYP_LIB)
 HANDOFF_LIBS_nse_tile_fast := $(STDCELL_FAST_LIB)
 
-HANDOFF_GDS_nse_top := $(TOP_FINAL)/nse_top.gds
-HANDOFF_DEF_nse_top := $(TOP_FINAL)/nse_top.def
-HANDOFF_VIEWS_nse_top := $(TOP_VIEWS)
-HANDOFF_LEFS_nse_top := $(TOP_LEFS)
-HANDOFF_SDC_nse_top := $(TOP_SDC)
-HANDOFF_LIBS_nse_top_slow := $(call top_view_libs,slow_1p08V_125C,slow_1p08V_125C,slow)
-HANDOFF_LIBS_nse_top_typ := $(call top_view_libs,typ_1p20V_25C,typ_1p20V_25C,typ)
-HANDOFF_LIBS_nse_top_fast := $(call top_view_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast)
+# The top's SRAM libraries are those of TOP_SRAMS.
+HANDOFF_GDS_$(HANDOFF_TOP) := $(TOP_FINAL)/$(HANDOFF_TOP).gds
+HANDOFF_DEF_$(HANDOFF_TOP) := $(TOP_FINAL)/$(HANDOFF_TOP).def
+HANDOFF_VIEWS_$(HANDOFF_TOP) := $(TOP_VIEWS)
+HANDOFF_LEFS_$(HANDOFF_TOP) := $(TOP_LEFS)
+HANDOFF_SDC_$(HANDOFF_TOP) := $(TOP_SDC)
+HANDOFF_LIBS_$(HANDOFF_TOP)_slow := $(call top_view_libs,slow_1p08V_125C,slow_1p08V_125C,slow)
+HANDOFF_LIBS_$(HANDOFF_TOP)_typ := $(call top_view_libs,typ_1p20V_25C,typ_1p20V_25C,typ)
+HANDOFF_LIBS_$(HANDOFF_TOP)_fast := $(call top_view_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast)
 
 handoff_models = $(HANDOFF_VIEWS_$(1))/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib)
 
@@ -86,7 +97,7 @@ views-tile:
 	$(call handoff_views,nse_tile)
 
 views-top:
-	$(call handoff_views,nse_top)
+	$(call handoff_views,$(HANDOFF_TOP))
 
 # SDC CHECK
 # Each level, mode and corner is timed on the hand-off DEF and parasitics,
@@ -108,6 +119,7 @@ HANDOFF_SLACK := $(HANDOFF_WORK)/slack.txt
 # in both modes and must come out with no constrained path.
 HANDOFF_PORT_GROUPS_nse_tile := scan_en test_mode core_rst_n in_* out_* scan_*
 HANDOFF_PORT_GROUPS_nse_top := scan_en test_mode *_rst_n up_* bf_* bist_* apb_p* irq scan_*
+HANDOFF_PORT_GROUPS_nse_top_wb512 := $(HANDOFF_PORT_GROUPS_nse_top)
 
 # $(call handoff_timing,LEVEL,MODE,CORNER,LABEL,SDC,GRADE,PERIOD)
 handoff_timing = env SIGNOFF_MODE=$(2) CORE_PERIOD_NS=$(7) HANDOFF_GRADE=$(6) HANDOFF_NAME=$(1) HANDOFF_CORNER=$(3) HANDOFF_LABEL=$(4) \
@@ -159,6 +171,16 @@ HANDOFF_MODEL_DRIVERS_nse_top := 1
 HANDOFF_MODEL_NETLISTS_nse_tile := $(HANDOFF_DIR)/nse_tile/nse_tile.v
 HANDOFF_MODEL_NETLISTS_nse_top := $(HANDOFF_DIR)/nse_tile/nse_tile.v $(HANDOFF_DIR)/nse_top/nse_top.v
 HANDOFF_MODEL_TILES_nse_top := u_tile0 u_tile1 u_tile2 u_tile3
+HANDOFF_MODEL_LIBS_nse_tile := $(FLAT_LIBS_slow)
+HANDOFF_MODEL_LIBS_$(HANDOFF_TOP) := $(STDCELL_SLOW_LIB) $(foreach sram,$(TOP_SRAMS),$(KIT_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+# The memory derivative has the top's ports at its own period, and its
+# netlist holds nse_top flat under u_core.
+HANDOFF_MODEL_CLOCKS_nse_top_wb512 := core_clk 7.5 apb_clk 20.0
+HANDOFF_MODEL_PORTS_nse_top_wb512 := $(HANDOFF_MODEL_PORTS_nse_top)
+HANDOFF_MODEL_DRIVERS_nse_top_wb512 := 1
+HANDOFF_MODEL_NETLISTS_nse_top_wb512 := $(HANDOFF_DIR)/nse_tile/nse_tile.v $(HANDOFF_DIR)/nse_top_wb512/nse_top_wb512.v
+HANDOFF_MODEL_TILES_nse_top_wb512 := $(addprefix u_core.,$(HANDOFF_MODEL_TILES_nse_top))
 
 # $(call handoff_model,LEVEL,KIND,LIBS,NETLISTS,TOP)
 handoff_model = env HANDOFF_MODEL_KIND=$(2) HANDOFF_LIBS="$(3)" HANDOFF_NETLISTS="$(4)" HANDOFF_TOP=$(5) \
@@ -178,7 +200,7 @@ views-check-model:
 	$(PYTHON) scripts/handoff_model.py wrapper $(HANDOFF_DIR)/$(level)/$(level).v $(level) \
 		$(HANDOFF_WORK)/model_$(level).v || exit 1; \
 	$(call handoff_model,$(level),model,$(STDCELL_SLOW_LIB) $(HANDOFF_DIR)/$(level)/$(level)_slow.lib,$(HANDOFF_WORK)/model_$(level).v,$(level)_model); \
-	$(call handoff_model,$(level),flat,$(FLAT_LIBS_slow),$(HANDOFF_MODEL_NETLISTS_$(level)),$(level)); \
+	$(call handoff_model,$(level),flat,$(HANDOFF_MODEL_LIBS_$(level)),$(HANDOFF_MODEL_NETLISTS_$(level)),$(level)); \
 	$(PYTHON) scripts/handoff_model.py compare $(HANDOFF_WORK)/model_$(level).txt --tolerance $(HANDOFF_MODEL_TOLERANCE) \
 		--table $(HANDOFF_WORK)/model_$(level)_table.rst || status=1;) \
 	$(STEP_END); \
