@@ -24,6 +24,7 @@ LATE_MINIMUM_SEED = 4
 # The first seed, counting from 1, whose noise matrix at shift 0 has a sweep
 # that ties the lowest shifted energy so far with a lower unshifted energy.
 SHIFTED_TIE_SEED = 9
+NEAR_DIAGONAL_SEED = 11
 
 
 def default_output():
@@ -331,6 +332,23 @@ def write_top_cases(output):
     shifted = [energy >> 6 for energy in result["energies"]]
     if shifted.count(result["min_energy"]) < 2:
         raise RuntimeError(f"shifted_tie: no tie in {shifted}")
+
+    # one sweep of a diagonal matrix with a small imaginary a01, rank 0
+    # Step 0 rotates one eigenvector element to almost exactly j, so the copy
+    # held between steps, conj(V), has the imaginary part 0x8004.
+    rng = np.random.default_rng(NEAR_DIAGONAL_SEED)
+    matrix = [[(0, 0)] * model.ORDER for _ in range(model.ORDER)]
+    for slot, value in enumerate([0, -1000] + [-2000 * k for k in range(1, model.ORDER - 1)]):
+        matrix[slot][slot] = (value, 0)
+    matrix[0][1] = (0, -5)
+    matrix[1][0] = (0, 5)
+    weights = [[random_element(rng) for _ in range(model.ORDER)] for _ in range(model.BEAMS)]
+    config = dict(shift=0, energy_threshold=1 << 16, eigen_threshold=0, max_rank=0)
+    result = run_top_case(output, "near_diagonal", matrix, weights, config)
+    angles = model.angle_solve(0, -1000, 0, -5)
+    _, edge = model.rotate((0, 0), (model.IDENTITY_DIAGONAL, 0), angles)
+    if result["sweeps"] != 1 or edge[1] != -32764:
+        raise RuntimeError(f"near_diagonal: {result['sweeps']} sweeps, step 0 gives {edge}")
 
 
 def main():

@@ -205,3 +205,57 @@ a few cycles is caught by the pin starts and the later commands.
 
 Not done: a fault hook in the bank wrapper for the fail path, which would
 change the design.
+
+Memory derivative (release 1.6)
+-------------------------------
+
+The mutants check of ``nse_top_wb512`` in its first whole run drew its own
+mutants over the derivative's RTL and caught 27 of 30 over all modules and
+16 of 20 in control logic, both over the bars. We read each survivor and
+tried it on a copy of the RTL with the bench in the simulator, the way
+sign-off runs it:
+
+====== ===================================================== ===========================================
+Mutant Change                                                Outcome
+====== ===================================================== ===========================================
+1      ``nse_matrix_feeder.sv:133``, ``e[31:16] == 16'h8000``  caught by a new case: ``near_diagonal`` in
+       with bit 2 of the constant inverted                   the threshold run (a diagonal matrix with
+                                                             a01 = -5j at shift 0, one sweep) leaves an
+                                                             imaginary part of 0x8004 for steps 0 to 7;
+                                                             the mutant stores 0x8005 and the eigenvector
+                                                             row 1 slot 1 reads d42c87bc, not d42c87b9
+4      ``u_wb0``'s BIST address bit 1 inverted               cannot be seen at the ports: it reorders
+                                                             addresses within the whole bank, a
+                                                             fault-free bank passes March C- in any
+                                                             order, and BIST leaves every word 0 either
+                                                             way, with the same length and result
+12     ``u_apb_reset``'s test-mode select value stuck at 0   caught: both_resets now ends in test mode
+                                                             (``scan_en`` low), pulses ``core_rst_n`` and
+                                                             expects the core registers to refuse a read
+                                                             during the pulse and serve it after;
+                                                             ``read of 0008: pslverr 1, expected 0``
+90     ``u_wb3``'s ``read_pending`` stuck at 1               cannot be seen: the macro's output changes
+                                                             only on a read, so loading the read-data
+                                                             flops every cycle loads the same value
+103    ``phase == RUN`` stuck at 1 in bank 8's BIST request  cannot be seen: the extra requests are reads
+                                                             of address 63 in ENABLE and DRAIN, and the
+                                                             one in DISABLE reaches the macro after its
+                                                             BIST enable has fallen; no word changes and
+                                                             the check reads only RUN-phase reads
+105    the energy record's ``start`` stuck at 1 in the        cannot be seen: ``clear`` then rises in every
+       scheduler's clear                                     idle cycle, and it resets only control state
+                                                             that nothing reads while idle; results and
+                                                             weights are loaded before the scheduler
+                                                             returns to idle
+108    ``begin_step`` stuck at 1 as the condition of the     cannot be seen: STATUS.BUSY is ``running``
+       engine's busy flag                                    or the engine's busy flag, and ``running``
+                                                             rises a cycle before that flag and falls a
+                                                             cycle after it under the same reset
+====== ===================================================== ===========================================
+
+The new case is written by ``model/gen_cases.py`` with the others (``make
+cases-check`` passes), and both new tests run on both tops. With them the
+twelve runs take 35 to 37 s one after another, under the bench's 40 s. The
+whole runs of release 1.6 give the mutant figures on the new bench
+(``runs/release_1.6.rst``). The new test-mode block of both_resets runs in
+the two-state bench only; the four-state windows check does not cover it.
