@@ -981,4 +981,22 @@ DR-46     passed: the feeders spread over the strip above the four tiles,
 DR-47     passed: sign-off ir of the derivative 1.21 mV (0.10%) at 6.667 ns
           against the top's 24 mV; SRAM read-data group +1.374 ns after
           the repair at 6.667 ns
+DR-48     passed: power of ``nse_top_wb512`` on the workload 112.68 mW
+          against its goal of 117.5 mW (``nse_top`` 111.82 mW at 7.5 ns);
+          its clock tree draws 0.91 mW less than the main top's; power by
+          cell class in its release checks
+DR-49     passed: all twelve runs pass on the derivative in its whole run
+          (bench 16 of 16, gatesim 24 of 24, mutants 29 of 30 and 16 of
+          20); with ``nse_top``'s expected values every derivative run fails
+          at its first read, ``ID reads 4e534502, expected 4e534501``
+DR-50     passed: update 32,160 cycles on the derivative's workload, held
+          to exactly 32,160 by its goals; the threshold run's early_stop
+          case is a rank-1 update
+DR-51     passed: the derivative's floorplan check keys the chains by path
+          suffix (``u_core.u_tile0``), flat timing gives each tile's loops
+          +1.101 / +1.141 ns at 7.5 ns, and its views checks pass; the
+          placed constraints read without warnings in CI
+DR-52     passed: outline derived in the specification, 582 rows of 6,944
+          sites, die 3373.44 x 2245.32 um (7,574,452 um2) within the locked
+          7,700,000 um2
 ========= ================================================================

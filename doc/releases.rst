@@ -16,6 +16,17 @@ with it. From release 1.4 both levels are laid out at a core_clk of
 6.667 ns, and the same layouts are signed off at the 150 MHz grade and at
 the specification's 7.5 ns.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit ``9e922a6``. It adds the memory derivative
+``nse_top_wb512``, the engine with each weight set in two 512x64 macros
+(16 SRAMs), signed off at 7.5 ns only, and lays out both of release 1.4's
+tops again: their SRAM clock taps now come from the read-capture flops'
+branch, and their netlist holds the weight banks in the generate scope
+``g_wb256``. The tile is release 1.4's. The README gives its figures, and
+``runs/release_1.6.rst`` the clean-clone run behind them.
+
 Release 1.5
 -----------
 

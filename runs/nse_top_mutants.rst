@@ -259,3 +259,20 @@ twelve runs take 35 to 37 s one after another, under the bench's 40 s. The
 whole runs of release 1.6 give the mutant figures on the new bench
 (``runs/release_1.6.rst``). The new test-mode block of both_resets runs in
 the two-state bench only; the four-state windows check does not cover it.
+
+Main top after the parameter (release 1.6)
+------------------------------------------
+
+With the weight banks' depth as a parameter the main top draws the same
+mutants as before, except that mutant 102, which the command had set aside
+by rule in release 1.5, is now drawn and survives on both layouts (27 of 30
+and 17 of 20 caught, over the bars):
+
+- 102, ``nse_top.sv:574``: the projection's ``wb_req[2]`` stuck at 1 in the
+  staging set's request of its bank 2. That bank then takes a read in every
+  cycle that the staging set is staged. The bank's address select gives the
+  window, the east port and the upload their own addresses ahead of the
+  engine's, an upload still writes (its write wins), and the projection
+  reads the bank's data only in the cycles it asked for, with its own
+  address. No port changes. The bank-conflict assertion would fire, but the
+  mutants check runs the RTL without assertions.
