@@ -271,10 +271,11 @@ For integration:
   (6.42 to 6.73 ns) leaves no margin at 6.667 ns.
 - Outline 3373.44 x 2245.32 um (7,574,452 um2), 400,600 um2 less than
   ``nse_top``'s.
-- Power on the workload is dearer than ``nse_top``'s, since every read of a
-  512-word macro costs about 39% more (goal 117.5 mW against 114.7 mW);
-  the figure is in the run record of release 1.6. The derivative trades
-  this power for area.
+- Power: every read of a 512-word macro costs about 39% more, so the
+  derivative's power goal is 117.5 mW against ``nse_top``'s 114.7 mW. On
+  the bench's workload at 7.5 ns it drew 112.68 mW against ``nse_top``'s
+  111.82 mW (run record of release 1.6); its smaller clock tree took back
+  most of the macros' extra. The derivative trades this power for area.
 - Pins keep their names, directions, uses, layers and edges, with their
   own positions along each edge:
 

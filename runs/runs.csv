@@ -72,3 +72,11 @@ nse_top_wide_w21,top_wide,route,0.215,,0.094,1,0,,cdc4cfa,derivative: 140 um cha
 nse_top_wide_signoff,top_wide,signoff,0.230,0.000,0.094,1,0,788261,fe58633,release 1.5 nse_top_wide_150 (6.667 ns): whole run --record SIGNOFF PASS (31 passed); 126.93 mW; flat +0.245/+0.094; loops +0.268/+0.308
 nse_top_wide_signoff,top_wide,signoff,1.064,0.000,0.094,1,0,788261,fe58633,release 1.5 nse_top_wide (7.5 ns) on the same layout: whole run --record SIGNOFF PASS (31 passed, main DRC rules); 112.98 mW; flat +1.078/+0.094; loops +1.101/+1.141
 nse_top_signoff,top,signoff,0.098,0.000,0.102,1,0,787232,fe58633,release 1.5 nse_top_150 on release 1.4's layout (same DEF): whole run --record SIGNOFF PASS (31 passed); mutants 27/30 and 18/20 with the BIST length check
+wb512_B1,top_wb512,placement,-4.605,-3084.205,-0.646,,,,2d67010,memory derivative placed at the Makefile's 6.667 ns by mistake; discarded before the tree
+wb512_B2,top_wb512,final,0.252,0.000,0.086,1,0,711539,f22a4c1,main top's arrangement at 7.5 ns; 1 track overflow after the tree at the MB2-MB3 channel mouth; kept
+wb512_B3,top_wb512,global_route,,,,1,,,de0932e,B2 with Metal2 reserve 0.40: still 1 track (moved one gcell)
+wb512_B4,top_wb512,global_route,,,,474,,,de0932e,B2 with matrix stack 49 um west (west 8% corridor 55%): 474 tracks on 213 edges at the core's west edge
+wb512_B5,top_wb512,global_route,,,,1,,,de0932e,B2 with 140 um channels: still 1 track (moved 38 um west)
+nse_top_wb512_signoff,top_wb512,signoff,0.252,0.000,0.086,1,0,711539,9e922a6,release 1.6 nse_top_wb512 (7.5 ns): whole run --record SIGNOFF PASS (31 passed, DRC with the extra rules); 112.68 mW; flat +0.261/+0.062; loops +1.101/+1.141
+nse_top_signoff,top,signoff,0.181,0.000,0.105,1,0,771543,9e922a6,release 1.6 nse_top_150 on the new layout: whole run --record SIGNOFF PASS (31 passed); 125.62 mW; flat +0.184/+0.105
+nse_top_wide_signoff,top_wide,signoff,0.178,0.000,0.098,1,0,784989,9e922a6,release 1.6 nse_top_wide_150 on the new layout: whole run --record SIGNOFF PASS (31 passed); 127.11 mW; flat +0.213/+0.095
