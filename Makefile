@@ -182,7 +182,7 @@ ci: cases-check model bench mutants tile-ci tile-final tile-views-final top-ci t
 # The tile and the three tops from their sources to GDS, then the whole
 # runs: the tile at the 150 MHz grade, then both layouts of nse_top at that
 # grade side by side with the tile at 7.5 ns, then both at 7.5 ns side by
-# side with the memory derivative and our own checks; the release checks,
+# side with our own checks, then the memory derivative; the release checks,
 # the abstract checks and the views of release 1.6, and last the release
 # runs of all seven configurations, two at a time. The flow's stages run
 # one at a time (make without -j), since the stage targets of one level
@@ -209,10 +209,13 @@ signoff-grade-150: signoff-tile-150 top-final top-views top-final-timing
 	$(SELF_MAKE) TOP_LAYOUT=nse_top_wb512 top-final top-views top-final-timing
 	$(call signoff_beside,nse_top_150 nse_top_wide_150 nse_tile,true)
 
-# The memory derivative's own checks read its whole run's netlist and
-# parasitics, so they follow that run.
+# The memory derivative runs after the other two: three tops side by side,
+# with their DRC and LVS jobs, left 0.6 GB of 47 GB free in release 1.6's
+# run. Its own checks read its whole run's netlist and parasitics, so they
+# follow that run.
 signoff-grade-133: signoff-grade-150
-	$(call signoff_beside,nse_top nse_top_wide nse_top_wb512,$(SELF_MAKE) own-checks own-checks-wide)
+	$(call signoff_beside,nse_top nse_top_wide,$(SELF_MAKE) own-checks own-checks-wide)
+	$(call signoff_beside,nse_top_wb512,true)
 	$(SELF_MAKE) own-checks-wb512
 
 signoff-tile-150: tile-final tile-views-final tile-final-timing

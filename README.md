@@ -76,8 +76,9 @@ Also open or thin:
 - `make -k signoff` itself ended with exit 2: memory ran short with three
   tops side by side, so the memory derivative's whole run and two release
   runs were stopped and run again by hand in the same clone, where they
-  passed (`runs/release_1.6.rst`). Its grouping needs fixing before the next
-  release.
+  passed (`runs/release_1.6.rst`). The Makefile now runs the memory
+  derivative's whole run after the other two tops, as was done by hand; that
+  order has not yet run end to end in `make signoff`.
 
 ## Building and testing
 
