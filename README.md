@@ -19,9 +19,9 @@ south edge and three SRAM stacks above them (`make top-wb512-picture`).*
 Release 1.6 is commit `9e922a6`. Every figure below comes from
 `make -k signoff THREADS=8` in a clean clone of it (`runs/release_1.6.rst`):
 SIGNOFF PASS for all seven configurations with `--record` and then
-`--release`, three of those runs made again by hand in the same clone. `nse_top` and `nse_top_wide` are built at 6.667 ns (150 MHz) and
-signed off there and at 7.5 ns; `nse_top_wb512` is built and signed off at
-7.5 ns.
+`--release`, three of those runs made again by hand in the same clone.
+`nse_top` and `nse_top_wide` are built at 6.667 ns (150 MHz) and signed off
+there and at 7.5 ns; `nse_top_wb512` is built and signed off at 7.5 ns.
 
 | Target | Limit | `nse_top` | `nse_top_wide` | `nse_top_wb512` |
 |---|---|---|---|---|
