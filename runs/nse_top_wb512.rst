@@ -97,7 +97,7 @@ Three attempts on that cause missed it:
 B2 is kept, with the miss listed in ``signoff/pending``. Detailed routing
 ended with no violation and no antenna fault, after 1,381 diodes at the
 tiles' pins. Every SRAM's clock pin hangs
-on its read-capture flops' branch, three to six buffers below the root
+on its read-capture flops' branch, four to six buffers below the root
 (``SRAM branch:`` lines of the clock-tree stage). The post-route repair
 ended at +0.406 / +0.266 ns (slow) and +1.731 / +0.113 ns (fast) on its own
 extraction.
