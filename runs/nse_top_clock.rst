@@ -120,7 +120,7 @@ On release 1.5's saved clock-tree databases the check fails both layouts
     Error: check_sram_branches.tcl, 61 check_sram_branches.tcl: u_eb0.u_macro's clock pin is off its read-capture flops' branch; u_mb4.u_macro's clock pin is off its read-capture flops' branch; ...
 
 On release 1.6's layouts every SRAM's pin hangs on its flops' branch, four to
-seven buffers below the root, and the stage passes on all three tops::
+eight buffers below the root, and the stage passes on all three tops::
 
     SRAM branch check: all 20 SRAMs hang on their read-capture flops' branch below the root.
     SRAM branch check: all 16 SRAMs hang on their read-capture flops' branch below the root.
