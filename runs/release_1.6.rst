@@ -214,4 +214,6 @@ Not run, or thin
   and 4, 90, 103, 105 and 108 on ``nse_top_wb512`` (``runs/nse_top_mutants.rst``).
 - CI (``.ci/run``) passed from a clean clone of ``9e922a6`` with an empty
   ``HOME`` in 22 min 22 s (1,342 s), while this run's first steps ran beside
-  it; the commits after ``9e922a6`` change records and documents only.
+  it. It passed again from a clean clone of ``ab9b627`` (the Makefile's
+  new sign-off order) in 17 min 4 s (1,024 s), with nothing else running;
+  the commits after that change records and documents only.
