@@ -68,14 +68,12 @@ module nse_bist #(
   logic        mismatch;
 
   // START
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pin        <= 1'b0;
-      pin_before <= 1'b0;
-    end else begin
-      pin        <= bist_start;
-      pin_before <= pin;
-    end
+  // The pin's history has no reset: it is sampled in every cycle, reset or not,
+  // so that a pin held high through a core reset shows no rise after it. While
+  // the state below is held in reset, a rise starts nothing.
+  always_ff @(posedge clk) begin
+    pin        <= bist_start;
+    pin_before <= pin;
   end
 
   assign go       = (phase == IDLE) & (command | (pin & ~pin_before & ~update_busy));
