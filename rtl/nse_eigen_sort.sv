@@ -13,6 +13,7 @@ module nse_eigen_sort
   input  logic [3:0]         slot,
   input  logic [15:0]        threshold,
   input  logic [2:0]         max_rank,
+  input  logic               result_load,   // the update's results are loaded at the next edge
 
   // RESULT
   output logic               sorted,
@@ -124,11 +125,13 @@ module nse_eigen_sort
   end
 
   // RANK
+  // Loaded with RESULT's other fields and the energies, in the last step's
+  // last cycle, when every eigenvalue has been counted.
   logic rank_clock;
 
   nse_clock_gate u_rank_gate (
     .clk       (clk),
-    .enable    (sorting || !rst_n),
+    .enable    (result_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (rank_clock)
   );

@@ -291,6 +291,7 @@ module nse_engine
     .slot        (eigen_slot),
     .threshold   (eigen_threshold),
     .max_rank    (max_rank),
+    .result_load (result_load),
     .sorted      (sort_done),
     .rank        (result_rank),
     .eigenvalue  (result_eigenvalue),
