@@ -65,7 +65,7 @@ Findings
        the active banks.
      - high
      - A valid bit per weight set, cleared by core reset, BIST and
-       projection start, set at completion; BIST only while idle.
+       when START is accepted, set at completion; BIST only while idle.
      - Top bench runs core_reset and bist.
    * - DR-6
      - Event toggles reset by their own domain only raise a false irq when
@@ -181,8 +181,8 @@ Findings
        likewise publishes test patterns.
      - high
      - An upload-complete flag, set by word 1,024, cleared by arming, BIST,
-       projection start and core reset; start needs it set and no upload
-       armed.
+       when START is accepted and by core reset; start needs it set and no
+       upload armed.
      - Top bench run upload.
    * - R2-3
      - apb_rst_n as the core copies the configuration launches an update

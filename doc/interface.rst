@@ -43,7 +43,9 @@ scan_in                  in    20              south; chains 15:0 in the tiles
 scan_out                 out   20              south
 ======================== ===== ===== ========= ===================================
 
-In functional mode ``scan_en`` and ``test_mode`` are 0.
+In functional mode ``scan_en`` and ``test_mode`` are 0. ``bist_done`` and
+``bist_fail`` are levels: set when a BIST ends, cleared when the next BIST
+starts and by a core reset.
 
 Port timing
 ~~~~~~~~~~~
@@ -100,9 +102,10 @@ West port
 ~~~~~~~~~
 
 A word is taken at a rising edge where ``up_valid`` and ``up_ready`` are both
-high. ``up_ready`` is high only while an upload is armed and has taken fewer
+high. ``up_ready`` is high exactly while an upload is armed and has taken fewer
 than 1,024 words, no update or BIST is running, the core is out of reset, and
-no burst from the staging set is still being read. Up to two words can be
+no burst from the staging set is still being read, one cycle late because the
+port is registered. Up to two words can be
 taken after the edge at which ``up_ready`` falls is decided, because the port
 is registered, so the sender must stop at the first edge where ``up_ready`` is
 low. Words offered while ``up_ready`` is low are not taken.
@@ -152,6 +155,8 @@ STATUS bits: 0 BUSY (update running), 1 UPLOAD_ARMED, 2 UPLOAD_COMPLETE, 3
 ACTIVE_SET, 4 SET0_VALID, 5 SET1_VALID, 6 BIST_BUSY, 7 BIST_DONE, 8 BIST_FAIL,
 9 START_REFUSED (the last start was refused), 10 ARM_REFUSED (the last arming
 was refused). Bits 9 and 10 clear at the next accepted command of their kind.
+A core reset clears bits 7 to 10 (BIST_DONE, BIST_FAIL, START_REFUSED,
+ARM_REFUSED).
 
 RESULT, LAST_ENERGY and MIN_ENERGY are loaded together when an update's
 results are loaded, before its projection. A sweep's energy in these
@@ -162,8 +167,9 @@ sweep (1 to 8) whose energy was lowest, the earlier sweep on a tie.
 CONVERGED is set when the update stopped because its last sweep's energy
 was below the threshold, and clear when it stopped because the eighth sweep
 ended. A converged update has MIN_SWEEP equal to the sweep count and
-MIN_ENERGY equal to LAST_ENERGY. All four fields read 0 until the first
-update ends and after a core reset. A refused START and an update in
+MIN_ENERGY equal to LAST_ENERGY. RESULT's steps (bits 31:16) are the steps
+that the update ran, 15 a sweep. RESULT, LAST_ENERGY and MIN_ENERGY read 0
+until the first update ends and after a core reset. A refused START and an update in
 progress leave them unchanged, and an update cut by a core reset loads
 nothing.
 
@@ -171,6 +177,12 @@ Release 1.0 does not have LAST_ENERGY, MIN_ENERGY, MIN_SWEEP and CONVERGED:
 its RESULT bits 15:8 read 0 and 0x02C and 0x030 answer pslverr as addresses
 outside the map. Everything else is the same in both releases, the ID
 register included.
+
+EIGENVALUE0..15 hold the sorted list of the last update that ended. They
+are undefined before the first update, while an update runs and after an
+update cut by a core reset, since they are the sort's working list, which
+has no reset. BIST_RESULT reads 0 after a core reset until a BIST ends, and
+its bits 4:0 read 0 when no bank failed.
 
 Window elements are Q1.15 complex, real part in bits 15:0. The eigenvector
 window reads the copy that the last update finished in. Bank numbers in
@@ -180,9 +192,14 @@ numbered 12-15, and never reports 16 to 19. Its ports, registers and
 windows are otherwise those of ``nse_top``, and its BIST takes 28,257
 cycles in place of 28,281 (Melilot-NSE specification, Scan and BIST).
 
-``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set. An event sets
-its IRQ_STATUS bit two to four ``apb_clk`` cycles after the core raises it,
-and ``irq`` follows one cycle later.
+``irq`` is high while any bit of IRQ_STATUS & IRQ_ENABLE is set, and follows
+IRQ_STATUS & IRQ_ENABLE one ``apb_clk`` cycle later, for events and writes
+alike. A write to IRQ_STATUS or IRQ_ENABLE takes effect at the edge that
+samples its setup phase, so ``irq`` changes at the edge that completes the
+transfer. An event sets its IRQ_STATUS bit two to four ``apb_clk`` cycles
+after the core raises it. The core raises UPLOAD_DONE at the second
+``core_clk`` edge after the one that takes the 1,024th word, BIST_DONE at
+the edge at which ``bist_done`` rises, and UPDATE_DONE at the swap.
 
 Release 1.3 adds SWEEP_LIMIT. An update that ends with CONVERGED clear, having
 stopped because its eighth sweep ended, sets SWEEP_LIMIT at the same
@@ -212,7 +229,9 @@ Error responses
 - ARM_UPLOAD refused: an update or BIST is running;
 - BIST refused: an update or BIST is running.
 
-A write to CONTROL with more than one command bit set is refused. The
+A write to CONTROL with more than one command bit set is refused at the APB
+side and changes neither START_REFUSED nor ARM_REFUSED. A write to CONTROL
+with no command bit set does nothing and answers without ``apb_pslverr``. The
 configuration (SHIFT, both thresholds, MAX_RANK) is copied with the START
 request into holding registers that no reset clears. The core copies it from
 them into its own registers in the cycle it accepts the START and uses only
@@ -226,7 +245,8 @@ Case                                             Outcome
 ================================================ ================================================
 APB window access during an update or BIST       pslverr, no bank access
 Window read of a weight bank that the east       waits for a cycle in which that bank is free;
-port or the upload uses                          with requests every cycle it waits until they stop
+port or the upload uses                          with requests every cycle, a read of the bank
+                                                 that holds word 0 waits until they stop
 Window read of a word being uploaded             old or new word (order free)
 Beam request across the swap                     the set active in cycle 0 is read to the end
 Beam request mid-burst                           ends the old burst (see East port)
@@ -278,13 +298,18 @@ during the reset.
 No port takes a transfer while the logic behind it is in reset. Because each
 reset is synchronized, the logic enters reset at the third rising edge of its
 clock after the pin falls and leaves it at the third rising edge after the
-pin rises. Upload words and beam requests taken at the two edges after
-``core_rst_n`` falls are discarded, and ``up_ready`` and ``bf_wt_valid`` are low
-from the third edge. The first access after a reset ends is served normally:
-the third rising edge of ``core_clk`` after ``core_rst_n`` rises can take a beam
-request or an upload word, and the third rising edge of ``apb_clk`` after
-``apb_rst_n`` rises can take an APB access. After a core reset the eigenvector
-window reads copy X.
+pin rises. Transfers taken at the three edges after ``core_rst_n`` falls are
+discarded, except that an upload word taken at the first of them is written
+to the target set (the upload is void after the reset either way);
+``up_ready`` and ``bf_wt_valid`` are low after the third edge. The first
+access after a reset ends is served normally: the third rising edge of
+``core_clk`` after ``core_rst_n`` rises can take a beam request, an upload word
+or a rise of ``bist_start``, and the third rising edge of ``apb_clk`` after
+``apb_rst_n`` rises can sample the setup phase of an APB access. A
+``bist_start`` held high through a core reset, or raised while the core is in
+reset, has no rise after it and starts no BIST. After a core reset the
+eigenvector window reads copy X as the last step that wrote it left it: V
+only if that step was an update's last, and otherwise conj(V) of that step.
 
 The APB side learns of the core reset through a synchronizer, so core
 registers and windows keep answering pslverr for up to 300 ns after
@@ -337,10 +362,13 @@ cycle ``ANGLE_LATENCY`` (N + 2, 16 at N = 14) uses them, and
 later cycle; the tile starts it as soon as CORDIC A is free, N/2 cycles after
 the one before, so pivots given in consecutive cycles are done in cycles 16,
 23, 30 and 37. At most one pivot per local pair and parity may be pending.
+The next pivot for the same local pair and parity may be given from the cycle
+after its predecessor's ``out_solve_done``.
 
 An element pair presented in cycle c appears at ``out_pair_*`` in cycle c +
 ``ROTATE_LATENCY`` (14 at N = 14), one pair a cycle without back-pressure. A pivot for
-parity P must not be given while pairs that use parity P are in the tile.
+parity P must not be given while pairs of the same local pair that use
+parity P are in the tile.
 ``out_pair_xp`` and ``out_pair_xq`` are 0 when ``out_pair_valid`` is low, and
 ``out_solve_pair`` is 0 when ``out_solve_done`` is low. Pending pivots are
 solved in the order they arrive. Pairs of the other local pair may use a

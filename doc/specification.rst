@@ -252,9 +252,10 @@ row is written to the other copy of V with column slot u moved to sigma(u).
 Before step 0 V is (1 - 2^-15) times the identity (0x00007FFF on the
 diagonal), which the feeder supplies without reading memory.
 
-Copy B and the copies of V between steps may be held conjugated, which moves
-each conjugation from the read to the write and changes no result; the last
-step writes V itself, which the eigenvector window shows.
+Copy B and the copies of V between steps are held conjugated, stored as
+conj(conj(y)) of the rotator's output y (an imaginary part of -1.0 becomes
+-1 + 2^-15), which matches the definition bit for bit; the last step writes
+V itself, which the eigenvector window shows.
 
 The pivots of the next step's pair k are taken from the rows that pass 2
 writes: A_pp is the real part of the new row 2k at column 2k, A_qq the real
@@ -540,8 +541,9 @@ The bench measures the real figure (``update_cycles``), and the model's
 schedule estimate is kept beside it. The bench counts from the end of the
 START write to the rise of ``irq``, so the count includes the done event's
 crossing into the APB domain. That crossing's phase against ``core_clk``
-depends on the period, and the workload run counts one cycle fewer at
-6.667 ns than at 7.5 ns with the same core schedule.
+depends on the period: with the same core schedule the workload run counts
+32,160 cycles at 7.5 ns and 32,159 at 6.667 ns. These counts are one phase
+of the crossings; at another phase the count differs by up to three cycles.
 
 Weight sets and the ports
 -------------------------
@@ -551,12 +553,13 @@ is the staging set. An upload writes the staging set, an update projects the
 staging set in place, and at completion the roles swap for every request
 accepted after that cycle. A new update therefore needs a new upload.
 
-Each set has a valid bit. It is cleared by the core reset, by BIST and when a
-projection of that set starts, and set when it completes. A request to a set
+Each set has a valid bit. It is cleared by the core reset, by BIST and when
+START is accepted for an update that projects that set, and set when the
+projection completes. A request to a set
 that is not valid returns no words.
 
-An upload-complete flag is set by the 1,024th word. Arming an upload, BIST, the
-start of a projection and the core reset clear it. BIST also disarms an armed
+An upload-complete flag is set by the 1,024th word. Arming an upload, BIST,
+the acceptance of START and the core reset clear it. BIST also disarms an armed
 upload, so the rest of that upload is never taken. A start is refused unless
 the flag is set and no upload is armed. Arming is refused during an update and
 during BIST, and the upload's target set is fixed from arming to its last
@@ -917,7 +920,8 @@ BIST runs a March C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0),
 with 0 and 1 meaning words of all zeros and all ones, on every bank through its BIST
 port, one bank at a time from MB0 to WB7. It reports the first failing bank.
 It starts on a rising edge of ``bist_start`` or on the BIST command, only
-while the engine is idle and no window access is pending, keeps one idle cycle on each side of
+while the engine is idle and out of reset (a pin held high through a core
+reset, or raised during one, has no rising edge after it) and no window access is pending, keeps one idle cycle on each side of
 every change of A_BIST_EN, clears both weight-set valid bits and the
 upload-complete flag, and leaves every bank's contents undefined.
 
