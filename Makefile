@@ -15,7 +15,7 @@ export CORE_PERIOD_NS ?= 6.667
         early-top early-top-wide ci signoff signoff-tile signoff-top signoff-tile-150 signoff-top-150 signoff-top-wide-150 \
         signoff-grade-150 signoff-grade-133 \
         signoff-top-wide signoff-top-wb512 signoff-release own-checks own-checks-wide own-checks-wb512 release-checks \
-        release-checks-wide release-checks-wb512 abstract-check abstract-check-wide abstract-check-wb512 views-release-1.5 \
+        release-checks-wide release-checks-wb512 abstract-check abstract-check-wide abstract-check-wb512 flat-timing-probe views-release-1.5 \
         views-check-release-1.5 views-release-1.6 views-check-release-1.6 bench-top-wb512 early-top-wb512 help
 
 all: help
@@ -332,6 +332,15 @@ own-checks:
 	$(MAKE) scan-check LEVEL=nse_top $(OWN_CHECK_LAYOUT)
 	$(MAKE) flat-timing $(OWN_CHECK_LAYOUT) CORE_PERIOD_NS=6.667 FLAT_DIR=$(CHECKS_DIR)/flat_6.667
 	$(MAKE) flat-timing $(OWN_CHECK_LAYOUT) CORE_PERIOD_NS=7.5 FLAT_DIR=$(CHECKS_DIR)/flat_7.5
+	$(MAKE) flat-timing-probe $(OWN_CHECK_LAYOUT)
+
+# FLAT TIMING PROBE
+# The flat-timing check on inputs made to fail (tests/flat_timing), on the
+# layouts that it is given, at 6.667 ns: setup below 0 at the slow corner
+# with the tiles' loops met, hold below 0 at both corners, and no clock. Each
+# probe passes only if the check fails with exactly that probe's verdicts.
+flat-timing-probe:
+	FLAT_PROBE_DIR=$(CHECKS_DIR)/flat_probe MAKE="$(MAKE)" scripts/flat_probe.sh
 
 OWN_CHECK_LAYOUT = CHECK_LAYOUT=signoff \
 	TILE_CHECK_NETLIST=$(SIGNOFF_DIR)/nse_tile_150/layout/final.v TOP_CHECK_NETLIST=$(SIGNOFF_DIR)/nse_top_150/layout/final.v \

@@ -69,8 +69,20 @@ if {[llength $missing]} {
 }
 
 # WHOLE DESIGN
-puts [format "FLAT %s setup_slack_ns %.3f" $corner [worst_slack -max]]
-puts [format "FLAT %s hold_slack_ns %.3f" $corner [worst_slack -min]]
+# Setup binds at the slow corner and hold at both. A slack that is no number,
+# or as large as an unconstrained design gives, means no path was timed.
+foreach {check kind judged} [list setup max [expr {$corner eq "slow"}] hold min 1] {
+    set slack [worst_slack -$kind]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        puts "FLAT $corner ${check}_slack_ns none ($slack)"
+        lappend failures "no $check path timed"
+        continue
+    }
+    puts [format "FLAT %s %s_slack_ns %.3f%s" $corner $check $slack [expr {$judged ? "" : " (not judged)"}]]
+    if {$judged && $slack < 0} {
+        lappend failures [format "worst %s slack %.3f ns" $check $slack]
+    }
+}
 
 # ANGLE SOLVER LOOPS
 # A loop is every path from the state registers of one CORDIC back to them.
