@@ -1,7 +1,8 @@
 #!/bin/bash
 # The flat-timing check on inputs made to fail. Each probe runs the check
-# with one SDC of tests/flat_timing and passes only if the check exits with a
-# failure and prints exactly the verdict lines expected of that probe.
+# with one SDC of tests/flat_timing (read after the top's SDC, or in its
+# place for no_clock) and passes only if the check exits with a failure and
+# prints exactly the verdict lines expected of that probe.
 set -uo pipefail
 
 dir=${FLAT_PROBE_DIR:?FLAT_PROBE_DIR is not set}
@@ -26,7 +27,12 @@ expect() {
 status=0
 for probe in setup hold no_clock; do
     log=$dir/$probe.log
-    if $make flat-timing CORE_PERIOD_NS=6.667 FLAT_SDC=tests/flat_timing/$probe.sdc \
+    # setup and hold are read after the top's SDC; no_clock stands for it
+    case $probe in
+        no_clock) inputs=(FLAT_SDC=tests/flat_timing/$probe.sdc) ;;
+        *) inputs=(FLAT_SDC_EXTRA=tests/flat_timing/$probe.sdc) ;;
+    esac
+    if $make flat-timing CORE_PERIOD_NS=6.667 "${inputs[@]}" \
             FLAT_DIR="$dir/$probe" > "$log" 2>&1; then
         echo "FLAT PROBE FAIL $probe: the check passed (see $log)"
         status=1
