@@ -115,7 +115,7 @@ scan-check: $(SCAN_NETLISTS_$(LEVEL))
 	tools/scan_check.sh $(LEVEL) $(SCAN_NETLISTS_$(LEVEL))
 
 # FLAT TIMING
-# The top's SDC in func mode at the period of CORE_PERIOD_NS, one session a
+# The top's SDC in func mode at the period of CORE_PERIOD_NS, two sessions a
 # corner. FLAT_TOP is the linked module, nse_top or nse_top_wb512, and
 # selects its SRAMs.
 FLAT_SDC ?= flow/constraints/nse_top.sdc
@@ -128,13 +128,23 @@ FLAT_LIBS_slow := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FLAT_LIBS_fast := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(FLAT_SRAMS_$(FLAT_TOP)),$(KIT_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 
-# $(call flat_timing,CORNER)
-flat_timing = FLAT_CORNER=$(1) FLAT_TOP=$(FLAT_TOP) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(FLAT_SDC) \
+# $(call flat_timing,CORNER): the reference phase, which finds the top's
+# port reference registers, and then the check (scripts/flat_timing.tcl).
+FLAT_SDC_EXTRA ?=
+flat_env = FLAT_CORNER=$(1) FLAT_TOP=$(FLAT_TOP) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(FLAT_SDC) \
+	FLAT_SDC_EXTRA=$(FLAT_SDC_EXTRA) FLAT_DIR=$(FLAT_DIR) FLAT_REFERENCE=$(FLAT_DIR)/$(1).reference \
 	FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_TILE_NETLIST=$(TILE_CHECK_NETLIST) \
-	FLAT_TOP_NETLIST=$(TOP_CHECK_NETLIST) FLAT_TILE_SPEF=$(TILE_SPEF_$(1)) FLAT_TOP_SPEF=$(TOP_SPEF_$(1)) \
-	timeout 1800 $(STA_EXE) -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
-	> $(FLAT_DIR)/$(1).log 2>&1 || status=1; \
-	grep -h '^FLAT' $(FLAT_DIR)/$(1).log || tail -20 $(FLAT_DIR)/$(1).log
+	FLAT_TOP_NETLIST=$(TOP_CHECK_NETLIST) FLAT_TILE_SPEF=$(TILE_SPEF_$(1)) FLAT_TOP_SPEF=$(TOP_SPEF_$(1))
+flat_timing = rm -f $(FLAT_DIR)/$(1).log $(FLAT_DIR)/$(1)_reference.log $(FLAT_DIR)/$(1).reference; \
+	if $(flat_env) FLAT_PHASE=reference timeout 1800 $(STA_EXE) -no_splash -threads $(THREADS) -exit \
+			scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_reference.log 2>&1; then \
+		grep -h '^FLAT' $(FLAT_DIR)/$(1)_reference.log; \
+		$(flat_env) FLAT_PHASE=check timeout 1800 $(STA_EXE) -no_splash -threads $(THREADS) -exit \
+			scripts/flat_timing.tcl > $(FLAT_DIR)/$(1).log 2>&1 || status=1; \
+		grep -h '^FLAT' $(FLAT_DIR)/$(1).log || tail -20 $(FLAT_DIR)/$(1).log; \
+	else \
+		status=1; echo "FLAT TIMING FAIL $(1): the reference phase failed"; tail -20 $(FLAT_DIR)/$(1)_reference.log; \
+	fi
 
 flat-timing: $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(TILE_SPEF_slow) $(TILE_SPEF_fast) \
 		$(TOP_SPEF_slow) $(TOP_SPEF_fast)
