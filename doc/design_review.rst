@@ -809,6 +809,36 @@ only, was reviewed before the RTL. The plan was then fixed as below.
        netlist, and the text says two pairs.
      - The outline derivation in the specification; the locked die-area
        goal.
+   * - DR-53
+     - A ``bist_start`` that is high when a core reset ends (held through
+       the reset, high from power-up, or raised during the reset) reads as
+       a rise in the first cycle after it and starts BIST, which overwrites
+       the loaded matrix.
+     - high
+     - The pin's two history registers sample it in every cycle with no
+       reset; the BIST state, held in reset, keeps a rise inside the reset
+       from starting anything.
+     - Top bench run bist (pin high from power-up, through a core reset
+       with the matrix read back, and raised inside a core reset).
+   * - DR-54
+     - RESULT's rank loads while the sort runs, from the 16th eigenvalue
+       on, before sweeps, steps and the energies load on result_load; a
+       read in between returns a RESULT that no update produced.
+     - low
+     - The rank loads on result_load with RESULT's other fields and the
+       energies.
+     - Top bench run telemetry (RESULT read back to back across two
+       updates' ends, the first after a core reset).
+   * - DR-55
+     - The flat-timing check printed the whole design's worst setup and
+       hold slack and judged only the tiles' loops, so it passed at any
+       whole-design slack; the rows that name flat timing as the test of
+       the tile-output paths rested on it.
+     - medium
+     - Worst setup below 0 at the slow corner, worst hold below 0 at
+       either corner and a slack that is no number fail the check.
+     - Own checks' flat timing of every top and period; the flat-timing
+       probe on inputs made to fail.
 
 Results
 -------
@@ -999,4 +1029,15 @@ DR-51     passed: the derivative's floorplan check keys the chains by path
 DR-52     passed: outline derived in the specification, 582 rows of 6,944
           sites, die 3373.44 x 2245.32 um (7,574,452 um2) within the locked
           7,700,000 um2
+DR-53     passed: top bench run bist on ``nse_top`` and ``nse_top_wb512``,
+          RTL and routed netlists (release 1.7's whole runs); on release
+          1.6's RTL the same run failed with BIST_BUSY after all three
+          resets and the matrix overwritten after two
+DR-54     passed: top bench run telemetry on both tops (1,084 and 1,002
+          back-to-back reads); on release 1.6's RTL it read 00000001 and
+          00780684 between the old and the new RESULT
+DR-55     passed: flat timing of every top and period on release 1.7's
+          sign-off netlists and parasitics (``nse_top`` +0.200 / +0.095 ns
+          at 6.667 ns, as sign-off); the probe's setup, hold and no-clock
+          inputs each fail it, and release 1.6's script passed two of them
 ========= ================================================================

@@ -198,20 +198,20 @@ What differs for integration is the outline and the pin positions:
   ``apb_p*``,       north 87      2.1 to 942.1                    2.1 to 963.9
   ``apb_clk``,
   ``apb_rst_n``
-  ``irq``           north 1       891.7                           953.0
+  ``irq``           north 1       891.7                           954.7
   ``core_clk``,     north 2       1556.9, 1574.6                  1798.0, 1798.9
   ``core_rst_n``
-  ``up_*``          west  66      1028.6 to 2249.8                1580.6 to 1974.2
-  ``bf_*``          east  73      2044.3 to 2218.1                1539.4 to 1846.6
-  ``scan_in``,      south 40      22.3 to 3267.2                  825.3 to 3946.7
+  ``up_*``          west  66      1028.6 to 2249.8                1563.4 to 1971.4
+  ``bf_*``          east  73      2044.3 to 2218.1                1589.3 to 1859.0
+  ``scan_in``,      south 40      22.3 to 3267.2                  825.3 to 3913.1
   ``scan_out``
   ``scan_en``,      south 5       68.5 to 535.5                   982.4 to 1051.3
   ``test_mode``,
   ``bist_*``
   ================= ===== ======= =============================== ===============================
 
-  Positions are from the west or south end of the die, from release 1.6's
-  layout (release 1.5's differed by up to 142 um along the edges); the LEF
+  Positions are from the west or south end of the die, from release 1.7's
+  layout (the ends of release 1.6's groups lay up to 49.9 um away); the LEF
   gives each pin's shape. The east edge's pins lie above the tile row, and
   the beamformer's fan-out is assumed to start there, as on release 1.4.
 - Power pins are the TopMetal2 straps over the whole core, as on release
@@ -273,8 +273,8 @@ For integration:
   ``nse_top``'s.
 - Power: every read of a 512-word macro costs about 39% more, so the
   derivative's power goal is 117.5 mW against ``nse_top``'s 114.7 mW. On
-  the bench's workload at 7.5 ns it drew 112.68 mW against ``nse_top``'s
-  111.82 mW (run record of release 1.6); its smaller clock tree took back
+  the bench's workload at 7.5 ns it drew 112.60 mW against ``nse_top``'s
+  112.41 mW (run record of release 1.7); its smaller clock tree took back
   most of the macros' extra. The derivative trades this power for area.
 - Pins keep their names, directions, uses, layers and edges, with their
   own positions along each edge:
@@ -289,18 +289,38 @@ For integration:
   ``irq``           north 1       860.6
   ``core_clk``,     north 2       1518.3, 1547.7
   ``core_rst_n``
-  ``up_*``          west  66      1173.6 to 2103.8
-  ``bf_*``          east  73      1981.0 to 2116.3
-  ``scan_in``,      south 40      40.7 to 3323.5
+  ``up_*``          west  66      1140.0 to 2072.2
+  ``bf_*``          east  73      1983.8 to 2100.0
+  ``scan_in``,      south 40      40.7 to 3334.4
   ``scan_out``
   ``scan_en``,      south 5       95.3 to 430.5
   ``test_mode``,
   ``bist_*``
   ================= ===== ======= ===============================
 
+  Positions are from release 1.7's layout (the ends of release 1.6's groups
+  lay up to 33.6 um away).
 - Flat names carry the wrapper's instance: the tiles are
   ``u_core.u_tile0`` to ``u_core.u_tile3`` and the weight banks
   ``u_core.g_wb512.u_wb0.u_macro`` and so on.
+
+What release 1.7 changes
+------------------------
+
+Release 1.7 mends two behaviours of the top's RTL and lays out all three
+tops again, with release 1.4's tile. Outlines, floorplans, SDCs, grades and
+the register map are unchanged, and the main top's pins keep their
+positions; the derivatives' pins moved along their edges (tables above).
+
+- ``bist_start``: a pin held high through a core reset, or raised while the
+  core is in reset, starts no BIST; a rise that the third rising edge of
+  ``core_clk`` after ``core_rst_n`` rises samples, or a later edge, starts
+  one. Release 1.6 started BIST after such a reset, which overwrote the
+  loaded matrix.
+- RESULT: the rank field loads with the other fields and the energies, so a
+  read during an update gives the previous update's RESULT until the new
+  one is loaded. On release 1.6 a read in the last step could give the new
+  rank with the old fields.
 
 Placing the engine
 ------------------

@@ -16,6 +16,35 @@ with it. From release 1.4 both levels are laid out at a core_clk of
 6.667 ns, and the same layouts are signed off at the 150 MHz grade and at
 the specification's 7.5 ns.
 
+Release 1.7
+-----------
+
+Release 1.7 mends two RTL defects of the top and lays out all three tops
+again on the new RTL, with release 1.4's tile. A ``bist_start`` held high
+through a core reset (or high from power-up, or raised during the reset)
+read as a rise after it and started BIST, which overwrote the loaded
+matrix; the pin's history now has no reset. RESULT's rank loaded while the
+sort ran, before RESULT's other fields; it now loads with them. Each
+defect has a case in the top bench (runs ``bist`` and ``telemetry``) that
+failed on release 1.6's RTL. The own flat-timing check now fails on
+negative worst setup (slow corner) and hold (both corners), counts the
+ports from the top's own registers, and is seen failing on inputs made to
+fail.
+
+The documents were corrected where they said what the design does not do
+(the flags that clear when START is accepted, transfers at a core reset's
+entry, the conjugated copies, window reads under requests every cycle) and
+completed where a reader had to guess (CONTROL with no or several command
+bits, STATUS after a core reset, RESULT's and EIGENVALUE's contents,
+BIST_RESULT, irq's timing and events, ``bist_done`` and ``bist_fail``,
+``up_ready``, the first APB edge after a reset, the eigenvector window
+after a core reset, the tile's pivot rules, and the update count's phase).
+
+The layouts and every sign-off input are those of commit ``e901226``;
+``dae3877`` and ``6bf9a47`` change the own flat-timing check alone. The
+README gives the figures and ``runs/release_1.7.rst`` the clean-clone run
+of ``e901226`` behind them, with what it did not cover.
+
 Release 1.6
 -----------
 
@@ -24,8 +53,37 @@ Release 1.6 is commit ``9e922a6``. It adds the memory derivative
 (16 SRAMs), signed off at 7.5 ns only, and lays out both of release 1.4's
 tops again: their SRAM clock taps now come from the read-capture flops'
 branch, and their netlist holds the weight banks in the generate scope
-``g_wb256``. The tile is release 1.4's. The README gives its figures, and
-``runs/release_1.6.rst`` the clean-clone run behind them.
+``g_wb256``. The tile is release 1.4's. ``runs/release_1.6.rst`` gives the
+clean-clone run behind its figures: ``make -k signoff THREADS=8`` gave
+SIGNOFF PASS for all seven configurations with ``--record`` and then
+``--release``; memory ran short with three tops side by side, so three of
+those runs were made again by hand in the same clone, and ``make`` ended
+with exit 2.
+
+================================= ================= ================= ===================
+Target (limit)                    ``nse_top``       ``nse_top_wide``  ``nse_top_wb512``
+================================= ================= ================= ===================
+setup at 6.667 / 7.5 ns (period)  +0.181 / +1.014   +0.178 / +1.011   -- / +0.252 ns
+                                  ns                ns
+hold (0)                          +0.105 ns         +0.098 ns         +0.086 ns
+flat setup at 6.667 / 7.5 ns      +0.184 / +1.017   +0.213 / +1.046   -- / +0.261 ns
+                                  ns                ns
+full update at 7.5 ns (36,000)    32,160            32,160            32,160
+cell area (800,000 um2)           771,543 um2       784,989 um2       711,539 um2
+power at 6.667 / 7.5 ns           125.62 / 111.82   127.11 / 113.15   -- / 112.68 mW
+(129.0 / 114.7 mW; 117.5 mW for   mW                mW
+``nse_top_wb512``)
+IR drop at 7.5 ns (24 mV)         0.87 mV           2.99 mV           1.33 mV
+global-route overflow after the   1 track (miss)    1 track (miss)    1 track (miss)
+tree (none)
+mutants caught (26 of 30 / 14 of  27 / 17           27 / 17           29 / 16
+20)
+================================= ================= ================= ===================
+
+Release 1.7 found two defects of release 1.6's top RTL: a ``bist_start``
+held high through a core reset started BIST after it, which overwrote the
+loaded matrix, and RESULT's rank loaded before its other fields. Its flat
+timing printed the whole design's slack without judging it.
 
 Release 1.5
 -----------
