@@ -80,3 +80,6 @@ wb512_B5,top_wb512,global_route,,,,1,,,de0932e,B2 with 140 um channels: still 1 
 nse_top_wb512_signoff,top_wb512,signoff,0.252,0.000,0.086,1,0,711539,9e922a6,release 1.6 nse_top_wb512 (7.5 ns): whole run --record SIGNOFF PASS (31 passed, DRC with the extra rules); 112.68 mW; flat +0.261/+0.062; loops +1.101/+1.141
 nse_top_signoff,top,signoff,0.181,0.000,0.105,1,0,771543,9e922a6,release 1.6 nse_top_150 on the new layout: whole run --record SIGNOFF PASS (31 passed); 125.62 mW; flat +0.184/+0.105
 nse_top_wide_signoff,top_wide,signoff,0.178,0.000,0.098,1,0,784989,9e922a6,release 1.6 nse_top_wide_150 on the new layout: whole run --record SIGNOFF PASS (31 passed); 127.11 mW; flat +0.213/+0.095
+nse_top_signoff,top,signoff,0.200,0.000,0.095,3,0,776614,e901226,release 1.7 nse_top_150: whole run --record SIGNOFF PASS (31 passed); 126.28 mW; flat +0.200/+0.095 with the top-register port reference (dae3877); -0.077 with the tiles averaged in (e901226's own check)
+nse_top_wide_signoff,top_wide,signoff,0.198,0.000,0.102,3,0,782899,e901226,release 1.7 nse_top_wide_150: whole run --record SIGNOFF PASS (31 passed); 126.10 mW
+nse_top_wb512_signoff,top_wb512,signoff,0.235,0.000,0.110,0,0,709191,e901226,release 1.7 nse_top_wb512 (7.5 ns): whole run --record SIGNOFF PASS (31 passed, DRC with the extra rules), run by hand in the clone; 112.60 mW

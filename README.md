@@ -16,69 +16,85 @@ south edge and three SRAM stacks above them (`make top-wb512-picture`).*
 
 ## Current release
 
-Release 1.6 is commit `9e922a6`. Every figure below comes from
-`make -k signoff THREADS=8` in a clean clone of it (`runs/release_1.6.rst`):
-SIGNOFF PASS for all seven configurations with `--record` and then
-`--release`, three of those runs made again by hand in the same clone.
-`nse_top` and `nse_top_wide` are built at 6.667 ns (150 MHz) and signed off
-there and at 7.5 ns; `nse_top_wb512` is built and signed off at 7.5 ns.
+Release 1.7 mends two RTL defects of the top (a `bist_start` held high
+through a core reset started BIST and overwrote the loaded matrix; RESULT's
+rank loaded before its other fields) and lays out all three tops again,
+with release 1.4's tile. Its layouts and every sign-off input are those of
+commit `e901226`. Commits `dae3877` and `6bf9a47` change only the own
+flat-timing check, so that its port budgets count from the top's own
+registers as sign-off's do; no layout or sign-off input changed after
+`e901226`.
+
+The figures below come from `make -k signoff THREADS=8` in a clean clone of
+`e901226` (`runs/release_1.7.rst`): SIGNOFF PASS for all seven
+configurations with `--record` and then `--release`, the memory
+derivative's `--record` run made by hand in the same clone after the
+recipe that holds it had stopped at the own checks. Flat figures are from
+the own checks of `6bf9a47` on that clone's sign-off netlists and
+parasitics. A clean-clone `make signoff` of `6bf9a47` or later has not been
+run.
 
 | Target | Limit | `nse_top` | `nse_top_wide` | `nse_top_wb512` |
 |---|---|---|---|---|
-| core_clk setup at 6.667 / 7.5 ns | period | +0.181 / +1.014 ns | +0.178 / +1.011 ns | -- / +0.252 ns |
-| core_clk hold | 0 | +0.105 ns | +0.098 ns | +0.086 ns |
-| flat setup at 6.667 / 7.5 ns, both levels | period | +0.184 / +1.017 ns | +0.213 / +1.046 ns | -- / +0.261 ns |
+| core_clk setup at 6.667 / 7.5 ns | period | +0.200 / +1.033 ns | +0.198 / +1.031 ns | -- / +0.235 ns |
+| core_clk hold | 0 | +0.095 ns | +0.102 ns | +0.110 ns |
+| flat setup at 6.667 / 7.5 ns, both levels | period | +0.200 / +1.033 ns | +0.198 / +1.031 ns | -- / +0.235 ns |
 | tile loops A / B at 7.5 ns, every tile | period | +1.101 / +1.141 ns | +1.101 / +1.141 ns | +1.101 / +1.141 ns |
 | full update at 7.5 ns | 36,000 cycles | 32,160 | 32,160 | 32,160 (goal exactly 32,160) |
 | east port latency | 4 cycles | 4 | 4 | 4 |
-| cell area | 800,000 um2 | 771,543 um2 | 784,989 um2 | 711,539 um2 |
-| power at 6.667 / 7.5 ns | 129.0 / 114.7 mW; 117.5 mW for `nse_top_wb512` | 125.62 / 111.82 mW | 127.11 / 113.15 mW | -- / 112.68 mW |
+| cell area | 800,000 um2 | 776,614 um2 | 782,899 um2 | 709,191 um2 |
+| power at 6.667 / 7.5 ns | 129.0 / 114.7 mW; 117.5 mW for `nse_top_wb512` | 126.28 / 112.41 mW | 126.10 / 112.25 mW | -- / 112.60 mW |
 | die | 1.5:1, 2:1 or 1.5:1 | 3458.88 x 2305.80 um | 3994.56 x 1999.62 um | 3373.44 x 2245.32 um (limit 7,700,000 um2) |
-| IR drop at 7.5 ns | 24 mV (2%) | 0.87 mV | 2.99 mV | 1.33 mV |
-| global-route overflow after the tree | none | 1 track (miss) | 1 track (miss) | 1 track (miss) |
+| IR drop at 7.5 ns, worse rail | 24 mV (2%) | 1.10 mV | 1.32 mV | 1.31 mV |
+| global-route overflow after the tree | none | 3 tracks (miss) | 3 tracks (miss) | none |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 / 17 | 27 / 17 | 29 / 16 |
 
 The tile is release 1.4's layout, byte for byte. Its figures, the remaining
-targets and the runs behind each figure are in `runs/release_1.6.rst`; the
-history of releases 1.0 to 1.5 is in `doc/releases.rst`.
+targets and the runs behind each figure are in `runs/release_1.7.rst`; the
+history of releases 1.0 to 1.6 is in `doc/releases.rst`. No ECO or metal
+change of an earlier release applies to these layouts; each earlier
+release's own scripts run at its commit (`make release-1.0` to
+`make release-1.4`; release 1.3's metal-only change at `d205ee6`).
 
 ## Closed and open
 
-Closed in release 1.6:
+Closed in release 1.7:
 
-- `nse_top_wb512` signed off at 7.5 ns within its area, power, outline and
-  cycle goals, with its own checks, views and CI steps
-  (`runs/nse_top_wb512.rst`).
-- Every SRAM's clock tap is taken from its read-capture flops' branch, and
-  the clock-tree stage fails otherwise; both of release 1.4's tops were laid
-  out again for it (`runs/nse_top_clock.rst`).
-- The four-state X reads in the windows run were the bench reading a weight
-  set never written; the bench now fails on X from a written set, and the
-  four-state windows run is one of the own checks on every top.
-- Mutant survivors 1 and 12 of the memory derivative are caught by new tests
-  (`runs/nse_top_mutants.rst`).
+- `bist_start` high through a core reset, high from power-up, or raised
+  during a core reset starts no BIST, and the matrix survives; a rise after
+  the reset still starts one (top bench, run `bist`).
+- RESULT reads the previous update's value until the new one loads whole
+  (top bench, run `telemetry`, RESULT read back to back across two
+  updates' ends).
+- The flat-timing check fails on worst setup below 0 at the slow corner and
+  worst hold below 0 at either corner, times the ports from the top's own
+  registers, and is seen failing on inputs made to fail
+  (`make flat-timing-probe`, part of the own checks).
+- The interface and the specification say what the design does in the
+  places listed in `doc/releases.rst`.
+- The memory derivative's global route after the tree has no overflow.
 
 Open in `signoff/pending`:
 
-- One track of global-route overflow after the tree on each of the three
-  tops. Detailed routing is clean.
+- Three tracks of global-route overflow after the tree on `nse_top` and on
+  `nse_top_wide`. Detailed routing is clean.
 
 Also open or thin:
 
-- The memory derivative's SRAM read path keeps +0.987 ns at 7.5 ns and
-  it has no 150 MHz grade.
+- The clean-clone `make signoff` of `e901226` did not pass whole: the own
+  flat-timing check of `nse_top` failed at 6.667 ns (-0.077 ns, a port
+  budget counted from a tile-averaged reference, `runs/release_1.7.rst`),
+  which stopped the recipe that runs the memory derivative's whole run and
+  own checks; those ran by hand in the same clone. The fixed check passed
+  on the same layouts, but a clean-clone `make signoff` of the fixed commit
+  is still to run.
+- The memory derivative has no 150 MHz grade.
 - Mutant survivors with reasons: 0, 10, 23, 95, 101 and 102 on both layouts
   of `nse_top`, 4, 90, 103, 105 and 108 on `nse_top_wb512`; the tile's 97,
   102 and 110.
 - The projection of `nse_top_wide` is not fenced, and no step places the
   feeders' tile-side registers on its own.
-- `make -k signoff` itself ended with exit 2: memory ran short with three
-  tops side by side, so the memory derivative's whole run and two release
-  runs were stopped and run again by hand in the same clone, where they
-  passed (`runs/release_1.6.rst`). The Makefile now runs the memory
-  derivative's whole run after the other two tops, as was done by hand; that
-  order has not yet run end to end in `make signoff`.
 
 ## Building and testing
 
