@@ -288,6 +288,10 @@ Not run, or thin
 - ``make -k signoff`` ended with exit 2 at 16:58:23: the own checks of
   ``nse_top`` (flat timing, above), the recipe that holds them, and
   ``release-checks-wb512``, which ran before the derivative had a report.
+- The boundary of the BIST pin's rule (a rise sampled at the third
+  ``core_clk`` edge after a core reset ends starts BIST, one sampled
+  earlier does not) is read from the RTL; the bench raises the pin 50 ns
+  into a 100 ns reset and after the reset, not at that edge.
 - ``nse_top`` and ``nse_top_wide`` keep three tracks of global-route
   overflow after the tree (``signoff/pending``).
 - Mutant survivors 0, 10, 23, 95, 101 and 102 on both layouts of ``nse_top``

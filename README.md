@@ -89,6 +89,10 @@ Also open or thin:
   own checks; those ran by hand in the same clone. The fixed check passed
   on the same layouts, but a clean-clone `make signoff` of the fixed commit
   is still to run.
+- That a rise of `bist_start` sampled at the third `core_clk` edge after a
+  core reset ends starts BIST, and one sampled earlier does not, is read
+  from the RTL; the bench raises the pin well inside the reset and well
+  after it, not at that edge.
 - The memory derivative has no 150 MHz grade.
 - Mutant survivors with reasons: 0, 10, 23, 95, 101 and 102 on both layouts
   of `nse_top`, 4, 90, 103, 105 and 108 on `nse_top_wb512`; the tile's 97,
