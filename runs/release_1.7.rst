@@ -298,4 +298,6 @@ Not run, or thin
   and 4, 90, 103, 105 and 108 on ``nse_top_wb512``, as in release 1.6
   (``runs/nse_top_mutants.rst``).
 - CI (``.ci/run``) passed from a clean clone of ``e901226`` with an empty
-  ``HOME`` in 16 min 27 s (987 s), beside this run's first steps.
+  ``HOME`` in 16 min 27 s (987 s), beside this run's first steps, and from
+  a clean clone of ``83b139c`` (the fixed flat check) in 19 min 13 s
+  (1,153 s); the commits after it change the README and this record only.
