@@ -40,10 +40,14 @@ BIST_RESULT, irq's timing and events, ``bist_done`` and ``bist_fail``,
 ``up_ready``, the first APB edge after a reset, the eigenvector window
 after a core reset, the tile's pivot rules, and the update count's phase).
 
-The layouts and every sign-off input are those of commit ``e901226``;
+Release 1.7 is signed off at commit ``4230915``: ``make -k signoff
+THREADS=8`` in a clean clone of it gave SIGNOFF PASS for all seven
+configurations with ``--record`` and then ``--release``, with every own,
+release, abstract and view check passing, and ended with exit 0. The
+layouts and every sign-off input are those of commit ``e901226``;
 ``dae3877`` and ``6bf9a47`` change the own flat-timing check alone. The
-README gives the figures and ``runs/release_1.7.rst`` the clean-clone run
-of ``e901226`` behind them, with what it did not cover.
+README gives the figures and ``runs/release_1.7.rst`` the clean-clone runs
+behind them.
 
 Release 1.6
 -----------

@@ -4,48 +4,37 @@ Release 1.7
 Release 1.7 takes two RTL mends of the top (the BIST pin across a core
 reset, RESULT's rank loaded with its other fields) into new layouts of all
 three tops, with release 1.4's tile, and gives the flat-timing check a
-verdict on the whole design's slack. The layouts and every sign-off input
-are those of commit ``e901226``; commits ``dae3877`` and ``6bf9a47`` change
-the own flat-timing check alone (its port budgets' reference, below).
+verdict on the whole design's slack. It is signed off at commit
+``4230915``, whose clean-clone ``make signoff`` passed whole. Its layouts
+and every sign-off input are those of commit ``e901226``; commits
+``dae3877`` and ``6bf9a47`` change the own flat-timing check alone (its port
+budgets' reference, below), and the later commits up to ``4230915`` the
+README and the run records.
 
 What was run
 ------------
 
-In a fresh clone of ``e901226`` beside the checkout (so that the lock was
+In a fresh clone of ``4230915`` beside the checkout (so that the lock was
 compared), with ``build/`` a link to an empty folder, on eight threads::
 
     make -k signoff THREADS=8
 
-It started at 13:33:07 UTC. It built the tile (final DEF ``268d9f21``,
-release 1.4's) and the three tops from their sources: ``nse_top``
-``3f3612ce``, ``nse_top_wide`` ``10fd946d`` and ``nse_top_wb512``
-``a812d4fc``, each byte for byte the checkout's build of the same sources.
-Then it ran the whole sign-off of ``nse_tile_150`` with ``--record``, the
-group ``nse_top_150``, ``nse_top_wide_150`` and ``nse_tile`` side by side
-(13:53 to 15:05), and the group ``nse_top`` and ``nse_top_wide`` side by side
-with the own checks of both (to 15:20).
-
-The own checks of ``nse_top`` failed there: the flat-timing check, in its
-new form, read a worst setup slack of -0.077 ns at 6.667 ns (below). Make
-stopped that group's recipe, so the memory derivative's whole run and its
-own checks, which follow in the same recipe, did not start; ``make`` went on
-past it (``-k``) with the release checks (the derivative's failed for want
-of its report), the abstract checks, the views of release 1.7 and their
-checks, and the release runs two at a time. The derivative's whole run was
-started by hand in the same clone at 15:24:06, with the command that
-``make`` uses::
-
-    signoff run signoff/nse_top_wb512.toml --record
-
-It ran from 15:24:06 to 16:48:42, beside ``make``'s later steps, and passed.
-``make`` ran the release runs two at a time; the derivative's ran last,
-from 16:38 to 16:58, and compared its figures with the record that the
-whole run had written at 16:48. ``make`` ended at 16:58:23 with exit 2
-(below). Then, in the same clone, ``make release-checks-wb512`` and ``make
-own-checks-wb512`` ran by hand, as the recipe would have run them, and
-passed. At 16:29, with two release runs and the derivative's whole run
-side by side, the machine had 5.6 GB of 47 GB available; nothing was
-stopped.
+It started at 17:53:16 UTC and ended at 22:29:00 with exit 0, in the order of
+the ``signoff`` target: the tile from its sources (final DEF ``268d9f21``,
+release 1.4's) and its whole sign-off at 6.667 ns with ``--record`` (to
+18:00); the three tops from their sources, ``nse_top`` ``3f3612ce``,
+``nse_top_wide`` ``10fd946d`` and ``nse_top_wb512`` ``a812d4fc`` (MD5 of the
+final DEF, first eight digits), each byte for byte the DEF of the earlier
+clean clone of ``e901226`` (below) and of the checkout's build (to 18:13);
+``nse_top_150``, ``nse_top_wide_150`` and ``nse_tile`` side by side (to
+19:38); ``nse_top`` and ``nse_top_wide`` side by side with the own checks of
+both (to 20:06); ``nse_top_wb512`` alone (to 21:02) and its own checks; the
+release checks, the abstract checks, the views of release 1.7 and their
+checks (to 21:13); and the seven ``--release`` runs, the tops two at a
+time (21:13 to 22:29). The ``--record`` runs rewrote ``runs/signoff.csv`` with the
+figures already committed: the clone's working tree was unchanged after
+them. The lowest memory available, read once a minute, was 11.8 GB of
+47 GB (18:37, with three configurations side by side).
 
 Verdicts
 --------
@@ -60,13 +49,9 @@ Run                                         Verdict
 ``nse_tile``, whole, ``--record``           SIGNOFF PASS, 28 checks passed
 ``nse_top``, whole, ``--record``            SIGNOFF PASS, 31 checks passed (main rules)
 ``nse_top_wide``, whole, ``--record``       SIGNOFF PASS, 31 checks passed (main rules)
-``nse_top_wb512``, whole, ``--record``      SIGNOFF PASS, 31 checks passed (extra rules;
-                                            run by hand in the clone)
-own checks, three tops                      ``e901226``: FAIL on ``nse_top``'s flat timing
-                                            at 6.667 ns (-0.077 ns), everything else PASS;
-                                            ``6bf9a47`` on the same layouts: all PASS
-                                            (below)
-release checks, tile and three tops         all PASS (the derivative's by hand)
+``nse_top_wb512``, whole, ``--record``      SIGNOFF PASS, 31 checks passed (extra rules)
+own checks, three tops                      PASS (below), the flat-timing probe included
+release checks, tile and three tops         PASS
 abstract checks                             PASS
 views of release 1.7 and their checks       PASS
 ``--release``, all seven                    SIGNOFF PASS: ``nse_tile_150`` 29, ``nse_tile``
@@ -77,8 +62,7 @@ views of release 1.7 and their checks       PASS
 =========================================== ===============================================
 
 ``runs/release_1.7_signoff.txt`` has the check lines of the seven whole runs
-and the seven release runs. The ``--record`` runs wrote their rows to
-``runs/signoff.csv``.
+and the seven release runs.
 
 Main figures
 ------------
@@ -194,8 +178,18 @@ the top's SDC                            PASS slow (setup +0.245, hold         P
 ``make flat-timing-probe`` passes only on the second column's verdicts, and
 failed all three probes with release 1.6's script in place of the new one.
 
-The flat-timing check in the clean clone
-----------------------------------------
+The first clean clone, of ``e901226``
+-------------------------------------
+
+The same command ran first in a clean clone of ``e901226`` (13:33:07 to
+16:58:23), with the same layouts (the four DEFs above). Every whole run
+passed with ``--record`` and every release run with ``--release`` (the
+same counts as above), but the own checks of ``nse_top`` failed on flat
+timing at 6.667 ns. Make stopped that group's recipe, so the memory
+derivative's whole run and own checks did not start from it; they were run
+by hand in that clone with make's commands and passed, and ``make`` ended
+with exit 2 (the own checks of ``nse_top``, the recipe that holds them, and
+``release-checks-wb512``, which ran before the derivative had a report).
 
 ``e901226``'s check (worst setup and hold now judged) failed ``nse_top`` at
 6.667 ns: worst setup -0.077 ns at the slow corner, from ``bf_req_beam[4]``
@@ -225,10 +219,10 @@ with core_clk's call taken out failed it at both corners ("has no
 Own checks
 ----------
 
-``6bf9a47``'s own checks ran from the checkout on the clone's sign-off
-netlists and parasitics (``make own-checks own-checks-wide
-own-checks-wb512 BUILD_DIR=`` the clone's build, ``CHECKS_DIR`` elsewhere),
-after ``e901226``'s had run in the clone:
+From the clean clone of ``4230915`` (``make signoff``'s own-checks targets,
+on that run's sign-off netlists and parasitics). The same figures came
+from ``6bf9a47``'s own checks run from the checkout on the first clone's
+outputs; the last row is the first clone's own check:
 
 =================== ========================= ========================= =========================
 Check               nse_top                   nse_top_wide              nse_top_wb512
@@ -245,7 +239,7 @@ flat, 7.5 ns        +1.033 / +0.193, +0.095;  +1.031 / +0.313, +0.102;  +0.235 /
 flat-timing probe   PASS: setup -12.649 ns    --                        --
                     (slow only), hold -0.307
                     / -0.405 ns, no clock
-``e901226``'s flat  FAIL at 6.667 ns (-0.077  PASS, +0.198 / +1.031 ns  PASS, +0.235 ns
+first clone's flat  FAIL at 6.667 ns (-0.077  PASS, +0.198 / +1.031 ns  PASS, +0.235 ns
                     ns); 7.5 ns and the probe
                     not reached
 =================== ========================= ========================= =========================
@@ -281,13 +275,6 @@ failed a run in all five top configurations.
 Not run, or thin
 ----------------
 
-- No clean-clone ``make signoff`` of ``6bf9a47`` or later has run. The
-  layouts, netlists and every sign-off input are ``e901226``'s, and the
-  changed check ran on that clone's outputs, but the whole target has not
-  passed in one run on one commit.
-- ``make -k signoff`` ended with exit 2 at 16:58:23: the own checks of
-  ``nse_top`` (flat timing, above), the recipe that holds them, and
-  ``release-checks-wb512``, which ran before the derivative had a report.
 - The boundary of the BIST pin's rule (a rise sampled at the third
   ``core_clk`` edge after a core reset ends starts BIST, one sampled
   earlier does not) is read from the RTL; the bench raises the pin 50 ns

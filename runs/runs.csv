@@ -83,3 +83,6 @@ nse_top_wide_signoff,top_wide,signoff,0.178,0.000,0.098,1,0,784989,9e922a6,relea
 nse_top_signoff,top,signoff,0.200,0.000,0.095,3,0,776614,e901226,release 1.7 nse_top_150: whole run --record SIGNOFF PASS (31 passed); 126.28 mW; flat +0.200/+0.095 with the top-register port reference (dae3877); -0.077 with the tiles averaged in (e901226's own check)
 nse_top_wide_signoff,top_wide,signoff,0.198,0.000,0.102,3,0,782899,e901226,release 1.7 nse_top_wide_150: whole run --record SIGNOFF PASS (31 passed); 126.10 mW
 nse_top_wb512_signoff,top_wb512,signoff,0.235,0.000,0.110,0,0,709191,e901226,release 1.7 nse_top_wb512 (7.5 ns): whole run --record SIGNOFF PASS (31 passed, DRC with the extra rules), run by hand in the clone; 112.60 mW
+nse_top_signoff,top,signoff,0.200,0.000,0.095,3,0,776614,4230915,release 1.7 nse_top_150 in the clean-clone make -k signoff of 4230915 (exit 0): whole run --record SIGNOFF PASS (31 passed); 126.28 mW; flat +0.200/+0.095; same DEF as e901226's clone
+nse_top_wide_signoff,top_wide,signoff,0.198,0.000,0.102,3,0,782899,4230915,release 1.7 nse_top_wide_150 in the clean-clone make -k signoff of 4230915: whole run --record SIGNOFF PASS (31 passed); 126.10 mW; flat +0.198/+0.102
+nse_top_wb512_signoff,top_wb512,signoff,0.235,0.000,0.110,0,0,709191,4230915,release 1.7 nse_top_wb512 (7.5 ns) in the clean-clone make -k signoff of 4230915: whole run --record SIGNOFF PASS (31 passed, DRC with the extra rules); 112.60 mW; flat +0.235/+0.110

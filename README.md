@@ -19,20 +19,16 @@ south edge and three SRAM stacks above them (`make top-wb512-picture`).*
 Release 1.7 mends two RTL defects of the top (a `bist_start` held high
 through a core reset started BIST and overwrote the loaded matrix; RESULT's
 rank loaded before its other fields) and lays out all three tops again,
-with release 1.4's tile. Its layouts and every sign-off input are those of
-commit `e901226`. Commits `dae3877` and `6bf9a47` change only the own
-flat-timing check, so that its port budgets count from the top's own
-registers as sign-off's do; no layout or sign-off input changed after
-`e901226`.
-
-The figures below come from `make -k signoff THREADS=8` in a clean clone of
-`e901226` (`runs/release_1.7.rst`): SIGNOFF PASS for all seven
-configurations with `--record` and then `--release`, the memory
-derivative's `--record` run made by hand in the same clone after the
-recipe that holds it had stopped at the own checks. Flat figures are from
-the own checks of `6bf9a47` on that clone's sign-off netlists and
-parasitics. A clean-clone `make signoff` of `6bf9a47` or later has not been
-run.
+with release 1.4's tile. It is signed off at commit `4230915`:
+`make -k signoff THREADS=8` in a clean clone of it ended with exit 0
+(17:53 to 22:29:00 UTC on 2026-12-26, `runs/release_1.7.rst`), with SIGNOFF
+PASS for all seven configurations with `--record` and then `--release`, and
+the own checks (flat timing with its verdict on negative slack and its
+probe included), release checks, abstract checks and the views of release
+1.7 with their checks passing. Its layouts and every sign-off input are
+those of commit `e901226`; the commits after it change the own flat-timing
+check's port reference (`dae3877`, `6bf9a47`), the README and the run
+records. The figures below come from that run.
 
 | Target | Limit | `nse_top` | `nse_top_wide` | `nse_top_wb512` |
 |---|---|---|---|---|
@@ -82,13 +78,6 @@ Open in `signoff/pending`:
 
 Also open or thin:
 
-- The clean-clone `make signoff` of `e901226` did not pass whole: the own
-  flat-timing check of `nse_top` failed at 6.667 ns (-0.077 ns, a port
-  budget counted from a tile-averaged reference, `runs/release_1.7.rst`),
-  which stopped the recipe that runs the memory derivative's whole run and
-  own checks; those ran by hand in the same clone. The fixed check passed
-  on the same layouts, but a clean-clone `make signoff` of the fixed commit
-  is still to run.
 - That a rise of `bist_start` sampled at the third `core_clk` edge after a
   core reset ends starts BIST, and one sampled earlier does not, is read
   from the RTL; the bench raises the pin well inside the reset and well
