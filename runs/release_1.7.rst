@@ -287,4 +287,6 @@ Not run, or thin
 - CI (``.ci/run``) passed from a clean clone of ``e901226`` with an empty
   ``HOME`` in 16 min 27 s (987 s), beside this run's first steps, and from
   a clean clone of ``83b139c`` (the fixed flat check) in 19 min 13 s
-  (1,153 s); the commits after it change the README and this record only.
+  (1,153 s), and from a clean clone of ``c69c5b4`` (this record naming
+  ``4230915``) in 20 min 38 s (1,238 s); the commits after ``83b139c``
+  change the README and the run records only.
