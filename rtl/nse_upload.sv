@@ -42,6 +42,8 @@ module nse_upload
   logic [10:0] accepted;
   logic [10:0] committed;
   logic        target;
+  logic        room_kept;
+  logic        room_taken;
   logic        ready_next;
   logic        port_clk;
   logic        write_clk;
@@ -76,10 +78,14 @@ module nse_upload
   end
 
   // COUNT AND READY
-  // up_ready is decided a cycle ahead, so the word that may be taken at the
-  // next edge is counted as if it were.
-  assign committed  = accepted + 11'(in_valid) + 11'(up_ready);
-  assign ready_next = armed & ~arm & ~disarm & ~hold & ~set_reading[target] & (committed < 11'(UPLOAD_WORDS));
+  // up_ready is decided a cycle ahead from the words taken up to the next
+  // edge: those counted, the one in the port register and the one that edge
+  // takes, if it takes one. Both outcomes of the take are compared ahead, so
+  // up_valid only selects between them.
+  assign committed  = accepted + 11'(in_valid);
+  assign room_kept  = committed < 11'(UPLOAD_WORDS);
+  assign room_taken = committed < 11'(UPLOAD_WORDS - 1);
+  assign ready_next = armed & ~arm & ~disarm & ~hold & ~set_reading[target] & (take ? room_taken : room_kept);
   assign finished   = write_valid & (write_index == 10'(UPLOAD_WORDS - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
