@@ -16,7 +16,7 @@ export CORE_PERIOD_NS ?= 6.667
         signoff-grade-150 signoff-grade-133 \
         signoff-top-wide signoff-top-wb512 signoff-release own-checks own-checks-wide own-checks-wb512 release-checks \
         release-checks-wide release-checks-wb512 abstract-check abstract-check-wide abstract-check-wb512 flat-timing-probe views-release-1.5 \
-        views-check-release-1.5 views-release-1.7 views-check-release-1.7 bench-top-wb512 early-top-wb512 help
+        views-check-release-1.5 views-release-1.8 views-check-release-1.8 bench-top-wb512 early-top-wb512 help
 
 all: help
 
@@ -183,12 +183,12 @@ ci: cases-check model bench mutants tile-ci tile-final tile-views-final top-ci t
 # runs: the tile at the 150 MHz grade, then both layouts of nse_top at that
 # grade side by side with the tile at 7.5 ns, then both at 7.5 ns side by
 # side with our own checks, then the memory derivative; the release checks,
-# the abstract checks and the views of release 1.7, and last the release
+# the abstract checks and the views of release 1.8, and last the release
 # runs of all seven configurations, two at a time. The flow's stages run
 # one at a time (make without -j), since the stage targets of one level
 # share their work folders.
 signoff: signoff-tile-150 signoff-grade-150 signoff-grade-133 release-checks release-checks-wide release-checks-wb512 \
-	abstract-check abstract-check-wide abstract-check-wb512 views-release-1.7 views-check-release-1.7 signoff-release
+	abstract-check abstract-check-wide abstract-check-wb512 views-release-1.8 views-check-release-1.8 signoff-release
 
 # $(call signoff_beside,CONFIGS,COMMAND) runs a whole sign-off of each
 # configuration with --record, each beside the others with its output in
@@ -408,25 +408,25 @@ views-check-release-1.5:
 	$(MAKE) views-check HANDOFF_DIR=$(RELEASE_1.5_HANDOFF)
 	$(MAKE) TOP_LAYOUT=nse_top_wide views-check HANDOFF_DIR=$(RELEASE_1.5_WIDE_HANDOFF)
 
-# RELEASE 1.7 VIEWS
-# The tile with the main top in build/handoff/release_1.7 and with the
-# compact derivative in build/handoff/release_1.7_wide, each with SDCs of both
-# grades, and with the memory derivative in build/handoff/release_1.7_wb512.
+# RELEASE 1.8 VIEWS
+# The tile with the main top in build/handoff/release_1.8 and with the
+# compact derivative in build/handoff/release_1.8_wide, each with SDCs of both
+# grades, and with the memory derivative in build/handoff/release_1.8_wb512.
 # The memory derivative's top cell is nse_top_wb512, and its folder holds
 # SDCs of the 133.33 MHz grade only.
-RELEASE_1.7_HANDOFF := $(BUILD_DIR)/handoff/release_1.7
-RELEASE_1.7_WIDE_HANDOFF := $(BUILD_DIR)/handoff/release_1.7_wide
-RELEASE_1.7_WB512_HANDOFF := $(BUILD_DIR)/handoff/release_1.7_wb512
+RELEASE_1.8_HANDOFF := $(BUILD_DIR)/handoff/release_1.8
+RELEASE_1.8_WIDE_HANDOFF := $(BUILD_DIR)/handoff/release_1.8_wide
+RELEASE_1.8_WB512_HANDOFF := $(BUILD_DIR)/handoff/release_1.8_wb512
 
-views-release-1.7:
-	$(MAKE) views-tile views-top HANDOFF_DIR=$(RELEASE_1.7_HANDOFF)
-	$(MAKE) TOP_LAYOUT=nse_top_wide views-tile views-top HANDOFF_DIR=$(RELEASE_1.7_WIDE_HANDOFF)
-	$(MAKE) TOP_LAYOUT=nse_top_wb512 views-tile views-top HANDOFF_DIR=$(RELEASE_1.7_WB512_HANDOFF)
+views-release-1.8:
+	$(MAKE) views-tile views-top HANDOFF_DIR=$(RELEASE_1.8_HANDOFF)
+	$(MAKE) TOP_LAYOUT=nse_top_wide views-tile views-top HANDOFF_DIR=$(RELEASE_1.8_WIDE_HANDOFF)
+	$(MAKE) TOP_LAYOUT=nse_top_wb512 views-tile views-top HANDOFF_DIR=$(RELEASE_1.8_WB512_HANDOFF)
 
-views-check-release-1.7:
-	$(MAKE) views-check HANDOFF_DIR=$(RELEASE_1.7_HANDOFF)
-	$(MAKE) TOP_LAYOUT=nse_top_wide views-check HANDOFF_DIR=$(RELEASE_1.7_WIDE_HANDOFF)
-	$(MAKE) TOP_LAYOUT=nse_top_wb512 views-check HANDOFF_DIR=$(RELEASE_1.7_WB512_HANDOFF)
+views-check-release-1.8:
+	$(MAKE) views-check HANDOFF_DIR=$(RELEASE_1.8_HANDOFF)
+	$(MAKE) TOP_LAYOUT=nse_top_wide views-check HANDOFF_DIR=$(RELEASE_1.8_WIDE_HANDOFF)
+	$(MAKE) TOP_LAYOUT=nse_top_wb512 views-check HANDOFF_DIR=$(RELEASE_1.8_WB512_HANDOFF)
 
 # EARLIER RELEASES
 # Each release is built and signed off by its own Makefile, in a git work tree
