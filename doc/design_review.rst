@@ -839,6 +839,21 @@ only, was reviewed before the RTL. The plan was then fixed as below.
        either corner and a slack that is no number fail the check.
      - Own checks' flat timing of every top and period; the flat-timing
        probe on inputs made to fail.
+   * - DR-56
+     - ``up_ready`` was decided a cycle ahead by counting a word at every
+       edge where it was high, offered or not. With 1,023 words taken it
+       then fell after each edge where it was high and rose again, so a
+       sender offering at every second edge met it low at each offer: the
+       1,024th word was never taken, the upload stayed armed and START was
+       refused.
+     - high
+     - The count adds the word of the next edge only when ``up_valid`` is
+       high there; both outcomes are compared ahead, and ``up_valid``
+       selects between them.
+     - Top bench run upload (senders offering at every second edge at
+       either phase and at random edges, each word held until taken;
+       ``up_ready`` high at every edge until the 1,024th word, none taken
+       after it, every word read back in place).
 
 Results
 -------

@@ -198,20 +198,20 @@ What differs for integration is the outline and the pin positions:
   ``apb_p*``,       north 87      2.1 to 942.1                    2.1 to 963.9
   ``apb_clk``,
   ``apb_rst_n``
-  ``irq``           north 1       891.7                           954.7
+  ``irq``           north 1       891.7                           957.2
   ``core_clk``,     north 2       1556.9, 1574.6                  1798.0, 1798.9
   ``core_rst_n``
-  ``up_*``          west  66      1028.6 to 2249.8                1563.4 to 1971.4
-  ``bf_*``          east  73      2044.3 to 2218.1                1589.3 to 1859.0
-  ``scan_in``,      south 40      22.3 to 3267.2                  825.3 to 3913.1
+  ``up_*``          west  66      1028.6 to 2249.8                1742.9 to 1972.3
+  ``bf_*``          east  73      2044.3 to 2218.1                1285.9 to 1835.0
+  ``scan_in``,      south 40      22.3 to 3267.2                  825.3 to 3799.7
   ``scan_out``
   ``scan_en``,      south 5       68.5 to 535.5                   982.4 to 1051.3
   ``test_mode``,
   ``bist_*``
   ================= ===== ======= =============================== ===============================
 
-  Positions are from the west or south end of the die, from release 1.7's
-  layout (the ends of release 1.6's groups lay up to 49.9 um away); the LEF
+  Positions are from the west or south end of the die, from release 1.8's
+  layout (the ends of release 1.7's groups lay up to 303.4 um away); the LEF
   gives each pin's shape. The east edge's pins lie above the tile row, and
   the beamformer's fan-out is assumed to start there, as on release 1.4.
 - Power pins are the TopMetal2 straps over the whole core, as on release
@@ -289,17 +289,17 @@ For integration:
   ``irq``           north 1       860.6
   ``core_clk``,     north 2       1518.3, 1547.7
   ``core_rst_n``
-  ``up_*``          west  66      1140.0 to 2072.2
-  ``bf_*``          east  73      1983.8 to 2100.0
-  ``scan_in``,      south 40      40.7 to 3334.4
+  ``up_*``          west  66      1166.9 to 2057.8
+  ``bf_*``          east  73      1922.4 to 2107.7
+  ``scan_in``,      south 40      40.7 to 3336.1
   ``scan_out``
   ``scan_en``,      south 5       95.3 to 430.5
   ``test_mode``,
   ``bist_*``
   ================= ===== ======= ===============================
 
-  Positions are from release 1.7's layout (the ends of release 1.6's groups
-  lay up to 33.6 um away).
+  Positions are from release 1.8's layout (the ends of release 1.7's groups
+  lay up to 61.4 um away).
 - Flat names carry the wrapper's instance: the tiles are
   ``u_core.u_tile0`` to ``u_core.u_tile3`` and the weight banks
   ``u_core.g_wb512.u_wb0.u_macro`` and so on.
@@ -321,6 +321,24 @@ positions; the derivatives' pins moved along their edges (tables above).
   read during an update gives the previous update's RESULT until the new
   one is loaded. On release 1.6 a read in the last step could give the new
   rank with the old fields.
+
+What release 1.8 changes
+------------------------
+
+Release 1.8 mends the west port's ``up_ready`` and lays out all three tops
+again, with release 1.4's tile. Outlines, floorplans, SDCs, grades, port
+budgets and the register map are unchanged, and the main top's pins keep
+their positions; the derivatives' pins moved along their edges (tables
+above).
+
+- ``up_ready``: with 1,023 words of an upload taken, it stays high until
+  the 1,024th word is taken, so the last word goes at the next edge where
+  ``up_valid`` offers it, whatever the sender's pace. Release 1.7 lowered
+  it after every edge where it was high and raised it at the next; a
+  sender that offered at every second edge, in step with that, never had
+  its last word taken, and the upload stayed armed.
+- ``up_valid`` now reaches the ``up_ready`` register as well as the port
+  register's clock gate, within the west port's budget at both grades.
 
 Placing the engine
 ------------------
