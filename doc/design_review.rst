@@ -1055,4 +1055,10 @@ DR-55     passed: flat timing of every top and period on release 1.7's
           sign-off netlists and parasitics (``nse_top`` +0.200 / +0.095 ns
           at 6.667 ns, as sign-off); the probe's setup, hold and no-clock
           inputs each fail it, and release 1.6's script passed two of them
+DR-56     passed: top bench run upload on all five top configurations, RTL
+          and routed netlists (bench and gatesim of release 1.8's whole
+          runs); paced senders done in 2,047 edges at 7.5 ns and 2,048 at
+          6.667 ns. On release 1.7's RTL the same run failed on
+          ``nse_top`` and ``nse_top_wb512`` with 1,023 words taken in
+          2,048 edges at both paces
 ========= ================================================================

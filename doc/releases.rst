@@ -16,6 +16,29 @@ with it. From release 1.4 both levels are laid out at a core_clk of
 6.667 ns, and the same layouts are signed off at the 150 MHz grade and at
 the specification's 7.5 ns.
 
+Release 1.8
+-----------
+
+Release 1.8 mends one RTL defect of the top and lays out all three tops
+again on the new RTL, with release 1.4's tile. The west port decided
+``up_ready`` a cycle ahead by counting a word at every edge where it was
+high, offered or not; with 1,023 words taken it then fell and rose in
+turn, and a sender offering one word at every second edge, in step with
+it, never had its 1,024th word taken, so the upload stayed armed and START
+was refused. The count now takes the word of the next edge only when
+``up_valid`` is high there. The top bench's ``upload`` run gained paced and
+random senders, each held to ``up_ready`` high at every edge until its last
+word; it failed on release 1.7's RTL. The new layouts left no global-route
+overflow after the tree on the main top (three tracks in release 1.7); the
+compact derivative keeps three.
+
+Release 1.8 is signed off at commit ``1bd8f5e``: ``make -k signoff
+THREADS=8`` in a clean clone of it gave SIGNOFF PASS for all seven
+configurations with ``--record`` and then ``--release``, with every own,
+release, abstract and view check passing, and ended with exit 0. The
+README gives the figures and ``runs/release_1.8.rst`` the clean-clone runs
+behind them.
+
 Release 1.7
 -----------
 
@@ -46,8 +69,32 @@ configurations with ``--record`` and then ``--release``, with every own,
 release, abstract and view check passing, and ended with exit 0. The
 layouts and every sign-off input are those of commit ``e901226``;
 ``dae3877`` and ``6bf9a47`` change the own flat-timing check alone. The
-README gives the figures and ``runs/release_1.7.rst`` the clean-clone runs
-behind them.
+figures below are from that run, and ``runs/release_1.7.rst`` gives the
+clean-clone runs behind them.
+
+================================= ================= ================= ===================
+Target (limit)                    ``nse_top``       ``nse_top_wide``  ``nse_top_wb512``
+================================= ================= ================= ===================
+setup at 6.667 / 7.5 ns (period)  +0.200 / +1.033   +0.198 / +1.031   -- / +0.235 ns
+                                  ns                ns
+hold (0)                          +0.095 ns         +0.102 ns         +0.110 ns
+flat setup at 6.667 / 7.5 ns      +0.200 / +1.033   +0.198 / +1.031   -- / +0.235 ns
+                                  ns                ns
+full update at 7.5 ns (36,000)    32,160            32,160            32,160
+cell area (800,000 um2)           776,614 um2       782,899 um2       709,191 um2
+power at 6.667 / 7.5 ns           126.28 / 112.41   126.10 / 112.25   -- / 112.60 mW
+(129.0 / 114.7 mW; 117.5 mW for   mW                mW
+``nse_top_wb512``)
+IR drop at 7.5 ns (24 mV)         1.10 mV           1.32 mV           1.31 mV
+global-route overflow after the   3 tracks (miss)   3 tracks (miss)   none
+tree (none)
+mutants caught (26 of 30 / 14 of  27 / 17           27 / 17           29 / 16
+20)
+================================= ================= ================= ===================
+
+Release 1.8 found a defect of release 1.7's top RTL: ``up_ready`` counted
+a word at every edge where it was high, so a sender offering at every
+second edge never had the 1,024th word of an upload taken.
 
 Release 1.6
 -----------

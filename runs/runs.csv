@@ -86,3 +86,6 @@ nse_top_wb512_signoff,top_wb512,signoff,0.235,0.000,0.110,0,0,709191,e901226,rel
 nse_top_signoff,top,signoff,0.200,0.000,0.095,3,0,776614,4230915,release 1.7 nse_top_150 in the clean-clone make -k signoff of 4230915 (exit 0): whole run --record SIGNOFF PASS (31 passed); 126.28 mW; flat +0.200/+0.095; same DEF as e901226's clone
 nse_top_wide_signoff,top_wide,signoff,0.198,0.000,0.102,3,0,782899,4230915,release 1.7 nse_top_wide_150 in the clean-clone make -k signoff of 4230915: whole run --record SIGNOFF PASS (31 passed); 126.10 mW; flat +0.198/+0.102
 nse_top_wb512_signoff,top_wb512,signoff,0.235,0.000,0.110,0,0,709191,4230915,release 1.7 nse_top_wb512 (7.5 ns) in the clean-clone make -k signoff of 4230915: whole run --record SIGNOFF PASS (31 passed, DRC with the extra rules); 112.60 mW; flat +0.235/+0.110
+nse_top_signoff,top,signoff,0.356,0.000,0.095,0,0,776670,1bd8f5e,release 1.8 nse_top_150 in the clean-clone make -k signoff of 1bd8f5e: whole run --record SIGNOFF PASS (31 passed); 126.14 mW; flat +0.245/+0.095; up_valid to up_ready +1.440 ns on the flow's parasitics
+nse_top_wide_signoff,top_wide,signoff,0.216,0.000,0.105,3,0,777516,1bd8f5e,release 1.8 nse_top_wide_150 in the clean-clone make -k signoff of 1bd8f5e: whole run --record SIGNOFF PASS (31 passed); 125.94 mW; flat +0.216/+0.105
+nse_top_wb512_signoff,top_wb512,signoff,0.362,0.000,0.092,0,0,702343,1bd8f5e,release 1.8 nse_top_wb512 (7.5 ns) in the clean-clone make -k signoff of 1bd8f5e: whole run --record SIGNOFF PASS (31 passed, DRC with the extra rules); 112.41 mW; flat +0.387/+0.092

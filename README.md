@@ -16,68 +16,62 @@ south edge and three SRAM stacks above them (`make top-wb512-picture`).*
 
 ## Current release
 
-Release 1.7 mends two RTL defects of the top (a `bist_start` held high
-through a core reset started BIST and overwrote the loaded matrix; RESULT's
-rank loaded before its other fields) and lays out all three tops again,
-with release 1.4's tile. It is signed off at commit `4230915`:
-`make -k signoff THREADS=8` in a clean clone of it ended with exit 0
-(17:53 to 22:29:00 UTC on 2026-12-26, `runs/release_1.7.rst`), with SIGNOFF
-PASS for all seven configurations with `--record` and then `--release`, and
-the own checks (flat timing with its verdict on negative slack and its
-probe included), release checks, abstract checks and the views of release
-1.7 with their checks passing. Its layouts and every sign-off input are
-those of commit `e901226`; the commits after it change the own flat-timing
-check's port reference (`dae3877`, `6bf9a47`), the README and the run
-records. The figures below come from that run.
+Release 1.8 mends the west port's `up_ready`, which never took the
+1,024th word of an upload from a sender offering one word at every second
+edge, and lays out all three tops again, with release 1.4's tile. It is
+signed off at commit `1bd8f5e`: `make -k signoff THREADS=8` in a clean
+clone of it ended with exit 0 (00:13:49 to 05:25:22 UTC on 2026-12-27,
+`runs/release_1.8.rst`), with SIGNOFF PASS for all seven configurations
+with `--record` and then `--release`, and the own checks (flat timing with
+its probe included), release checks, abstract checks and the views of
+release 1.8 with their checks passing. The commits after it change the
+documents, the pictures and the run records. The figures below come from
+that run.
 
 | Target | Limit | `nse_top` | `nse_top_wide` | `nse_top_wb512` |
 |---|---|---|---|---|
-| core_clk setup at 6.667 / 7.5 ns | period | +0.200 / +1.033 ns | +0.198 / +1.031 ns | -- / +0.235 ns |
-| core_clk hold | 0 | +0.095 ns | +0.102 ns | +0.110 ns |
-| flat setup at 6.667 / 7.5 ns, both levels | period | +0.200 / +1.033 ns | +0.198 / +1.031 ns | -- / +0.235 ns |
+| core_clk setup at 6.667 / 7.5 ns | period | +0.356 / +1.189 ns | +0.216 / +1.049 ns | -- / +0.362 ns |
+| core_clk hold | 0 | +0.095 ns | +0.105 ns | +0.092 ns |
+| flat setup at 6.667 / 7.5 ns, both levels | period | +0.245 / +1.078 ns | +0.216 / +1.049 ns | -- / +0.387 ns |
 | tile loops A / B at 7.5 ns, every tile | period | +1.101 / +1.141 ns | +1.101 / +1.141 ns | +1.101 / +1.141 ns |
 | full update at 7.5 ns | 36,000 cycles | 32,160 | 32,160 | 32,160 (goal exactly 32,160) |
 | east port latency | 4 cycles | 4 | 4 | 4 |
-| cell area | 800,000 um2 | 776,614 um2 | 782,899 um2 | 709,191 um2 |
-| power at 6.667 / 7.5 ns | 129.0 / 114.7 mW; 117.5 mW for `nse_top_wb512` | 126.28 / 112.41 mW | 126.10 / 112.25 mW | -- / 112.60 mW |
+| cell area | 800,000 um2 | 776,670 um2 | 777,516 um2 | 702,343 um2 |
+| power at 6.667 / 7.5 ns | 129.0 / 114.7 mW; 117.5 mW for `nse_top_wb512` | 126.14 / 112.28 mW | 125.94 / 112.10 mW | -- / 112.41 mW |
 | die | 1.5:1, 2:1 or 1.5:1 | 3458.88 x 2305.80 um | 3994.56 x 1999.62 um | 3373.44 x 2245.32 um (limit 7,700,000 um2) |
-| IR drop at 7.5 ns, worse rail | 24 mV (2%) | 1.10 mV | 1.32 mV | 1.31 mV |
-| global-route overflow after the tree | none | 3 tracks (miss) | 3 tracks (miss) | none |
+| IR drop at 7.5 ns, worse rail | 24 mV (2%) | 0.87 mV | 0.93 mV | 1.13 mV |
+| global-route overflow after the tree | none | none | 3 tracks (miss) | none |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 / 17 | 27 / 17 | 29 / 16 |
 
 The tile is release 1.4's layout, byte for byte. Its figures, the remaining
-targets and the runs behind each figure are in `runs/release_1.7.rst`; the
-history of releases 1.0 to 1.6 is in `doc/releases.rst`. No ECO or metal
+targets and the runs behind each figure are in `runs/release_1.8.rst`; the
+history of releases 1.0 to 1.7 is in `doc/releases.rst`. No ECO or metal
 change of an earlier release applies to these layouts; each earlier
 release's own scripts run at its commit (`make release-1.0` to
 `make release-1.4`; release 1.3's metal-only change at `d205ee6`).
 
 ## Closed and open
 
-Closed in release 1.7:
+Closed in release 1.8:
 
-- `bist_start` high through a core reset, high from power-up, or raised
-  during a core reset starts no BIST, and the matrix survives; a rise after
-  the reset still starts one (top bench, run `bist`).
-- RESULT reads the previous update's value until the new one loads whole
-  (top bench, run `telemetry`, RESULT read back to back across two
-  updates' ends).
-- The flat-timing check fails on worst setup below 0 at the slow corner and
-  worst hold below 0 at either corner, times the ports from the top's own
-  registers, and is seen failing on inputs made to fail
-  (`make flat-timing-probe`, part of the own checks).
-- The interface and the specification say what the design does in the
-  places listed in `doc/releases.rst`.
-- The memory derivative's global route after the tree has no overflow.
+- With 1,023 words of an upload taken, `up_ready` stays high until the
+  1,024th is taken, so senders offering at every second edge, at either
+  phase, or at random edges complete their uploads, and START goes through
+  (top bench, run `upload`, which failed on release 1.7's RTL).
+- The main top's global route after the tree has no overflow.
 
 Open in `signoff/pending`:
 
-- Three tracks of global-route overflow after the tree on `nse_top` and on
-  `nse_top_wide`. Detailed routing is clean.
+- Three tracks of global-route overflow after the tree on `nse_top_wide`.
+  Detailed routing is clean.
 
 Also open or thin:
 
+- The bench's runs took 43 s and 41 s in sign-off's bench checks of
+  `nse_top_150` and `nse_top_wide_150` with three configurations side by
+  side, over the 40 s after which sign-off notes that gatesim and mutants
+  grow slow.
 - That a rise of `bist_start` sampled at the third `core_clk` edge after a
   core reset ends starts BIST, and one sampled earlier does not, is read
   from the RTL; the bench raises the pin well inside the reset and well
